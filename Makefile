@@ -129,7 +129,7 @@ doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl
 # Sign-off from a clean checkout: every level to GDS and the views, then the
 # sign-off checks and the project's own checks that exist. Scan and power
 # take the final design, the floorplan check its placed one.
-OWN_CHECKS := scan-sim xcheck power-ratios check-floorplan check-power-sources
+OWN_CHECKS := scan-sim xcheck power-ratios power-ratios-held check-floorplan check-power-sources
 OWN_CHECK_FILES := SCAN_NETLIST=$(RESULT_DIR)/final.v \
 	POWER_NETLIST=$(RESULT_DIR)/final.v POWER_DEF=$(RESULT_DIR)/final.def POWER_SPEF=$(RESULT_DIR)/final.spef
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
@@ -235,15 +235,21 @@ POWER_SCOPE := power_window.bench.dut
 POWER_LIMITS := idle=15 one_line=40
 POWER_RUNS := workload $(foreach limit,$(POWER_LIMITS),$(firstword $(subst =, ,$(limit))))
 POWER_BENCH := tb/impulse_detector_tb.sv tb/power_window.sv
-# The targets' idle condition is a source that holds its bus, so the power
-# runs keep every payload that the design ignores unchanged.
-POWER_PLUSARGS := +hold_idle_payloads
+# The bench drives a new random value into every input field that the design
+# ignores, in every cycle. power-ratios-held repeats the runs with those fields
+# held, as a source that keeps its bus would, for a second figure.
+POWER_PLUSARGS :=
 CASE_FILES = tests/cases/$(1)/input.hex tests/cases/$(1)/replica.hex tests/cases/$(1)/regs.hex \
 	tests/cases/$(1)/phases.hex
 
-power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power) scripts/power_ratios.py
+power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power) scripts/power_ratios.py scripts/power_units.py
+	python3 scripts/power_units.py $(POWER_DIR) $(POWER_RUNS) | tee $(POWER_DIR)/units.txt
 	python3 scripts/power_ratios.py $(POWER_DIR) --full workload \
 		$(foreach limit,$(POWER_LIMITS),--limit $(limit)) | tee $(POWER_DIR)/ratios.txt
+
+.PHONY: power-ratios-held
+power-ratios-held:
+	$(MAKE) power-ratios POWER_DIR=$(VERIFY_DIR)/power_held POWER_PLUSARGS=+hold_idle_payloads
 
 $(POWER_DIR)/files.f: $(POWER_NETLIST) $(POWER_BENCH)
 	@mkdir -p $(@D)
@@ -275,7 +281,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.nets.saif scripts/saif_pins.py
 
 $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/power.tcl
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$< POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
-		openroad -exit -threads 4 scripts/power.tcl > $@.log 2>&1 || (tail $@.log; false)
+		POWER_CELLS=$(POWER_DIR)/$*.cells openroad -exit -threads 4 scripts/power.tcl > $@.log 2>&1 || (tail $@.log; false)
 	grep -E '^(parasitics:|saif |unannotated )' $@.log > $@
 	grep -A 12 '^Group' $@.log >> $@
 
