@@ -1,7 +1,8 @@
 // AXI4-Lite slave on aclk. It serves one transfer at a time and hands each
 // access to the register file on clk as a level held until the register file
 // answers. Readies are one-cycle pulses raised after the registered valid, so
-// the inputs need no logic ahead of their port registers. A core reset request
+// the inputs need no logic ahead of their port registers but the masks that
+// keep an idle bus from toggling them. A core reset request
 // stops new transfers and answers a pending one with SLVERR.
 module axi_slave (
     input  wire        aclk,
@@ -87,6 +88,13 @@ module axi_slave (
     wire answer_error;
     wire response_taken;
 
+    // Port isolation. Each payload is masked by its channel's valid, in gates
+    // of their own that layout places at the pins.
+    (* keep *) wire [13:2] open_awaddr = axi_awaddr[13:2] & {12{axi_awvalid}};
+    (* keep *) wire [31:0] open_wdata  = axi_wdata & {32{axi_wvalid}};
+    (* keep *) wire [3:0]  open_wstrb  = axi_wstrb & {4{axi_wvalid}};
+    (* keep *) wire [13:2] open_araddr = axi_araddr[13:2] & {12{axi_arvalid}};
+
     // port registers, payloads gated by their own valid
     always @(posedge aclk or negedge reset_n) begin
         if (!reset_n) begin
@@ -122,16 +130,16 @@ module axi_slave (
     );
 
     always @(posedge awaddr_clk) begin
-        awaddr_q <= axi_awaddr[13:2];
+        awaddr_q <= open_awaddr;
     end
 
     always @(posedge wdata_clk) begin
-        wdata_q <= axi_wdata;
-        wstrb_q <= axi_wstrb;
+        wdata_q <= open_wdata;
+        wstrb_q <= open_wstrb;
     end
 
     always @(posedge araddr_clk) begin
-        araddr_q <= axi_araddr[13:2];
+        araddr_q <= open_araddr;
     end
 
     // transfer control

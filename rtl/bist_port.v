@@ -75,11 +75,21 @@ module bist_port (
     // sides, which keeps the macro rule even when bist_en comes back early.
     assign access_allowed = &enable_chain[6:3];
 
+    // Port isolation. Every field but the enable is masked outside a
+    // request, in gates of their own that layout places at the pins, so that
+    // an idle bus toggles nothing past them.
+    (* keep *) wire        open_wen  = bist_wen & bist_men;
+    (* keep *) wire        open_ren  = bist_ren & bist_men;
+    (* keep *) wire [2:0]  open_sel  = bist_sel & {3{bist_men}};
+    (* keep *) wire [10:0] open_addr = bist_addr & {11{bist_men}};
+    (* keep *) wire [63:0] open_din  = bist_din & {64{bist_men}};
+    (* keep *) wire [63:0] open_bm   = bist_bm & {64{bist_men}};
+
     // port registers
     always @(posedge clk) begin
         men_q <= bist_men;
-        wen_q <= bist_wen;
-        ren_q <= bist_ren;
+        wen_q <= open_wen;
+        ren_q <= open_ren;
     end
 
     clock_gate request_gate (
@@ -90,10 +100,10 @@ module bist_port (
     );
 
     always @(posedge request_clk) begin
-        sel_q  <= bist_sel;
-        addr_q <= bist_addr;
-        din_q  <= bist_din;
-        bm_q   <= bist_bm;
+        sel_q  <= open_sel;
+        addr_q <= open_addr;
+        din_q  <= open_din;
+        bm_q   <= open_bm;
     end
 
     // fan-out to the macros

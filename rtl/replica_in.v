@@ -48,7 +48,9 @@ module replica_in (
 
     localparam [12:0] LAST_INDEX = 13'd8191;
 
-    // port register, loaded only by an accepted beat
+    // Port register, loaded only by an accepted beat. Every field is masked
+    // by its lane's valid, and the window number also by first, in gates of
+    // their own that layout places at the pins.
     reg         fresh;
     reg         fresh_ready;
     reg  [1:0]  port_lanes;
@@ -58,6 +60,10 @@ module replica_in (
     reg  [3:0]  port_window;
     reg         port_held;
     wire        port_clock;
+    (* keep *) wire [31:0] open_data = replica_data & {{16{replica_valid[1]}}, {16{replica_valid[0]}}};
+    (* keep *) wire [3:0]  open_line = replica_line & {{2{replica_valid[1]}}, {2{replica_valid[0]}}};
+    (* keep *) wire [1:0]  open_first = replica_first & replica_valid;
+    (* keep *) wire [3:0]  open_window = replica_window & {{2{open_first[1]}}, {2{open_first[0]}}};
 
     clock_gate port_gate (
         .clk(clk),
@@ -67,7 +73,7 @@ module replica_in (
     );
 
     always @(posedge port_clock)
-        port_data <= replica_data;
+        port_data <= open_data;
 
     always @(posedge port_clock or negedge rst_n) begin
         if (!rst_n) begin
@@ -77,9 +83,9 @@ module replica_in (
             port_window <= 4'd0;
         end else begin
             port_lanes <= replica_valid;
-            port_line <= replica_line;
-            port_first <= replica_first;
-            port_window <= replica_window;
+            port_line <= open_line;
+            port_first <= open_first;
+            port_window <= open_window;
         end
     end
 

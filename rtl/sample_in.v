@@ -22,10 +22,10 @@ module sample_in (
     output wire [11:0]  write_bank,
     output reg  [255:0] write_data,
     input  wire [3:0]   write_grant,
-    output reg  [15:0]  table_stored,
-    output reg  [15:0]  table_started,
-    output reg  [15:0]  table_opened,
-    output reg  [15:0]  table_closed,
+    output wire [15:0]  table_stored,
+    output wire [15:0]  table_started,
+    output wire [15:0]  table_opened,
+    output wire [15:0]  table_closed,
     output wire [191:0] table_start_word,
     output wire [7:0]   writer_window,
     input  wire [15:0]  start_pending,
@@ -36,12 +36,12 @@ module sample_in (
     input  wire [3:0]   running,
     input  wire [7:0]   running_window,
     input  wire [3:0]   timeout_retire,
-    output reg  [15:0]  retire_now,
+    output wire [15:0]  retire_now,
     output reg  [3:0]   retire_pending,
     output reg  [3:0]   start_hazard,
-    output reg  [3:0]   retire_valid,
-    output reg  [3:0]   retire_started,
-    output reg  [3:0]   count_misplaced,
+    output wire [3:0]   retire_valid,
+    output wire [3:0]   retire_started,
+    output wire [3:0]   count_misplaced,
     input  wire [3:0]   frontend_active,
     output reg          active
 );
@@ -116,9 +116,19 @@ module sample_in (
         .gated_clk(unit_clock)
     );
 
+    // Port isolation. Every field is masked by its lane's valid, and the
+    // window number also by first, so that an idle bus toggles nothing past
+    // the masks. The masked fields are kept as nets of their own, so that
+    // each input pin drives one gate, which layout places at the pin.
+    (* keep *) wire [31:0] open_data = sample_data & {{16{sample_valid[1]}}, {16{sample_valid[0]}}};
+    (* keep *) wire [3:0]  open_line = sample_line & {{2{sample_valid[1]}}, {2{sample_valid[0]}}};
+    (* keep *) wire [1:0]  open_first = sample_first & sample_valid;
+    (* keep *) wire [3:0]  open_window = sample_window & {{2{open_first[1]}}, {2{open_first[0]}}};
+
     // Port registers, one copy a line, so that each line's packing can sit
     // beside its own copy instead of at the pins. The control fields follow
-    // every beat, the data only the beats that carry the line.
+    // every beat, the data only the beats that carry the line. A copy's
+    // fields are zero for a lane that does not carry its line.
     wire [1:0]  lane_hit    [0:3];
     wire [1:0]  beat_first  [0:3];
     wire [3:0]  beat_window [0:3];
@@ -136,16 +146,17 @@ module sample_in (
             reg  [3:0]  port_window;
             reg  [31:0] port_data;
             wire        data_clock;
+            wire [1:0]  carries = sample_valid & {open_line[3:2] == LINE, open_line[1:0] == LINE};
 
             clock_gate data_gate (
                 .clk(clk),
-                .enable(sample_valid[0] && (sample_line[1:0] == LINE || (sample_valid[1] && sample_line[3:2] == LINE))),
+                .enable(carries[0] || (sample_valid[0] && carries[1])),
                 .test_enable(scan_en),
                 .gated_clk(data_clock)
             );
 
             always @(posedge data_clock)
-                port_data <= sample_data;
+                port_data <= open_data & {{16{carries[1]}}, {16{carries[0]}}};
 
             always @(posedge input_clock or negedge rst_n) begin
                 if (!rst_n) begin
@@ -153,9 +164,9 @@ module sample_in (
                     port_first <= 2'b00;
                     port_window <= 4'd0;
                 end else begin
-                    port_line <= sample_line;
-                    port_first <= sample_first;
-                    port_window <= sample_window;
+                    port_line <= open_line;
+                    port_first <= open_first & carries;
+                    port_window <= open_window & {{2{carries[1]}}, {2{carries[0]}}};
                 end
             end
 
@@ -186,10 +197,11 @@ module sample_in (
     wire [2:0]  write_bank_of [0:3];
     wire [47:0] pack          [0:3];
     wire [11:0] start_word    [0:15];
-    reg  [15:0] pending;
-    reg  [15:0] pending_started;
-    reg  [15:0] started_seen;
-    reg  [15:0] started_late;
+    wire [15:0] pending;
+    wire [15:0] pending_started;
+    wire [15:0] started_seen;
+    wire [15:0] started_late;
+    wire [15:0] retire_now_started;
     wire [11:0] older         [0:3];
 
     // staged words and the write queue, four words a line
@@ -226,7 +238,6 @@ module sample_in (
     reg  [1:0]  later_entry   [0:3];
     reg  [15:0] retire_decision;
     reg  [15:0] decision_started;
-    reg  [15:0] retire_now_started;
     reg  [15:0] retire_set;
     reg  [15:0] retire_set_started;
     reg  [15:0] retire_clear;
@@ -628,38 +639,84 @@ module sample_in (
         end
     end
 
-    // window table and retirements
-    always @(posedge unit_clock or negedge rst_n) begin
-        if (!rst_n) begin
-            table_stored <= 16'd0;
-            table_started <= 16'd0;
-            table_opened <= 16'd0;
-            table_closed <= 16'd0;
-            pending <= 16'd0;
-            pending_started <= 16'd0;
-            started_seen <= 16'd0;
-            started_late <= 16'd0;
-            retire_now <= 16'd0;
-            retire_now_started <= 16'd0;
-            retire_valid <= 4'd0;
-            retire_started <= 4'd0;
-            count_misplaced <= 4'd0;
-        end else begin
-            pending <= (pending & ~retire_clear) | retire_set;
-            pending_started <= (pending_started & ~retire_set) | (retire_set & retire_set_started);
-            started_seen <= table_started;
-            started_late <= started_seen & table_started;
-            retire_now <= retire_decision;
-            retire_now_started <= decision_started;
-            retire_valid <= retire_choice;
-            retire_started <= retire_choice_started;
-            count_misplaced <= misplaced;
-            table_stored <= stored_next;
-            table_started <= started_next;
-            table_opened <= opened_next;
-            table_closed <= closed_next;
+    // Window table and retirements, clocked a line at a time. A line's clock
+    // runs only in a cycle where one of its 43 bits changes, which a compare
+    // of its next state with the present one tells.
+    wire [15:0] pending_next = (pending & ~retire_clear) | retire_set;
+    wire [15:0] pending_started_next = (pending_started & ~retire_set) | (retire_set & retire_set_started);
+    wire [15:0] started_late_next = started_seen & table_started;
+
+    genvar table_index;
+    generate
+        for (table_index = 0; table_index < 4; table_index = table_index + 1) begin : line_table
+            localparam integer BASE = 4 * table_index;
+
+            reg  [3:0] stored;
+            reg  [3:0] started;
+            reg  [3:0] opened;
+            reg  [3:0] closed;
+            reg  [3:0] waiting;
+            reg  [3:0] waiting_started;
+            reg  [3:0] seen;
+            reg  [3:0] late;
+            reg  [3:0] retiring;
+            reg  [3:0] retiring_started;
+            reg        choice;
+            reg        choice_started;
+            reg        misplaced_count;
+            wire       table_clock;
+
+            wire [42:0] present = {stored, started, opened, closed, waiting, waiting_started, seen, late,
+                retiring, retiring_started, choice, choice_started, misplaced_count};
+            wire [42:0] following = {stored_next[BASE +: 4], started_next[BASE +: 4], opened_next[BASE +: 4],
+                closed_next[BASE +: 4], pending_next[BASE +: 4], pending_started_next[BASE +: 4],
+                table_started[BASE +: 4], started_late_next[BASE +: 4], retire_decision[BASE +: 4],
+                decision_started[BASE +: 4], retire_choice[table_index], retire_choice_started[table_index],
+                misplaced[table_index]};
+
+            clock_gate table_gate (
+                .clk(unit_clock),
+                .enable(following != present),
+                .test_enable(scan_en),
+                .gated_clk(table_clock)
+            );
+
+            always @(posedge table_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    stored <= 4'd0;
+                    started <= 4'd0;
+                    opened <= 4'd0;
+                    closed <= 4'd0;
+                    waiting <= 4'd0;
+                    waiting_started <= 4'd0;
+                    seen <= 4'd0;
+                    late <= 4'd0;
+                    retiring <= 4'd0;
+                    retiring_started <= 4'd0;
+                    choice <= 1'b0;
+                    choice_started <= 1'b0;
+                    misplaced_count <= 1'b0;
+                end else begin
+                    {stored, started, opened, closed, waiting, waiting_started, seen, late,
+                        retiring, retiring_started, choice, choice_started, misplaced_count} <= following;
+                end
+            end
+
+            assign table_stored[BASE +: 4] = stored;
+            assign table_started[BASE +: 4] = started;
+            assign table_opened[BASE +: 4] = opened;
+            assign table_closed[BASE +: 4] = closed;
+            assign pending[BASE +: 4] = waiting;
+            assign pending_started[BASE +: 4] = waiting_started;
+            assign started_seen[BASE +: 4] = seen;
+            assign started_late[BASE +: 4] = late;
+            assign retire_now[BASE +: 4] = retiring;
+            assign retire_now_started[BASE +: 4] = retiring_started;
+            assign retire_valid[table_index] = choice;
+            assign retire_started[table_index] = choice_started;
+            assign count_misplaced[table_index] = misplaced_count;
         end
-    end
+    endgenerate
 
     // bank after a stop and age order of each line
     reg [2:0]  stop_bank  [0:3];
