@@ -6,6 +6,52 @@ set_routing_layers -signal $signal_layers
 
 estimate_parasitics -placement
 buffer_ports
+
+# Isolated inputs
+# Each payload input drives one masking gate. Its port buffer goes and the
+# gate moves to the nearest row by its pin, so that an idle bus toggles no
+# wire inside the block. The port's net is then kept from repairs, which
+# would otherwise put hold delays ahead of the gate.
+set isolated {}
+foreach bterm [[block] getBTerms] {
+    foreach pattern $isolated_inputs {
+        if {[string match $pattern [$bterm getName]]} { lappend isolated $bterm; break }
+    }
+}
+set port_buffers {}
+foreach bterm $isolated {
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} { lappend port_buffers [$buffer getName] }
+}
+if {[llength $port_buffers]} { remove_buffers {*}$port_buffers }
+
+set rows {}
+foreach row [[block] getRows] { lappend rows [$row getBBox] }
+set moved 0
+foreach bterm $isolated {
+    set loads [[$bterm getNet] getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] != 1} { error "isolated input [$bterm getName] drives [llength $loads] pins" }
+    set gate [[lindex $loads 0] getInst]
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$gate getMaster] getWidth]
+    set best ""
+    foreach box $rows {
+        set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+        set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row_x [$box yMin]] }
+    }
+    $gate setLocation [lindex $best 1] [lindex $best 2]
+    $gate setPlacementStatus PLACED
+    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+    incr moved
+}
+puts "Isolated inputs: [llength $port_buffers] port buffers removed, $moved gates moved to their pins"
+
 repair_design
 
 detailed_placement -max_displacement $max_displacement

@@ -96,6 +96,14 @@ set place_seed 1
 # Detailed placement
 set max_displacement 200
 
+# Isolated inputs: payloads that the RTL masks by their valid in one gate a pin
+set isolated_inputs {
+    sample_data* sample_line* sample_first* sample_window*
+    replica_data* replica_line* replica_first* replica_window*
+    axi_awaddr* axi_wdata* axi_wstrb* axi_araddr*
+    bist_sel* bist_addr* bist_din* bist_bm* bist_wen bist_ren
+}
+
 # Timing from the clock tree on
 # Every stage from here times both modes at both corners. The kit gives the
 # memories' fast view at -55 C only, so it is paired with the cells' -40 C.
