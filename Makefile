@@ -234,7 +234,7 @@ POWER_DIR := $(VERIFY_DIR)/power
 POWER_SCOPE := power_window.bench.dut
 POWER_LIMITS := idle=15 one_line=40
 POWER_RUNS := workload $(foreach limit,$(POWER_LIMITS),$(firstword $(subst =, ,$(limit))))
-POWER_BENCH := tb/impulse_detector_tb.sv tb/power_window.sv
+POWER_BENCH := tb/clock_gate_check.sv tb/impulse_detector_tb.sv tb/power_window.sv
 # The targets' idle condition is a source that holds its bus, so the power
 # runs keep every payload that the design ignores unchanged.
 POWER_PLUSARGS := +hold_idle_payloads
@@ -280,5 +280,24 @@ $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/pow
 	grep -A 12 '^Group' $@.log >> $@
 
 .PRECIOUS: $(POWER_DIR)/%.bench.log $(POWER_DIR)/%.nets.saif $(POWER_DIR)/%.saif
+
+# Gated clocks quiet while their enable and scan_en are low, on the RTL in
+# every run of the bench. Sign-off's bench may not bind into the design, so
+# the check runs here and in the power runs. The file list is rewritten only
+# when it changes, so a scratch RTL_FILES is picked up.
+GATE_CHECK_DIR := $(VERIFY_DIR)/gate_check
+GATE_CHECK_RUNS := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' design.json)
+.PHONY: clock-gate-check
+clock-gate-check: $(foreach run,$(GATE_CHECK_RUNS),$(GATE_CHECK_DIR)/$(run).log)
+	@echo "clock gate check passed in $(words $(GATE_CHECK_RUNS)) runs"
+
+$(GATE_CHECK_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(POWER_BENCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GATE_CHECK_DIR)/%.log: $(GATE_CHECK_DIR)/files.f $(RTL_FILES) $(POWER_BENCH)
+	$(call simulate,power_window,$<,+test=$*) > $@.new 2>&1 || (grep -m 4 -A 1 'ERROR' $@.new; false)
+	grep -q '^BENCH PASS' $@.new && mv $@.new $@
 
 FORCE:
