@@ -180,6 +180,11 @@ values (``+verilator+rand+reset+2``) stopped on ``bist_entry_after`` at 6 ns
 in every run tried, a power-up change that the specification allows. The
 assertions sit outside synthesis (``ifndef SYNTHESIS``).
 
+The bench itself looks only at the ports. Sign-off's design check fails a
+bench that binds anything into the design (``bench/inside``), so the check of
+the clock gates (section Clock gates below) is added to the bench only by our
+own runs.
+
 The model accepts every beat in the first cycle allowed, except where it holds
 the input for a protected word or holds a replica beat for a sample that has
 not arrived. Where the design's ready falls elsewhere, the ``after`` fields keep
@@ -357,7 +362,9 @@ mutants`` in run s4 (commit ``4fab9bf``) caught 28 of the 30 mutants drawn from 
 whole design and all 20 control mutants (one control mutant, which touches
 only the scan input of a bank's BIST enable, was set aside by rule and
 redrawn). The run before the prefetch case was extended caught 27 of 30 and
-18 of 20.
+18 of 20. A repeat at commit ``3262ad0`` (``--only
+lock,design,bench,coverage,mutants``), which adds the clock gate check to our
+own runs only, gave the same counts and the same two survivors.
 
 .. list-table::
    :header-rows: 1
@@ -396,22 +403,27 @@ redrawn). The run before the prefetch case was extended caught 27 of 30 and
    * - 9
      - the test enable of the AXI write data gate is inverted, so
        ``wdata_q`` loads at every ``aclk`` edge
-     - No AXI master that keeps to the protocol shows it. ``axi_wready``
-       rises at the edge ``u`` after ``wvalid_q`` held a high ``WVALID``
-       sampled at ``u - 1``, and it is low in the cycle before ``u``, so no
-       handshake has taken place and ``WVALID`` and ``WDATA`` are unchanged
-       at ``u``. Both designs therefore load the beat into ``wdata_q`` at
-       ``u``, and ``write_data_q`` takes it at ``u + 1``, the handshake edge.
-       The extra loads at edges with ``WVALID`` low are always replaced
-       before they are used. Only a master that drops ``WVALID`` before
-       ``WREADY`` could tell the designs apart.
+     - Caught by our clock gate check, which sign-off's bench cannot carry,
+       so it still survives there (run at ``3262ad0``). On a copy of the RTL
+       with this change the ``workload`` run of ``make clock-gate-check``
+       fails at 28.305 ns (``u_axi_slave.wdata_gate.gate.quiet_check: gated
+       clock rose at 28.305 ns with its enable and scan_en low``). At the
+       ports no AXI master that keeps to the protocol shows it.
+       ``axi_wready`` rises at the edge ``u`` after ``wvalid_q`` held a high
+       ``WVALID`` sampled at ``u - 1``, and it is low in the cycle before
+       ``u``, so no handshake has taken place and ``WVALID`` and ``WDATA``
+       are unchanged at ``u``. Both designs therefore load the beat into
+       ``wdata_q`` at ``u``, and ``write_data_q`` takes it at ``u + 1``, the
+       handshake edge. The extra loads at edges with ``WVALID`` low are
+       always replaced before they are used.
 
 Netlist and power-up checks
 ---------------------------
 
-Three checks of our own cover what sign-off does not measure: the scan chains,
-unknown outputs after power-up, and the power of the idle and one-line runs
-against full load. Each is a make target and fails with a non-zero exit.
+Four checks of our own cover what sign-off does not measure: the scan chains,
+unknown outputs after power-up, the power of the idle and one-line runs
+against full load, and the clock gates. Each is a make target and fails with
+a non-zero exit.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +443,10 @@ against full load. Each is a make target and fails with a non-zero exit.
      - placed netlist
      - idle and one-line standard-cell power stay within 15% and 40% of full
        load
+   * - ``make clock-gate-check``
+     - RTL
+     - in all twelve bench runs, no gated clock rises while its enable and
+       ``scan_en`` are low
 
 Scan shift
 ~~~~~~~~~~
@@ -531,6 +547,83 @@ whole target about six minutes. Results stay in ``build/verify/power/``. A
 ratio over its limit stays in ``signoff/pending`` under the key
 ``power_idle_ratio`` or ``power_one_line_ratio`` with its figure, and the
 figures of each measured netlist are kept in ``runs/``.
+
+Clock gates
+~~~~~~~~~~~
+
+Every register sits behind a kit clock gate (``sg13g2_slgcp_1``) whose test
+enable must be the block's ``scan_en``. A gate with a wrong test enable, or a
+cell that has lost its enable, only costs power. The registers behind it load
+at extra edges, and what they load is replaced before it is used, so the bench
+passes (mutant 9 of the mutation check is such a case).
+
+``tb/clock_gate_check.sv`` therefore watches the gates themselves. It binds a
+checker to every instance of the gate cell, which a flattened netlist still
+has, and to every ``clock_gate`` wrapper where the wrapper still exists. The
+checker fails the run with ``$error``, naming the instance and the time, when
+a gated clock rises although the enable was low at the end of the clock's low
+phase and ``scan_en`` is low. It takes ``scan_en`` from the bench, through a
+second bind into the bench, since a gate's own test pin is what may be wrong.
+The wrapper's checker also catches a cell whose ``GATE`` no longer follows the
+wrapper's enable. Each instance prints its first failure and counts the rest.
+At the first rising edge of ``clk`` the run prints how many gates it watches,
+and it fails when that finds no gate cell.
+
+The gate's latch powers up in any state and follows the enable only while its
+clock is low. A gate is therefore checked only after its clock has fallen once
+from a known high, and a gate behind a parent gate that is still unknown
+waits for the parent. The enable is taken as it stood before the time step of
+the rising edge, because registers on the same edge can change it within that
+step.
+
+The file is in ``POWER_BENCH``, so every power run on the netlist carries the
+check. ``make clock-gate-check`` runs the twelve bench runs on the RTL
+(``RTL_FILES``) under ``tb/power_window.sv`` and stops at the first run that
+fails. Both use the simulator's four states, with every register unknown at
+the start. In Verilator the check also passed from zeros and from random
+values (``axi_reset``, ``core_reset`` and ``bist``) and from all ones
+(``workload``). Sign-off's bench, coverage and mutation runs go without it,
+for the reason given in the bench's description above.
+
+The runs at commit ``3262ad0`` gave the results below. The routed netlist is
+the one then current in the main build (``final.v``, sha256 ``9775849c...``),
+which has four more gates than the RTL at that commit. In both runs on a bad
+RTL the bench itself still printed ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 16 30
+
+   * - design
+     - runs
+     - gates watched
+     - result
+   * - RTL
+     - all twelve (``make clock-gate-check``)
+     - 146 cells, 146 wrappers
+     - pass
+   * - RTL, test enable of ``u_axi_slave.wdata_gate`` inverted (mutant 9)
+     - ``workload``
+     - 146 cells, 146 wrappers
+     - fails at 28.305 ns, the second rising edge of ``aclk``, at the cell
+       and the wrapper
+   * - RTL, ``GATE`` of that gate's cell tied high
+     - ``workload``
+     - 146 cells, 146 wrappers
+     - fails at 28.305 ns at the wrapper
+   * - routed netlist
+     - ``idle``, ``workload``, ``one_line`` power benches
+     - 150 cells
+     - pass
+   * - routed netlist, ``SCE`` of ``u_axi_slave.wdata_gate.gate`` tied high
+     - ``idle`` power bench
+     - 150 cells
+     - fails at 28.305 ns
+
+The message of the inverted test enable was::
+
+    power_window.bench.dut.u_axi_slave.wdata_gate.gate.quiet_check: gated clock
+    rose at 28.305 ns with its enable and scan_en low
 
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
