@@ -179,6 +179,16 @@ CHECK_DEF ?= $(RESULT_DIR)/7_dpl.def
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
+# Standard cells, flip-flops and area per unit of synthesized netlists, printed
+# as an rst table with a column group for each netlist
+STDCELL_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+UNIT_NETLISTS ?= $(RESULT_DIR)/1_synth.v
+UNIT_LABELS ?=
+.PHONY: unit-size
+unit-size: $(UNIT_NETLISTS) scripts/unit_size.py
+	python3 scripts/unit_size.py --liberty $(STDCELL_LIB) $(foreach label,$(UNIT_LABELS),--label $(label)) \
+		$(UNIT_NETLISTS)
+
 # Supply feed points for the IR-drop analysis, generated from the power grid
 # (power-sources) and held against it (check-power-sources)
 POWER_SOURCES := signoff/power_sources.toml
