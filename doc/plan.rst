@@ -68,7 +68,10 @@ tone stream            256 cycles a window         1,024 rows / 4 lines
 longest sliding window equals it. The block implementation specification
 plans 16 and accepts 8 to 16. The first synthesis came to about 64,000 cells,
 twice the estimate of 30,000, so the depth is set to 8, the nearest the
-accepted range comes to the estimate (run p1 in the run records).
+accepted range comes to the estimate (run p1 in the run records). On otherwise
+equal RTL the smaller depth saves 1,307 cells, 56,321 at ``c5a6bd4`` against
+55,014 at ``fc8430d``, 1,114 of them in the energy unit. Most of the excess
+therefore lies elsewhere (see Size below).
 
 Units
 -----
@@ -93,6 +96,227 @@ Module                   Job
 ``clock_gate``           wrapper of ``sg13g2_slgcp_1``, test enable from ``scan_en``
 ``reset_sync``           two-stage reset synchronizer, bypassed in scan mode
 =======================  =========================================================
+
+Size
+----
+
+The block implementation specification estimates about 30,000 standard
+cells, which the plan takes as 0.68 mm2 of cells (see Floorplan). The locked
+limits set the planned size to 60,000 cells, twice the estimate, as a ceiling,
+and sign-off's size check allows up to 1.5 times that. Synthesis of the frozen
+RTL gives 51,710 standard cells and the six macros, 51,716 in all (run s4).
+That is 1.7 times the estimate and well inside the ceiling. The cells take
+0.862 mm2, only 27% more than the estimate, because the average cell is
+16.7 um2 against the 22.7 um2 that the estimate implies. The 9,664 flip-flops
+alone take 0.473 mm2.
+
+The table gives each unit at the first synthesis of the whole RTL (commit
+``5ea8e68``, ``HISTORY_DEPTH`` 16) and at the frozen RTL (commit ``ba962f0``,
+whose netlist is that of run s4). ``make unit-size`` prints it from the
+synthesized netlists named in ``UNIT_NETLISTS``. Synthesis keeps unit names
+only on registers and clock gates, so every other gate is counted with the
+units of the cells that it drives, and shared evenly where it drives several.
+The bank rows therefore also hold the delay line's address and write-data
+selection for that bank, about 600 cells each, beside the wrapper's own 142
+flip-flops and two clock gates. Run p1 recorded 64,108 cells for the RTL of
+``910d407``, which synthesis now maps to 62,792 cells, and it split the units
+another way, so its figures by unit differ from these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 5ea8e68 cells
+     - 5ea8e68 flip-flops
+     - 5ea8e68 area (um2)
+     - s4 (ba962f0) cells
+     - s4 (ba962f0) flip-flops
+     - s4 (ba962f0) area (um2)
+   * - u_detector
+     - 16,249
+     - 1,562
+     - 209,098
+     - 15,327
+     - 1,691
+     - 206,214
+   * - u_energy_unit
+     - 12,910
+     - 2,516
+     - 214,236
+     - 6,418
+     - 1,620
+     - 125,145
+   * - u_sample_in
+     - 10,087
+     - 1,602
+     - 155,166
+     - 9,227
+     - 2,332
+     - 177,401
+   * - u_delay_line
+     - 7,172
+     - 1,357
+     - 121,162
+     - 5,676
+     - 1,378
+     - 107,991
+   * - u_error_unit
+     - 5,044
+     - 256
+     - 59,239
+     - 4,106
+     - 257
+     - 48,949
+   * - u_registers
+     - 3,226
+     - 585
+     - 53,668
+     - 3,264
+     - 585
+     - 53,831
+   * - u_marker
+     - 1,653
+     - 334
+     - 27,916
+     - 1,608
+     - 334
+     - 27,603
+   * - u_replica_in
+     - 1,525
+     - 158
+     - 20,503
+     - 994
+     - 159
+     - 15,502
+   * - bank1
+     - 1,005
+     - 142
+     - 15,184
+     - 741
+     - 142
+     - 12,608
+   * - bank4
+     - 928
+     - 142
+     - 14,423
+     - 768
+     - 142
+     - 12,840
+   * - bank3
+     - 922
+     - 142
+     - 14,296
+     - 760
+     - 142
+     - 12,792
+   * - bank2
+     - 900
+     - 142
+     - 14,056
+     - 761
+     - 142
+     - 12,835
+   * - bank0
+     - 869
+     - 142
+     - 13,843
+     - 751
+     - 142
+     - 12,663
+   * - u_bist_port
+     - 553
+     - 225
+     - 14,471
+     - 556
+     - 225
+     - 14,387
+   * - u_axi_slave
+     - 498
+     - 160
+     - 10,805
+     - 493
+     - 160
+     - 10,783
+   * - class_table
+     - 242
+     - 205
+     - 10,392
+     - 242
+     - 205
+     - 10,395
+   * - axi_reset_sync
+     - 2
+     - 2
+     - 98
+     - 2
+     - 2
+     - 98
+   * - core_reset_sync
+     - 2
+     - 2
+     - 98
+     - 2
+     - 2
+     - 98
+   * - top level
+     - 15
+     - 4
+     - 273
+     - 14
+     - 4
+     - 274
+   * - standard cells
+     - 63,802
+     - 9,678
+     - 968,926
+     - 51,710
+     - 9,664
+     - 862,408
+   * - macros, not in the total
+     - 6
+     -
+     -
+     - 6
+     -
+     -
+
+The plan carries the estimate as a total only, so each large unit is compared
+here with what it holds.
+
+``detector`` (15,327 cells, 1,691 flip-flops) is the largest unit. Each line
+keeps three 32-bit floors and three 33-bit thresholds, 780 flip-flops for the
+four lines, and the decision stage compares the line's three sums with its
+thresholds, which takes twelve 33-bit comparators. The job pipeline behind the
+decision has one datapath per window length, each with a 33-bit difference, a
+shift by 0 to 15 places, a 32-bit add, two leading-one encoders, two 32 x 4
+multipliers and a shifted compare for the severity. Every stage also selects
+its line's sums, floors and thresholds out of four. None of this depends on
+``HISTORY_DEPTH``.
+
+``sample_in`` (9,227 cells, 2,332 flip-flops) holds per line a queue of four
+64-bit words, a 64-bit stage word and a 48-bit packing word, where the plan
+counted a write buffer of two words. With the start table's 12-bit start words
+and the per-line copies of the 32-bit port register, that is 1,792 flip-flops
+of data. The front end's re-pipelining for timing added 730 flip-flops to the
+1,602 of the first synthesis.
+
+``energy_unit`` (6,418 cells, 1,620 flip-flops) keeps ``HISTORY_DEPTH`` block
+sums of 28 bits per line, 896 flip-flops at a depth of 8, and the block
+accumulators and the 1-, 4- and 8-block sums with their adders. At the first
+synthesis it had twice the history and a hold multiplexer in front of its
+history and sum registers, 12,910 cells in all. Clock gates matched to the
+writes (``00ad833``) removed the multiplexers, and the depth of 8 took 1,114
+cells and 896 flip-flops off the unit.
+
+``delay_line`` (5,676 cells and 1,378 flip-flops, with about 3,000 cells more
+in the bank rows) holds the prefetch buffer of four 64-bit words per line,
+1,024 flip-flops. It fills the buffers from the read data of five banks and
+picks each bank's address and write word out of four lines.
+
+``error_unit`` (4,106 cells) squares two 16-bit differences a cycle, in two
+halves over two edges. ``registers`` (3,264 cells) holds twenty saturating
+16-bit counters, the 80 bits of ``DETECT`` and the class table's 128-bit write
+staging.
 
 Memories
 --------
@@ -361,9 +585,9 @@ Fixed outline
 The RTL was frozen at commit ``db2c019``, and the outline with it. The only
 later RTL change (``ba962f0``) starts the memory wrappers' simulation
 assertions at the eighth ``clk`` edge and leaves the synthesized logic as it
-was. The first
-synthesis at ``HISTORY_DEPTH`` 8 gave 51,716 cells, 0.862 mm2 of cells and
-1.003 mm2 after the scan swap, so the notch shrank from the planned figure to
+was. Synthesis of the frozen RTL at ``HISTORY_DEPTH`` 8 gave 51,716 cells
+(51,710 standard cells and the six macros), 0.862 mm2 of cells and 1.003 mm2
+after the scan swap, so the notch shrank from the planned figure to
 leave the cells 53% of the free core at the start. The class table stays on
 the south edge, since the room above ``bank4`` exceeds 120 um. The outline is
 drawn by ``flow/2_floorplan.tcl`` from these sizes; the figures below are read
