@@ -34,11 +34,11 @@ measurements, each with the run that made it (run records in
 | standard-cell power, one line | <= 40% of full load | 39.5% (45.3% with random idle payloads) | s4 (s3 for the random figure), `make power-ratios` |
 | static IR drop | <= 3% a rail | 0.095% (VSS), 0.084% (VDD), at 607 feed points | s4 |
 | DRC and LVS | clean | clean (kit's main DRC rules, LVS with the macros as black boxes) | s4 |
-| size | about 30,000 cells (estimate) | 51,716 cells after synthesis | s4 |
+| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate), 60,000 locked as the ceiling | 51,710 standard cells after synthesis, 51,716 with the six macros | s4 |
 | starting utilization | 53% of the free L-shaped core | 55.1% after detailed placement | s4, `make check-floorplan` |
 
-What is still open is listed, with its figure, in
-[signoff/pending](signoff/pending) and summarized at the end of this page.
+No sign-off check is pending ([signoff/pending](signoff/pending) is empty).
+What is still open is listed, with its figure, at the end of this page.
 
 ## Building and testing
 
@@ -54,6 +54,7 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 | `make route`, `make gds`, `make views` | clock tree, routing, fill and ECO; the merged GDS; the hand-off views (GDS, LEF, Liberty at slow and fast, netlist and SDC, SPEF) |
 | `make signoff` | everything from a clean checkout to GDS and views, then the whole `signoff run` and the project's own checks |
 | `make scan-sim`, `make xcheck`, `make power-ratios`, `make check-floorplan`, `make check-power-sources` | the project's own checks: scan shift through all eight chains, unknown outputs after reset in four states, the two power ratios, the floorplan and scan targets, and the supply feed points against the power grid |
+| `make unit-size` | standard cells, flip-flops and cell area per unit of the synthesized netlist, as in the design plan's section Size |
 
 Every stage keeps its database in `build/impulse_detector/` and reruns only
 when the content of its inputs changes. From a clean checkout, `make signoff`
@@ -77,10 +78,6 @@ sign-off command and the own checks (run s4), on eight threads.
 
 ## Open items
 
-- The locked planned size (60,000 cells) is twice the specification's
-  estimate of about 30,000 cells, and synthesis gives 51,716 cells at the
-  smallest accepted `HISTORY_DEPTH`. The row `limits_cells` in
-  `signoff/pending` holds it.
 - The power ratios hold only with idle buses held (8.5% and 39.5%, run s4).
   With a new random value on every ignored input in every cycle they come to
   17.0% and 45.3%, and the one-line ratio has 0.5 points of margin even with
