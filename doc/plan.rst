@@ -518,10 +518,14 @@ Floorplan
 The outline is L-shaped with the transform engine in a notch at the
 north-east quarter. Utilization here is the cell area of the scan-inserted
 netlist over the core area that the macros leave free, measured by our own
-script on the L-shaped core. The figures below are planned from a cell
-estimate, before snapping to rows and sites, and will be replaced from the
-first synthesis, whose run record gives the measured area. The outline is
-fixed at RTL freeze.
+script on the L-shaped core. The floorplan check divides the placed cells'
+area, fill and decap aside, by the L-shaped core polygon less the macros'
+outlines, and the keep-outs count as free. On the placed design of the clean
+build behind run s4 that is 1,045,056 um2 over 4,619,686 - 2,722,114 =
+1,897,571 um2, or 55.1%, where the bounding box less the macros would give
+42.2%. The figures below are planned from a cell estimate, before snapping to
+rows and sites, and will be replaced from the first synthesis, whose run
+record gives the measured area. The outline is fixed at RTL freeze.
 
 ======================  ========================  ==========================================
 Item                    Planned figure            Derivation
@@ -590,18 +594,23 @@ was. Synthesis of the frozen RTL at ``HISTORY_DEPTH`` 8 gave 51,716 cells
 after the scan swap, so the notch shrank from the planned figure to
 leave the cells 53% of the free core at the start. The class table stays on
 the south edge, since the room above ``bank4`` exceeds 120 um. The outline is
-drawn by ``flow/2_floorplan.tcl`` from these sizes; the figures below are read
-from the floorplan's DEF.
+drawn by ``flow/2_floorplan.tcl`` from these sizes. The figures below are
+computed from the die polygon and the rows of the final DEF of the clean
+build behind run s4. Note that sign-off's ``die_area_um2`` and
+``core_area_um2`` measure the bounding boxes.
 
 ======================  ==========================================
 Item                    Fixed figure
 ======================  ==========================================
-die, bounding box       3,448.32 x 1,538.46 um
-die area (L-shaped)     5.3051 mm2
-core, bounding box      3,428.16 x 1,515.78 um
-core area (L-shaped)    5.1963 mm2
+die, bounding box       3,448.32 x 1,538.46 um, 5.3051 mm2
 notch (die)             1,714.08 x 336.42 um, x from 1,734.24 um, y from 1,202.04 um
-utilization             55.1% of the free L-shaped core after detailed placement (run s1)
+die area (L-shaped)     4.7285 mm2, the bounding box less the notch
+core, bounding box      3,428.16 x 1,515.78 um, 5.1963 mm2
+core notch              1,714.08 x 336.42 um, corner at (1,724.16, 1,190.70) um
+core area (L-shaped)    4.6197 mm2
+macros                  2.7221 mm2
+free L-shaped core      1.8976 mm2, the L-shaped core less the macros
+utilization             55.1% of the free L-shaped core after detailed placement (runs s1 to s4)
 ======================  ==========================================
 
 Power grid

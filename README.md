@@ -15,10 +15,12 @@ SRAM.
 The whole sign-off passes (`SIGNOFF PASS`, 30 checks, run s4 by `make
 signoff` at commit `4fab9bf`, on a layout built from a clean checkout of
 `b1a9b31` and identical to that of run s3). The RTL is frozen at commit
-`db2c019` and the outline with it: a die of 3,448.32 x 1,538.46 um with a notch of 1,714.08 x 336.42 um at
-the north-east corner, and a core of 3,428.16 x 1,515.78 um (5.1963 mm2,
-L-shaped). The one later RTL change (`ba962f0`) bounds the memory wrappers'
-simulation assertions and leaves synthesis untouched.
+`db2c019` and the outline with it: a die of 3,448.32 x 1,538.46 um less a
+notch of 1,714.08 x 336.42 um at the north-east corner (4.7285 mm2, against
+5.3051 mm2 for the bounding box), and a core of 3,428.16 x 1,515.78 um less
+the same notch (4.6197 mm2, against 5.1963 mm2). The one later RTL change
+(`ba962f0`) bounds the memory wrappers' simulation assertions and leaves
+synthesis untouched.
 
 The table below compares the specification's targets with the last
 measurements, each with the run that made it (run records in
