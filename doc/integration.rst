@@ -30,12 +30,12 @@ clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
 (``12_eco`` clock report, run s3) they are:
 
-======  ===============  ================
+======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
-======  ===============  ================
+======  ================  ================
 clk     1.956             0.883
 aclk    1.897             0.810
-======  ===============  ================
+======  ================  ================
 
 There is no asynchronous clock and no data synchronizer in the block.
 

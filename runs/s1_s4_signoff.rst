@@ -1,5 +1,5 @@
 Whole sign-off on the frozen RTL (s1 to s4)
-==========================================
+===========================================
 
 These runs took the frozen RTL (``db2c019``) from a clean build folder through
 synthesis, the layout flow and the hand-off views, then ran the whole
