@@ -129,7 +129,7 @@ doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl
 # Sign-off from a clean checkout: every level to GDS and the views, then the
 # sign-off checks and the project's own checks that exist. Scan and power
 # take the final design, the floorplan check its placed one.
-OWN_CHECKS := scan-sim xcheck power-ratios power-ratios-held check-floorplan check-power-sources
+OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources
 OWN_CHECK_FILES := SCAN_NETLIST=$(RESULT_DIR)/final.v \
 	POWER_NETLIST=$(RESULT_DIR)/final.v POWER_DEF=$(RESULT_DIR)/final.def POWER_SPEF=$(RESULT_DIR)/final.spef
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
@@ -146,7 +146,7 @@ signoff: $(RESULT_DIR)/final.gds views
 # Continuous integration: the model's own tests and its cases, the bench and
 # its mutants, the flow through detailed placement with its checks, the
 # equivalence of the placed netlist and the early sign-off on the placed DEF
-CI_STEPS := ci-model ci-bench place equiv early check-floorplan check-power-sources
+CI_STEPS := ci-model ci-bench clock-gate-check place equiv early check-floorplan check-power-sources
 CI_DIR := $(BUILD_DIR)/ci
 .PHONY: ci ci-model ci-bench
 ci:
