@@ -167,9 +167,9 @@ The bench drives random bits into every field that the design must ignore:
 the fields of a lane whose valid is low, the window number of a lane without
 ``first``, the payload of an AXI channel whose valid is low, the BIST inputs
 outside a request and ``scan_in``. With ``+hold_idle_payloads`` these fields
-keep their values instead, as the power runs need. A run fails when no beat is accepted and no
-mark, AXI answer or BIST request is seen for 50,000 cycles, and when it
-outlasts its overall watchdog.
+keep their values instead, which gives the power runs' second figure. A run
+fails when no beat is accepted and no mark, AXI answer or BIST request is seen
+for 50,000 cycles, and when it outlasts its overall watchdog.
 
 Each memory wrapper asserts the datasheet's BIST rule, which allows no access
 in the cycle before and the cycle after ``A_BIST_EN`` changes. The BIST
@@ -495,12 +495,14 @@ Power ratios
 
 The bench's ``workload``, ``one_line`` and ``idle`` runs go on the netlist
 with the kit's cell models, each under ``tb/power_window.sv``, which holds the
-bench as it is. The three runs get ``+hold_idle_payloads`` (``POWER_PLUSARGS``),
-because the power targets assume sources that hold an idle bus. Random bits on
-the ignored fields reach the data pins of the port registers, whose clocks are
-gated, and the input nets. On s3's final netlist they raised idle from 8.5% to
-17.0% and one line from 39.5% to 45.3% of full load. Each run first goes
-through whole and must pass. Its
+bench as it is, with a new random value on every ignored field in every
+cycle. ``make power-ratios-held`` repeats the three runs with
+``+hold_idle_payloads`` into ``build/verify/power_held`` for the second
+figure. Before the ports were isolated, random bits on the ignored fields
+reached the data pins of the port registers, whose clocks are gated, and the
+input buffers and their nets: on s3's final netlist they raised idle from
+8.5% to 17.0% and one line from 39.5% to 45.3% of full load. Each run first
+goes through whole and must pass. Its
 ``FIGURE power_from_ns`` and ``power_to_ns`` lines give the power window, which
 the case's ``phases.hex`` sets. The run is then repeated and stopped at the
 window's end, and the simulator writes the activity of ``dut`` from the
@@ -518,7 +520,13 @@ wires from placement or reads ``POWER_SPEF`` when it is given, and reports
 power with the activity. Standard-cell power is the total less the macros'.
 ``scripts/power_ratios.py`` divides the idle and one-line figures by full
 load, and fails when a ratio is over its limit or when more than 5% of the
-pins have no activity.
+pins have no activity. The timer also writes every cell's power into
+``RUN.cells``, and ``scripts/power_units.py`` sums it by class (clock tree,
+clock gates, sequential, combinational) and by unit into ``units.txt``. A
+clock buffer counts with the unit of the clock gate at the root of its
+branch, or with the trunk, and a gate that synthesis named counts with the
+unit of the first named cell that it drives. The script stops on a line that
+it cannot read.
 
 .. list-table::
    :header-rows: 1
