@@ -34,30 +34,21 @@ proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 # Outline
 # The west half holds two banks on each long edge with the channel between.
 # The east half holds bank 4 and the class table on the south edge, with the
-# notch above them; the notch's height follows from the utilization.
+# notch above them.
 set half_width [expr {2 * $bank_width + $macro_spacing}]
 set core_width [snap [expr {2 * $half_width + $pin_gap}] $site_width]
 set core_height [snap [expr {2 * $bank_height + $channel_west}] $row_height]
-set free_area [expr {$area / $utilization}]
-set notch_width [snap [expr {$core_width / 2}] $site_width]
-set table_on_end 0
-set notch_height [expr {($core_width * $core_height - $macro_area - $free_area) / $notch_width}]
+# The notch was sized at RTL freeze, to give the cells 53% of the free core at
+# the start, and is fixed since, so that the chip keeps the block's outline.
+# The class table stays on the south edge below it.
+lassign $notch_size notch_width notch_height
 set channel_east [expr {$core_height - $notch_height - $bank_height}]
-if {$channel_east < $least_channel_east} {
-    # The class table stands on end at the east end, its pins facing west,
-    # which shortens the east half by the table's length.
-    set table_on_end 1
-    set core_width [snap [expr {$half_width + $pin_gap + $bank_width + $macro_spacing + $table_height}] $site_width]
-    set notch_width [snap [expr {$core_width - $half_width - $pin_gap / 2}] $site_width]
-    set notch_height [expr {($core_width * $core_height - $macro_area - $free_area) / $notch_width}]
-}
-set notch_height [expr {floor($notch_height / $row_height) * $row_height}]
-set notch_limit [expr {$core_height - $bank_height - $keepout_pins - ($table_on_end ? $table_width - $bank_height : 0)}]
-if {$notch_height > $notch_limit} {
-    puts "Warning: the notch is held to [format %.1f $notch_limit] um, so utilization falls below target"
-    set notch_height [expr {floor($notch_limit / $row_height) * $row_height}]
-}
-if {$notch_height < 0} { error "no room for a notch: the cells need [format %.0f $free_area] um2" }
+if {$channel_east < $least_channel_east} { error "the fixed notch leaves [format %.1f $channel_east] um above bank 4" }
+if {abs($notch_width - [snap [expr {$core_width / 2}] $site_width]) > 1e-6} { error "the fixed notch no longer spans the east half" }
+set start_utilization [expr {$area / ($core_width * $core_height - $macro_area - $notch_width * $notch_height)}]
+puts [format "Floorplan: the cells take %.1f%% of the free core at the start" [expr {100 * $start_utilization}]]
+lassign $utilization_band least most
+if {$start_utilization < $least || $start_utilization > $most} { error "utilization at the start is outside $utilization_band" }
 
 # The core starts on the site grid, so that rows end exactly at the notch.
 set x0 [snap $core_margin $site_width]
@@ -74,8 +65,8 @@ set core_outline [list $x0 $y0 $x1 $y0 $x1 $notch_y $notch_x $notch_y $notch_x $
 set die_outline [list 0 0 $die_x 0 $die_x $corner_y $corner_x $corner_y $corner_x $die_y 0 $die_y]
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site $site
 
-puts [format "Floorplan: cells %.0f um2, core %.1f x %.1f um, notch %.1f x %.1f um, class table %s" \
-    $area $core_width $core_height $notch_width $notch_height [expr {$table_on_end ? "on end" : "on the south edge"}]]
+puts [format "Floorplan: cells %.0f um2, core %.1f x %.1f um, notch %.1f x %.1f um" \
+    $area $core_width $core_height $notch_width $notch_height]
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -100,11 +91,7 @@ place [lindex $bank_list 2] $x0 $y0 MX
 place [lindex $bank_list 3] $second $y0 MX
 set east [expr {$x0 + $half_width + $pin_gap}]
 place [lindex $bank_list 4] $east $y0 MX
-if {$table_on_end} {
-    place $table [expr {$x1 - $table_height}] $y0 R90
-} else {
-    place $table [expr {$east + $bank_width + $macro_spacing}] $y0 MX
-}
+place $table [expr {$east + $bank_width + $macro_spacing}] $y0 MX
 
 # Keep-outs on every side, set apart for the pin side
 proc keepout {inst} {

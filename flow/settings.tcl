@@ -26,8 +26,9 @@ set site CoreSite
 # Floorplan
 # Utilization is the standard-cell area after the scan swap over the L-shaped
 # core less the macros.
-set utilization 0.53
+# The core's notch is fixed, width by height in um.
 set utilization_band {0.50 0.58}
+set notch_size {1714.08 336.42}
 set channel_west 260.0
 set pin_gap 250.0
 set keepout_blind 10.0
