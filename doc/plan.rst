@@ -504,13 +504,27 @@ unit near the root, enabled by a registered busy bit, stops whole subtrees at
 idle. Below it, fine gates serve line groups, pipeline stages (enabled by the
 previous stage's valid), bank input registers (by a grant) and capture
 registers (by the read one edge earlier). Port input registers are gated by
-their own valid. In ``bist_port`` only the sequencing and enable registers run
-ungated, because they must follow ``bist_en`` from power-up. The squarers and
-threshold multipliers get operands masked to zero when idle. Every enable and
-mask comes from a registered valid one stage ahead, since those valid bits sit
-on the critical paths. Power is estimated on the placed design at the first
-clock tree and measured on the final netlist with the bench's workload,
-one_line and idle runs.
+their own valid. The sample input's window table is gated a line at a time,
+each line's 43 bits only in a cycle where one of them changes, which a
+compare of the next state with the present one tells. In ``bist_port`` only
+the sequencing and enable registers run ungated, because they must follow
+``bist_en`` from power-up. The squarers and threshold multipliers get operands
+masked to zero when idle. Inside the units, every other enable and mask comes
+from a registered valid one stage ahead, since those valid bits sit on the
+critical paths.
+
+Every input field that the block ignores is isolated at its pin: a stream
+lane's fields are masked by the lane's valid and its window number also by
+``first``, the AXI payloads by their channel's valid, and the BIST fields
+outside a request. The mask is one AND gate a pin, kept as a net of its own
+in synthesis, which placement puts in the nearest row to the pin in place of
+the port buffer. Repairs may not touch the net from the pin to the gate, so
+hold delays go behind the mask. An idle bus then toggles only the gates'
+input pins, whatever the source leaves on it.
+
+Power is measured on the final netlist with the bench's workload, one_line and
+idle runs, with a new random value on every ignored field in every cycle. The
+breakdown by class and unit is kept with the run records.
 
 Floorplan
 ---------
