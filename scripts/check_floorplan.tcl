@@ -145,7 +145,8 @@ verdict [expr {![llength $misplaced]}] "pins on their interface's edge ([llength
 
 # Scan chains, traced from each scan_in to its scan_out
 # The next link of a chain on a net, through buffers: a scan input, a lockup
-# latch or the gate of a scan output
+# latch or the gate of a scan output. Repair can put a chain's next link
+# behind a flop's whole fanout tree, seen five buffers deep.
 proc load_of {net {depth 0}} {
     set found ""
     foreach iterm [$net getITerms] {
@@ -159,7 +160,7 @@ proc load_of {net {depth 0}} {
             if {$out ne "NULL" && [llength [$out getBTerms]]} { set found $iterm }
         }
     }
-    if {$found ne "" || $depth > 4} { return $found }
+    if {$found ne "" || $depth > 20} { return $found }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
