@@ -355,6 +355,15 @@ narrows by 448 um to about 2,980 um (2:1) and the notch becomes about
 1,266 x 399 um, which leaves the table's 784 um of height room in the east
 arm.
 
+The 45 replica pins sit on the notch's two inner edges, starting 20 um from
+the inner corner: 22 on Metal3 along the vertical edge and 23 on Metal2 and
+Metal4 in turn along the horizontal edge, each on its track. The router treats
+the notch as an obstruction, so a pin that touches the notch's edge counts as
+a short. Each replica pin therefore ends one minimum spacing of its layer
+(0.21 um) short of the edge. No metal of the block can lie in that strip, so
+a chip-level wire that runs along the pin's track from the notch reaches the
+pin by crossing 0.21 um of the block's outline.
+
 Fixed outline
 ~~~~~~~~~~~~~
 

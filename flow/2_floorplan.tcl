@@ -141,7 +141,11 @@ proc ports_of {pattern} {
 
 # Spreads names evenly along a stretch of an edge, alternating the layers.
 # Pins on the notch's inner edges are drawn inside the die by hand, since the
-# pin placer moves pins only to the outer edges.
+# pin placer moves pins only to the outer edges. The router counts the notch
+# as an obstruction, and a pin that touches it is a short, so each such pin
+# stops one spacing of its layer short of the notch's edge. No metal of the
+# block can lie in that strip, so a chip-level wire along the pin's track
+# still reaches the pin from the notch.
 proc spread {names layers edge from to at {inner 0}} {
     global pin_pitch_tracks
     set count [llength $names]
@@ -149,16 +153,20 @@ proc spread {names layers edge from to at {inner 0}} {
     set step [expr {($to - $from) / $count}]
     set least [expr {$pin_pitch_tracks * 0.48 / [llength $layers]}]
     if {$step < $least} { error "[llength $names] pins don't fit in [expr {$to - $from}] um of the $edge edge" }
+    set tech [[ord::get_db] getTech]
     set index 0
     foreach name $names {
         set along [expr {$from + ($index + 0.5) * $step}]
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        if {$inner} {
+            set across [expr {$at - [microns [[$tech findLayer $layer] getSpacing]] - 0.5}]
+        }
         if {$inner && $edge eq "east"} {
             set along [expr {round($along / 0.42) * 0.42}]
-            place_pin -pin_name $name -layer $layer -location [list [expr {$at - 0.5}] $along] -pin_size {1.0 0.2}
+            place_pin -pin_name $name -layer $layer -location [list $across $along] -pin_size {1.0 0.2}
         } elseif {$inner} {
             set along [expr {round($along / 0.48) * 0.48}]
-            place_pin -pin_name $name -layer $layer -location [list $along [expr {$at - 0.5}]] -pin_size {0.2 1.0}
+            place_pin -pin_name $name -layer $layer -location [list $along $across] -pin_size {0.2 1.0}
         } else {
             if {$edge in {west east}} { set location [list $at $along] } else { set location [list $along $at] }
             place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary

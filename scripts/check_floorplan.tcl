@@ -130,12 +130,18 @@ foreach bterm [$block getBTerms] {
     set edge ""
     foreach {pattern side} $pin_groups { if {[string match $pattern $name]} { set edge $side; break } }
     set box [$bterm getBBox]
-    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set tech_layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    set layer [$tech_layer getName]
     switch $edge {
         west  { set ok [expr {[$box xMin] == $die_x0 && [$box yMin] > $y0 && [$box yMax] < $y1}] }
         east  { set ok [expr {[$box xMax] == $die_x1 && [$box yMax] < $corner_y}] }
         south { set ok [expr {[$box yMin] == $die_y0 && [$box xMin] > $bank3_right && [$box xMax] < $bank4_left && $layer in $pin_layers_vertical}] }
-        notch { set ok [expr {([$box xMax] == $corner_x && [$box yMin] >= $corner_y) || ([$box yMax] == $corner_y && [$box xMin] >= $corner_x)}]
+        notch {
+                # The router counts the notch as an obstruction, so these pins end one spacing short of it.
+                set gap [$tech_layer getSpacing]
+                set facing_east [expr {[$box xMax] == $corner_x - $gap && [$box yMin] >= $corner_y && $layer in $pin_layers_horizontal}]
+                set facing_north [expr {[$box yMax] == $corner_y - $gap && [$box xMin] >= $corner_x && $layer in $pin_layers_vertical}]
+                set ok [expr {$facing_east || $facing_north}]
                 set ok [expr {$ok && hypot([$box xMin] - $corner_x, [$box yMin] - $corner_y) < 300 * $unit}] }
         default { set ok 0 }
     }
