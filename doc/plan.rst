@@ -355,6 +355,14 @@ narrows by 448 um to about 2,980 um (2:1) and the notch becomes about
 1,266 x 399 um, which leaves the table's 784 um of height room in the east
 arm.
 
+A soft placement blockage covers the mouth of the gap. It reaches 40 um past
+the gap's sides and below the tops of ``bank3`` and ``bank4``, and 60 um
+above them. The channel's read buses, the BIST nets and the nets of the pin
+logic all turn into the gap there, past the pin-edge corners of the two banks.
+With cells packed into the mouth, global routing found too few tracks at those
+corners and routed the upper layers off their tracks. Global placement keeps
+out of the blockage, while legalization and repair may still put cells in it.
+
 The 45 replica pins sit on the notch's two inner edges, starting 20 um from
 the inner corner: 22 on Metal3 along the vertical edge and 23 on Metal2 and
 Metal4 in turn along the horizontal edge, each on its track. The router treats

@@ -129,6 +129,18 @@ proc keepout {inst} {
 foreach inst [macros] { keepout $inst }
 cut_rows -halo_width_x $keepout_blind -halo_width_y $keepout_pins -row_min_width [expr {$macro_spacing + 1}]
 
+# Mouth of the south pin gap
+# The channel's read buses, the BIST nets and the nets of the pin logic all
+# turn into the gap past the pin-edge corners of bank3 and bank4, so global
+# placement is kept out of that area. The blockage is soft: legalization and
+# repair may still put cells there.
+set bank3 [[lindex $bank_list 3] getBBox]
+set bank4 [[lindex $bank_list 4] getBBox]
+set mouth [odb::dbBlockage_create [block] \
+    [expr {[$bank3 xMax] - [units $mouth_reach]}] [expr {[$bank3 yMax] - [units $mouth_reach]}] \
+    [expr {[$bank4 xMin] + [units $mouth_reach]}] [expr {[$bank3 yMax] + [units $mouth_rise]}]]
+$mouth setSoft
+
 # Pins
 proc ports_of {pattern} {
     set names {}
@@ -180,8 +192,6 @@ foreach {pattern edge} $pin_groups { dict lappend groups $edge {*}[ports_of $pat
 
 set bank2 [[lindex $bank_list 2] getBBox]
 set bank0 [[lindex $bank_list 0] getBBox]
-set bank3 [[lindex $bank_list 3] getBBox]
-set bank4 [[lindex $bank_list 4] getBBox]
 set east_top [microns [expr {max([$bank4 yMax], [[$table getBBox] yMax])}]]
 set margin 20.0
 

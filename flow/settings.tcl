@@ -32,6 +32,10 @@ set channel_west 260.0
 set pin_gap 250.0
 set keepout_blind 10.0
 set keepout_pins 10.0
+# Soft blockage at the mouth of the south pin gap: reach past the gap's sides
+# and below the macros' tops, and rise above them
+set mouth_reach 40.0
+set mouth_rise 60.0
 set macro_spacing [expr {2 * $keepout_blind}]
 set least_channel_east 120.0
 set core_margin 10.0
