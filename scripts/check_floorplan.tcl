@@ -130,12 +130,18 @@ foreach bterm [$block getBTerms] {
     set edge ""
     foreach {pattern side} $pin_groups { if {[string match $pattern $name]} { set edge $side; break } }
     set box [$bterm getBBox]
-    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set tech_layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    set layer [$tech_layer getName]
     switch $edge {
         west  { set ok [expr {[$box xMin] == $die_x0 && [$box yMin] > $y0 && [$box yMax] < $y1}] }
         east  { set ok [expr {[$box xMax] == $die_x1 && [$box yMax] < $corner_y}] }
         south { set ok [expr {[$box yMin] == $die_y0 && [$box xMin] > $bank3_right && [$box xMax] < $bank4_left && $layer in $pin_layers_vertical}] }
-        notch { set ok [expr {([$box xMax] == $corner_x && [$box yMin] >= $corner_y) || ([$box yMax] == $corner_y && [$box xMin] >= $corner_x)}]
+        notch {
+                # The router counts the notch as an obstruction, so these pins end one spacing short of it.
+                set gap [$tech_layer getSpacing]
+                set facing_east [expr {[$box xMax] == $corner_x - $gap && [$box yMin] >= $corner_y && $layer in $pin_layers_horizontal}]
+                set facing_north [expr {[$box yMax] == $corner_y - $gap && [$box xMin] >= $corner_x && $layer in $pin_layers_vertical}]
+                set ok [expr {$facing_east || $facing_north}]
                 set ok [expr {$ok && hypot([$box xMin] - $corner_x, [$box yMin] - $corner_y) < 300 * $unit}] }
         default { set ok 0 }
     }
@@ -145,7 +151,8 @@ verdict [expr {![llength $misplaced]}] "pins on their interface's edge ([llength
 
 # Scan chains, traced from each scan_in to its scan_out
 # The next link of a chain on a net, through buffers: a scan input, a lockup
-# latch or the gate of a scan output
+# latch or the gate of a scan output. Repair can put a chain's next link
+# behind a flop's whole fanout tree, seen five buffers deep.
 proc load_of {net {depth 0}} {
     set found ""
     foreach iterm [$net getITerms] {
@@ -159,7 +166,7 @@ proc load_of {net {depth 0}} {
             if {$out ne "NULL" && [llength [$out getBTerms]]} { set found $iterm }
         }
     }
-    if {$found ne "" || $depth > 4} { return $found }
+    if {$found ne "" || $depth > 20} { return $found }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
