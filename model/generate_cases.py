@@ -380,6 +380,11 @@ def lag_limit(folder):
     # the very beat that reopens its first word and comes in bursts of 32
     # samples, so the input waits on it. Window 1's replica starts one beat
     # after its limit and is late. Window 2 follows at a lag of 500.
+    #
+    # Then line 2 on both lanes, one sample behind, so that lane 1 opens each
+    # of its words. Window 2 gets no replica and turns late at sample 2,048
+    # of window 3, which ends the case still open. Nothing else may retire
+    # window 2, or a missed late retirement would close it all the same.
     rng = random.Random(1605)
     plan = LinePlan(0)
     contents = []
@@ -390,16 +395,26 @@ def lag_limit(folder):
     plan.replica_window(0, contents[0], pin="exact")
     plan.replica_window(1, contents[1], pin="late", count=64)
     plan.replica_window(2, contents[2], 500)
-    order_in = [0] * len(plan.input)
+
+    rng_late = random.Random(1610)
+    plan_late = LinePlan(2)
+    plan_late.junk(1, rng_late)
+    plan_late.window(2, noise_window(rng_late)[0])
+    plan_late.window(3, noise_window(rng_late)[0][:WINDOW // 4 + 64], first=False)
+
+    order_in = [0] * len(plan.input) + [2] * len(plan_late.input)
     order_replica = [0] * len(plan.replica)
     window0 = WINDOW // 2
 
     def replica_gap(beat):
         return 48 if beat < window0 and beat % 16 == 0 and beat else 0
 
-    beats_in, beats_replica, _, _ = assemble(
-        [plan], order_in, lambda beat: 0, order_replica, replica_gap)
-    writes = class_table_writes(rng, [0]) + enables([0])
+    beats_in, beats_replica, where_in, _ = assemble(
+        [plan, plan_late], order_in, lambda beat: 0, order_replica, replica_gap)
+    reopen = plan_late.reopen_index(0)
+    if where_in[(2, reopen - 1)] != where_in[(2, reopen)]:
+        raise ValueError("line 2 reopens window 2 on lane 0")
+    writes = class_table_writes(rng, [0]) + enables([0, 2])
     return write_case(folder, beats_in, beats_replica, writes)
 
 
