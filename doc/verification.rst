@@ -239,7 +239,11 @@ Cases
        replica comes in bursts of 32 samples with 48 idle cycles, so the input
        waits on it. Window 1's replica starts one beat after its limit and is
        late, closing behind window 0's ``last``. Window 2 follows at a lag of
-       500.
+       500. Then line 2 runs one sample behind on both lanes, so that lane 1
+       opens each of its words. Its window 2 gets no replica and turns late at
+       sample 2,048 of window 3, which is still open when the case ends. No
+       later replica ``first`` or reuse of the number is there to retire
+       window 2 in its place.
    * - ``prefetch``
      - Line 0's replica takes both lanes for a whole window while line 1's
        window ends and becomes due, with the input at two a cycle (line 0 on
@@ -326,10 +330,10 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 768
      - 1.5 MB
    * - ``lag_limit``
-     - 28,625
-     - 26
+     - 29,675
+     - 27
      - 512
-     - 0.5 MB
+     - 0.7 MB
    * - ``prefetch``
      - 59,269
      - 269
@@ -357,14 +361,45 @@ Mutation check
 Sign-off's mutation check builds the bench on a netlist that holds every
 drawn mutant and runs the twelve runs on each mutant until one fails. Each
 mutant that survives gets a better test, and the design is never changed to
-remove one. The run of ``signoff run signoff/impulse_detector.toml --only
-mutants`` in run s4 (commit ``4fab9bf``) caught 28 of the 30 mutants drawn from the
-whole design and all 20 control mutants (one control mutant, which touches
-only the scan input of a bank's BIST enable, was set aside by rule and
-redrawn). The run before the prefetch case was extended caught 27 of 30 and
-18 of 20. A repeat at commit ``3262ad0`` (``--only
-lock,design,bench,coverage,mutants``), which adds the clock gate check to our
-own runs only, gave the same counts and the same two survivors.
+remove one. The mutants are drawn from the design, so a change of the RTL
+gives a new draw.
+
+The run of ``signoff run signoff/impulse_detector.toml --only mutants`` in run
+s4 (commit ``4fab9bf``) caught 28 of the 30 mutants drawn from the whole
+design and all 20 control mutants. The run before the prefetch case was
+extended caught 27 of 30 and 18 of 20. A repeat at commit ``3262ad0``
+(``--only lock,design,bench,coverage,mutants``), which adds the clock gate
+check to our own runs only, gave the same counts and the same two survivors.
+
+Since commit ``2fd200a`` the sample input's window table is clocked a line at
+a time, and the draw on that RTL left mutant 26 as a new survivor. The
+``lag_limit`` case was extended for it. Both runs below are ``--only
+lock,design,bench,coverage,mutants`` on four jobs, with the same RTL and the
+same draw. In each, control mutant 100, which touches only the scan input of
+a bank's BIST enable, was set aside by rule and redrawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 16 24
+
+   * - commit
+     - cases
+     - drawn mutants caught
+     - control mutants caught
+     - survivors
+   * - ``fab2061``
+     - as in run s4
+     - 27 of 30
+     - 20 of 20
+     - 4, 9, 26
+   * - ``3b4d731``
+     - ``lag_limit`` extended
+     - 28 of 30
+     - 20 of 20
+     - 4, 9
+
+Mutants 22, 92 and 95 of this draw are mutants 22, 92 and 96 of run s4, and
+at ``3b4d731`` they fail with the same messages as there.
 
 .. list-table::
    :header-rows: 1
@@ -385,12 +420,27 @@ own runs only, gave the same counts and the same two survivors.
        window 0 while slot 1 holds the cut window's last word, which the
        new window is then paired with (``line 3: erase message 70 is (start
        0 length 16 ...), expected (start 2416 length 32 ...)``).
-   * - 96
+   * - 95 (96 in run s4)
      - line 2's window tag of buffer slot 2 follows the fetch target
      - Caught by ``prefetch``. At the second cut on line 2 the fetch has
        already moved to the next window, so the old word in slot 2 is taken
        as the new window's first word (``line 2: erase message 57 is (start
        0 length 16 ...), expected (start 6224 length 32 ...)``).
+   * - 26
+     - line 2's late check on lane 1 takes window 2 as started, so lane 1
+       opening that window's first word again does not retire it
+     - Caught by ``lag_limit`` since ``3b4d731``. Sign-off names the logic
+       of ``line_table[0].following``, the first register that the forced
+       net reaches, but the net is line 2's for lane 1. Before, no run had
+       a window 2 of line 2 turn late. The late windows were line 0's window
+       1 in ``lag_limit``, whose first word lane 0 opens again, and line 1's
+       window 1 in ``stall_order``. Now window 2 of line 2 turns late on lane
+       1, and the mutant never closes it (``LATE of line 2 (019c) reads
+       00000000, expected 00000001`` and ``line 2: 1 expected erase messages
+       never arrived``). A later replica ``first`` of the line or a new
+       window 2 would retire it with the same closing message, so the case
+       has neither. With line 2's words opened on lane 0, or the same windows
+       on line 0, the mutant passed.
    * - 4
      - ``four_valid`` of line 1 in the energy unit is not reset
      - No legal input shows it. The register is loaded from the block number
@@ -404,9 +454,9 @@ own runs only, gave the same counts and the same two survivors.
      - the test enable of the AXI write data gate is inverted, so
        ``wdata_q`` loads at every ``aclk`` edge
      - Caught by our clock gate check, which sign-off's bench cannot carry,
-       so it still survives there (run at ``3262ad0``). On a copy of the RTL
-       with this change the ``workload`` run of ``make clock-gate-check``
-       fails at 28.305 ns (``u_axi_slave.wdata_gate.gate.quiet_check: gated
+       so it still survives there (runs at ``3262ad0`` and ``3b4d731``). On
+       a copy of the RTL with this change the ``workload`` run of ``make
+       clock-gate-check`` fails at 28.305 ns (``u_axi_slave.wdata_gate.gate.quiet_check: gated
        clock rose at 28.305 ns with its enable and scan_en low``). At the
        ports no AXI master that keeps to the protocol shows it.
        ``axi_wready`` rises at the edge ``u`` after ``wvalid_q`` held a high
