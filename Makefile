@@ -105,10 +105,18 @@ $(VIEW_DIR)/$(DESIGN)_views.sdc: $(FUNC_SDC)
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(VIEW_DIR)/$(DESIGN)_views.sdc \
 		flow/views.tcl $(FLOW_COMMON) $(SCENE_COMMON)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_views.sdc \
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_views.sdc VIEW_ABSTRACT=$(ROUTER_ABSTRACT) \
 		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 
-$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN)_slow.lib
+ROUTER_ABSTRACT := $(RESULT_DIR)/final_abstract.lef
+$(ROUTER_ABSTRACT) $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN)_slow.lib
+
+# The router's abstract gives the bounding box as outline and obstruction on
+# every layer. The chip gets the L-shaped outline from the DEF, obstructions
+# on the signal layers only, and each pin cut out to the edge.
+ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+$(VIEW_DIR)/$(DESIGN).lef: $(ROUTER_ABSTRACT) $(RESULT_DIR)/final.def scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py --lef $< --def $(RESULT_DIR)/final.def --layers "$(ABSTRACT_LAYERS)" -o $@
 
 $(VIEW_DIR)/$(DESIGN).gds: $(RESULT_DIR)/final.gds
 	@mkdir -p $(@D)

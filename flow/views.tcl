@@ -25,6 +25,6 @@ write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.l
 report_checks -path_delay min_max -format end -group_path_count 3
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT)
     write_sdc $view_dir/$design.sdc
 }
