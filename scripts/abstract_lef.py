@@ -224,7 +224,7 @@ def main():
                     raise InputError(f"pin {name} stands more than {args.reach} um from the outline")
                 holes[layer].append(found[0])
                 gaps += found[1] > 0
-    except InputError as error:
+    except (InputError, OSError) as error:
         print(f"abstract_lef: {error}", file=sys.stderr)
         return 1
 
