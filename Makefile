@@ -118,14 +118,19 @@ ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 $(VIEW_DIR)/$(DESIGN).lef: $(ROUTER_ABSTRACT) $(RESULT_DIR)/final.def scripts/abstract_lef.py
 	python3 scripts/abstract_lef.py --lef $< --def $(RESULT_DIR)/final.def --layers "$(ABSTRACT_LAYERS)" -o $@
 
-# Every view read back in fresh sessions as the chip would read it
+# Every view read back in fresh sessions as the chip would read it, and the
+# main arcs of the timing views as an rst table
 VIEW_CHECK_DIR := $(RESULT_DIR)/view_check
 VIEW_CHECK_SCRIPTS := scripts/check_views.py scripts/lef_dump.tcl scripts/liberty_arcs.tcl scripts/netlist_timing.tcl
-.PHONY: check-views
+.PHONY: check-views view-arcs
 check-views: $(VIEWS) $(VIEW_CHECK_SCRIPTS)
 	@mkdir -p $(LOG_DIR)
 	$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --design $(DESIGN) --work $(VIEW_CHECK_DIR) \
 		--map $(PLATFORM_DIR)/sg13g2.map 2>&1 | tee $(LOG_DIR)/check_views.log
+
+view-arcs: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) scripts/view_arcs.py scripts/liberty_arcs.tcl
+	python3 scripts/view_arcs.py --work $(RESULT_DIR)/view_arcs \
+		$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 
 $(VIEW_DIR)/$(DESIGN).gds: $(RESULT_DIR)/final.gds
 	@mkdir -p $(@D)
