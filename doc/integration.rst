@@ -218,3 +218,47 @@ netlist        final Verilog netlist, scan inserted
 SDC            ``func`` and ``shift`` modes, port budgets and exceptions
 SPEF           parasitics of the routed block at the slow and fast corners
 =============  ============================================================
+
+The abstract is written from the router's abstract and the final DEF. Its
+``SIZE`` is the bounding box, and the L-shaped die is given as a polygon on
+the ``OVERLAP`` layer, so the chip can place the transform engine in the
+notch. Metal1 to TopMetal1 are obstructed over the whole L except at the pins.
+Each signal pin is cut out of the obstruction on its layer and the cut is
+drawn out to the nearest die edge, so a pin that stops short of the edge can
+still be reached from outside. The supply straps are cut out as drawn. The
+abstract has no shape on TopMetal2.
+
+``make check-views`` reads every view back in fresh sessions, as the chip
+would, and fails on any miss. It reads the LEF in OpenROAD with the flow
+platform's technology LEF, each Liberty model in OpenSTA inside a
+one-instance wrapper, the netlist with the SDC and SPEF in OpenSTA at both corners, and the GDS in
+KLayout. It checks that every port of the netlist is a pin on its planned
+edge and layer, that the outline has the notch, that the obstructions follow
+the L and leave every pin open to its edge, and that nothing lies on
+TopMetal2. In the timing views, every check that the netlist makes at a port
+must have its arc, and each fast clock-to-output arc must be below 0.8 of its
+slow one, which catches a fast model written with slow values. The netlist
+must link without a missing cell, the SDC must read without a message, and
+the SPEF must annotate every driver. In the GDS, the top cell must hold the
+six macros and every standard cell of the netlist with their layouts, and no
+TopMetal2 shape.
+
+Some ports have no full set of arcs in the Liberty models, because the
+functional constraints leave them untimed. The check takes each reason from
+the netlist's own timing.
+
+========================================  ==============  =============================================
+Ports                                     Arcs            Reason
+========================================  ==============  =============================================
+``clk``, ``aclk``                         clock pin only  clocks
+``scan_mode``, ``scan_en``, ``scan_in``   none            held at 0 by case analysis in functional mode
+``scan_out``                              none            constant 0 in functional mode
+``rst_n``, ``aresetn``                    setup only      asynchronous, hold left out at the pin
+``axi_araddr[1:0]``, ``axi_awaddr[1:0]``  none            unloaded, since the AXI slave ignores them
+========================================  ==============  =============================================
+
+``make view-arcs`` prints the main arcs of both models as a table: setup and
+hold, worst over the sample, replica, AXI and BIST inputs, and the range of
+clock to output at the marks, the stream readies and the AXI outputs. The
+values are timed with the drivers given under Clocks and Pins and a 20 fF
+load on every output.
