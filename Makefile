@@ -105,10 +105,32 @@ $(VIEW_DIR)/$(DESIGN)_views.sdc: $(FUNC_SDC)
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(VIEW_DIR)/$(DESIGN)_views.sdc \
 		flow/views.tcl $(FLOW_COMMON) $(SCENE_COMMON)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_views.sdc \
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_views.sdc VIEW_ABSTRACT=$(ROUTER_ABSTRACT) \
 		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 
-$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN)_slow.lib
+ROUTER_ABSTRACT := $(RESULT_DIR)/final_abstract.lef
+$(ROUTER_ABSTRACT) $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN)_slow.lib
+
+# The router's abstract gives the bounding box as outline and obstruction on
+# every layer. The chip gets the L-shaped outline from the DEF, obstructions
+# on the signal layers only, and each pin cut out to the edge.
+ABSTRACT_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+$(VIEW_DIR)/$(DESIGN).lef: $(ROUTER_ABSTRACT) $(RESULT_DIR)/final.def scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py --lef $< --def $(RESULT_DIR)/final.def --layers "$(ABSTRACT_LAYERS)" -o $@
+
+# Every view read back in fresh sessions as the chip would read it, and the
+# main arcs of the timing views as an rst table
+VIEW_CHECK_DIR := $(RESULT_DIR)/view_check
+VIEW_CHECK_SCRIPTS := scripts/check_views.py scripts/lef_dump.tcl scripts/liberty_arcs.tcl scripts/netlist_timing.tcl
+.PHONY: check-views view-arcs
+check-views: $(VIEWS) $(VIEW_CHECK_SCRIPTS)
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --design $(DESIGN) --work $(VIEW_CHECK_DIR) \
+		--map $(PLATFORM_DIR)/sg13g2.map 2>&1 | tee $(LOG_DIR)/check_views.log
+
+view-arcs: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) scripts/view_arcs.py scripts/liberty_arcs.tcl
+	python3 scripts/view_arcs.py --work $(RESULT_DIR)/view_arcs \
+		$(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 
 $(VIEW_DIR)/$(DESIGN).gds: $(RESULT_DIR)/final.gds
 	@mkdir -p $(@D)
