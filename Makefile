@@ -165,6 +165,16 @@ signoff: $(RESULT_DIR)/final.gds views
 	test -z "$$failed" || echo "Own checks failed:$$failed"; \
 	test $$verdict -eq 0 -a -z "$$failed"
 
+# Sign-off's DRC with the kit's extra rules, which the configuration leaves
+# out at this size because they take about an hour on one core
+DRC_EXTRA_CONFIG := $(BUILD_DIR)/signoff/drc_extra.toml
+.PHONY: drc-extra
+drc-extra: $(RESULT_DIR)/final.gds
+	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a name = "$(DESIGN)"' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
+	grep -q '^extra_rules = true' $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(THREADS) --out $(BUILD_DIR)/signoff/drc_extra
+
 # Continuous integration: the model's own tests and its cases, the bench and
 # its mutants, the flow through detailed placement with its checks, the
 # equivalence of the placed netlist and the early sign-off on the placed DEF

@@ -103,16 +103,18 @@ Size
 The block implementation specification estimates about 30,000 standard
 cells, which the plan takes as 0.68 mm2 of cells (see Floorplan). The locked
 limits set the planned size to 60,000 cells, twice the estimate, as a ceiling,
-and sign-off's size check allows up to 1.5 times that. Synthesis of the frozen
-RTL gives 51,710 standard cells and the six macros, 51,716 in all (run s4).
-That is 1.7 times the estimate and well inside the ceiling. The cells take
-0.862 mm2, only 27% more than the estimate, because the average cell is
-16.7 um2 against the 22.7 um2 that the estimate implies. The 9,664 flip-flops
-alone take 0.473 mm2.
+and sign-off's size check allows up to 1.5 times that. Synthesis of the RTL
+frozen at ``db2c019`` gave 51,710 standard cells and the six macros, 51,716 in
+all (run s4). The port isolation and the window table's gating added 1,163
+cells, for 52,873 standard cells (run s5). That is 1.8 times the estimate and
+well inside the ceiling. The cells take 0.873 mm2, only 28% more than the
+estimate, because the average cell is 16.5 um2 against the 22.7 um2 that the
+estimate implies. The 9,664 flip-flops alone take 0.473 mm2.
 
 The table gives each unit at the first synthesis of the whole RTL (commit
-``5ea8e68``, ``HISTORY_DEPTH`` 16) and at the frozen RTL (commit ``ba962f0``,
-whose netlist is that of run s4). ``make unit-size`` prints it from the
+``5ea8e68``, ``HISTORY_DEPTH`` 16) and at the last RTL (commit ``2fd200a``,
+which isolated the input ports and gates the window table a line at a time,
+and whose netlist is that of run s5). ``make unit-size`` prints it from the
 synthesized netlists named in ``UNIT_NETLISTS``. Synthesis keeps unit names
 only on registers and clock gates, so every other gate is counted with the
 units of the cells that it drives, and shared evenly where it drives several.
@@ -129,121 +131,121 @@ another way, so its figures by unit differ from these.
      - 5ea8e68 cells
      - 5ea8e68 flip-flops
      - 5ea8e68 area (um2)
-     - s4 (ba962f0) cells
-     - s4 (ba962f0) flip-flops
-     - s4 (ba962f0) area (um2)
+     - 2fd200a cells
+     - 2fd200a flip-flops
+     - 2fd200a area (um2)
    * - u_detector
      - 16,249
      - 1,562
      - 209,098
-     - 15,327
+     - 15,514
      - 1,691
-     - 206,214
+     - 207,581
    * - u_energy_unit
      - 12,910
      - 2,516
      - 214,236
-     - 6,418
+     - 6,456
      - 1,620
-     - 125,145
+     - 125,576
    * - u_sample_in
      - 10,087
      - 1,602
      - 155,166
-     - 9,227
+     - 9,925
      - 2,332
-     - 177,401
+     - 183,757
    * - u_delay_line
      - 7,172
      - 1,357
      - 121,162
-     - 5,676
+     - 5,619
      - 1,378
-     - 107,991
+     - 107,708
    * - u_error_unit
      - 5,044
      - 256
      - 59,239
-     - 4,106
+     - 4,142
      - 257
-     - 48,949
+     - 49,841
    * - u_registers
      - 3,226
      - 585
      - 53,668
-     - 3,264
+     - 3,241
      - 585
-     - 53,831
+     - 53,835
    * - u_marker
      - 1,653
      - 334
      - 27,916
-     - 1,608
+     - 1,611
      - 334
-     - 27,603
+     - 27,730
    * - u_replica_in
      - 1,525
      - 158
      - 20,503
-     - 994
+     - 1,088
      - 159
-     - 15,502
+     - 16,352
    * - bank1
      - 1,005
      - 142
      - 15,184
-     - 741
+     - 742
      - 142
-     - 12,608
+     - 12,518
    * - bank4
      - 928
      - 142
      - 14,423
-     - 768
+     - 761
      - 142
-     - 12,840
+     - 12,700
    * - bank3
      - 922
      - 142
      - 14,296
-     - 760
+     - 754
      - 142
-     - 12,792
+     - 12,630
    * - bank2
      - 900
      - 142
      - 14,056
-     - 761
+     - 751
      - 142
-     - 12,835
+     - 12,619
    * - bank0
      - 869
      - 142
      - 13,843
-     - 751
+     - 725
      - 142
-     - 12,663
+     - 12,371
    * - u_bist_port
      - 553
      - 225
      - 14,471
-     - 556
+     - 717
      - 225
-     - 14,387
+     - 15,954
    * - u_axi_slave
      - 498
      - 160
      - 10,805
-     - 493
+     - 566
      - 160
-     - 10,783
+     - 11,375
    * - class_table
      - 242
      - 205
      - 10,392
-     - 242
+     - 243
      - 205
-     - 10,395
+     - 10,399
    * - axi_reset_sync
      - 2
      - 2
@@ -264,14 +266,14 @@ another way, so its figures by unit differ from these.
      - 273
      - 14
      - 4
-     - 274
+     - 275
    * - standard cells
      - 63,802
      - 9,678
      - 968,926
-     - 51,710
+     - 52,873
      - 9,664
-     - 862,408
+     - 873,417
    * - macros, not in the total
      - 6
      -
@@ -283,7 +285,7 @@ another way, so its figures by unit differ from these.
 The plan carries the estimate as a total only, so each large unit is compared
 here with what it holds.
 
-``detector`` (15,327 cells, 1,691 flip-flops) is the largest unit. Each line
+``detector`` (15,514 cells, 1,691 flip-flops) is the largest unit. Each line
 keeps three 32-bit floors and three 33-bit thresholds, 780 flip-flops for the
 four lines, and the decision stage compares the line's three sums with its
 thresholds, which takes twelve 33-bit comparators. The job pipeline behind the
@@ -293,14 +295,15 @@ multipliers and a shifted compare for the severity. Every stage also selects
 its line's sums, floors and thresholds out of four. None of this depends on
 ``HISTORY_DEPTH``.
 
-``sample_in`` (9,227 cells, 2,332 flip-flops) holds per line a queue of four
+``sample_in`` (9,925 cells, 2,332 flip-flops) holds per line a queue of four
 64-bit words, a 64-bit stage word and a 48-bit packing word, where the plan
 counted a write buffer of two words. With the start table's 12-bit start words
 and the per-line copies of the 32-bit port register, that is 1,792 flip-flops
 of data. The front end's re-pipelining for timing added 730 flip-flops to the
-1,602 of the first synthesis.
+1,602 of the first synthesis, and the port isolation and the window table's
+line gates about 700 cells.
 
-``energy_unit`` (6,418 cells, 1,620 flip-flops) keeps ``HISTORY_DEPTH`` block
+``energy_unit`` (6,456 cells, 1,620 flip-flops) keeps ``HISTORY_DEPTH`` block
 sums of 28 bits per line, 896 flip-flops at a depth of 8, and the block
 accumulators and the 1-, 4- and 8-block sums with their adders. At the first
 synthesis it had twice the history and a hold multiplexer in front of its
@@ -308,13 +311,13 @@ history and sum registers, 12,910 cells in all. Clock gates matched to the
 writes (``00ad833``) removed the multiplexers, and the depth of 8 took 1,114
 cells and 896 flip-flops off the unit.
 
-``delay_line`` (5,676 cells and 1,378 flip-flops, with about 3,000 cells more
+``delay_line`` (5,619 cells and 1,378 flip-flops, with about 2,500 cells more
 in the bank rows) holds the prefetch buffer of four 64-bit words per line,
 1,024 flip-flops. It fills the buffers from the read data of five banks and
 picks each bank's address and write word out of four lines.
 
-``error_unit`` (4,106 cells) squares two 16-bit differences a cycle, in two
-halves over two edges. ``registers`` (3,264 cells) holds twenty saturating
+``error_unit`` (4,142 cells) squares two 16-bit differences a cycle, in two
+halves over two edges. ``registers`` (3,241 cells) holds twenty saturating
 16-bit counters, the 80 bits of ``DETECT`` and the class table's 128-bit write
 staging.
 
