@@ -311,7 +311,7 @@ history and sum registers, 12,910 cells in all. Clock gates matched to the
 writes (``00ad833``) removed the multiplexers, and the depth of 8 took 1,114
 cells and 896 flip-flops off the unit.
 
-``delay_line`` (5,619 cells and 1,378 flip-flops, with about 2,500 cells more
+``delay_line`` (5,619 cells and 1,378 flip-flops, with about 3,000 cells more
 in the bank rows) holds the prefetch buffer of four 64-bit words per line,
 1,024 flip-flops. It fills the buffers from the read data of five banks and
 picks each bank's address and write word out of four lines.
