@@ -8,33 +8,36 @@ estimate_parasitics -placement
 buffer_ports
 
 # Isolated inputs
-# Each payload input drives one masking gate. Its port buffer goes and the
-# gate moves to the nearest row by its pin, so that an idle bus toggles no
-# wire inside the block. The port's net is then kept from repairs, which
-# would otherwise put hold delays ahead of the gate.
-set isolated {}
-foreach bterm [[block] getBTerms] {
-    foreach pattern $isolated_inputs {
-        if {[string match $pattern [$bterm getName]]} { lappend isolated $bterm; break }
-    }
-}
-set port_buffers {}
-foreach bterm $isolated {
-    set loads [[$bterm getNet] getITerms]
-    if {[llength $loads] != 1} continue
-    set buffer [[lindex $loads 0] getInst]
-    if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} { lappend port_buffers [$buffer getName] }
-}
-if {[llength $port_buffers]} { remove_buffers {*}$port_buffers }
-
+# Each payload input drives one masking gate through its port buffer. The
+# gate moves to the nearest row by its pin, beside the buffer, so that an idle
+# bus toggles no long wire inside the block. The buffer and both its nets are
+# then kept from repairs, which would otherwise resize the buffer into a delay
+# cell or put hold delays ahead of the gate.
 set rows {}
 foreach row [[block] getRows] { lappend rows [$row getBBox] }
 set moved 0
-foreach bterm $isolated {
+foreach bterm [[block] getBTerms] {
+    set isolated 0
+    foreach pattern $isolated_inputs {
+        if {[string match $pattern [$bterm getName]]} { set isolated 1 }
+    }
+    if {!$isolated} continue
     set loads [[$bterm getNet] getITerms]
     if {![llength $loads]} continue
-    if {[llength $loads] != 1} { error "isolated input [$bterm getName] drives [llength $loads] pins" }
-    set gate [[lindex $loads 0] getInst]
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        error "isolated input [$bterm getName] has no port buffer of its own"
+    }
+    set buffered ""
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { set buffered [$iterm getNet] }
+    }
+    set gates [$buffered getITerms]
+    if {[llength $gates] != 2} { error "isolated input [$bterm getName] drives [expr {[llength $gates] - 1}] pins" }
+    foreach iterm $gates {
+        if {[$iterm getInst] ne $buffer} { set gate [$iterm getInst] }
+    }
+
     set pin [$bterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -47,10 +50,11 @@ foreach bterm $isolated {
     }
     $gate setLocation [lindex $best 1] [lindex $best 2]
     $gate setPlacementStatus PLACED
-    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+    set_dont_touch [list [get_nets -of_objects [get_ports [$bterm getName]]] [$buffered getName]]
+    set_dont_touch [$buffer getName]
     incr moved
 }
-puts "Isolated inputs: [llength $port_buffers] port buffers removed, $moved gates moved to their pins"
+puts "Isolated inputs: $moved gates moved beside their port buffers"
 
 repair_design
 
