@@ -32,6 +32,30 @@ foreach port [list $scan_enable $scan_mode] {
 }
 set_mode [lindex $mode_constraints 0]
 repair_design
+
+# The test controls' trees span the die, and later repairs leave their
+# constant nets alone, so every buffer in them becomes the control buffer.
+set strong [[ord::get_db] findMaster $control_buffer]
+set swapped 0
+foreach port [list $scan_enable $scan_mode] {
+    set queue [list [[[block] findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            if {[$inst getMaster] ne $strong} {
+                $inst swapMaster $strong
+                incr swapped
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+            }
+        }
+    }
+}
+puts "Test controls: $swapped buffers made $control_buffer"
 read_mode_constraints
 
 # Buffers at the scan ports
