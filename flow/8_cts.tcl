@@ -33,11 +33,12 @@ foreach port [list $scan_enable $scan_mode] {
 set_mode [lindex $mode_constraints 0]
 repair_design
 
-# The test controls' trees span the die, and later repairs leave their
-# constant nets alone, so every buffer in them becomes the control buffer.
+# The scan_mode tree reaches a few loads across the die, and later repairs
+# leave its constant nets alone, so each of its buffers becomes the control
+# buffer.
 set strong [[ord::get_db] findMaster $control_buffer]
 set swapped 0
-foreach port [list $scan_enable $scan_mode] {
+foreach port [list $scan_mode] {
     set queue [list [[[block] findBTerm $port] getNet]]
     while {[llength $queue]} {
         set net [lindex $queue 0]
