@@ -34,8 +34,8 @@ set_mode [lindex $mode_constraints 0]
 repair_design
 
 # The scan_mode tree reaches a few loads across the die, and later repairs
-# leave its constant nets alone, so each of its buffers becomes the control
-# buffer.
+# leave its constant nets alone or size its buffers down, so each of its
+# buffers becomes the control buffer and is kept so.
 set strong [[ord::get_db] findMaster $control_buffer]
 set swapped 0
 foreach port [list $scan_mode] {
@@ -50,6 +50,7 @@ foreach port [list $scan_mode] {
                 $inst swapMaster $strong
                 incr swapped
             }
+            $inst setDoNotTouch 1
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} { lappend queue [$output getNet] }
             }
