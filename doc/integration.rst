@@ -9,6 +9,18 @@ replica pins. What the block does at its ports and registers is specified in
 *Design plan of the impulse detector*. These notes cover what the chip must
 provide and what it gets.
 
+Outline
+-------
+
+Coordinates are in um from the die's lower-left corner. The die is
+3,448.32 x 1,538.46 um less a notch of 1,714.08 x 336.42 um at the north-east
+corner, 4.7285 mm2 against 5.3051 mm2 for the bounding box. The die polygon
+runs (0, 0), (3,448.32, 0), (3,448.32, 1,202.04), (1,734.24, 1,202.04),
+(1,734.24, 1,538.46), (0, 1,538.46). The core lies 10.08 um inside the west
+and east edges and 11.34 um inside the south and north edges, with the notch's
+inner corner at (1,724.16, 1,190.70). The notch is fixed, so a later change
+of the cells keeps this outline.
+
 Clocks
 ------
 
@@ -28,14 +40,18 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``12_eco`` clock report, run s3) they are:
+(``12_eco`` clock report, run s6) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     1.956             0.883
-aclk    1.897             0.810
+clk     2.065             0.927
+aclk    2.082             0.879
 ======  ================  ================
+
+The chip's clock tree must balance the two pins to these delays, as it would
+two sinks of those depths. The macros' clock pins arrive at 1.985 ns (slow)
+and 0.909 ns (fast) on the mean.
 
 There is no asynchronous clock and no data synchronizer in the block.
 
@@ -124,8 +140,12 @@ Port           Width   Use
 
 In functional mode both controls are low. In shift mode both are high, and
 ``scan_in`` and ``scan_out`` have 10 ns budgets against the 25 MHz shift
-clock. The eight chains are stitched after placement, so their lengths come
-with the netlist.
+clock. The eight chains are stitched by location after placement. In the
+final netlist (run s6) each holds 1,208 flip-flops, 9,664 in all, and 52
+lockup latches (``sg13g2_dllrq_1``) sit where a chain passes from one clock
+tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
+functional mode. ``make scan-sim`` shifts a pseudo-random sequence through
+every chain of the routed netlist.
 
 Pins
 ----
@@ -145,9 +165,103 @@ clocks and resets                   between ``bank3`` and
                                     ``bank4``
 ==================================  ===========================  =====  =====================
 
+The replica pins on the notch's inner edges stop 0.21 um, one spacing of
+their layer, short of the edge, because the router treats the notch as an
+obstruction. The abstract's pin cut-outs reach the edge, so the chip's wires
+join them from the notch.
+
 Port budgets are those of the block implementation specification (Targets).
 Every port is registered at the boundary, inputs expect a ``sg13g2_buf_4``
-class driver and outputs drive up to 20 fF.
+class driver and outputs drive up to 20 fF. Every input field that the block
+ignores passes a port buffer and then an AND gate at its pin that masks it
+with its valid, so an idle bus toggles nothing further inside.
+
+The main arcs of the timing models (run s6, ``make view-arcs``) are below.
+Setup and hold are the worst over each interface's inputs, and clock to output
+is the range over the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - ports
+     - clock
+     - slow (ns)
+     - fast (ns)
+     - worst port, slow
+   * - setup
+     - ``sample_*`` inputs
+     - ``clk``
+     - 2.475
+     - 0.883
+     - ``sample_valid[0]``
+   * - setup
+     - ``replica_*`` inputs
+     - ``clk``
+     - 1.172
+     - 0.333
+     - ``replica_valid[0]``
+   * - setup
+     - ``axi_*`` inputs
+     - ``aclk``
+     - 0.027
+     - 0.000
+     - ``axi_bready``
+   * - setup
+     - ``bist_*`` inputs
+     - ``clk``
+     - 1.069
+     - 0.336
+     - ``bist_men``
+   * - hold
+     - ``sample_*`` inputs
+     - ``clk``
+     - 1.283
+     - 0.628
+     - ``sample_data[27]``
+   * - hold
+     - ``replica_*`` inputs
+     - ``clk``
+     - 1.335
+     - 0.657
+     - ``replica_data[19]``
+   * - hold
+     - ``axi_*`` inputs
+     - ``aclk``
+     - 1.543
+     - 0.661
+     - ``axi_wdata[18]``
+   * - hold
+     - ``bist_*`` inputs
+     - ``clk``
+     - 1.245
+     - 0.632
+     - ``bist_addr[7]``
+   * - clock to output
+     - ``mark_*``
+     - ``clk``
+     - 2.650 to 4.078
+     - 1.146 to 1.731
+     - ``mark_tone_group[5]``
+   * - clock to output
+     - ``sample_ready``
+     - ``clk``
+     - 3.347 to 3.542
+     - 1.510 to 1.610
+     - ``sample_ready``
+   * - clock to output
+     - ``replica_ready``
+     - ``clk``
+     - 2.635 to 2.716
+     - 1.197 to 1.243
+     - ``replica_ready``
+   * - clock to output
+     - ``axi_*`` outputs
+     - ``aclk``
+     - 2.974 to 3.389
+     - 1.248 to 1.423
+     - ``axi_arready``
+
 
 Power
 -----
@@ -168,21 +282,59 @@ drop that its sign-off measured; a coarser grid needs a new analysis. The
 drop in the chip's grid down to the crossings adds to the block's, so the
 chip's own share is the limit less the block's measured drop. The feed points
 are written by ``make power-sources`` from the power grid and held against it
-by ``make check-power-sources``.
+by ``make check-power-sources``. The block's own drop at these points is
+0.054% on ``VDD`` and 0.048% on ``VSS`` (run s6).
 
-Idle power
-----------
+Power figures
+-------------
 
-The power targets (idle at most 15% and one line at most 40% of full-load
-standard-cell power) assume that a source holds its payload while it has
-nothing to send: the fields of an idle stream lane, the AXI payload of a
-channel whose valid is low, the BIST inputs outside a request and
-``scan_in``. The block ignores these fields, but their toggles still reach the
-data inputs of the port registers and the input nets. On the final netlist
-(run s3) idle came to 8.5% and one line to 39.5% with held payloads, and to
-17.0% and 45.3% with a new random value on every ignored field in every
-cycle. The chip should keep these buses quiet when idle, for example by
-leaving the last beat on them.
+The table gives the bench's three power runs on the extracted final layout of
+run s6 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
+new random value on every input field that the block ignores in every cycle.
+The clock tree column holds the clock buffers and clock gates, which are part
+of the standard cells. ``make power-ratios`` writes these figures and
+``make power-ratios-held`` the second set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window (ns)
+     - total (mW)
+     - macros (mW)
+     - standard cells (mW)
+     - clock tree (mW)
+     - of full load
+   * - workload (full load)
+     - 687,806 to 883,620
+     - 23.30
+     - 8.49
+     - 14.81
+     - 3.86
+     -
+   * - one_line
+     - 371,130 to 568,981
+     - 8.36
+     - 2.88
+     - 5.48
+     - 2.17
+     - 37.0% (limit 40%)
+   * - idle
+     - 371,911 to 598,351
+     - 1.77
+     - 0.29
+     - 1.48
+     - 1.04
+     - 10.0% (limit 15%)
+
+With the ignored fields held instead (a source that keeps its bus), the same
+layout gives 14.61 mW of standard cells at full load, 36.2% for one line and
+8.8% at idle. The ratios therefore assume nothing of the sources. The idle
+floor is mostly the ungated clock trunks (0.91 mW), which run from ``clk`` to
+35 clock gates, 43 free-running flip-flops and the twelve macro clock pins,
+and from ``aclk`` to 5 gates and 22 flip-flops, and the macros' own clock
+power (0.29 mW). Sign-off's power check gives 23.09 mW for
+the workload run (run s6). Figures by unit are kept with the run records.
 
 Hand-off views
 --------------
@@ -215,7 +367,8 @@ Liberty slow   ``slow_1p08V_125C``, with the port timing and clock
                insertion delays
 Liberty fast   ``fast_1p32V_m40C`` cells with the macros' -55 C view
 netlist        final Verilog netlist, scan inserted
-SDC            ``func`` and ``shift`` modes, port budgets and exceptions
+SDC            ``func`` mode, port budgets and exceptions (the ``shift`` mode's
+               constraints are ``constraints/shift.sdc``)
 SPEF           parasitics of the routed block at the slow and fast corners
 =============  ============================================================
 
