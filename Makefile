@@ -149,9 +149,9 @@ doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl
 		openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(LOG_DIR)/layout_picture.log
 
 # Sign-off from a clean checkout: every level to GDS and the views, then the
-# sign-off checks and the project's own checks that exist. Scan and power
+# sign-off checks and every one of the project's own checks. Scan and power
 # take the final design, the floorplan check its placed one.
-OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources
+OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views
 OWN_CHECK_FILES := SCAN_NETLIST=$(RESULT_DIR)/final.v \
 	POWER_NETLIST=$(RESULT_DIR)/final.v POWER_DEF=$(RESULT_DIR)/final.def POWER_SPEF=$(RESULT_DIR)/final.spef
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
@@ -159,10 +159,9 @@ signoff: $(RESULT_DIR)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	failed=; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) -q $$check $(OWN_CHECK_FILES) >/dev/null 2>&1; test $$? -eq 2 && continue; \
 		$(MAKE) $$check $(OWN_CHECK_FILES) || failed="$$failed $$check"; \
 	done; \
-	test -z "$$failed" || echo "Own checks failed:$$failed"; \
+	test -z "$$failed" && echo "Own checks passed: $(OWN_CHECKS)" || echo "Own checks failed:$$failed"; \
 	test $$verdict -eq 0 -a -z "$$failed"
 
 # Sign-off's DRC with the kit's extra rules, which the configuration leaves

@@ -12,15 +12,16 @@ SRAM.
 
 ![Routed layout](doc/layout.png)
 
-The whole sign-off passes (`SIGNOFF PASS`, 30 checks, run s4 by `make
-signoff` at commit `4fab9bf`, on a layout built from a clean checkout of
-`b1a9b31` and identical to that of run s3). The RTL is frozen at commit
-`db2c019` and the outline with it: a die of 3,448.32 x 1,538.46 um less a
-notch of 1,714.08 x 336.42 um at the north-east corner (4.7285 mm2, against
-5.3051 mm2 for the bounding box), and a core of 3,428.16 x 1,515.78 um less
-the same notch (4.6197 mm2, against 5.1963 mm2). The one later RTL change
-(`ba962f0`) bounds the memory wrappers' simulation assertions and leaves
-synthesis untouched.
+The whole sign-off passes (`SIGNOFF PASS`, run s6, `signoff run --record` at
+commit `6714f3d`), and so do the project's own checks on the same layout. The
+figures below come from that run unless the row names another. The RTL was
+frozen at commit `db2c019`; one later change (`2fd200a`) isolates every
+ignored input field at its pin and clocks the sample input's window table a
+line at a time, for the power targets. The outline is fixed: a die of
+3,448.32 x 1,538.46 um less a notch of 1,714.08 x 336.42 um at the north-east
+corner (4.7285 mm2, against 5.3051 mm2 for the bounding box), and a core of
+3,428.16 x 1,515.78 um less the same notch (4.6197 mm2, against 5.1963 mm2).
+The block is one flat level, so no flat timing across a hierarchy applies.
 
 The table below compares the specification's targets with the last
 measurements, each with the run that made it (run records in
@@ -28,19 +29,31 @@ measurements, each with the run that made it (run records in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.274 ns | s4 |
-| hold at fast (and slow) | slack >= 0 | +0.049 ns at fast, +0.280 ns at slow | s4 |
-| sustained input rate | >= 1.6 samples a cycle | 2.0 | s4, bench run workload |
-| erasure decision latency | <= 14 edges | 12 edges worst, 9 in the workload | s4, all bench runs |
-| standard-cell power, idle | <= 15% of full load | 8.5% (17.0% with random idle payloads) | s4 (s3 for the random figure), `make power-ratios` |
-| standard-cell power, one line | <= 40% of full load | 39.5% (45.3% with random idle payloads) | s4 (s3 for the random figure), `make power-ratios` |
-| static IR drop | <= 3% a rail | 0.095% (VSS), 0.084% (VDD), at 607 feed points | s4 |
-| DRC and LVS | clean | clean (kit's main DRC rules, LVS with the macros as black boxes) | s4 |
-| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate), 60,000 locked as the ceiling | 51,710 standard cells after synthesis, 51,716 with the six macros | s4 |
-| starting utilization | 53% of the free L-shaped core | 55.1% after detailed placement | s4, `make check-floorplan` |
+| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.212 ns | s6 |
+| hold at fast (and slow) | slack >= 0 | +0.064 ns at fast | s6 |
+| sustained input rate | >= 1.6 samples a cycle | 2.0 | s6, bench run workload |
+| erasure decision latency | <= 14 edges | 9 in the workload, 12 worst over all runs | s6 |
+| standard-cell power, idle | <= 15% of full load | 10.0% with random ignored inputs, 8.8% with them held | s6, `make power-ratios`, `make power-ratios-held` |
+| standard-cell power, one line | <= 40% of full load | 37.0% with random ignored inputs, 36.2% with them held | s6, as above |
+| static IR drop | <= 3% a rail | 0.054% (VDD), 0.048% (VSS), at 607 feed points | s6 |
+| DRC and LVS | clean | clean (kit's main DRC rules, LVS with the macros as black boxes) | s6 |
+| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 52,873 standard cells after synthesis, 52,879 with the six macros | s6 |
+| die area | at most 5,305,200 um2 (bounding box) | 5,305,102 um2 | s6 |
+| starting utilization | 53% of the free L-shaped core | 53.4% at the floorplan, 55.7% after detailed placement | s6, `make check-floorplan` |
 
-No sign-off check is pending ([signoff/pending](signoff/pending) is empty).
-What is still open is listed, with its figure, at the end of this page.
+Power of the three runs at the typical corner on the extracted final layout
+(run s6, random ignored inputs; the clock tree holds the clock buffers and
+gates):
+
+| run | total mW | macros mW | standard cells mW | clock tree mW | of full load |
+|---|---|---|---|---|---|
+| workload | 23.30 | 8.49 | 14.81 | 3.86 | |
+| one line | 8.36 | 2.88 | 5.48 | 2.17 | 37.0% |
+| idle | 1.77 | 0.29 | 1.48 | 1.04 | 10.0% |
+
+One item is pending ([signoff/pending](signoff/pending)): global routing ends
+1 to 2 tracks over the adjusted capacity. What else is open is listed, with
+its figure, at the end of this page.
 
 ## Building and testing
 
@@ -51,12 +64,13 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF and the floorplan check |
+| `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks, the clock gate check on the RTL, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF and the floorplan check |
 | `make place` | synthesis through detailed placement, with scan |
 | `make route`, `make gds`, `make views` | clock tree, routing, fill and ECO; the merged GDS; the hand-off views (GDS, LEF, Liberty at slow and fast, netlist and SDC, SPEF) |
 | `make check-views`, `make view-arcs` | the hand-off views read back in fresh sessions as the chip reads them, failing on any miss; the main arcs of both timing views as an rst table |
 | `make signoff` | everything from a clean checkout to GDS and views, then the whole `signoff run` and the project's own checks |
-| `make scan-sim`, `make xcheck`, `make power-ratios`, `make check-floorplan`, `make check-power-sources` | the project's own checks: scan shift through all eight chains, unknown outputs after reset in four states, the two power ratios, the floorplan and scan targets, and the supply feed points against the power grid |
+| `make scan-sim`, `make xcheck`, `make clock-gate-check`, `make power-ratios`, `make power-ratios-held`, `make check-floorplan`, `make check-power-sources` | the project's own checks: scan shift through all eight chains, unknown outputs after reset in four states, gated clocks quiet while their enable and `scan_en` are low, the two power ratios with random ignored inputs and with them held (with the power by class and unit), the floorplan and scan targets, and the supply feed points against the power grid |
+| `make drc-extra` | sign-off's DRC with the kit's extra rules, which the configuration leaves out at this size (about an hour) |
 | `make unit-size` | standard cells, flip-flops and cell area per unit of the synthesized netlist, as in the design plan's section Size |
 
 Every stage keeps its database in `build/impulse_detector/` and reruns only
@@ -81,21 +95,21 @@ sign-off command and the own checks (run s4), on eight threads.
 
 ## Open items
 
-- The power ratios hold only with idle buses held (8.5% and 39.5%, run s4).
-  With a new random value on every ignored input in every cycle they come to
-  17.0% and 45.3%, and the one-line ratio has 0.5 points of margin even with
-  held buses. The integration notes state the condition.
-- Hold at the fast corner has 0.049 ns, on a bank's address input.
-- The router's own report keeps 45 markers where the replica pins meet the
-  notch. Sign-off's routing, DRC and LVS checks find no fault there.
-- Global routing ends 16 tracks over the adjusted capacity, with free tracks
-  on every edge.
-- Sign-off's rtl check rests 9 of 30,879 compare points on random
-  simulation rather than a proof (run s4).
+- Global routing ends 1 track over the adjusted capacity on one gcell edge at
+  `bank4`'s pin-edge corner in the mouth of the south pin gap (2 in run s5's
+  layout), after six attempts. Detailed routing ends without a violation and
+  sign-off's routing check passes. The item stays in the pending list.
+- Sign-off's rtl check rests 10 of 30,879 compare points (in the error
+  unit's squarers) on random simulation rather than a proof (run s6).
 - The DRC check runs the kit's main rules only, without density, and treats
-  the macros as black boxes.
+  the macros as black boxes. The extra rules ran once, with `make drc-extra`
+  (see the run record of s5 to s7).
 - The static IR drop rests on an assumed chip grid (one TopMetal2 strap a net
   every 200 um), which the integration notes state.
 - The mutation check catches 28 of 30 drawn mutants and all 20 control
-  mutants (run s4). The two survivors (4 and 9) change nothing that a legal
-  input can show, as the verification notes argue, so no test catches them.
+  mutants (run s6). Survivor 4 changes nothing that a legal input can show, as
+  the verification notes argue. Survivor 9 only costs power; our own clock
+  gate check catches it, but sign-off's bench may not bind into the design,
+  so sign-off still counts it.
+- The idle floor is mostly the ungated clock trunks (0.91 mW of 1.48 mW), so
+  idle power cannot fall much further without gating the trunk itself.
