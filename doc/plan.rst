@@ -620,18 +620,21 @@ pin by crossing 0.21 um of the block's outline.
 Fixed outline
 ~~~~~~~~~~~~~
 
-The RTL was frozen at commit ``db2c019``, and the outline with it. The only
-later RTL change (``ba962f0``) starts the memory wrappers' simulation
-assertions at the eighth ``clk`` edge and leaves the synthesized logic as it
-was. Synthesis of the frozen RTL at ``HISTORY_DEPTH`` 8 gave 51,716 cells
+The RTL was frozen at commit ``db2c019``, and the outline with it.
+Synthesis of the frozen RTL at ``HISTORY_DEPTH`` 8 gave 51,716 cells
 (51,710 standard cells and the six macros), 0.862 mm2 of cells and 1.003 mm2
 after the scan swap, so the notch shrank from the planned figure to
 leave the cells 53% of the free core at the start. The class table stays on
-the south edge, since the room above ``bank4`` exceeds 120 um. The outline is
-drawn by ``flow/2_floorplan.tcl`` from these sizes. The figures below are
-computed from the die polygon and the rows of the final DEF of the clean
-build behind run s4. Note that sign-off's ``die_area_um2`` and
-``core_area_um2`` measure the bounding boxes.
+the south edge, since the room above ``bank4`` exceeds 120 um. Two later RTL
+changes followed: ``ba962f0`` starts the memory wrappers' simulation
+assertions at the eighth ``clk`` edge and leaves the synthesized logic as it
+was, and ``2fd200a`` isolates the ignored input fields and gates the window
+table a line at a time, for the power targets (52,879 cells). The notch keeps
+its size from the freeze (``notch_size`` in ``flow/settings.tcl``), so the
+cells now take 53.4% of the free core at the start. The figures below are
+computed from the die polygon and the rows of the final DEF. Note that
+sign-off's ``die_area_um2`` and ``core_area_um2`` measure the bounding boxes,
+and that the locked limits hold the die's bounding box to 5,305,200 um2.
 
 ======================  ==========================================
 Item                    Fixed figure
@@ -644,7 +647,7 @@ core notch              1,714.08 x 336.42 um, corner at (1,724.16, 1,190.70) um
 core area (L-shaped)    4.6197 mm2
 macros                  2.7221 mm2
 free L-shaped core      1.8976 mm2, the L-shaped core less the macros
-utilization             55.1% of the free L-shaped core after detailed placement (runs s1 to s4)
+utilization             55.7% of the free L-shaped core after detailed placement (run s6; 55.1% in s1 to s4)
 ======================  ==========================================
 
 Power grid

@@ -6,7 +6,8 @@ corner in functional mode, hold is the worst hold slack at the fast corner
 where a clock tree exists, and overflow is the global router's. Area is the
 standard-cell area without the macros. In the b runs DRC counts the router's
 markers; in the s runs slack is the sign-off's and DRC is the sign-off's deck
-count, with the router's 45 notch markers in parentheses. The records beside
+count, with the router's own markers in parentheses (45 at the notch up to
+s4, none from s6 on). The r runs measured power only. The records beside
 this file give the paths, the diagnosis and what followed.
 
 .. list-table::
@@ -162,3 +163,43 @@ this file give the paths, the diagnosis and what followed.
      - 0 (45)
      - 51,716
      - 1.114
+   * - r0
+     - 4fab9bf
+     - power runs on s4's layout, random fields
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - s5
+     - 2fd200a
+     - whole sign-off, failed electrical
+     - +0.269
+     - 0
+     - 0.067
+     - 2
+     - 0 (0)
+     - 52,879
+     - 1.132
+   * - s6
+     - 2fd200a
+     - whole sign-off with record
+     - +0.212
+     - 0
+     - 0.064
+     - 1
+     - 0 (0)
+     - 52,879
+     - 1.135
+   * - s7
+     - 2fd200a
+     - make signoff, clean checkout
+     - +0.212
+     - 0
+     - 0.064
+     - 1
+     - 0 (0)
+     - 52,879
+     - 1.135

@@ -12,9 +12,15 @@ SRAM.
 
 ![Routed layout](doc/layout.png)
 
-The whole sign-off passes (`SIGNOFF PASS`, run s6, `signoff run --record` at
-commit `6714f3d`), and so do the project's own checks on the same layout. The
-figures below come from that run unless the row names another. The RTL was
+Release 1.0 (tag `v1.0`) is signed off. `make signoff` from a clean clone of
+commit `eb9917c` gives `SIGNOFF PASS` with every own check passing (run s7),
+and `signoff run signoff/impulse_detector.toml --release` passes on that
+build. Later commits up to the tag change only the run records, this page and
+the documents. The figures below come from run s6 (`signoff run --record` at
+`6714f3d`), whose synthesized netlist, final DEF and SPEF are byte for byte
+those of s7, unless the row names another run. One item of the project's own
+stays open: global routing ends one track over its adjusted capacity before
+detailed routing (see Open items). The RTL was
 frozen at commit `db2c019`; one later change (`2fd200a`) isolates every
 ignored input field at its pin and clocks the sample input's window table a
 line at a time, for the power targets. The outline is fixed: a die of
@@ -36,7 +42,7 @@ measurements, each with the run that made it (run records in
 | standard-cell power, idle | <= 15% of full load | 10.0% with random ignored inputs, 8.8% with them held | s6, `make power-ratios`, `make power-ratios-held` |
 | standard-cell power, one line | <= 40% of full load | 37.0% with random ignored inputs, 36.2% with them held | s6, as above |
 | static IR drop | <= 3% a rail | 0.054% (VDD), 0.048% (VSS), at 607 feed points | s6 |
-| DRC and LVS | clean | clean (kit's main DRC rules, LVS with the macros as black boxes) | s6 |
+| DRC and LVS | clean | clean (kit's main DRC rules in every sign-off, all 862 with the extra rules once; LVS with the macros as black boxes) | s6, `make drc-extra` on s6's layout |
 | size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 52,873 standard cells after synthesis, 52,879 with the six macros | s6 |
 | die area | at most 5,305,200 um2 (bounding box) | 5,305,102 um2 | s6 |
 | starting utilization | 53% of the free L-shaped core | 53.4% at the floorplan, 55.7% after detailed placement | s6, `make check-floorplan` |
@@ -75,8 +81,8 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 
 Every stage keeps its database in `build/impulse_detector/` and reruns only
 when the content of its inputs changes. From a clean checkout, `make signoff`
-took 6 minutes for the flow to the views (run s3) and 33 minutes for the
-sign-off command and the own checks (run s4), on eight threads.
+took 35 minutes on eight threads (run s7): a few minutes for synthesis and
+the layout flow, 20 for the sign-off command and the rest for the own checks.
 
 ## Repository
 
@@ -102,8 +108,9 @@ sign-off command and the own checks (run s4), on eight threads.
 - Sign-off's rtl check rests 10 of 30,879 compare points (in the error
   unit's squarers) on random simulation rather than a proof (run s6).
 - The DRC check runs the kit's main rules only, without density, and treats
-  the macros as black boxes. The extra rules ran once, with `make drc-extra`
-  (see the run record of s5 to s7).
+  the macros as black boxes. The kit's extra rules ran once on the final
+  layout with `make drc-extra` and passed all 862 rules (run record of r0 to
+  s7).
 - The static IR drop rests on an assumed chip grid (one TopMetal2 strap a net
   every 200 um), which the integration notes state.
 - The mutation check catches 28 of 30 drawn mutants and all 20 control
