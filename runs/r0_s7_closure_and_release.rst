@@ -10,6 +10,22 @@ notch markers and most of the global-route overflow, and fixed two faults that
 sign-off's electrical check found on the way. s6 is the sign-off run that
 wrote ``runs/signoff.csv``, and s7 is ``make signoff`` from a clean checkout.
 
+Limits and floorplan check
+--------------------------
+
+The locked limits changed before these runs: the erase-latency goal now names
+``bench_erase_latency``, the figure of the workload run, and the die's
+bounding box became a goal of at most 5,305,200 um2. In s4's report the old
+goal on ``bench_max_erase_latency`` was judged, not passed on a missing
+figure: sign-off takes that figure as the largest over the runs and gave
+``12 (at most 14)``. In s6 the new goals read ``9 (at most 14)`` and
+``5.3051e+06 (at most 5.3052e+06)``.
+
+``scripts/check_floorplan.tcl`` divides the placed cells' area by the L-shaped
+core polygon less the macros' outlines (1,897,571 um2), not by a bounding box.
+On s6's placed design that gives 55.7%; the bounding box less the macros would
+give about 42%.
+
 Power runs
 ----------
 
