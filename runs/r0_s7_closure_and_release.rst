@@ -24,7 +24,7 @@ figure: sign-off takes that figure as the largest over the runs and gave
 ``scripts/check_floorplan.tcl`` divides the placed cells' area by the L-shaped
 core polygon less the macros' outlines (1,897,571 um2), not by a bounding box.
 On s6's placed design that gives 55.7%; the bounding box less the macros would
-give about 42%.
+give about 43%.
 
 Power runs
 ----------
