@@ -216,8 +216,10 @@ Release
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS impulse_detector: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The same command on s6's build at ``6714f3d`` also passed. The release counts
-the project's own pending row for the overflow as no sign-off failure. The
+The same command on s6's build at ``6714f3d`` also passed. Sign-off counts
+the project's own pending row for the overflow as no failure, but the item
+stays open, so the block is not signed off as the release asks, and the
+release goes on from this routed database with the item listed. The
 tag ``v1.0`` stands on the commit that adds this record, which differs from
 ``eb9917c`` only in ``runs/``, ``README.md`` and ``doc/``.
 

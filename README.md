@@ -12,22 +12,24 @@ SRAM.
 
 ![Routed layout](doc/layout.png)
 
-Release 1.0 (tag `v1.0`) is signed off. `make signoff` from a clean clone of
-commit `eb9917c` gives `SIGNOFF PASS` with every own check passing (run s7),
-and `signoff run signoff/impulse_detector.toml --release` passes on that
-build. Later commits up to the tag change only the run records, this page and
-the documents. The figures below come from run s6 (`signoff run --record` at
-`6714f3d`), whose synthesized netlist, final DEF and SPEF are byte for byte
-those of s7, unless the row names another run. One item of the project's own
-stays open: global routing ends one track over its adjusted capacity before
-detailed routing (see Open items). The RTL was
-frozen at commit `db2c019`; one later change (`2fd200a`) isolates every
-ignored input field at its pin and clocks the sample input's window table a
-line at a time, for the power targets. The outline is fixed: a die of
-3,448.32 x 1,538.46 um less a notch of 1,714.08 x 336.42 um at the north-east
-corner (4.7285 mm2, against 5.3051 mm2 for the bounding box), and a core of
-3,428.16 x 1,515.78 um less the same notch (4.6197 mm2, against 5.1963 mm2).
-The block is one flat level, so no flat timing across a hierarchy applies.
+Every sign-off check passes, but one item stays open, so the block is not
+signed off as release 1.0 requires: global routing ends one track over its
+adjusted capacity before detailed routing (pending row `grt_overflow`, see
+Open items). `make signoff` from a clean clone of commit `eb9917c` gives
+`SIGNOFF PASS` with every own check passing (run s7), and
+`signoff run signoff/impulse_detector.toml --release` gives `SIGNOFF PASS` on
+that build. The release (tag `v1.0`) goes on from that routed database; the
+commits after `eb9917c` up to the tag change only the run records, this page
+and the documents. The figures below come from run s6 (`signoff run --record`
+at `6714f3d`), whose synthesized netlist, final DEF and SPEF are byte for
+byte those of s7, unless the row names another run. The RTL was frozen at
+commit `db2c019`; one later change (`2fd200a`) isolates every ignored input
+field at its pin and clocks the sample input's window table a line at a time,
+for the power targets. The outline is fixed: a die of 3,448.32 x 1,538.46 um
+less a notch of 1,714.08 x 336.42 um at the north-east corner (4.7285 mm2,
+against 5.3051 mm2 for the bounding box), and a core of 3,428.16 x 1,515.78 um
+less the same notch (4.6197 mm2, against 5.1963 mm2). The block is one flat
+level, so no flat timing across a hierarchy applies.
 
 The table below compares the specification's targets with the last
 measurements, each with the run that made it (run records in
