@@ -22,7 +22,7 @@ include tools/tools.mk
 
 synth: $(RESULT_DIR)/1_synth.v
 floorplan: $(RESULT_DIR)/2_floorplan.odb
-place: $(RESULT_DIR)/7_dpl.odb
+place: $(RESULT_DIR)/8_dpl.odb
 ci-flow: $(RESULT_DIR)/5_gpl.odb
 
 # Equivalence of the placed netlist with the RTL. The netlist comes with the
@@ -31,7 +31,7 @@ ci-flow: $(RESULT_DIR)/5_gpl.odb
 $(RESULT_DIR)/5_gpl.v: $(RESULT_DIR)/5_gpl.odb
 
 .PHONY: cts route gds views layout-picture signoff
-cts: $(RESULT_DIR)/8_cts.odb
+cts: $(RESULT_DIR)/9_cts.odb
 route: $(RESULT_DIR)/final.def
 gds: $(RESULT_DIR)/final.gds
 
@@ -50,19 +50,20 @@ $(RESULT_DIR)/1_synth.v: $(STAMP_DIR)/1_synth.sum
 	$(SYNTH_RUN) 2>&1 | tee $(LOG_DIR)/1_synth.log
 
 # Layout stages, each from the database of the one before
-LAYOUT_STAGES := 2_floorplan 3_scan 4_pdn 5_gpl 6_stitch 7_dpl 8_cts 9_grt 10_drt 11_fill 12_eco
+LAYOUT_STAGES := 2_floorplan 3_scan 4_pdn 5_gpl 6_stitch 7_spares 8_dpl 9_cts 10_grt 11_drt 12_fill 13_eco
 
 2_floorplan_input := $(RESULT_DIR)/1_synth.v
 3_scan_input := $(RESULT_DIR)/2_floorplan.odb
 4_pdn_input := $(RESULT_DIR)/3_scan.odb
 5_gpl_input := $(RESULT_DIR)/4_pdn.odb
 6_stitch_input := $(RESULT_DIR)/5_gpl.odb
-7_dpl_input := $(RESULT_DIR)/6_stitch.odb
-8_cts_input := $(RESULT_DIR)/7_dpl.odb $(SCENE_COMMON)
-9_grt_input := $(RESULT_DIR)/8_cts.odb $(SCENE_COMMON)
-10_drt_input := $(RESULT_DIR)/9_grt.odb $(SCENE_COMMON)
-11_fill_input := $(RESULT_DIR)/10_drt.odb $(SCENE_COMMON)
-12_eco_input := $(RESULT_DIR)/11_fill.odb $(SCENE_COMMON)
+7_spares_input := $(RESULT_DIR)/6_stitch.odb
+8_dpl_input := $(RESULT_DIR)/7_spares.odb
+9_cts_input := $(RESULT_DIR)/8_dpl.odb $(SCENE_COMMON)
+10_grt_input := $(RESULT_DIR)/9_cts.odb $(SCENE_COMMON)
+11_drt_input := $(RESULT_DIR)/10_grt.odb $(SCENE_COMMON)
+12_fill_input := $(RESULT_DIR)/11_drt.odb $(SCENE_COMMON)
+13_eco_input := $(RESULT_DIR)/12_fill.odb $(SCENE_COMMON)
 
 define layout_stage
 $(eval $(call stamp,$(1),$($(1)_input) flow/$(1).tcl $(FLOW_COMMON)))
@@ -74,7 +75,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # The last stage writes the final database, DEF, netlist and SPEF.
 FINAL_FILES := $(addprefix $(RESULT_DIR)/final.,odb def v spef)
-$(FINAL_FILES): $(RESULT_DIR)/12_eco.odb
+$(FINAL_FILES): $(RESULT_DIR)/13_eco.odb
 
 # GDS: the routed DEF with the kit's layouts of the cells and memories
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -201,12 +202,12 @@ ci-bench:
 
 # Picture of the placed design, drawn by OpenROAD from the DEF
 picture: doc/layout_placed.png
-doc/layout_placed.png: $(RESULT_DIR)/7_dpl.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULT_DIR)/7_dpl.def PICTURE_PNG=$@ \
+doc/layout_placed.png: $(RESULT_DIR)/8_dpl.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULT_DIR)/8_dpl.def PICTURE_PNG=$@ \
 		openroad -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 
 # Floorplan and scan targets held against the placed design
-CHECK_DEF ?= $(RESULT_DIR)/7_dpl.def
+CHECK_DEF ?= $(RESULT_DIR)/8_dpl.def
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
@@ -232,8 +233,8 @@ check-power-sources: $(SOURCES_DEF) scripts/power_sources.py
 
 # Sign-off's early checks on the placed design
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-early: $(RESULT_DIR)/7_dpl.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/7_dpl.def
+early: $(RESULT_DIR)/8_dpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/8_dpl.def
 
 # Simulation models of the kit's cells and memories
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -245,7 +246,7 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 VERIFY_DIR := $(BUILD_DIR)/verify
 
 # Scan shift through every chain of the stitched netlist, in test mode
-SCAN_NETLIST ?= $(RESULT_DIR)/7_dpl.v
+SCAN_NETLIST ?= $(RESULT_DIR)/8_dpl.v
 SCAN_DIR := $(VERIFY_DIR)/scan
 scan-sim: $(SCAN_NETLIST) tb/scan_shift_tb.sv scripts/scan_chains.py
 	@mkdir -p $(SCAN_DIR)
@@ -268,8 +269,8 @@ xcheck: $(RTL_FILES) tb/reset_xcheck_tb.sv
 # typical corner. Each run's activity is taken over its power window, from a
 # simulation of the netlist that POWER_DEF places. POWER_SPEF names extracted
 # parasitics once there are any, else placement estimates are used.
-POWER_NETLIST ?= $(RESULT_DIR)/7_dpl.v
-POWER_DEF ?= $(RESULT_DIR)/7_dpl.def
+POWER_NETLIST ?= $(RESULT_DIR)/8_dpl.v
+POWER_DEF ?= $(RESULT_DIR)/8_dpl.def
 POWER_SPEF ?=
 POWER_DIR := $(VERIFY_DIR)/power
 POWER_SCOPE := power_window.bench.dut

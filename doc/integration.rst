@@ -40,7 +40,7 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``12_eco`` clock report, run s6) they are:
+(``13_eco`` clock report, run s6) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)

@@ -589,9 +589,9 @@ it cannot read.
    * - variable
      - meaning
    * - ``POWER_NETLIST``
-     - netlist that is simulated, ``7_dpl.v`` by default
+     - netlist that is simulated, ``8_dpl.v`` by default
    * - ``POWER_DEF``
-     - the same design placed or routed, ``7_dpl.def`` by default
+     - the same design placed or routed, ``8_dpl.def`` by default
    * - ``POWER_SPEF``
      - extracted parasitics of that DEF, empty until the design is routed
    * - ``POWER_LIMITS``

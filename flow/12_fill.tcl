@@ -3,17 +3,17 @@
 source flow/lib.tcl
 source flow/scenes.tcl
 source flow/report_clocks.tcl
-load_scenes $result_dir/10_drt.odb 1
+load_scenes $result_dir/11_drt.odb 1
 
 filler_placement $fill_cells
 check_placement -verbose
 connect_supplies
 estimate_parasitics -placement
 check_stage
-save_stage 11_fill 1
+save_stage 12_fill 1
 
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $result_dir/11_fill.spef
-read_spef $result_dir/11_fill.spef
-report_clocks 11_fill
-report_scenes 11_fill
+write_spef $result_dir/12_fill.spef
+read_spef $result_dir/12_fill.spef
+report_clocks 12_fill
+report_scenes 12_fill

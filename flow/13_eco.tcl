@@ -4,10 +4,10 @@
 source flow/lib.tcl
 source flow/scenes.tcl
 source flow/report_clocks.tcl
-load_scenes $result_dir/11_fill.odb 1
+load_scenes $result_dir/12_fill.odb 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $result_dir/11_fill.spef
-report_scenes 12_eco_before
+read_spef $result_dir/12_fill.spef
+report_scenes 13_eco_before
 
 set failing 0
 foreach name [scene_names] {
@@ -65,9 +65,9 @@ if {$failing} {
     }
     puts "ECO: [dict size $touched] nets touched, $rewired wires taken up"
     global_route -end_incremental
-    detailed_route -output_drc $report_dir/12_eco_drc.rpt \
+    detailed_route -output_drc $report_dir/13_eco_drc.rpt \
         -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
-    check_antennas -report_file $report_dir/12_eco_antennas.rpt
+    check_antennas -report_file $report_dir/13_eco_antennas.rpt
     filler_placement $fill_cells
     check_placement -verbose
     connect_supplies
@@ -75,12 +75,12 @@ if {$failing} {
 
 estimate_parasitics -placement
 check_stage
-save_stage 12_eco 1
+save_stage 13_eco 1
 save_stage final 1
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $result_dir/final.spef
 read_spef $result_dir/final.spef
-report_clocks 12_eco
-report_scenes 12_eco
+report_clocks 13_eco
+report_scenes 13_eco
 report_design_area

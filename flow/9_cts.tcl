@@ -3,7 +3,7 @@
 source flow/lib.tcl
 source flow/scenes.tcl
 source flow/report_clocks.tcl
-load_scenes $result_dir/7_dpl.odb
+load_scenes $result_dir/8_dpl.odb
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
@@ -82,7 +82,7 @@ foreach {mode file} $mode_constraints {
 }
 set_mode [lindex $mode_constraints 0]
 estimate_parasitics -placement
-report_clocks 8_cts_tree
+report_clocks 9_cts_tree
 
 # aclk to the insertion delay of clk
 # The aclk tree is short, since its registers sit by the root. Delay cells
@@ -113,13 +113,13 @@ foreach cell $match_cells {
         incr index
     }
 }
-report_clocks 8_cts_matched
+report_clocks 9_cts_matched
 
 # Port budgets against the trees, then repair at both corners and in both modes
 set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
-report_scenes 8_cts_before_repair
+report_scenes 9_cts_before_repair
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 detailed_placement -max_displacement $max_displacement
@@ -128,8 +128,8 @@ connect_supplies
 check_stage
 
 estimate_parasitics -placement
-report_clocks 8_cts
-report_scenes 8_cts
+report_clocks 9_cts
+report_scenes 9_cts
 report_design_area
 
-save_stage 8_cts 1
+save_stage 9_cts 1
