@@ -1,6 +1,150 @@
-# Spare cells
+# Spare cells: one group a tile over the rows, fixed in place
 
 source flow/lib.tcl
 load_stage $result_dir/6_stitch.odb
 
+set db [ord::get_db]
+set clock_net [port_net $main_clock]
+
+# Blocks of rows
+# Rows of the same extent that follow each other make one block, so that the
+# channel, the gap and the column beside the notch each get tiles of their own.
+set segments {}
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    lappend segments [list [$box yMin] [$box xMin] [$box xMax] [$box yMax]]
+}
+set open {}
+set areas {}
+foreach segment [lsort -integer -index 0 $segments] {
+    lassign $segment yl xl xh yh
+    set key [list $xl $xh]
+    if {[dict exists $open $key] && [lindex [dict get $open $key] 1] == $yl} {
+        dict set open $key [list [lindex [dict get $open $key] 0] $yh]
+        continue
+    }
+    if {[dict exists $open $key]} { lappend areas [list {*}$key {*}[dict get $open $key]] }
+    dict set open $key [list $yl $yh]
+}
+dict for {key span} $open { lappend areas [list {*}$key {*}$span] }
+
+# Tile centres
+lassign $spare_pitch pitch_x pitch_y
+set centres {}
+foreach area [lsort -integer -index 2 $areas] {
+    lassign $area xl xh yl yh
+    set width [microns [expr {$xh - $xl}]]
+    set height [microns [expr {$yh - $yl}]]
+    set columns [expr {int(ceil($width / $pitch_x - 1e-6))}]
+    set lines [expr {int(ceil($height / $pitch_y - 1e-6))}]
+    set tile_x [expr {$width / $columns}]
+    set tile_y [expr {$height / $lines}]
+    puts [format "Spares: rows %.1f..%.1f x %.1f..%.1f um, %d x %d tiles of %.0f x %.0f um, farthest point %.0f um" \
+        [microns $xl] [microns $xh] [microns $yl] [microns $yh] $columns $lines $tile_x $tile_y \
+        [expr {($tile_x + $tile_y) / 2}]]
+    for {set line 0} {$line < $lines} {incr line} {
+        for {set column 0} {$column < $columns} {incr column} {
+            lappend centres [list [expr {[microns $xl] + ($column + 0.5) * $tile_x}] \
+                [expr {[microns $yl] + ($line + 0.5) * $tile_y}]]
+        }
+    }
+}
+
+# Groups
+# Each group stands at its tile's centre in three rows, the widest cells in
+# the middle, until legalization. Inputs are tied low, the flops' reset high,
+# and outputs stay open.
+set members {}
+dict for {name count} $spare_group {
+    set master [$db findMaster $name]
+    for {set index 0} {$index < $count} {incr index} {
+        lappend members [list [microns [$master getWidth]] $master [string map {sg13g2_ ""} $name]_$index]
+    }
+}
+set order {1 0 2}
+set widths {0.0 0.0 0.0}
+set layout {}
+foreach member [lsort -real -decreasing -index 0 $members] {
+    set line [lindex [lsort -real -index 1 [lmap line $order { list $line [lindex $widths $line] }]] 0 0]
+    lappend layout [list $line [lindex $widths $line] {*}[lrange $member 1 2]]
+    lset widths $line [expr {[lindex $widths $line] + [lindex $member 0]}]
+}
+set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+lassign $tie_high high_master high_pin
+lassign $spare_tie_low low_master low_pin
+set spares {}
+set flops {}
+set ties {}
+set tie_nets {}
+proc place_near {inst x y} {
+    $inst setLocation [units $x] [units $y]
+    $inst setPlacementStatus PLACED
+}
+
+set group 0
+foreach centre $centres {
+    lassign $centre x_centre y_centre
+    set tied {low {} high {}}
+    foreach member $layout {
+        lassign $member line offset master suffix
+        set inst [odb::dbInst_create [block] $master spare_${group}_$suffix]
+        place_near $inst [expr {$x_centre - [lindex $widths $line] / 2 + $offset}] \
+            [expr {$y_centre + ($line - 1.5) * $row_height}]
+        lappend spares $inst
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "CLK"} {
+                $iterm connect $clock_net
+                lappend flops $inst
+            } else {
+                dict lappend tied [expr {$pin in $spare_high_pins ? "high" : "low"}] $iterm
+            }
+        }
+    }
+
+    foreach level {low high} {
+        set master [$db findMaster [set ${level}_master]]
+        set pins [dict get $tied $level]
+        for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_fanout} {
+            set name spare_${group}_tie${level}_[expr {$first / $spare_tie_fanout}]
+            set tie [odb::dbInst_create [block] $master $name]
+            set net [odb::dbNet_create [block] ${name}_net]
+            [$tie findITerm [set ${level}_pin]] connect $net
+            foreach iterm [lrange $pins $first [expr {$first + $spare_tie_fanout - 1}]] { $iterm connect $net }
+            place_near $tie [expr {$x_centre + [lindex $widths 1] / 2}] [expr {$y_centre - 0.5 * $row_height}]
+            lappend ties $tie
+            lappend tie_nets $net
+        }
+    }
+    incr group
+}
+
+connect_supplies
+
+# Legal places, then fixed
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# The flops are kept from repairs only once they are on the clock tree,
+# since the tree builder stops at a dont_touch sink.
+set area 0.0
+foreach inst [concat $spares $ties] {
+    $inst setPlacementStatus FIRM
+    if {$inst ni $flops} { $inst setDoNotTouch 1 }
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+foreach net $tie_nets { $net setDoNotTouch 1 }
+
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "Spares: %d groups, %d cells (%d flops) and %d tie cells, %.0f um2, %.2f%% of the other cells' %.0f um2" \
+    $group [llength $spares] [llength $flops] [llength $ties] $area [expr {100 * $area / $cell_area}] $cell_area]
+
+check_design
 save_stage 7_spares

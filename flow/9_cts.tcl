@@ -76,6 +76,12 @@ foreach port [get_ports [list $scan_in_port* $scan_out_port*]] {
 
 # Trees of both clocks, with the gated branches and the memories' clock pins
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+# Spare flops are sinks of the tree now, and kept from repairs as the rest of
+# their groups
+foreach inst [[block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 foreach {mode file} $mode_constraints {
     set_mode $mode
     set_propagated_clock [all_clocks]

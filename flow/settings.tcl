@@ -98,6 +98,30 @@ set scan_band 40.0
 set place_density 0.62
 set place_seed 1
 
+# Spare cells
+# A group stands at the centre of each tile, the tiles being at most
+# spare_pitch (along and across the rows, um) and fitted to each block of rows.
+# No logic cell is then farther than spare_reach from a spare of each type.
+set spare_group {
+    sg13g2_inv_1     2
+    sg13g2_inv_4     1
+    sg13g2_nand2_1   2
+    sg13g2_nand2_2   1
+    sg13g2_nor2_1    2
+    sg13g2_nor2_2    1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_mux2_1    1
+    sg13g2_xor2_1    1
+    sg13g2_buf_4     1
+    sg13g2_sdfrbp_1  1
+}
+set spare_pitch {220 160}
+set spare_reach 200
+set spare_tie_low {sg13g2_tielo L_LO}
+set spare_tie_fanout 8
+set spare_high_pins {RESET_B}
+
 # Detailed placement
 set max_displacement 200
 
