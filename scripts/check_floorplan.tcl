@@ -178,9 +178,12 @@ proc load_of {net {depth 0}} {
     }
     return ""
 }
+# Spare flops come after stitching and stay off the chains.
 set scan_masters [dict values $scan_flops]
 set total 0
-foreach inst $cells { if {[[$inst getMaster] getName] in $scan_masters} { incr total } }
+foreach inst $cells {
+    if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} { incr total }
+}
 set lengths {}
 set seen 0
 set broken {}

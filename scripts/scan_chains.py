@@ -93,7 +93,9 @@ def main():
 
     cells, aliases = netlist.read(args.netlist, args.top)
     drivers = drivers_of(cells)
-    all_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    # Spare flops are added after stitching and belong to no chain.
+    all_flops = {name for name, (master, _) in cells.items()
+                 if SCAN_FLOP.match(master) and not name.startswith("spare_")}
 
     faults = 0
     lengths = []
