@@ -60,6 +60,8 @@ if {[info exists ::env(POWER_CELLS)] && $::env(POWER_CELLS) ne ""} {
         set power [sta::instance_power [sta::find_instance $name] $scene]
         if {[$master isBlock]} {
             set class macro
+        } elseif {[string match spare_* $name]} {
+            set class spare
         } elseif {$master_name eq "sg13g2_slgcp_1"} {
             set class clock_gate
         } elseif {[string match clkbuf* $name]} {

@@ -5,15 +5,17 @@ import argparse
 import collections
 import sys
 
-CLASSES = ["clock_buffer", "clock_gate", "sequential", "combinational"]
+CLASSES = ["clock_buffer", "clock_gate", "sequential", "combinational", "spare"]
 CLASS_TITLES = {"clock_buffer": "clock tree", "clock_gate": "clock gates",
-                "sequential": "sequential", "combinational": "combinational"}
+                "sequential": "sequential", "combinational": "combinational", "spare": "spare cells"}
 
 
 def unit_of(name):
-    """Unit of a cell: the top-level instance that holds it, the clock trunk, or the top level."""
+    """Unit of a cell: the top-level instance that holds it, the clock trunk, the spares or the top level."""
     if name.startswith("trunk/"):
         return "clock trunk"
+    if name.startswith("spare_"):
+        return "spares"
     head = name.split("/")[0]
     if "." in head:
         return head.split(".")[0]
@@ -77,7 +79,7 @@ def main():
             f"{1e3 * sum(v for (_, k), v in power[run].items() if k == kind):>11.3f}" for run in args.runs))
     print(f"{'total':<16}" + "".join(f"{1e3 * sum(power[run].values()):>11.3f}" for run in args.runs))
     print()
-    print("Standard-cell power by unit, mW (clock tree, gates, sequential, combinational)")
+    print("Standard-cell power by unit, mW (clock tree, gates, sequential, combinational, spares)")
     for unit in units:
         row = f"{unit:<16}"
         for run in args.runs:
