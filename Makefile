@@ -152,7 +152,8 @@ doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl
 # Sign-off from a clean checkout: every level to GDS and the views, then the
 # sign-off checks and every one of the project's own checks. Scan and power
 # take the final design, the floorplan check its placed one.
-OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views
+OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views \
+	spare-distance
 OWN_CHECK_FILES := SCAN_NETLIST=$(RESULT_DIR)/final.v \
 	POWER_NETLIST=$(RESULT_DIR)/final.v POWER_DEF=$(RESULT_DIR)/final.def POWER_SPEF=$(RESULT_DIR)/final.spef
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
@@ -210,6 +211,13 @@ doc/layout_placed.png: $(RESULT_DIR)/8_dpl.odb flow/picture.tcl
 CHECK_DEF ?= $(RESULT_DIR)/8_dpl.def
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# Largest distance from a logic cell to the nearest spare of each type
+SPARE_DEF ?= $(RESULT_DIR)/final.def
+.PHONY: spare-distance
+spare-distance: $(SPARE_DEF) scripts/spare_distance.py flow/settings.tcl
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/spare_distance.py $(SPARE_DEF) 2>&1 | tee $(LOG_DIR)/spare_distance.log
 
 # Standard cells, flip-flops and area per unit of synthesized netlists, printed
 # as an rst table with a column group for each netlist
