@@ -4,7 +4,39 @@ source flow/lib.tcl
 load_stage $result_dir/6_stitch.odb
 
 set db [ord::get_db]
-set clock_net [port_net $main_clock]
+
+# Gated branches of core_clk
+# A spare flop joins the gated clock of the register nearest its group, so
+# that the tree builder balances it in that branch and it toggles only while
+# the branch runs. On the ungated root the spare flops and the trunk out to
+# them took 0.55 mW at idle, 3 points of the idle ratio and 2 of one line's.
+set registers {}
+set queue [list [port_net $main_clock]]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        set inst [$iterm getInst]
+        set gated [$inst findITerm GCLK]
+        if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+            lappend queue [$gated getNet]
+        } elseif {$net ne [port_net $main_clock]} {
+            set box [$inst getBBox]
+            lappend registers [list [microns [$box xCenter]] [microns [$box yCenter]] $net]
+        }
+    }
+}
+if {![llength $registers]} { error "no gated register of $main_clock" }
+proc nearest_gated_clock {x y} {
+    set best ""
+    foreach register $::registers {
+        lassign $register x_register y_register net
+        set distance [expr {abs($x_register - $x) + abs($y_register - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    return [lindex $best 1]
+}
 
 # Blocks of rows
 # Rows of the same extent that follow each other make one block, so that the
@@ -85,6 +117,7 @@ set group 0
 foreach centre $centres {
     lassign $centre x_centre y_centre
     set tied {low {} high {}}
+    set clock_net [nearest_gated_clock $x_centre $y_centre]
     foreach member $layout {
         lassign $member line offset master suffix
         set inst [odb::dbInst_create [block] $master spare_${group}_$suffix]
