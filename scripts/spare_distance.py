@@ -128,7 +128,8 @@ def main():
         for place in places:
             numpy.minimum(nearest, numpy.abs(cells - place).sum(axis=1), out=nearest)
         worst = int(nearest.argmax())
-        print(f"{kind:<18}{len(places):>7}{nearest[worst]:>12.1f}  {logic_names[worst]}")
+        x, y = cells[worst]
+        print(f"{kind:<18}{len(places):>7}{nearest[worst]:>12.1f}  {logic_names[worst]} at ({x:.0f}, {y:.0f})")
         if nearest[worst] > bound:
             failed.append(f"{kind} at {nearest[worst]:.1f} um")
 
