@@ -672,3 +672,130 @@ lockup latch (``sg13g2_dllrq_1``) sits wherever a chain passes from one clock
 tree to the other. The clock gates open on ``scan_en``, the reset
 synchronizers are bypassed, and ``scan_out`` is low in functional mode. A
 shift simulation through all eight chains on the netlist checks the stitching.
+
+Spare cells
+-----------
+
+Release 1.0 has no spare cells, so its smallest functional fix would need new
+base layers. From release 1.1 on, the block carries groups of unused cells
+spread over the rows, so that a later fix can be made in metal alone. The
+layout adds them in the spares stage, after scan stitching and before
+detailed placement, and names every cell of a group ``spare_<group>_<cell>``.
+
+Group
+~~~~~
+
+A group holds the gates that small fixes need most, at the drive strengths
+of the netlist's own small gates, with a stronger inverter and buffer for a
+wire that crosses a tile and one register.
+
+===================  =====  ==============  ====================================
+Cell                 Count  Area (um2)      Use in a fix
+===================  =====  ==============  ====================================
+``sg13g2_inv_1``     2      10.89           inversion, local
+``sg13g2_inv_4``     1      10.89           inversion driving a long wire
+``sg13g2_nand2_1``   2      14.52           gating, decode
+``sg13g2_nand2_2``   1      10.89           gating with more load
+``sg13g2_nor2_1``    2      14.52           gating, decode
+``sg13g2_nor2_2``    1      10.89           gating with more load
+``sg13g2_a21oi_1``   1      9.07            AND-OR with inversion
+``sg13g2_o21ai_1``   1      9.07            OR-AND with inversion
+``sg13g2_mux2_1``    1      18.14           select, hold of a register
+``sg13g2_xor2_1``    1      14.52           compare, parity, polarity
+``sg13g2_buf_4``     1      14.52           repeater across a tile
+``sg13g2_sdfrbp_1``  1      68.95           register with reset, Q and Q_N
+``sg13g2_tielo``     4      29.03           ties of the inputs
+``sg13g2_tiehi``     1      7.26            tie of the flop's reset
+group                20     243.13
+===================  =====  ==============  ====================================
+
+The flop is the scan flop of the netlist's registers with an inverted output
+as well, which saves an inverter in many fixes. The kit has ``a21oi`` and
+``o21ai`` at these strengths only.
+
+Every input is tied low, four inputs of the flop included (``D``, ``SCD``
+and ``SCE``), and the flop's ``RESET_B`` is tied high, so that the reset is
+inactive. A tie cell drives at most 8 pins, the cells' fanout limit, which the
+SDC also sets, so a group has four ``sg13g2_tielo`` cells for its 30 low pins
+and one ``sg13g2_tiehi``. Outputs are left open. A fix lifts an input off its
+tie and wires the cell in.
+
+Each spare flop takes ``core_clk`` from the clock tree. It joins the gated
+clock net of the register nearest to its group before the tree is built, so
+the tree builder takes it as a sink and balances it with that branch, and a
+fix finds a register with its clock in place and needs no clock wiring. A
+gated branch was chosen over the ungated root because of power. On the root,
+the 69 spare flops and the trunk out to them took 0.55 mW at idle, which
+raised the idle ratio from 10.0% to 13.0% and one line's from 37.0% to 39.0%,
+too close to the 15% and 40% limits. On gated branches they toggle only with
+their branch. A fix that needs another enable moves the clock pin to a
+nearby net of that branch in metal. A tied clock would be no cheaper at the
+check: the timer reports a register whose clock is held by a tie cell as an
+unclocked register pin, and sign-off wants that check clean.
+
+Scan stitching runs before the spares are added, so the spare flops are on no
+chain. The chain trace and the floorplan check leave out every cell named
+``spare_*`` when they count scan flops.
+
+Groups and pitch
+~~~~~~~~~~~~~~~~
+
+The rows fall into five blocks, each a run of rows of the same extent. Each
+block is cut into equal tiles no larger than 220 um along the rows and 160 um
+across them, and a group stands at the centre of every tile. In a tile of
+``w`` by ``h`` no point is farther than ``(w + h) / 2`` from the centre along
+the wires. The groups thus stand only where the logic is, in the west channel,
+the east arm and the column beside the notch, and none over the macros. The
+logic fills four of the blocks at 60 to 67% of their area and the narrow
+column north of the gap at 39% (run s7), so one pitch serves them all. A
+narrow block gets tiles of its own width, which makes the groups denser there
+than elsewhere.
+
+====================================  =====================  ======  ===========  ======  ==============
+Block                                 Rows (um)              Tiles   Tile (um)    Groups  Farthest (um)
+====================================  =====================  ======  ===========  ======  ==============
+south gap, between ``bank3`` and 4    1,609 to 1,839 x 11    2 x 4   115 x 160    8       137
+                                      to 650
+above the class table                 2,644 to 3,438 x 359   4 x 2   199 x 146    8       172
+                                      to 650
+west channel and lower east arm       10 to 3,438 x 650      16 x 2  214 x 119    32      167
+                                      to 888
+upper east arm                        1,609 to 3,438 x 888   9 x 2   203 x 151    18      177
+                                      to 1,191
+column beside the notch               1,609 to 1,724 x       1 x 3   115 x 112    3       113
+                                      1,191 to 1,527
+all                                   1.786 mm2                                   69
+====================================  =====================  ======  ===========  ======  ==============
+
+The pitch follows from the area share and the distance. At 243 um2 a group,
+1.5% of about 1.13 mm2 of standard cells allows about 70 groups, or one for
+every 25,500 um2 of rows, a square of about 160 um. Tiles of 220 x 160 um
+give 69 groups and a farthest point of 177 um. Tiles of 200 x 160 um would
+give 75 groups for 172 um, and 240 x 160 um 61 groups for 195 um.
+
+A group starts in three rows at its tile's centre, the flop in the middle
+row, so each of its cells lies within about 10 um of the centre. After
+legalization every spare and tie cell is set ``FIRM``, which later detailed
+placement keeps, and ``dont_touch``, which keeps repairs from resizing,
+buffering or removing it. The flops get ``dont_touch`` right after the clock
+tree is built, since the tree builder stops at a ``dont_touch`` sink. No
+logic cell may then be farther than 200 um from a spare of each type, the
+farthest tile point plus the spread of a group and what legalization moves
+it. ``make spare-distance`` holds the final DEF to that bound.
+
+Share of the area
+~~~~~~~~~~~~~~~~~
+
+The 69 groups hold 1,035 spare cells and 345 tie cells, 16,776 um2. The
+final layout has 1,150,105 um2 of standard cells, so the spares take 1.46% of
+it (build of commit ``99f9934``).
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix takes the nearest group to the logic it changes and uses its cells in
+metal: lift the needed inputs off their tie cell, connect them and the output,
+and leave the rest tied. For a register, ``D`` takes the new data, ``SCE``
+stays low, and ``RESET_B`` moves to the local reset net where the register
+needs a reset. The clock is already there. The wires of a fix run at most
+about 200 um to a group.
