@@ -474,10 +474,10 @@ bench cannot carry, so sign-off still counts it as a survivor.
 Netlist and power-up checks
 ---------------------------
 
-Four checks of our own cover what sign-off does not measure: the scan chains,
+Five checks of our own cover what sign-off does not measure: the scan chains,
 unknown outputs after power-up, the power of the idle and one-line runs
-against full load, and the clock gates. Each is a make target and fails with
-a non-zero exit.
+against full load, the clock gates and the reach of the spare cells. Each is
+a make target and fails with a non-zero exit.
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +501,10 @@ a non-zero exit.
      - RTL
      - in all twelve bench runs, no gated clock rises while its enable and
        ``scan_en`` are low
+   * - ``make spare-distance``
+     - final DEF
+     - every group is whole, and no logic cell is farther than 200 um from a
+       spare of each type
 
 Scan shift
 ~~~~~~~~~~
@@ -524,6 +528,25 @@ The netlist starts from unknown state and runs with the kit's cell models.
 routed, point it at the final netlist::
 
     make scan-sim SCAN_NETLIST=build/impulse_detector/<final netlist>.v
+
+Spare distance
+~~~~~~~~~~~~~~
+
+``scripts/spare_distance.py`` reads the spare group and the bound
+(``spare_group`` and ``spare_reach``) from the flow settings and the placed
+cells from a DEF. For each type of the group it prints the largest distance
+along the wires, centre to centre, from a logic cell to the nearest spare of
+that type, and the cell that is that far. Fill, antenna diodes, spares and
+macros are not logic. It fails when a type is missing, when a type has fewer
+or more cells than the groups hold (a spare removed or resized by a repair),
+or when a distance exceeds the bound. ``SPARE_DEF`` names the DEF, the final
+one by default. On run s7's final DEF, which has no spares, it failed with::
+
+    SPARE DISTANCE FAIL: no sg13g2_inv_1, no sg13g2_inv_4, no sg13g2_nand2_1, ...
+
+With eight groups of the channel taken out of a copy of a final DEF and one
+inverter swapped for ``sg13g2_inv_2``, it failed on the short type and on
+every distance, the largest 295.4 um.
 
 Power-up
 ~~~~~~~~
