@@ -82,6 +82,9 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # Structure
+# The spare cells need no entry: the check finds no constant output or unread
+# input among their tied inputs and open outputs, and an entry that matches no
+# finding fails it.
 
 [[allow]]
 what = "latch"
