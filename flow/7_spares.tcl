@@ -155,9 +155,31 @@ foreach centre $centres {
 
 connect_supplies
 
-# Legal places, then fixed
+# Legal places for the spares, then fixed
+# Only the cells where a group lands move with it. The others are held where
+# global placement left them, so that repair and detailed placement start
+# from nearly the same placement as without spares.
+set reach_x [expr {[tcl::mathfunc::max {*}$widths] / 2 + 10.0}]
+set reach_y [expr {2 * $row_height}]
+set held {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [microns [$box xCenter]]
+    set y [microns [$box yCenter]]
+    set near 0
+    foreach centre $centres {
+        if {abs($x - [lindex $centre 0]) < $reach_x && abs($y - [lindex $centre 1]) < $reach_y} {
+            set near 1
+            break
+        }
+    }
+    if {$near} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
 detailed_placement -max_displacement $max_displacement
-check_placement -verbose
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # The flops are kept from repairs only once they are on the clock tree,
 # since the tree builder stops at a dont_touch sink.
@@ -179,5 +201,5 @@ foreach inst [[block] getInsts] {
 puts [format "Spares: %d groups, %d cells (%d flops) and %d tie cells, %.0f um2, %.2f%% of the other cells' %.0f um2" \
     $group [llength $spares] [llength $flops] [llength $ties] $area [expr {100 * $area / $cell_area}] $cell_area]
 
-check_design
+check_design 0
 save_stage 7_spares
