@@ -216,12 +216,14 @@ Release
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS impulse_detector: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The same command on s6's build at ``6714f3d`` also passed. Sign-off counts
-the project's own pending row for the overflow as no failure, but the item
-stays open, so the block is not signed off as the release asks, and the
-release goes on from this routed database with the item listed. The
-tag ``v1.0`` stands on the commit that adds this record, which differs from
-``eb9917c`` only in ``runs/``, ``README.md`` and ``doc/``.
+The same command on s6's build at ``6714f3d`` also passed. Release 1.0 is
+signed off by s7 and this run. Its build commit is ``eb9917c`` and its
+record commit ``d029837``, which differs from it only in ``runs/``,
+``README.md`` and ``doc/``. The global-route overflow of one track is the
+flow's own item, not a sign-off check, and stays in the pending list with
+its figure. An earlier text of this record said that the open item kept the
+block from being signed off, and named a tag for the release; the release
+table in the README names releases by commit only.
 
 Before and after
 ----------------

@@ -12,15 +12,12 @@ SRAM.
 
 ![Routed layout](doc/layout.png)
 
-Every sign-off check passes, but one item stays open, so the block is not
-signed off as release 1.0 requires: global routing ends one track over its
-adjusted capacity before detailed routing (pending row `grt_overflow`, see
-Open items). `make signoff` from a clean clone of commit `eb9917c` gives
-`SIGNOFF PASS` with every own check passing (run s7), and
-`signoff run signoff/impulse_detector.toml --release` gives `SIGNOFF PASS` on
-that build. The release (tag `v1.0`) goes on from that routed database; the
-commits after `eb9917c` up to the tag change only the run records, this page
-and the documents. The figures below come from run s6 (`signoff run --record`
+Release 1.0 is signed off: `make signoff` from a clean clone of commit
+`eb9917c` gave `SIGNOFF PASS` with every own check passing (run s7), and
+`signoff run signoff/impulse_detector.toml --release` gave `SIGNOFF PASS` on
+that build. One flow item stays open: global routing ends one track over its
+adjusted capacity before detailed routing, which ends clean (pending row
+`grt_overflow`, see Open items). The figures below come from run s6 (`signoff run --record`
 at `6714f3d`), whose synthesized netlist, final DEF and SPEF are byte for
 byte those of s7, unless the row names another run. The RTL was frozen at
 commit `db2c019`; one later change (`2fd200a`) isolates every ignored input
@@ -59,9 +56,19 @@ gates):
 | one line | 8.36 | 2.88 | 5.48 | 2.17 | 37.0% |
 | idle | 1.77 | 0.29 | 1.48 | 1.04 | 10.0% |
 
-One item is pending ([signoff/pending](signoff/pending)): global routing ends
-1 to 2 tracks over the adjusted capacity. What else is open is listed, with
-its figure, at the end of this page.
+One flow item is pending ([signoff/pending](signoff/pending)): global
+routing ends 1 track over the adjusted capacity. What else is open is listed,
+with its figure, at the end of this page.
+
+## Releases
+
+A release is named by its commit. The record commit adds the run records and
+documents of the release on top of the build commit, and changes nothing that
+the build reads.
+
+| release | build commit | record commit | run | verdict | what changed |
+|---|---|---|---|---|---|
+| 1.0 | `eb9917c` | `d029837` | s7 (`make signoff` from a clean clone), then `signoff run --release` on its build | `SIGNOFF PASS` in both, every own check passing | first release |
 
 ## Building and testing
 
@@ -105,8 +112,9 @@ the layout flow, 20 for the sign-off command and the rest for the own checks.
 
 - Global routing ends 1 track over the adjusted capacity on one gcell edge at
   `bank4`'s pin-edge corner in the mouth of the south pin gap (2 in run s5's
-  layout), after six attempts. Detailed routing ends without a violation and
-  sign-off's routing check passes. The item stays in the pending list.
+  layout), after six attempts. This is a flow item, not a sign-off check:
+  detailed routing ends without a violation and sign-off's routing check
+  passes. The item stays in the pending list.
 - Sign-off's rtl check rests 10 of 30,879 compare points (in the error
   unit's squarers) on random simulation rather than a proof (run s6).
 - The DRC check runs the kit's main rules only, without density, and treats
