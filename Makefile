@@ -90,27 +90,36 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def scripts/merge_gds.py
 		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
 		-o $@ 2>&1 | tee $(LOG_DIR)/gds.log
 
-# Hand-off views: layout, abstract, timing at each corner, netlist with its
-# constraints, parasitics. Each corner's timing is written in a session of
-# its own, from constraints without the driving cells.
+# Hand-off views: layout, abstract, timing at each corner, netlist with the
+# constraints of both modes, parasitics. Each corner's timing is written in a
+# session of its own, from constraints without the driving cells, and each
+# mode's constraints in the slow corner's session of that mode.
 VIEW_DIR := $(RESULT_DIR)/views
 VIEW_CORNERS := slow fast
 VIEWS := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
-	$(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN).spef \
+	$(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(VIEW_DIR)/$(DESIGN).spef \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 views: $(VIEWS)
 
-$(VIEW_DIR)/$(DESIGN)_views.sdc: $(FUNC_SDC)
+VIEW_SDC_DIR := $(RESULT_DIR)/view_constraints
+$(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(VIEW_DIR)/$(DESIGN)_views.sdc \
-		flow/views.tcl $(FLOW_COMMON) $(SCENE_COMMON)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_views.sdc VIEW_ABSTRACT=$(ROUTER_ABSTRACT) \
-		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
-
+# $(call view_session,CORNER,MODE)
+VIEW_INPUTS := $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef flow/views.tcl $(FLOW_COMMON) $(SCENE_COMMON)
 ROUTER_ABSTRACT := $(RESULT_DIR)/final_abstract.lef
+view_session = mkdir -p $(VIEW_DIR) && VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(VIEW_DIR) \
+	VIEW_SDC=$(VIEW_SDC_DIR)/$(2).sdc VIEW_ABSTRACT=$(ROUTER_ABSTRACT) VIEW_THREADS=$(THREADS) \
+	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$(2)_$(1).log
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc
+	$(call view_session,$*,func)
+
 $(ROUTER_ABSTRACT) $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN)_slow.lib
+
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/shift.sdc
+	$(call view_session,slow,shift)
 
 # The router's abstract gives the bounding box as outline and obstruction on
 # every layer. The chip gets the L-shaped outline from the DEF, obstructions

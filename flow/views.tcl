@@ -1,8 +1,10 @@
-# Hand-off views of the routed block at one corner
+# Hand-off views of the routed block at one corner, in one mode
 
 source flow/lib.tcl
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set view_dir $::env(VIEW_DIR)
+set_thread_count $::env(VIEW_THREADS)
 lassign [dict get $corner_views $corner] cells memories
 
 read_lef $tech_lef
@@ -20,11 +22,16 @@ set ::clock_tree_built 1
 set sdc_file $::env(VIEW_SDC)
 read_constraints
 set_propagated_clock [all_clocks]
-
-write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 report_checks -path_delay min_max -format end -group_path_count 3
 
+# Timing models of the functional mode only
+if {$mode eq "func"} {
+    write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+    if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT) }
+}
+
+# Each mode's constraints with the port budgets' reference pins written out,
+# so that the chip's timer reads them without the sign-off helper
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_ABSTRACT)
-    write_sdc $view_dir/$design.sdc
+    write_sdc $view_dir/[expr {$mode eq "func" ? "$design.sdc" : "${design}_$mode.sdc"}]
 }
