@@ -2,12 +2,12 @@
 """Read the hand-off views back as the chip would, each in a fresh session, and fail on any miss.
 
     check_views.py --views DIR --design NAME --work DIR --map LAYER_MAP
-        [--lef FILE] [--liberty CORNER=FILE] [--gds FILE]
+        [--lef FILE] [--liberty CORNER=FILE] [--sdc MODE=FILE] [--gds FILE]
 
-The LEF is read by openroad with the technology LEF, the Liberty models and
-the netlist with its constraints and parasitics by sta at each corner, and
-the GDS by KLayout. The options replace single views, for trying the check
-on a damaged copy.
+The LEF is read by openroad with the technology LEF, the Liberty models by
+sta at each corner, the netlist with each mode's constraints and the
+parasitics by sta at each corner, and the GDS by KLayout. The options replace
+single views, for trying the check on a damaged copy.
 """
 
 import argparse
@@ -16,8 +16,22 @@ import os
 import re
 import subprocess
 import sys
+import time
 
 CORNERS = ("slow", "fast")
+# Each mode's constraints, and the value at which they hold scan_mode and scan_en
+MODES = {"func": "0", "shift": "1"}
+SESSIONS_AT_ONCE = 4
+# Commands that the chip's timer takes in an SDC. Anything else, such as
+# sourcing a helper, would leave the constraints unresolved.
+SDC_COMMANDS = {
+    "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_groups",
+    "set_clock_uncertainty", "set_clock_latency", "set_clock_transition", "set_propagated_clock",
+    "set_clock_gating_check", "set_input_delay", "set_output_delay", "set_max_delay", "set_min_delay",
+    "set_false_path", "set_multicycle_path", "set_disable_timing", "set_case_analysis", "set_load",
+    "set_driving_cell", "set_input_transition", "set_timing_derate", "set_max_fanout", "set_max_transition",
+    "set_max_capacitance", "set_ideal_network", "set_sense", "set_data_check", "group_path",
+}
 # A signal pin may stop this far short of the outline and still count as on its edge.
 REACH_UM = 1.0
 # A fast clock-to-output must be at most this share of its slow twin. The
@@ -54,6 +68,18 @@ def start(tool, script, log, **settings):
     environment = dict(os.environ, **settings)
     command = [tool, "-no_init", "-no_splash", "-exit", os.path.join(SCRIPTS, script)]
     return subprocess.Popen(command, env=environment, stdout=open(log, "w"), stderr=subprocess.STDOUT)
+
+
+def run_sessions(sessions, limit=SESSIONS_AT_ONCE):
+    """Run (tool, script, log, settings) sessions, at most limit of them at a time."""
+    waiting = list(sessions)
+    running = []
+    while waiting or running:
+        while waiting and len(running) < limit:
+            tool, script, log, settings = waiting.pop(0)
+            running.append(start(tool, script, log, **settings))
+        time.sleep(0.5)
+        running = [process for process in running if process.poll() is None]
 
 
 def messages(log, kinds=("Warning", "WARNING", "Error", "ERROR")):
@@ -119,9 +145,12 @@ class Netlist:
     def __init__(self, lines):
         self.ports = {}
         self.clocks = set()
+        self.clock_sources = {}
         self.masters = {}
         self.slack = {}
         self.summary = {}
+        self.findings = []
+        self.unread = []
         for words in lines:
             if words[0] == "port":
                 name, direction, loads, case, value, late, early = words[1:8]
@@ -129,19 +158,27 @@ class Netlist:
                                         late=int(late) > 0, early=int(early) > 0)
             elif words[0] == "clock":
                 self.clocks.add(words[2])
+                self.clock_sources.setdefault(words[1], []).append(words[2])
+            elif words[0] == "finding":
+                self.findings.append((words[1], words[2], words[3] == "1"))
             elif words[0] == "master":
                 self.masters[words[1]] = (words[2], int(words[3]))
             elif words[0] == "slack":
                 self.slack[words[1]] = (words[2], words[3])
             elif words[0] == "instances":
                 self.summary = dict(zip(words[0::2], (int(word) for word in words[1::2])))
+            elif words != ["end"]:
+                self.unread.append(" ".join(words))
 
     def signal_ports(self):
         return {name: port["direction"] for name, port in self.ports.items()}
 
 
 def check_netlist(report, corner, netlist, log, spef_nets):
-    if not report.verdict(netlist is not None, f"{corner}: the timer reads the netlist, constraints and parasitics"):
+    if not report.verdict(netlist is not None and not netlist.unread,
+                          f"{corner}: the timer reads the netlist, constraints and parasitics"
+                          + (f", {len(netlist.unread)} lines of its dump not understood: {netlist.unread[0]}"
+                             if netlist and netlist.unread else "")):
         print("\n".join(open(log).read().splitlines()[-12:]))
         return
     text = open(log).read()
@@ -152,7 +189,9 @@ def check_netlist(report, corner, netlist, log, spef_nets):
                    f"{corner}: netlist links, {netlist.summary.get('instances', 0):,} instances, "
                    f"{netlist.summary.get('unlinked', '?')} without a cell" + (f" ({problems[0]})" if problems else ""))
     sdc = [line for line in steps.get("sdc", "").splitlines() if re.search(r"warning|error", line, re.I)]
-    report.verdict(not sdc, f"{corner}: SDC reads without a message" + (f" ({len(sdc)}: {sdc[0]})" if sdc else ""))
+    unmatched = [line for line in sdc if "not found" in line]
+    report.verdict(not sdc, f"{corner}: SDC reads without a message" + (f" ({len(sdc)}: {sdc[0]})" if sdc else "")
+                   + (f", {len(unmatched)} constraints match nothing" if unmatched else ""))
     spef = [line for line in steps.get("spef", "").splitlines() if re.search(r"warning|error", line, re.I)]
     annotation = steps.get("annotation", "")
     missing = [int(count) for count in re.findall(r"Found (\d+) (?:partially )?unannotated", annotation)]
@@ -167,6 +206,88 @@ def check_netlist(report, corner, netlist, log, spef_nets):
         except ValueError:
             value = None
         report.verdict(value is not None, f"{corner}: {kind} reported, worst slack {value or 'missing'}")
+
+    # An endpoint without a clocked check, or an input without a budget, is
+    # a miss unless all its paths end in a set_max_delay.
+    def excused(kind, whole):
+        return whole and ("unconstrained-endpoint" in kind or "missing-set_input_delay" in kind)
+
+    bounded = sorted({name for kind, name, whole in netlist.findings if excused(kind, whole)})
+    misses = {}
+    for kind, name, whole in netlist.findings:
+        if not excused(kind, whole):
+            misses.setdefault(kind.replace("-", " "), []).append(name)
+    report.verdict(not misses, f"{corner}: every endpoint clocked and constrained"
+                   + "".join(f", {len(names)} {kind} ({' '.join(names[:3])}{' ...' if len(names) > 3 else ''})"
+                             for kind, names in sorted(misses.items())))
+    if bounded:
+        print(f"     bounded by set_max_delay alone: {' '.join(bounded)}")
+
+
+def sdc_commands(path):
+    """The file's commands as (line, words), and the lines that end no command."""
+    commands = []
+    problems = []
+    text = ""
+    first = None
+    for number, line in enumerate(open(path), 1):
+        stripped = line.strip()
+        if not text and (not stripped or stripped.startswith("#")):
+            if stripped.endswith("\\"):
+                problems.append(f"line {number}: comment runs on into the next line")
+            continue
+        if first is None:
+            first = number
+        if stripped.endswith("\\"):
+            text += stripped[:-1] + " "
+            continue
+        text += stripped
+        braces = brackets = 0
+        for character in text:
+            if character == "{":
+                braces += 1
+            elif character == "}":
+                braces -= 1
+            elif braces == 0 and character == "[":
+                brackets += 1
+            elif braces == 0 and character == "]":
+                brackets -= 1
+        if braces or brackets:
+            text += " "
+            continue
+        commands.append((first, text.split()))
+        text = ""
+        first = None
+    if text:
+        problems.append(f"line {first}: command not closed at the end of the file")
+    return commands, problems
+
+
+def check_sdc(report, mode, path, netlist):
+    """Plain SDC for the chip's timer, port budgets against reference pins, and the mode's scan controls."""
+    commands, problems = sdc_commands(path)
+    foreign = [f"line {number}: {words[0]}" for number, words in commands if words[0] not in SDC_COMMANDS]
+    report.verdict(commands and not problems and not foreign,
+                   f"{mode} SDC: {len(commands):,} commands, all plain SDC"
+                   + (f", {len(problems)} unparsed: {'; '.join(problems[:3])}" if problems else "")
+                   + (f", {len(foreign)} not SDC: {'; '.join(foreign[:3])}" if foreign else ""))
+
+    delays = [(number, words) for number, words in commands if words[0] in ("set_input_delay", "set_output_delay")]
+    loose = [number for number, words in delays if "-reference_pin" not in words]
+    report.verdict(delays and not loose, f"{mode} SDC: every one of {len(delays):,} port delays counts from a reference pin"
+                   + (f", {len(loose)} from the clock's edge at the pin (lines {' '.join(map(str, loose[:5]))})" if loose else ""))
+
+    if netlist is None:
+        report.verdict(False, f"{mode} SDC: scan controls and clocks read by the timer")
+        return
+    wanted = MODES[mode]
+    held = {name: netlist.ports.get(name, {}).get("case", "missing") for name in ("scan_mode", "scan_en")}
+    report.verdict(all(value == wanted for value in held.values()),
+                   f"{mode} SDC: scan_mode and scan_en held at {wanted}"
+                   + ("" if all(value == wanted for value in held.values())
+                      else f" ({', '.join(f'{name} {value}' for name, value in held.items())})"))
+    print("     clocks: " + ", ".join(f"{clock} ({' '.join(sorted(sources))})"
+                                      for clock, sources in sorted(netlist.clock_sources.items())))
 
 
 # LEF
@@ -499,6 +620,7 @@ def main():
     parser.add_argument("--map", required=True, help="the kit's LEF/DEF layer map, for the GDS layer numbers")
     parser.add_argument("--lef")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--gds")
     args = parser.parse_args()
 
@@ -507,43 +629,58 @@ def main():
     os.makedirs(work, exist_ok=True)
     for name in os.listdir(work):
         os.remove(os.path.join(work, name))
-    lef = args.lef or os.path.join(views, f"{args.design}.lef")
-    gds = args.gds or os.path.join(views, f"{args.design}.gds")
+    lef = os.path.abspath(args.lef or os.path.join(views, f"{args.design}.lef"))
+    gds = os.path.abspath(args.gds or os.path.join(views, f"{args.design}.gds"))
     liberty = {corner: os.path.join(views, f"{args.design}_{corner}.lib") for corner in CORNERS}
-    for entry in args.liberty:
-        corner, _, path = entry.partition("=")
-        if corner not in liberty:
-            parser.error(f"no corner {corner}")
-        liberty[corner] = path
-
-    # Fresh sessions: the netlist at both corners runs alongside the rest.
-    sessions = {corner: start("sta", "netlist_timing.tcl", f"{work}/netlist_{corner}.log",
-                              VIEW_CORNER=corner, VIEW_DIR=views, VIEW_WORK=work) for corner in CORNERS}
-    start("openroad", "lef_dump.tcl", f"{work}/lef.log", VIEW_LEF=os.path.abspath(lef), VIEW_WORK=work).wait()
-    for corner in CORNERS:
-        start("sta", "liberty_arcs.tcl", f"{work}/arcs_{corner}.log", VIEW_CORNER=corner,
-              VIEW_LIBERTY=os.path.abspath(liberty[corner]), VIEW_WORK=work).wait()
-    spef_nets = count_spef_nets(os.path.join(views, f"{args.design}.spef"))
-    for session in sessions.values():
-        session.wait()
+    sdc = {mode: os.path.join(views, f"{args.design}.sdc" if mode == "func" else f"{args.design}_{mode}.sdc")
+           for mode in MODES}
+    for option, table in ((args.liberty, liberty), (args.sdc, sdc)):
+        for entry in option:
+            key, _, path = entry.partition("=")
+            if key not in table:
+                parser.error(f"no corner or mode {key}")
+            table[key] = os.path.abspath(path)
 
     report = Report()
-    netlist = {}
-    for corner in CORNERS:
-        lines = read_dump(f"{work}/netlist_{corner}.txt")
-        netlist[corner] = Netlist(lines) if lines else None
-        check_netlist(report, corner, netlist[corner], f"{work}/netlist_{corner}.log", spef_nets)
+    files = [lef, gds, os.path.join(views, f"{args.design}.v"), os.path.join(views, f"{args.design}.spef")]
+    files += list(liberty.values()) + list(sdc.values())
+    missing = [path for path in files if not os.path.isfile(path) or os.path.getsize(path) == 0]
+    if not report.verdict(not missing, f"views: all {len(files)} files present"
+                          + (f", missing or empty: {' '.join(missing)}" if missing else "")):
+        print(f"check-views: {report.passed} passed, {report.failed} failed")
+        return 1
 
-    check_lef(report, read_dump(f"{work}/lef.txt"), f"{work}/lef.log", netlist["slow"])
+    # Fresh sessions, each mode at each corner in a session of its own
+    sessions = [("sta", "netlist_timing.tcl", f"{work}/netlist_{mode}_{corner}.log",
+                 dict(VIEW_CORNER=corner, VIEW_MODE=mode, VIEW_SDC=sdc[mode], VIEW_DIR=views, VIEW_WORK=work))
+                for mode in MODES for corner in CORNERS]
+    sessions.append(("openroad", "lef_dump.tcl", f"{work}/lef.log", dict(VIEW_LEF=lef, VIEW_WORK=work)))
+    sessions += [("sta", "liberty_arcs.tcl", f"{work}/arcs_{corner}.log",
+                  dict(VIEW_CORNER=corner, VIEW_LIBERTY=os.path.abspath(liberty[corner]), VIEW_WORK=work))
+                 for corner in CORNERS]
+    run_sessions(sessions)
+    spef_nets = count_spef_nets(os.path.join(views, f"{args.design}.spef"))
+
+    netlist = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            lines = read_dump(f"{work}/netlist_{mode}_{corner}.txt")
+            netlist[mode, corner] = Netlist(lines) if lines else None
+            check_netlist(report, f"{mode} {corner}", netlist[mode, corner],
+                          f"{work}/netlist_{mode}_{corner}.log", spef_nets)
+        check_sdc(report, mode, sdc[mode], netlist[mode, "slow"])
+
+    # The abstract, timing models and layout go with the functional mode.
+    check_lef(report, read_dump(f"{work}/lef.txt"), f"{work}/lef.log", netlist["func", "slow"])
 
     models = {corner: check_liberty(report, corner, read_dump(f"{work}/arcs_{corner}.txt"),
-                                    f"{work}/arcs_{corner}.log", netlist[corner]) for corner in CORNERS}
+                                    f"{work}/arcs_{corner}.log", netlist["func", corner]) for corner in CORNERS}
     if all(models.values()):
         compare_corners(report, models["slow"], models["fast"])
     else:
         report.verdict(False, "fast Liberty: compared with the slow one")
 
-    check_gds(report, gds, args.design, args.map, netlist["slow"])
+    check_gds(report, gds, args.design, args.map, netlist["func", "slow"])
 
     print(f"check-views: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -1,7 +1,8 @@
-# The routed netlist with its constraints and parasitics at one corner, as the chip reads them (run by sta)
+# The routed netlist with one mode's constraints and the parasitics at one corner, as the chip reads them (run by sta)
 
 source flow/settings.tcl
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views $::env(VIEW_DIR)
 set work $::env(VIEW_WORK)
 lassign [dict get $corner_views $corner] cells memories
@@ -15,7 +16,7 @@ link_design $design
 
 # Each step's messages lie between markers, so that a warning can be told
 # to its step.
-set stream [open $work/netlist_$corner.txt w]
+set stream [open $work/netlist_${mode}_$corner.txt w]
 set masters {}
 set unlinked 0
 foreach inst [get_cells *] {
@@ -27,7 +28,7 @@ puts $stream "instances [llength [get_cells *]] unlinked $unlinked nets [llength
 dict for {master count} $masters { puts $stream "master $master $count" }
 
 puts "STEP sdc"
-read_sdc $views/$design.sdc
+read_sdc $::env(VIEW_SDC)
 puts "STEP spef"
 read_spef $views/$design.spef
 puts "STEP annotation"
@@ -53,6 +54,36 @@ foreach port [get_ports *] {
         set early [llength [find_timing_paths -to $port -path_delay min]]
     }
     puts $stream "port $name $direction $loads [sta::pin_case_logic_value $pin] [sta::pin_sim_logic_value $pin] $late $early"
+}
+
+# Every finding of check_setup, each name marked bounded where all its paths
+# end in a set_max_delay (the reset pins and their synchronizers' first stage)
+proc bounded {paths} {
+    if {![llength $paths]} { return 0 }
+    foreach path $paths {
+        if {![$path is_path_delay]} { return 0 }
+    }
+    return 1
+}
+
+sta::with_output_to_variable findings { check_setup -verbose }
+puts $findings
+set kind none
+foreach line [split $findings "\n"] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> heading]} {
+        set kind [string map {" " -} $heading]
+    } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+        if {[llength [get_ports -quiet $name]] && [get_property [get_ports $name] direction] eq "input"} {
+            set paths [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 100 -endpoint_path_count 1]
+        } elseif {[llength [get_pins -quiet $name]]} {
+            set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+        } else {
+            set paths {}
+        }
+        puts $stream "finding $kind $name [bounded $paths]"
+    } elseif {[string trim $line] ne ""} {
+        puts $stream "finding unread [string map {" " -} [string trim $line]] 0"
+    }
 }
 
 foreach {kind delay} {setup max hold min} {
