@@ -348,15 +348,18 @@ File                               Contents
 ``impulse_detector.gds``           the merged layout, macros and cells included
 ``impulse_detector.lef``           the abstract: outline, pins, obstructions
 ``impulse_detector.v``             the routed netlist
-``impulse_detector.sdc``           the functional constraints that go with it
+``impulse_detector.sdc``           constraints of the ``func`` mode
+``impulse_detector_shift.sdc``     constraints of the ``shift`` mode
 ``impulse_detector.spef``          the extracted parasitics
-``impulse_detector_slow.lib``      timing model at the slow corner
-``impulse_detector_fast.lib``      timing model at the fast corner
+``impulse_detector_slow.lib``      ``func`` mode timing model, slow corner
+``impulse_detector_fast.lib``      ``func`` mode timing model, fast corner
 =================================  ==================================================
 
 Each Liberty model is written in a session of its own, which loads only its
 corner, from the functional constraints without the lines that name the
-driving cells of the slow library.
+driving cells of the slow library. With both corners in one session the fast
+model would carry the slow corner's clock-to-output times, which hides hold
+misses at the chip.
 
 =============  ============================================================
 View           Contents
@@ -367,10 +370,61 @@ Liberty slow   ``slow_1p08V_125C``, with the port timing and clock
                insertion delays
 Liberty fast   ``fast_1p32V_m40C`` cells with the macros' -55 C view
 netlist        final Verilog netlist, scan inserted
-SDC            ``func`` mode, port budgets and exceptions (the ``shift`` mode's
-               constraints are ``constraints/shift.sdc``)
+SDC            ``func`` mode (``impulse_detector.sdc``) and ``shift`` mode
+               (``impulse_detector_shift.sdc``), clocks, case analysis, port
+               budgets and exceptions
 SPEF           parasitics of the routed block at the slow and fast corners
 =============  ============================================================
+
+Constraints of the two modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two SDC files hold the constraints of the block's two modes, which
+sign-off times separately. They differ in their clocks and in what is held by
+case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - mode
+     - clocks
+     - held by case analysis
+   * - ``impulse_detector.sdc``
+     - ``func``
+     - ``core_clk`` on ``clk`` (11.322 ns), ``axi_clk`` on ``aclk``
+       (22.644 ns)
+     - ``scan_mode``, ``scan_en`` and ``scan_in`` at 0
+   * - ``impulse_detector_shift.sdc``
+     - ``shift``
+     - ``scan_clk`` on ``clk`` and ``aclk`` (40 ns)
+     - ``scan_mode``, ``scan_en``, ``rst_n`` and ``aresetn`` at 1
+
+In the block's flow the port budgets count from the mean clock arrival at the
+registers, which a helper of the sign-off setup works out once the clock tree
+is built. The hand-off files have this resolved. Each is read in a session of
+the routed block at the slow corner, with the clocks propagated, and written
+out again, so every ``set_input_delay`` and ``set_output_delay`` names the
+register clock pin nearest that mean as its ``-reference_pin``. The pin was
+chosen at the slow corner. The files hold plain SDC commands only and need
+nothing from the sign-off setup. Neither sets a driving cell, since the chip
+brings its own drivers, and both put 20 fF on every output.
+
+The chip should use them as follows:
+
+- Each file belongs to a mode of its own. Both create clocks on ``clk`` and
+  ``aclk``, so they must never be read into one mode, where the second file's
+  clocks would replace the first's.
+- In the chip's functional mode the block is timed from the Liberty models.
+  ``impulse_detector.sdc`` goes with the netlist and SPEF to time the block
+  on its own, and its port budgets are what the block assumes of the chip's
+  paths to and from it.
+- The Liberty models cover the functional mode only, where the scan ports
+  have no arcs. In shift mode the block is timed from the netlist and SPEF
+  with ``impulse_detector_shift.sdc``. There every port, the functional ones
+  included, has a budget of 10 ns in and out against the 25 MHz
+  ``scan_clk``, and the chip's scan paths to and from the block must keep
+  within it. The tester holds both resets high while it shifts.
 
 The abstract is written from the router's abstract and the final DEF. Its
 ``SIZE`` is the bounding box, and the L-shaped die is given as a polygon on
@@ -383,18 +437,27 @@ abstract has no shape on TopMetal2.
 
 ``make check-views`` reads every view back in fresh sessions, as the chip
 would, and fails on any miss. It reads the LEF in OpenROAD with the flow
-platform's technology LEF, each Liberty model in OpenSTA inside a
-one-instance wrapper, the netlist with the SDC and SPEF in OpenSTA at both corners, and the GDS in
-KLayout. It checks that every port of the netlist is a pin on its planned
-edge and layer, that the outline has the notch, that the obstructions follow
-the L and leave every pin open to its edge, and that nothing lies on
-TopMetal2. In the timing views, every check that the netlist makes at a port
-must have its arc, and each fast clock-to-output arc must be below 0.8 of its
-slow one, which catches a fast model written with slow values. The netlist
-must link without a missing cell, the SDC must read without a message, and
-the SPEF must annotate every driver. In the GDS, the top cell must hold the
-six macros and every standard cell of the netlist with their layouts, and no
-TopMetal2 shape.
+platform's technology LEF, each Liberty model in OpenSTA inside a one-instance
+wrapper, the netlist with each mode's SDC and the SPEF in OpenSTA, each mode
+at each corner in a session of its own, and the GDS in KLayout. It fails at
+once if a view is missing or empty. It checks that every port of the netlist
+is a pin on its planned edge and layer, that the outline has the notch, that
+the obstructions follow the L and leave every pin open to its edge, and that
+nothing lies on TopMetal2. In the timing views, every check that the netlist
+makes at a port must have its arc, and each fast clock-to-output arc must be
+below 0.8 of its slow one, which catches a fast model written with slow
+values. The netlist must link without a missing cell, and the SPEF must
+annotate every driver. In the GDS, the top cell must hold the six macros and
+every standard cell of the netlist with their layouts, and no TopMetal2 shape.
+
+Each SDC must consist of plain SDC commands that the timer reads without a
+message, so a line it can't parse, a helper that is still sourced or a
+constraint that matches nothing fails. Every port delay must name its
+reference pin, ``scan_mode`` and ``scan_en`` must be held at 0 in the ``func``
+file and at 1 in the ``shift`` file, and ``check_setup`` must find no
+unclocked or unconstrained endpoint and no input without a budget. The only
+exceptions are the reset pins and the first stages of their synchronizers,
+whose paths all end in a ``set_max_delay``.
 
 Some ports have no full set of arcs in the Liberty models, because the
 functional constraints leave them untimed. The check takes each reason from

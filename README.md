@@ -74,7 +74,7 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 |---|---|
 | `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks, the clock gate check on the RTL, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF and the floorplan check |
 | `make place` | synthesis through detailed placement, with scan |
-| `make route`, `make gds`, `make views` | clock tree, routing, fill and ECO; the merged GDS; the hand-off views (GDS, LEF, Liberty at slow and fast, netlist and SDC, SPEF) |
+| `make route`, `make gds`, `make views` | clock tree, routing, fill and ECO; the merged GDS; the hand-off views (GDS, LEF, Liberty at slow and fast, netlist, an SDC for each mode, SPEF) |
 | `make check-views`, `make view-arcs` | the hand-off views read back in fresh sessions as the chip reads them, failing on any miss; the main arcs of both timing views as an rst table |
 | `make signoff` | everything from a clean checkout to GDS and views, then the whole `signoff run` and the project's own checks |
 | `make scan-sim`, `make xcheck`, `make clock-gate-check`, `make power-ratios`, `make power-ratios-held`, `make check-floorplan`, `make check-power-sources` | the project's own checks: scan shift through all eight chains, unknown outputs after reset in four states, gated clocks quiet while their enable and `scan_en` are low, the two power ratios with random ignored inputs and with them held (with the power by class and unit), the floorplan and scan targets, and the supply feed points against the power grid |
