@@ -401,14 +401,14 @@ case analysis.
      - ``scan_mode``, ``scan_en``, ``rst_n`` and ``aresetn`` at 1
 
 In the block's flow the port budgets count from the mean clock arrival at the
-registers, which a helper of the sign-off setup works out once the clock tree
-is built. The hand-off files have this resolved. Each is read in a session of
-the routed block at the slow corner, with the clocks propagated, and written
-out again, so every ``set_input_delay`` and ``set_output_delay`` names the
-register clock pin nearest that mean as its ``-reference_pin``. The pin was
-chosen at the slow corner. The files hold plain SDC commands only and need
-nothing from the sign-off setup. Neither sets a driving cell, since the chip
-brings its own drivers, and both put 20 fF on every output.
+registers, which sign-off's procedure ``at_mean_arrival`` works out once the
+clock tree is built. The hand-off files have this resolved. Each is read in a
+session of the routed block at the slow corner, with the clocks propagated,
+and written out again, so every ``set_input_delay`` and ``set_output_delay``
+names the register clock pin nearest that mean as its ``-reference_pin``. The
+pin was chosen at the slow corner. The files hold plain SDC commands only and
+need nothing from the sign-off setup. Neither sets a driving cell, since the
+chip brings its own drivers, and both put 20 fF on every output.
 
 The chip should use them as follows:
 
@@ -451,7 +451,7 @@ annotate every driver. In the GDS, the top cell must hold the six macros and
 every standard cell of the netlist with their layouts, and no TopMetal2 shape.
 
 Each SDC must consist of plain SDC commands that the timer reads without a
-message, so a line it can't parse, a helper that is still sourced or a
+message, so a line it can't parse, a Tcl file that is still sourced or a
 constraint that matches nothing fails. Every port delay must name its
 reference pin, ``scan_mode`` and ``scan_en`` must be held at 0 in the ``func``
 file and at 1 in the ``shift`` file, and ``check_setup`` must find no

@@ -31,7 +31,7 @@ if {$mode eq "func"} {
 }
 
 # Each mode's constraints with the port budgets' reference pins written out,
-# so that the chip's timer reads them without the sign-off helper
+# so that the chip's timer reads them without sign-off's procedures
 if {$corner eq "slow"} {
     write_sdc $view_dir/[expr {$mode eq "func" ? "$design.sdc" : "${design}_$mode.sdc"}]
 }

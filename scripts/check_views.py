@@ -23,7 +23,7 @@ CORNERS = ("slow", "fast")
 MODES = {"func": "0", "shift": "1"}
 SESSIONS_AT_ONCE = 4
 # Commands that the chip's timer takes in an SDC. Anything else, such as
-# sourcing a helper, would leave the constraints unresolved.
+# sourcing sign-off's procedures, would leave the constraints unresolved.
 SDC_COMMANDS = {
     "current_design", "set_units", "create_clock", "create_generated_clock", "set_clock_groups",
     "set_clock_uncertainty", "set_clock_latency", "set_clock_transition", "set_propagated_clock",
