@@ -13,6 +13,7 @@
     "rtl/energy_unit.v",
     "rtl/detector.v",
     "rtl/marker.v",
+    "rtl/revision_tie.v",
     "rtl/registers.v",
     "rtl/axi_slave.v",
     "rtl/impulse_detector.v"

@@ -17,7 +17,7 @@ PREFETCH_WORDS = 4
 TONE_ROWS = 256
 COUNTER_MAX = 0xFFFF
 DETECT_RESET = 0x12404
-ID_VALUE = 0x494D4430
+ID_VALUE = 0x494D4431
 
 # Margins that keep a case clear of timing the model does not see
 STALL_MARGIN = 100

@@ -299,6 +299,11 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(model.lines[0].counters["LATE"], 0)
         self.assertEqual(model.erase[0], [])
 
+    def test_id_reads_identifier_and_revision(self):
+        model = im.ImpulseModel()
+        self.assertEqual(model.read(0x0000), 0x494D4431)
+        self.assertEqual(model.read(0x0003), 0x494D4431)
+
     def test_status_reads_warmup_of_every_line_after_reset(self):
         model = im.ImpulseModel()
         self.assertEqual(model.read(0x0004), 0xF0)

@@ -47,7 +47,8 @@ module registers (
     input  wire [63:0]  table_read_data
 );
 
-    localparam [31:0] IDENTIFIER   = 32'h494D_4430;
+    localparam [31:8] IDENTIFIER   = 24'h494D_44;
+    localparam [7:0]  REVISION     = 8'h31;
     localparam [19:0] DETECT_RESET = 20'h12404;
 
     // register offsets within a line's block
@@ -88,6 +89,7 @@ module registers (
     wire [31:0] line_value;
     wire [15:0] counter_value [0:19];
     wire [19:0] detect_written;
+    wire [7:0]  revision;
 
     // access decode
     assign start          = access_request & ~busy_q & ~core_reset_request;
@@ -246,6 +248,19 @@ module registers (
         end
     endgenerate
 
+    // revision field of ID
+    // Each bit has its own tie pair with both cells kept, so a metal-only fix
+    // can set the field by moving the bit's wire to the other cell.
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : revision_bits
+            revision_tie #(
+                .VALUE (REVISION[index])
+            ) tie_pair (
+                .value (revision[index])
+            );
+        end
+    endgenerate
+
     // read multiplexer
     assign line_value = (offset == OFFSET_ENABLE)    ? {31'd0, enable_q[line]} :
                         (offset == OFFSET_DETECT)    ? {12'd0, detect_q[line]} :
@@ -256,7 +271,7 @@ module registers (
                         (offset == OFFSET_MISPLACED) ? {16'd0, counter_value[5 * line + 4]} :
                                                        32'd0;
 
-    assign register_value = (access_address[12:2] == 11'd0) ? IDENTIFIER :
+    assign register_value = (access_address[12:2] == 11'd0) ? {IDENTIFIER, revision} :
                             (access_address[12:2] == 11'd1) ? {24'd0, warmup_active, 3'd0, bist_mode} :
                             line_space                      ? line_value :
                                                               32'd0;
