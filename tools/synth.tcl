@@ -36,6 +36,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Revision ties, both cells of each pair
+# The cell that a bit leaves unused drives nothing and would be dropped, but a
+# metal fix of the revision needs it in place.
+set ties [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*" *revision_bits*]
+if {[llength $ties] != 16} { error "expected 16 revision tie cells, found [llength $ties]" }
+set_dont_touch $ties
+
 synthesize -stages $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage -flat > $out/synth_stat.txt
