@@ -6,6 +6,15 @@ read_verilog $result_dir/1_synth.v
 link_design $design
 read_constraints
 
+# Revision ties
+# Repair joins tie cells whose loads lie close together, which would merge the
+# bits of the revision field. Both cells of every bit and their nets are kept,
+# so that a metal fix can move each bit on its own.
+set revision_ties [get_cells -hierarchical *revision_bits*]
+if {[llength $revision_ties] != 16} { error "[llength $revision_ties] revision tie cells, not 16" }
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties -filter "direction == output"]]
+
 # Standard-cell area once the flops are scan flops
 set db [ord::get_db]
 set area 0
