@@ -336,6 +336,19 @@ and from ``aclk`` to 5 gates and 22 flip-flops, and the macros' own clock
 power (0.29 mW). Sign-off's power check gives 23.09 mW for
 the workload run (run s6). Figures by unit are kept with the run records.
 
+Revision
+--------
+
+Bits 7:0 of the ``ID`` register hold the block's revision, ``0x31`` in
+release 1.1 (*Interface of the impulse detector*, Identifier and revision).
+Each bit has its own pair of tie cells, ``sg13g2_tiehi`` and ``sg13g2_tielo``,
+named ``u_registers.revision_bits[i].tie_pair.tie_high`` and ``tie_low`` in the
+netlist. Both cells of every pair stay in the layout, and the bit's net reaches
+only one of them. A metal fix sets the revision by moving each changed bit's net
+to the other cell of its pair in Metal1 and Metal2 and their vias, with the
+base layers untouched, so that software can tell a metal-only fix from the
+release before it.
+
 Hand-off views
 --------------
 

@@ -374,8 +374,8 @@ address return zero, writes to one are ignored, and both answer ``OKAY``.
      - fields
    * - ``0x0000``
      - ``ID``
-     - ``0x494D4430``
-     - read only
+     - ``0x494D4431``
+     - bits 31:8: identifier ``0x494D44``; bits 7:0: revision; read only
    * - ``0x0004``
      - ``STATUS``
      - ``0xF0``
@@ -422,6 +422,23 @@ Row ``256*l + g`` of the class table holds tones ``16*g`` to ``16*g+15`` of line
 ``l``, four bits a tone, with tone ``16*g`` in bits 3:0. Writes to the table
 use ``wstrb`` as a byte mask. The table is not reset, and must be loaded
 before a line is enabled and again after every BIST run.
+
+Identifier and revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 31:8 of ``ID`` are the fixed identifier ``0x494D44`` ("IMD" in ASCII).
+Bits 7:0 are the block's revision, which is ``0x31`` for release 1.1, so the
+register reads ``0x494D4431`` ("IMD1"). Release 1.0 had no revision field and
+read ``0x494D4430``.
+
+The revision is not held in a register. Each of its bits is driven by a tie
+cell of its own, and every bit has a tie-high and a tie-low cell in the layout,
+of which the bit's net reaches one. A metal fix sets the revision by moving the
+net of each bit that changes from one cell of its pair to the other, in Metal1
+and Metal2 and their vias. The base layers stay as they are, so a fix made in
+metal alone can still be told apart by software. For example, a fix that makes
+the revision ``0x32`` moves bit 0 to its tie-low cell and bit 1 to its tie-high
+cell, and ``ID`` then reads ``0x494D4432``.
 
 Settings switch points
 ~~~~~~~~~~~~~~~~~~~~~~
