@@ -14,7 +14,7 @@ SCENE_COMMON = flow/scenes.tcl flow/report_clocks.tcl $(SHIFT_SDC) $(PNR_HOOKS)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-export PDK_ROOT FLOW_HOME
+export PDK_ROOT FLOW_HOME THREADS
 
 include tools/tools.mk
 

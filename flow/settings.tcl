@@ -2,6 +2,7 @@
 
 set design impulse_detector
 set threads 8
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
 set sdc_file constraints/func.sdc
