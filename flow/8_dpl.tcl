@@ -56,6 +56,22 @@ foreach bterm [[block] getBTerms] {
 }
 puts "Isolated inputs: $moved gates moved beside their port buffers"
 
+# Reset trees
+# Each reset gets a buffer tree among the registers that it clears, ahead of
+# repair_design, which would otherwise string its loads along chains of
+# small buffers. The trees are kept from later repairs, and their nets are
+# listed as built for the check on the final design.
+source flow/reset_tree.tcl
+set reset_nets {}
+foreach net [reset_roots] {
+    set name reset_[string trim [regsub -all {[^A-Za-z0-9]+} [[[net_driver $net] getInst] getName] _] _]
+    lappend reset_nets [build_reset_tree $net $name]
+}
+detailed_placement -max_displacement $max_displacement
+set listing [open $result_dir/8_dpl_reset_trees.txt w]
+foreach net $reset_nets { puts $listing [join [reset_listing $net] "\n"] }
+close $listing
+
 repair_design
 
 detailed_placement -max_displacement $max_displacement

@@ -110,6 +110,22 @@ set isolated_inputs {
     bist_sel* bist_addr* bist_din* bist_bm* bist_wen bist_ren
 }
 
+# Reset trees
+# A group holds at most 8 loads, the cells' fanout limit, and is split again
+# where a member lies further than reset_reach (um) from its centre. The
+# trunk from a reset's driver to the top of its tree gets a repeater every
+# reset_reach. Each level takes the smallest buffer that holds the slew at its
+# loads within reset_slew (ns, slow corner) and drives no more wire (um) than
+# the figure beside it. A long or weakly held reset wire can be flipped by a
+# neighbour's edge, which clears registers. With these limits the router's
+# crosstalk estimate finds no reset net at risk, where a reach of 800 um or
+# sizes chosen for slew alone left one to nine.
+set reset_repeaters {sg13g2_buf_* sg13g2_dlygate*}
+set reset_buffers {sg13g2_buf_2 200 sg13g2_buf_4 400 sg13g2_buf_8 800 sg13g2_buf_16 1600}
+set reset_group_size 8
+set reset_reach 600.0
+set reset_slew 0.3
+
 # Timing from the clock tree on
 # Every stage from here times both modes at both corners. The kit gives the
 # memories' fast view at -55 C only, so it is paired with the cells' -40 C.
