@@ -143,6 +143,25 @@ $(VIEW_DIR)/$(DESIGN).spef: $(RESULT_DIR)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Reset trees of the final design: depth, sinks, release against each
+# register's clock and recovery and removal slack at both corners, with the
+# trees held against their listing from placement. RESET_BEFORE may name the
+# result folder of an earlier build, whose final design then gets a column of
+# its own.
+RESET_BEFORE ?=
+RESET_DIR := $(RESULT_DIR)/reset_trees
+RESET_SCRIPTS := flow/reset_report.tcl flow/reset_tree.tcl scripts/reset_table.py $(FLOW_COMMON) $(SCENE_COMMON)
+.PHONY: reset-report
+reset-report: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(RESET_SCRIPTS)
+	@mkdir -p $(RESET_DIR) $(LOG_DIR)
+	$(if $(RESET_BEFORE),RESET_DB=$(RESET_BEFORE)/final.odb RESET_SPEF=$(RESET_BEFORE)/final.spef \
+		RESET_FIGURES=$(RESET_DIR)/before.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOG_DIR)/reset_report_before.log)
+	RESET_DB=$(RESULT_DIR)/final.odb RESET_SPEF=$(RESULT_DIR)/final.spef RESET_RECORD=$(RESULT_DIR)/8_dpl_reset_trees.txt \
+		RESET_FIGURES=$(RESET_DIR)/after.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOG_DIR)/reset_report.log
+	python3 scripts/reset_table.py $(if $(RESET_BEFORE),--column before=$(RESET_DIR)/before.txt) \
+		--column after=$(RESET_DIR)/after.txt > $(RESET_DIR)/report.rst
+	cat $(RESET_DIR)/report.rst
+
 # Picture of the routed design
 layout-picture: doc/layout.png
 doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl
