@@ -171,7 +171,7 @@ doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl
 # Sign-off from a clean checkout: every level to GDS and the views, then the
 # sign-off checks and every one of the project's own checks. Scan and power
 # take the final design, the floorplan check its placed one.
-OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views
+OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views reset-report
 OWN_CHECK_FILES := SCAN_NETLIST=$(RESULT_DIR)/final.v \
 	POWER_NETLIST=$(RESULT_DIR)/final.v POWER_DEF=$(RESULT_DIR)/final.def POWER_SPEF=$(RESULT_DIR)/final.spef
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)

@@ -474,10 +474,10 @@ bench cannot carry, so sign-off still counts it as a survivor.
 Netlist and power-up checks
 ---------------------------
 
-Four checks of our own cover what sign-off does not measure: the scan chains,
+Five checks of our own cover what sign-off does not measure: the scan chains,
 unknown outputs after power-up, the power of the idle and one-line runs
-against full load, and the clock gates. Each is a make target and fails with
-a non-zero exit.
+against full load, the clock gates and the reset trees. Each is a make target
+and fails with a non-zero exit.
 
 .. list-table::
    :header-rows: 1
@@ -501,6 +501,10 @@ a non-zero exit.
      - RTL
      - in all twelve bench runs, no gated clock rises while its enable and
        ``scan_en`` are low
+   * - ``make reset-report``
+     - final database and parasitics
+     - every reset tree is as placement built it, within the cells' slew,
+       capacitance and fanout limits, and every figure of the report is found
 
 Scan shift
 ~~~~~~~~~~
@@ -524,6 +528,32 @@ The netlist starts from unknown state and runs with the kit's cell models.
 routed, point it at the final netlist::
 
     make scan-sim SCAN_NETLIST=build/impulse_detector/<final netlist>.v
+
+Reset trees
+~~~~~~~~~~~
+
+Placement lists each net of every reset tree with its driver, the driver's
+cell and its loads (``8_dpl_reset_trees.txt`` in the build folder).
+``flow/reset_report.tcl`` reads the final database with its extracted
+parasitics, traces each net that reaches a ``RESET_B`` pin back through
+buffers to its driver and lists the trees again. It fails if a net was added,
+lost or changed, or if one of them drives more than eight pins or breaks a
+slew, capacitance or fanout limit in any scene. It then writes each tree's
+figures for the report: registers, buffers, the least and the most buffers
+on the way to a register, and at each corner in ``func`` mode the release at
+each ``RESET_B`` after that register's own clock pin (late rise against late
+rise), their spread, and the worst recovery and removal slack. A figure that
+cannot be found, such as a tree without a recovery path, stops the report.
+``RESET_BEFORE`` names the result folder of an earlier build for a column of
+its own, which has no listing to be held against::
+
+    make reset-report RESET_BEFORE=<earlier build>/impulse_detector
+
+The check was seen to fail on four bad inputs: a listing with one buffer
+size changed (``reset trees changed since placement``), a slew limit of
+0.05 ns (``reset nets over the cells' limits``), a false path to every
+``RESET_B`` pin (``no recovery path``), and a figures file without the slow
+removal slack, which the table refuses.
 
 Power-up
 ~~~~~~~~

@@ -78,6 +78,7 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 | `make check-views`, `make view-arcs` | the hand-off views read back in fresh sessions as the chip reads them, failing on any miss; the main arcs of both timing views as an rst table |
 | `make signoff` | everything from a clean checkout to GDS and views, then the whole `signoff run` and the project's own checks |
 | `make scan-sim`, `make xcheck`, `make clock-gate-check`, `make power-ratios`, `make power-ratios-held`, `make check-floorplan`, `make check-power-sources` | the project's own checks: scan shift through all eight chains, unknown outputs after reset in four states, gated clocks quiet while their enable and `scan_en` are low, the two power ratios with random ignored inputs and with them held (with the power by class and unit), the floorplan and scan targets, and the supply feed points against the power grid |
+| `make reset-report` | each reset tree of the final design, held against its listing from placement and the cells' limits: registers, depth, release against each register's clock, recovery and removal slack at both corners (`RESET_BEFORE=FOLDER` adds an earlier build's column) |
 | `make drc-extra` | sign-off's DRC with the kit's extra rules, which the configuration leaves out at this size (about an hour) |
 | `make unit-size` | standard cells, flip-flops and cell area per unit of the synthesized netlist, as in the design plan's section Size |
 
