@@ -469,6 +469,33 @@ reset is applied four cycles after the request. Transfers accepted before
 then complete with ``SLVERR``. An AXI reset alone returns ``axi_slave`` to
 idle while the core runs on.
 
+Each reset reaches its registers' ``RESET_B`` pins through a buffer tree of
+its own, built in placement before the electrical repair. The registers are
+cut into groups of at most eight by place, a buffer goes to the centre of
+each group, and the buffers are grouped again in the same way up to a single
+buffer at the top. A chain of repeaters, one every 600 um, carries the reset
+from beside its driver to the top of the tree. Each level of a tree is one
+buffer size, the smallest that keeps the slew at its loads under 0.3 ns at
+the slow corner and drives no more wire than its size allows, because a long
+and weakly held reset wire can be flipped by a neighbour's edge. Later
+repairs leave the trees alone, so every register of a reset sits at the same
+depth:
+
+=================  =================================  =========  =======  =====
+Reset              Driver                             Registers  Buffers  Depth
+=================  =================================  =========  =======  =====
+``core_rst_n``     scan bypass multiplexer            3,023      439      8
+``axi_reset_n``    scan bypass multiplexer            20         5        3
+``reset_release``  gate of the request and scan mode  4          2        2
+=================  =================================  =========  =======  =====
+
+In the layout of commit ``e26efa6`` the core reset's release reaches each
+register 1.95 to 2.26 ns after its clock at the slow corner, a spread of
+0.32 ns, and recovery has 8.32 ns of slack (``make reset-report``). In run s7,
+where repair had strung the same reset along chains of up to 19 buffers,
+mostly ``sg13g2_buf_1``, the spread was 3.53 ns and the recovery slack
+5.04 ns.
+
 Port budgets
 ------------
 
