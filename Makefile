@@ -14,7 +14,7 @@ SCENE_COMMON = flow/scenes.tcl flow/report_clocks.tcl $(SHIFT_SDC) $(PNR_HOOKS)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-export PDK_ROOT FLOW_HOME
+export PDK_ROOT FLOW_HOME THREADS
 
 include tools/tools.mk
 
@@ -90,27 +90,36 @@ $(RESULT_DIR)/final.gds: $(RESULT_DIR)/final.def scripts/merge_gds.py
 		$(foreach lef,$(LAYOUT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
 		-o $@ 2>&1 | tee $(LOG_DIR)/gds.log
 
-# Hand-off views: layout, abstract, timing at each corner, netlist with its
-# constraints, parasitics. Each corner's timing is written in a session of
-# its own, from constraints without the driving cells.
+# Hand-off views: layout, abstract, timing at each corner, netlist with the
+# constraints of both modes, parasitics. Each corner's timing is written in a
+# session of its own, from constraints without the driving cells, and each
+# mode's constraints in the slow corner's session of that mode.
 VIEW_DIR := $(RESULT_DIR)/views
 VIEW_CORNERS := slow fast
 VIEWS := $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
-	$(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN).spef \
+	$(VIEW_DIR)/$(DESIGN).sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc $(VIEW_DIR)/$(DESIGN).spef \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 views: $(VIEWS)
 
-$(VIEW_DIR)/$(DESIGN)_views.sdc: $(FUNC_SDC)
+VIEW_SDC_DIR := $(RESULT_DIR)/view_constraints
+$(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(VIEW_DIR)/$(DESIGN)_views.sdc \
-		flow/views.tcl $(FLOW_COMMON) $(SCENE_COMMON)
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_views.sdc VIEW_ABSTRACT=$(ROUTER_ABSTRACT) \
-		$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
-
+# $(call view_session,CORNER,MODE)
+VIEW_INPUTS := $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef flow/views.tcl $(FLOW_COMMON) $(SCENE_COMMON)
 ROUTER_ABSTRACT := $(RESULT_DIR)/final_abstract.lef
+view_session = mkdir -p $(VIEW_DIR) && VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(VIEW_DIR) \
+	VIEW_SDC=$(VIEW_SDC_DIR)/$(2).sdc VIEW_ABSTRACT=$(ROUTER_ABSTRACT) VIEW_THREADS=$(THREADS) \
+	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_$(2)_$(1).log
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/func.sdc
+	$(call view_session,$*,func)
+
 $(ROUTER_ABSTRACT) $(VIEW_DIR)/$(DESIGN).sdc: $(VIEW_DIR)/$(DESIGN)_slow.lib
+
+$(VIEW_DIR)/$(DESIGN)_shift.sdc: $(VIEW_INPUTS) $(VIEW_SDC_DIR)/shift.sdc
+	$(call view_session,slow,shift)
 
 # The router's abstract gives the bounding box as outline and obstruction on
 # every layer. The chip gets the L-shaped outline from the DEF, obstructions
@@ -143,6 +152,25 @@ $(VIEW_DIR)/$(DESIGN).spef: $(RESULT_DIR)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Reset trees of the final design: depth, sinks, release against each
+# register's clock and recovery and removal slack at both corners, with the
+# trees held against their listing from placement. RESET_BEFORE may name the
+# result folder of an earlier build, whose final design then gets a column of
+# its own.
+RESET_BEFORE ?=
+RESET_DIR := $(RESULT_DIR)/reset_trees
+RESET_SCRIPTS := flow/reset_report.tcl flow/reset_tree.tcl scripts/reset_table.py $(FLOW_COMMON) $(SCENE_COMMON)
+.PHONY: reset-report
+reset-report: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(RESET_SCRIPTS)
+	@mkdir -p $(RESET_DIR) $(LOG_DIR)
+	$(if $(RESET_BEFORE),RESET_DB=$(RESET_BEFORE)/final.odb RESET_SPEF=$(RESET_BEFORE)/final.spef \
+		RESET_FIGURES=$(RESET_DIR)/before.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOG_DIR)/reset_report_before.log)
+	RESET_DB=$(RESULT_DIR)/final.odb RESET_SPEF=$(RESULT_DIR)/final.spef RESET_RECORD=$(RESULT_DIR)/8_dpl_reset_trees.txt \
+		RESET_FIGURES=$(RESET_DIR)/after.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOG_DIR)/reset_report.log
+	python3 scripts/reset_table.py $(if $(RESET_BEFORE),--column before=$(RESET_DIR)/before.txt) \
+		--column after=$(RESET_DIR)/after.txt > $(RESET_DIR)/report.rst
+	cat $(RESET_DIR)/report.rst
+
 # Picture of the routed design
 layout-picture: doc/layout.png
 doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl
@@ -153,7 +181,7 @@ doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl
 # sign-off checks and every one of the project's own checks. Scan and power
 # take the final design, the floorplan check its placed one.
 OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views \
-	spare-distance
+	reset-report spare-distance
 OWN_CHECK_FILES := SCAN_NETLIST=$(RESULT_DIR)/final.v \
 	POWER_NETLIST=$(RESULT_DIR)/final.v POWER_DEF=$(RESULT_DIR)/final.def POWER_SPEF=$(RESULT_DIR)/final.spef
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
