@@ -336,28 +336,6 @@ and from ``aclk`` to 5 gates and 22 flip-flops, and the macros' own clock
 power (0.29 mW). Sign-off's power check gives 23.09 mW for
 the workload run (run s6). Figures by unit are kept with the run records.
 
-Type                 Spares  Largest (um)  Farthest logic cell (um)
-===================  ======  ============  ========================
-``sg13g2_inv_1``     138     178.2         (1,610, 1,041)
-``sg13g2_inv_4``     69      182.8         (3,234, 1,189)
-``sg13g2_nand2_1``   138     174.6         (1,610, 1,041)
-``sg13g2_nand2_2``   69      183.8         (3,029, 1,189)
-``sg13g2_nor2_1``    138     176.5         (1,610, 1,041)
-``sg13g2_nor2_2``    69      176.6         (1,812, 1,045)
-``sg13g2_a21oi_1``   69      182.0         (3,029, 1,189)
-``sg13g2_o21ai_1``   69      176.2         (2,645, 361)
-``sg13g2_mux2_1``    69      183.1         (3,437, 1,034)
-``sg13g2_xor2_1``    69      186.1         (3,437, 1,041)
-``sg13g2_buf_4``     69      177.1         (1,812, 1,045)
-``sg13g2_sdfrbp_1``  69      180.0         (2,826, 1,038)
-===================  ======  ============  ========================
-
-All but one of the farthest cells lie in the upper east arm, whose tiles of
-203 x 151 um are the largest (farthest point 177 um from the centre): at its
-west end, along the notch's edge and at the east edge. The other is at the
-corner of the block above the class table. On run s7's final DEF, which has
-no spares, the check fails on every type.
-=======
 Revision
 --------
 
@@ -387,7 +365,29 @@ wires from any logic cell to the nearest spare of that type, measured by
 Fill, antenna diodes, spares and macros are not logic. The check fails over
 200 um.
 
-===================  ======  ============  =================
+===================  ======  ============  ========================
+Type                 Spares  Largest (um)  Farthest logic cell (um)
+===================  ======  ============  ========================
+``sg13g2_inv_1``     138     178.2         (1,610, 1,041)
+``sg13g2_inv_4``     69      182.8         (3,234, 1,189)
+``sg13g2_nand2_1``   138     174.6         (1,610, 1,041)
+``sg13g2_nand2_2``   69      183.8         (3,029, 1,189)
+``sg13g2_nor2_1``    138     176.5         (1,610, 1,041)
+``sg13g2_nor2_2``    69      176.6         (1,812, 1,045)
+``sg13g2_a21oi_1``   69      182.0         (3,029, 1,189)
+``sg13g2_o21ai_1``   69      176.2         (2,645, 361)
+``sg13g2_mux2_1``    69      183.1         (3,437, 1,034)
+``sg13g2_xor2_1``    69      186.1         (3,437, 1,041)
+``sg13g2_buf_4``     69      177.1         (1,812, 1,045)
+``sg13g2_sdfrbp_1``  69      180.0         (2,826, 1,038)
+===================  ======  ============  ========================
+
+All but one of the farthest cells lie in the upper east arm, whose tiles of
+203 x 151 um are the largest (farthest point 177 um from the centre): at its
+west end, along the notch's edge and at the east edge. The other is at the
+corner of the block above the class table. On run s7's final DEF, which has
+no spares, the check fails on every type.
+
 Hand-off views
 --------------
 
