@@ -1,4 +1,4 @@
-# Spare cells: one group a tile over the rows, fixed in place
+# Spare cells and the revision ties, fixed in place
 
 source flow/lib.tcl
 load_stage $result_dir/6_stitch.odb
@@ -37,6 +37,78 @@ proc nearest_gated_clock {x y} {
     }
     return [lindex $best 1]
 }
+
+lassign $tie_high high_master high_pin
+lassign $spare_tie_low low_master low_pin
+set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+
+# Revision ties
+# Each bit's pair stands in one column of a block of two rows, so that a
+# metal fix moves the bit's wire to the cell beside it. The block is fixed
+# before legalization, so that it stays whole.
+set revision {}
+foreach inst [[block] getInsts] {
+    if {[string match $revision_pattern [$inst getName]]
+        && [[$inst getMaster] getName] in [list $high_master $low_master]} {
+        lappend revision $inst
+    }
+}
+if {[llength $revision] != $revision_cells} {
+    error "[llength $revision] revision tie cells match $revision_pattern, $revision_cells expected"
+}
+set x_sum 0.0
+set y_sum 0.0
+set count 0
+foreach inst [[block] getInsts] {
+    if {![string match $revision_unit.* [$inst getName]] || $inst in $revision} continue
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + [$box xCenter]}]
+    set y_sum [expr {$y_sum + [$box yCenter]}]
+    incr count
+}
+if {!$count} { error "no cells of $revision_unit" }
+set tie_lines {}
+set block_width 0
+foreach master [list $high_master $low_master] {
+    set names [lmap inst $revision { expr {[[$inst getMaster] getName] eq $master ? [$inst getName] : [continue]} }]
+    lappend tie_lines [lmap name [lsort -dictionary $names] { [block] findInst $name }]
+    set block_width [expr {max($block_width, [llength $names] * [[$db findMaster $master] getWidth])}]
+}
+if {[llength [lindex $tie_lines 0]] != [llength [lindex $tie_lines 1]]} { error "revision ties are not in pairs" }
+
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+set x_start [expr {round(($x_sum / $count - $block_width / 2) / $site_width) * $site_width}]
+set y_centre [expr {$y_sum / $count}]
+set rows {}
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x_start && $x_start + $block_width <= [$box xMax]} { lappend rows [list [$box yMin] $row] }
+}
+set rows [lsort -integer -index 0 $rows]
+set best ""
+for {set index 0} {$index + 1 < [llength $rows]} {incr index} {
+    lassign [lindex $rows $index] y row
+    if {[lindex $rows $index+1 0] != $y + [units $row_height]} continue
+    set distance [expr {abs($y + [units $row_height] - $y_centre)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
+}
+if {$best eq ""} { error "no two rows for the revision ties" }
+foreach line {0 1} {
+    lassign [lindex $rows [expr {[lindex $best 1] + $line}]] y row
+    set x $x_start
+    foreach inst [lindex $tie_lines $line] {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} { [$iterm getNet] setDoNotTouch 1 }
+        }
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+}
+puts [format "Revision ties: %d in two rows at (%.2f, %.2f) um" [llength $revision] [microns $x_start] \
+    [microns [lindex $rows [lindex $best 1] 0]]]
 
 # Blocks of rows
 # Rows of the same extent that follow each other make one block, so that the
@@ -101,9 +173,6 @@ foreach member [lsort -real -decreasing -index 0 $members] {
     lappend layout [list $line [lindex $widths $line] {*}[lrange $member 1 2]]
     lset widths $line [expr {[lindex $widths $line] + [lindex $member 0]}]
 }
-set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
-lassign $tie_high high_master high_pin
-lassign $spare_tie_low low_master low_pin
 set spares {}
 set flops {}
 set ties {}

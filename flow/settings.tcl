@@ -122,6 +122,11 @@ set spare_reach 200
 set spare_tie_low {sg13g2_tielo L_LO}
 set spare_tie_fanout 8
 set spare_high_pins {RESET_B}
+# The revision field's tie cells, a high and a low one for each bit, found by
+# name and set in one block in the middle of the register file's cells
+set revision_pattern *revision*
+set revision_cells 16
+set revision_unit u_registers
 
 # Detailed placement
 set max_displacement 200
