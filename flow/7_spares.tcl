@@ -228,8 +228,7 @@ connect_supplies
 # Only the cells where a group lands move with it. The others are held where
 # global placement left them, so that repair and detailed placement start
 # from nearly the same placement as without spares.
-set reach_x [expr {[tcl::mathfunc::max {*}$widths] / 2 + 10.0}]
-set reach_y [expr {2 * $row_height}]
+set reach $spare_clearing
 set held {}
 foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
@@ -238,7 +237,7 @@ foreach inst [[block] getInsts] {
     set y [microns [$box yCenter]]
     set near 0
     foreach centre $centres {
-        if {abs($x - [lindex $centre 0]) < $reach_x && abs($y - [lindex $centre 1]) < $reach_y} {
+        if {abs($x - [lindex $centre 0]) < $reach && abs($y - [lindex $centre 1]) < $reach} {
             set near 1
             break
         }
@@ -249,6 +248,15 @@ foreach inst [[block] getInsts] {
 }
 detailed_placement -max_displacement $max_displacement
 foreach inst $held { $inst setPlacementStatus PLACED }
+
+set farthest 0.0
+foreach inst [concat $spares $ties] {
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    lassign [lindex $centres $group] x_centre y_centre
+    set box [$inst getBBox]
+    set farthest [expr {max($farthest, abs([microns [$box xCenter]] - $x_centre) + abs([microns [$box yCenter]] - $y_centre))}]
+}
+puts [format "Spares: every cell within %.1f um of its tile's centre" $farthest]
 
 # The flops are kept from repairs only once they are on the clock tree,
 # since the tree builder stops at a dont_touch sink.

@@ -102,7 +102,9 @@ set place_seed 1
 # Spare cells
 # A group stands at the centre of each tile, the tiles being at most
 # spare_pitch (along and across the rows, um) and fitted to each block of rows.
-# No logic cell is then farther than spare_reach from a spare of each type.
+# No logic cell is then farther than spare_reach from a spare of each type:
+# 177 um to the farthest point of the largest tile, and up to spare_clearing
+# from the centre to a cell of the group once it is legal.
 set spare_group {
     sg13g2_inv_1     2
     sg13g2_inv_4     1
@@ -118,7 +120,9 @@ set spare_group {
     sg13g2_sdfrbp_1  1
 }
 set spare_pitch {220 160}
-set spare_reach 200
+set spare_reach 210
+# Cells closer to a group's centre than this, in x and y (um), make way for it
+set spare_clearing 30.0
 set spare_tie_low {sg13g2_tielo L_LO}
 set spare_tie_fanout 8
 set spare_high_pins {RESET_B}
