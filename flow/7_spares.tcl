@@ -10,8 +10,9 @@ set db [ord::get_db]
 # that the tree builder balances it in that branch and it toggles only while
 # the branch runs. On the ungated root the spare flops and the trunk out to
 # them took 0.55 mW at idle, 3 points of the idle ratio and 2 of one line's.
+set root [port_net $main_clock]
 set registers {}
-set queue [list [port_net $main_clock]]
+set queue [list $root]
 while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -21,7 +22,7 @@ while {[llength $queue]} {
         set gated [$inst findITerm GCLK]
         if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
             lappend queue [$gated getNet]
-        } elseif {$net ne [port_net $main_clock]} {
+        } elseif {$net ne $root} {
             set box [$inst getBBox]
             lappend registers [list [microns [$box xCenter]] [microns [$box yCenter]] $net]
         }
@@ -228,7 +229,6 @@ connect_supplies
 # Only the cells where a group lands move with it. The others are held where
 # global placement left them, so that repair and detailed placement start
 # from nearly the same placement as without spares.
-set reach $spare_clearing
 set held {}
 foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_* [$inst getName]]} continue
@@ -237,7 +237,7 @@ foreach inst [[block] getInsts] {
     set y [microns [$box yCenter]]
     set near 0
     foreach centre $centres {
-        if {abs($x - [lindex $centre 0]) < $reach && abs($y - [lindex $centre 1]) < $reach} {
+        if {abs($x - [lindex $centre 0]) < $spare_clearing && abs($y - [lindex $centre 1]) < $spare_clearing} {
             set near 1
             break
         }
@@ -251,8 +251,8 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 
 set farthest 0.0
 foreach inst [concat $spares $ties] {
-    regexp {^spare_(\d+)_} [$inst getName] -> group
-    lassign [lindex $centres $group] x_centre y_centre
+    regexp {^spare_(\d+)_} [$inst getName] -> index
+    lassign [lindex $centres $index] x_centre y_centre
     set box [$inst getBBox]
     set farthest [expr {max($farthest, abs([microns [$box xCenter]] - $x_centre) + abs([microns [$box yCenter]] - $y_centre))}]
 }
@@ -276,7 +276,7 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 puts [format "Spares: %d groups, %d cells (%d flops) and %d tie cells, %.0f um2, %.2f%% of the other cells' %.0f um2" \
-    $group [llength $spares] [llength $flops] [llength $ties] $area [expr {100 * $area / $cell_area}] $cell_area]
+    [llength $centres] [llength $spares] [llength $flops] [llength $ties] $area [expr {100 * $area / $cell_area}] $cell_area]
 
 check_design 0
 save_stage 7_spares
