@@ -347,7 +347,10 @@ netlist. Both cells of every pair stay in the layout, and the bit's net reaches
 only one of them. A metal fix sets the revision by moving each changed bit's net
 to the other cell of its pair in Metal1 and Metal2 and their vias, with the
 base layers untouched, so that software can tell a metal-only fix from the
-release before it.
+release before it. In the layout the pairs stand side by side in one block of
+two rows, bit 0 at the west end and each tie-high cell below its tie-low
+cell, with the block's lower-left corner at (2,506.56, 676.62) um (build of
+commit ``5d061b1``).
 
 Spare cells
 -----------
@@ -361,25 +364,25 @@ the ``clk`` tree, so they add no power at idle.
 
 The table gives, for each type of the group, the largest distance along the
 wires from any logic cell to the nearest spare of that type, measured by
-``make spare-distance`` on the final DEF of the build at commit ``99f9934``.
+``make spare-distance`` on the final DEF of the build at commit ``5d061b1``.
 Fill, antenna diodes, spares and macros are not logic. The check fails over
-200 um.
+210 um.
 
 ===================  ======  ============  ========================
 Type                 Spares  Largest (um)  Farthest logic cell (um)
 ===================  ======  ============  ========================
-``sg13g2_inv_1``     138     178.2         (1,610, 1,041)
-``sg13g2_inv_4``     69      182.8         (3,234, 1,189)
-``sg13g2_nand2_1``   138     174.6         (1,610, 1,041)
-``sg13g2_nand2_2``   69      183.8         (3,029, 1,189)
-``sg13g2_nor2_1``    138     176.5         (1,610, 1,041)
-``sg13g2_nor2_2``    69      176.6         (1,812, 1,045)
-``sg13g2_a21oi_1``   69      182.0         (3,029, 1,189)
-``sg13g2_o21ai_1``   69      176.2         (2,645, 361)
-``sg13g2_mux2_1``    69      183.1         (3,437, 1,034)
-``sg13g2_xor2_1``    69      186.1         (3,437, 1,041)
-``sg13g2_buf_4``     69      177.1         (1,812, 1,045)
-``sg13g2_sdfrbp_1``  69      180.0         (2,826, 1,038)
+``sg13g2_inv_1``     138     174.5         (1,618, 1,038)
+``sg13g2_inv_4``     69      187.6         (1,810, 1,189)
+``sg13g2_nand2_1``   138     173.1         (3,240, 1,038)
+``sg13g2_nand2_2``   69      179.5         (1,810, 1,189)
+``sg13g2_nor2_1``    138     171.9         (2,022, 1,038)
+``sg13g2_nor2_2``    69      178.0         (3,029, 1,041)
+``sg13g2_a21oi_1``   69      177.8         (1,816, 1,185)
+``sg13g2_o21ai_1``   69      180.4         (3,045, 361)
+``sg13g2_mux2_1``    69      183.7         (1,997, 1,189)
+``sg13g2_xor2_1``    69      187.4         (3,437, 1,041)
+``sg13g2_buf_4``     69      179.8         (3,437, 1,041)
+``sg13g2_sdfrbp_1``  69      178.4         (3,437, 898)
 ===================  ======  ============  ========================
 
 All but one of the farthest cells lie in the upper east arm, whose tiles of

@@ -801,21 +801,31 @@ give 69 groups and a farthest point of 177 um. Tiles of 200 x 160 um would
 give 75 groups for 172 um, and 240 x 160 um 61 groups for 195 um.
 
 A group starts in three rows at its tile's centre, the flop in the middle
-row, so each of its cells lies within about 10 um of the centre. After
-legalization every spare and tie cell is set ``FIRM``, which later detailed
+row. The spares stage then legalizes the spares together with the cells
+within 30 um of a group's centre, which make way for it, and holds every
+other cell where global placement left it. Repair and detailed placement so
+start from nearly the same placement as without spares. Legalizing the whole
+design in this stage instead changed what the later repairs did, and
+sign-off's electrical check then failed on the slew of a ``scan_en`` net and
+the load of a bank's data output. With a smaller clearing, one group was
+spread over 162 um. The spares now end within 27.2 um of their tiles'
+centres.
+
+Once legal, every spare and tie cell is set ``FIRM``, which later detailed
 placement keeps, and ``dont_touch``, which keeps repairs from resizing,
 buffering or removing it. The flops get ``dont_touch`` right after the clock
 tree is built, since the tree builder stops at a ``dont_touch`` sink. No
-logic cell may then be farther than 200 um from a spare of each type, the
-farthest tile point plus the spread of a group and what legalization moves
-it. ``make spare-distance`` holds the final DEF to that bound.
+logic cell may then be farther than 210 um from a spare of each type, which
+is the largest tile's farthest point (177 um) plus the 30 um within which
+the cells of a group end. ``make spare-distance`` holds the final DEF to that
+bound.
 
 Share of the area
 ~~~~~~~~~~~~~~~~~
 
 The 69 groups hold 1,035 spare cells and 345 tie cells, 16,776 um2. The
-final layout has 1,150,105 um2 of standard cells, so the spares take 1.46% of
-it (build of commit ``99f9934``).
+final layout has 1,146,743 um2 of standard cells, so the spares take 1.46% of
+it (build of commit ``5d061b1``).
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -825,4 +835,15 @@ metal: lift the needed inputs off their tie cell, connect them and the output,
 and leave the rest tied. For a register, ``D`` takes the new data, ``SCE``
 stays low, and ``RESET_B`` moves to the local reset net where the register
 needs a reset. The clock is already there. The wires of a fix run at most
-about 200 um to a group.
+about 210 um to a group.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The 16 tie cells of ``ID``'s revision field are placed in the same stage,
+found by name. The stage stops unless it finds exactly 16. They stand in one
+block of two rows in the middle of ``u_registers``' cells, the tie-high cells
+in the lower row and the tie-low cells above them, one bit a column in bit
+order, so that a metal fix moves a bit's wire to the cell right beside it.
+The block is set ``FIRM`` and ``dont_touch``, with the nets of the used cells,
+before the spares are legalized round it.

@@ -507,7 +507,7 @@ spare cells. Each is a make target and fails with a non-zero exit.
        capacitance and fanout limits, and every figure of the report is found
    * - ``make spare-distance``
      - final DEF
-     - every group is whole, and no logic cell is farther than 200 um from a
+     - every group is whole, and no logic cell is farther than 210 um from a
        spare of each type
 
 Scan shift
