@@ -128,6 +128,44 @@ estimate_parasitics -placement
 report_scenes 9_cts_before_repair
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
+# Long nets behind scan_en
+# Repairs pass over the nets that case analysis holds constant, so a weak
+# buffer or inverter left on one that crosses the die stays weak: with the
+# spare cells in place a buf_1 drove 1.9 mm to the six memory wrappers at
+# 2.8 ns of slew. Such a driver takes the control strength and is kept so.
+set queue [list [[[block] findBTerm $scan_enable] getNet]]
+set strengthened 0
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {![llength $xs]} continue
+    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set kind [lindex [regexp -inline {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] 1]
+        if {$kind eq ""} continue
+        if {[$iterm isOutputSignal]} {
+            set strong [dict get $control_cells $kind]
+            if {$span > $control_reach && [[$inst getMaster] getName] ne $strong && ![$inst isDoNotTouch]} {
+                $inst swapMaster [[ord::get_db] findMaster $strong]
+                $inst setDoNotTouch 1
+                incr strengthened
+            }
+        } else {
+            foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend queue [$output getNet] } }
+        }
+    }
+}
+puts "Test controls: $strengthened drivers of scan_en's long nets made [dict values $control_cells]"
+
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 connect_supplies

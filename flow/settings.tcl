@@ -173,6 +173,9 @@ set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set control_buffer sg13g2_buf_8
+# Drivers on scan_en's nets longer than control_reach (um, half perimeter)
+set control_cells {buf sg13g2_buf_8 inv sg13g2_inv_8}
+set control_reach 1000
 set port_buffer sg13g2_buf_2
 set match_clock axi_clk
 set match_port aclk
