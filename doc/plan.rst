@@ -753,12 +753,15 @@ the tree builder takes it as a sink and balances it with that branch, and a
 fix finds a register with its clock in place and needs no clock wiring. A
 gated branch was chosen over the ungated root because of power. On the root,
 the 69 spare flops and the trunk out to them took 0.55 mW at idle, which
-raised the idle ratio from 10.0% to 13.0% and one line's from 37.0% to 39.0%,
-too close to the 15% and 40% limits. On gated branches they toggle only with
-their branch. A fix that needs another enable moves the clock pin to a
-nearby net of that branch in metal. A tied clock would be no cheaper at the
-check: the timer reports a register whose clock is held by a tie cell as an
-unclocked register pin, and sign-off wants that check clean.
+raised the idle ratio from 10.0% to 13.0% and one line's from 37.0% to 39.0%
+(build of commit ``dabfade`` against run s7), too close to the 15% and 40%
+limits. On gated branches they toggle only with their branch, and the spare
+cells took 0.050 mW at full load, 0.012 mW for one line and none at idle
+(build of commit ``5d061b1``). A fix that needs another clock moves the
+flop's clock pin to a nearby leaf of that clock in metal. Tying the clock pin
+instead would save that power, but the timer reports a register whose clock
+a tie cell holds as an unclocked register pin, and sign-off's constrained
+check wants none.
 
 Scan stitching runs before the spares are added, so the spare flops are on no
 chain. The chain trace and the floorplan check leave out every cell named
