@@ -194,11 +194,17 @@ def check_netlist(report, corner, netlist, log, spef_nets):
                    + (f", {len(unmatched)} constraints match nothing" if unmatched else ""))
     spef = [line for line in steps.get("spef", "").splitlines() if re.search(r"warning|error", line, re.I)]
     annotation = steps.get("annotation", "")
-    missing = [int(count) for count in re.findall(r"Found (\d+) (?:partially )?unannotated", annotation)]
-    report.verdict(not spef and len(missing) == 2 and sum(missing) == 0,
-                   f"{corner}: SPEF annotates every net ({spef_nets:,} nets in the SPEF, "
-                   f"{netlist.summary.get('nets', 0):,} in the netlist, unannotated drivers "
-                   f"{'+'.join(map(str, missing)) or '?'})" + (f" ({spef[0]})" if spef else ""))
+    partial = re.findall(r"Found (\d+) partially unannotated", annotation)
+    loaded = re.findall(r"^Unannotated drivers with loads: (\d+)(.*)$", annotation, re.M)
+    open_outputs = re.findall(r"^Unannotated open outputs: (\d+)$", annotation, re.M)
+    complete = (not spef and len(partial) == 1 and int(partial[0]) == 0 and len(loaded) == 1
+                and int(loaded[0][0]) == 0 and len(open_outputs) == 1)
+    report.verdict(complete,
+                   f"{corner}: SPEF annotates every net with a load ({spef_nets:,} nets in the SPEF, "
+                   f"{netlist.summary.get('nets', 0):,} in the netlist, unannotated drivers with loads "
+                   f"{loaded[0][0] + loaded[0][1] if loaded else '?'}, partly annotated {partial[0] if partial else '?'}, "
+                   f"open outputs without wire {open_outputs[0] if open_outputs else '?'})"
+                   + (f" ({spef[0]})" if spef else ""))
     for kind in ("setup", "hold"):
         slack, endpoint = netlist.slack.get(kind, ("none", "none"))
         try:

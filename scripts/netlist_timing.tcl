@@ -33,6 +33,27 @@ puts "STEP spef"
 read_spef $views/$design.spef
 puts "STEP annotation"
 report_parasitic_annotation
+
+# Open outputs
+# The spare cells' outputs and the unused tie of each revision bit drive no
+# load, so they have no wire to annotate. Only drivers with a load count.
+sta::with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+set open_outputs 0
+set loaded {}
+foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    set loads 1
+    if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+        set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] : 0}]
+    }
+    if {$loads} { lappend loaded $name } else { incr open_outputs }
+}
+puts "Unannotated drivers with loads: [llength $loaded] [lrange $loaded 0 4]"
+puts "Unannotated open outputs: $open_outputs"
 puts "STEP timing"
 
 foreach clock [all_clocks] {
