@@ -350,7 +350,7 @@ base layers untouched, so that software can tell a metal-only fix from the
 release before it. In the layout the pairs stand side by side in one block of
 two rows, bit 0 at the west end and each tie-high cell below its tie-low
 cell, with the block's lower-left corner at (2,506.56, 676.62) um (build of
-commit ``5d061b1``).
+commit ``62c6ca9``).
 
 Spare cells
 -----------
@@ -364,7 +364,7 @@ the ``clk`` tree, so they add no power at idle.
 
 The table gives, for each type of the group, the largest distance along the
 wires from any logic cell to the nearest spare of that type, measured by
-``make spare-distance`` on the final DEF of the build at commit ``5d061b1``.
+``make spare-distance`` on the final DEF of the build at commit ``62c6ca9``.
 Fill, antenna diodes, spares and macros are not logic. The check fails over
 210 um.
 
@@ -502,7 +502,9 @@ nothing lies on TopMetal2. In the timing views, every check that the netlist
 makes at a port must have its arc, and each fast clock-to-output arc must be
 below 0.8 of its slow one, which catches a fast model written with slow
 values. The netlist must link without a missing cell, and the SPEF must
-annotate every driver. In the GDS, the top cell must hold the six macros and
+annotate every driver that has a load or a port. The open outputs of the spare
+cells and of the unused revision tie cells drive no wire and are left out. In
+the GDS, the top cell must hold the six macros and
 every standard cell of the netlist with their layouts, and no TopMetal2 shape.
 
 Each SDC must consist of plain SDC commands that the timer reads without a

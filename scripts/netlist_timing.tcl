@@ -32,7 +32,30 @@ read_sdc $::env(VIEW_SDC)
 puts "STEP spef"
 read_spef $views/$design.spef
 puts "STEP annotation"
-report_parasitic_annotation
+# An open output, such as a spare cell's or that of the unused cell of a
+# revision pair, drives no wire that could be annotated, so only drivers with
+# a load or a port count.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set counts {unannotated 0 partially 0}
+set open 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ (partially )?unannotated} $name -> partially]} {
+        set kind [expr {$partially eq "" ? "unannotated" : "partially"}]
+        continue
+    }
+    if {$name eq ""} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net]])} {
+        dict incr counts $kind
+    } else {
+        incr open
+    }
+}
+puts "Found [dict get $counts unannotated] unannotated drivers."
+puts "Found [dict get $counts partially] partially unannotated drivers."
+puts "Open outputs, not annotated: $open"
 puts "STEP timing"
 
 foreach clock [all_clocks] {
