@@ -757,7 +757,7 @@ raised the idle ratio from 10.0% to 13.0% and one line's from 37.0% to 39.0%
 (build of commit ``dabfade`` against run s7), too close to the 15% and 40%
 limits. On gated branches they toggle only with their branch, and the spare
 cells took 0.050 mW at full load, 0.012 mW for one line and none at idle
-(build of commit ``5d061b1``). A fix that needs another clock moves the
+(build of commit ``62c6ca9``). A fix that needs another clock moves the
 flop's clock pin to a nearby leaf of that clock in metal. Tying the clock pin
 instead would save that power, but the timer reports a register whose clock
 a tie cell holds as an unclocked register pin, and sign-off's constrained
@@ -827,8 +827,8 @@ Share of the area
 ~~~~~~~~~~~~~~~~~
 
 The 69 groups hold 1,035 spare cells and 345 tie cells, 16,776 um2. The
-final layout has 1,146,743 um2 of standard cells, so the spares take 1.46% of
-it (build of commit ``5d061b1``).
+final layout has 1,146,855 um2 of standard cells, so the spares take 1.46% of
+it (build of commit ``62c6ca9``).
 
 Using a spare
 ~~~~~~~~~~~~~
