@@ -40,18 +40,18 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``13_eco`` clock report, run s6) they are:
+(``13_eco`` clock report, run s9) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     2.065             0.927
-aclk    2.082             0.879
+clk     1.923             0.847
+aclk    1.869             0.794
 ======  ================  ================
 
 The chip's clock tree must balance the two pins to these delays, as it would
-two sinks of those depths. The macros' clock pins arrive at 1.985 ns (slow)
-and 0.909 ns (fast) on the mean.
+two sinks of those depths. The macros' clock pins arrive at 1.893 ns (slow)
+and 0.821 ns (fast) on the mean.
 
 There is no asynchronous clock and no data synchronizer in the block.
 
@@ -141,7 +141,7 @@ Port           Width   Use
 In functional mode both controls are low. In shift mode both are high, and
 ``scan_in`` and ``scan_out`` have 10 ns budgets against the 25 MHz shift
 clock. The eight chains are stitched by location after placement. In the
-final netlist (run s6) each holds 1,208 flip-flops, 9,664 in all, and 52
+final netlist (run s9) each holds 1,208 flip-flops, 9,664 in all, and 52
 lockup latches (``sg13g2_dllrq_1``) sit where a chain passes from one clock
 tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
 functional mode. ``make scan-sim`` shifts a pseudo-random sequence through
@@ -176,7 +176,7 @@ class driver and outputs drive up to 20 fF. Every input field that the block
 ignores passes a port buffer and then an AND gate at its pin that masks it
 with its valid, so an idle bus toggles nothing further inside.
 
-The main arcs of the timing models (run s6, ``make view-arcs``) are below.
+The main arcs of the timing models (run s9, ``make view-arcs``) are below.
 Setup and hold are the worst over each interface's inputs, and clock to output
 is the range over the outputs.
 
@@ -192,75 +192,75 @@ is the range over the outputs.
    * - setup
      - ``sample_*`` inputs
      - ``clk``
-     - 2.475
-     - 0.883
-     - ``sample_valid[0]``
+     - 2.999
+     - 1.172
+     - ``sample_valid[1]``
    * - setup
      - ``replica_*`` inputs
      - ``clk``
-     - 1.172
-     - 0.333
+     - 0.338
+     - 0.077
      - ``replica_valid[0]``
    * - setup
      - ``axi_*`` inputs
      - ``aclk``
-     - 0.027
-     - 0.000
+     - 0.223
+     - 0.074
      - ``axi_bready``
    * - setup
      - ``bist_*`` inputs
      - ``clk``
-     - 1.069
-     - 0.336
+     - 0.727
+     - 0.243
      - ``bist_men``
    * - hold
      - ``sample_*`` inputs
      - ``clk``
-     - 1.283
-     - 0.628
-     - ``sample_data[27]``
+     - 1.134
+     - 0.525
+     - ``sample_data[19]``
    * - hold
      - ``replica_*`` inputs
      - ``clk``
-     - 1.335
-     - 0.657
-     - ``replica_data[19]``
+     - 1.318
+     - 0.604
+     - ``replica_first[1]``
    * - hold
      - ``axi_*`` inputs
      - ``aclk``
-     - 1.543
-     - 0.661
-     - ``axi_wdata[18]``
+     - 1.324
+     - 0.576
+     - ``axi_araddr[13]``
    * - hold
      - ``bist_*`` inputs
      - ``clk``
-     - 1.245
-     - 0.632
-     - ``bist_addr[7]``
+     - 1.328
+     - 0.611
+     - ``bist_ren``
    * - clock to output
      - ``mark_*``
      - ``clk``
-     - 2.650 to 4.078
-     - 1.146 to 1.731
-     - ``mark_tone_group[5]``
+     - 2.487 to 3.933
+     - 1.097 to 1.690
+     - ``mark_tone_group[6]``
    * - clock to output
      - ``sample_ready``
      - ``clk``
-     - 3.347 to 3.542
-     - 1.510 to 1.610
+     - 3.845 to 4.145
+     - 1.616 to 1.752
      - ``sample_ready``
    * - clock to output
      - ``replica_ready``
      - ``clk``
-     - 2.635 to 2.716
-     - 1.197 to 1.243
+     - 2.642 to 2.730
+     - 1.133 to 1.176
      - ``replica_ready``
    * - clock to output
      - ``axi_*`` outputs
      - ``aclk``
-     - 2.974 to 3.389
-     - 1.248 to 1.423
-     - ``axi_arready``
+     - 2.846 to 3.261
+     - 1.193 to 1.361
+     - ``axi_awready``
 
 
 Power
@@ -283,13 +283,13 @@ drop in the chip's grid down to the crossings adds to the block's, so the
 chip's own share is the limit less the block's measured drop. The feed points
 are written by ``make power-sources`` from the power grid and held against it
 by ``make check-power-sources``. The block's own drop at these points is
-0.054% on ``VDD`` and 0.048% on ``VSS`` (run s6).
+0.056% on ``VDD`` and 0.080% on ``VSS`` (run s9).
 
 Power figures
 -------------
 
 The table gives the bench's three power runs on the extracted final layout of
-run s6 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
+run s9 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
 new random value on every input field that the block ignores in every cycle.
 The clock tree column holds the clock buffers and clock gates, which are part
 of the standard cells. ``make power-ratios`` writes these figures and
@@ -307,34 +307,34 @@ of the standard cells. ``make power-ratios`` writes these figures and
      - of full load
    * - workload (full load)
      - 687,806 to 883,620
-     - 23.30
+     - 23.50
      - 8.49
-     - 14.81
-     - 3.86
+     - 15.01
+     - 4.16
      -
    * - one_line
      - 371,130 to 568,981
-     - 8.36
+     - 8.47
      - 2.88
-     - 5.48
-     - 2.17
-     - 37.0% (limit 40%)
+     - 5.59
+     - 2.32
+     - 37.2% (limit 40%)
    * - idle
      - 371,911 to 598,351
-     - 1.77
+     - 1.81
      - 0.29
-     - 1.48
-     - 1.04
-     - 10.0% (limit 15%)
+     - 1.52
+     - 1.06
+     - 10.1% (limit 15%)
 
 With the ignored fields held instead (a source that keeps its bus), the same
-layout gives 14.61 mW of standard cells at full load, 36.2% for one line and
+layout gives 14.81 mW of standard cells at full load, 36.3% for one line and
 8.8% at idle. The ratios therefore assume nothing of the sources. The idle
-floor is mostly the ungated clock trunks (0.91 mW), which run from ``clk`` to
+floor is mostly the ungated clock trunks (0.92 mW), which run from ``clk`` to
 35 clock gates, 43 free-running flip-flops and the twelve macro clock pins,
 and from ``aclk`` to 5 gates and 22 flip-flops, and the macros' own clock
-power (0.29 mW). Sign-off's power check gives 23.09 mW for
-the workload run (run s6). Figures by unit are kept with the run records.
+power (0.29 mW). Sign-off's power check gives 23.30 mW for
+the workload run (run s9). Figures by unit are kept with the run records.
 
 Revision
 --------
@@ -349,8 +349,7 @@ to the other cell of its pair in Metal1 and Metal2 and their vias, with the
 base layers untouched, so that software can tell a metal-only fix from the
 release before it. In the layout the pairs stand side by side in one block of
 two rows, bit 0 at the west end and each tie-high cell below its tie-low
-cell, with the block's lower-left corner at (2,506.56, 676.62) um (build of
-commit ``62c6ca9``).
+cell, with the block's lower-left corner at (2,506.56, 676.62) um (run s9).
 
 Spare cells
 -----------
@@ -364,7 +363,7 @@ the ``clk`` tree, so they add no power at idle.
 
 The table gives, for each type of the group, the largest distance along the
 wires from any logic cell to the nearest spare of that type, measured by
-``make spare-distance`` on the final DEF of the build at commit ``62c6ca9``.
+``make spare-distance`` on the final DEF of run s9.
 Fill, antenna diodes, spares and macros are not logic. The check fails over
 210 um.
 

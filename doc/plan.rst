@@ -484,14 +484,14 @@ depth:
 =================  =================================  =========  =======  =====
 Reset              Driver                             Registers  Buffers  Depth
 =================  =================================  =========  =======  =====
-``core_rst_n``     scan bypass multiplexer            3,023      439      8
+``core_rst_n``     scan bypass multiplexer            3,023      443      9
 ``axi_reset_n``    scan bypass multiplexer            20         5        3
 ``reset_release``  gate of the request and scan mode  4          2        2
 =================  =================================  =========  =======  =====
 
-In the layout of commit ``e26efa6`` the core reset's release reaches each
-register 1.95 to 2.26 ns after its clock at the slow corner, a spread of
-0.32 ns, and recovery has 8.32 ns of slack (``make reset-report``). In run s7,
+In run s9 the core reset's release reaches each register 2.06 to 2.50 ns
+after its clock at the slow corner, a spread of 0.44 ns, and recovery has
+8.05 ns of slack (``make reset-report``). In run s7,
 where repair had strung the same reset along chains of up to 19 buffers,
 mostly ``sg13g2_buf_1``, the spread was 3.53 ns and the recovery slack
 5.04 ns.
@@ -674,7 +674,7 @@ core notch              1,714.08 x 336.42 um, corner at (1,724.16, 1,190.70) um
 core area (L-shaped)    4.6197 mm2
 macros                  2.7221 mm2
 free L-shaped core      1.8976 mm2, the L-shaped core less the macros
-utilization             55.7% of the free L-shaped core after detailed placement (run s6; 55.1% in s1 to s4)
+utilization             56.6% of the free L-shaped core after detailed placement (run s9; 55.7% in s6)
 ======================  ==========================================
 
 Power grid
@@ -757,7 +757,7 @@ raised the idle ratio from 10.0% to 13.0% and one line's from 37.0% to 39.0%
 (build of commit ``dabfade`` against run s7), too close to the 15% and 40%
 limits. On gated branches they toggle only with their branch, and the spare
 cells took 0.050 mW at full load, 0.012 mW for one line and none at idle
-(build of commit ``62c6ca9``). A fix that needs another clock moves the
+(run s9). A fix that needs another clock moves the
 flop's clock pin to a nearby leaf of that clock in metal. Tying the clock pin
 instead would save that power, but the timer reports a register whose clock
 a tie cell holds as an unclocked register pin, and sign-off's constrained
@@ -828,7 +828,7 @@ Share of the area
 
 The 69 groups hold 1,035 spare cells and 345 tie cells, 16,776 um2. The
 final layout has 1,146,855 um2 of standard cells, so the spares take 1.46% of
-it (build of commit ``62c6ca9``).
+it (run s9).
 
 Using a spare
 ~~~~~~~~~~~~~

@@ -401,7 +401,8 @@ a bank's BIST enable, was set aside by rule and redrawn.
 Mutants 22, 92 and 95 of this draw are mutants 22, 92 and 96 of run s4, and
 at ``3b4d731`` they fail with the same messages as there. The whole sign-off
 of run s6 (commit ``6714f3d``, eight jobs) drew the same mutants and caught
-28 of 30 and 20 of 20, with survivors 4 and 9. Mutant 9 is caught by our own
+28 of 30 and 20 of 20, with survivors 4 and 9, and so did the sign-off of
+run s9 (release 1.1). Mutant 9 is caught by our own
 clock gate check (``make clock-gate-check``, see Clock gates), which sign-off's
 bench cannot carry, so sign-off still counts it as a survivor.
 

@@ -203,3 +203,23 @@ this file give the paths, the diagnosis and what followed.
      - 0 (0)
      - 52,879
      - 1.135
+   * - s8
+     - 2992a1e
+     - make signoff, clean checkout
+     - +0.078
+     - 0
+     - 0.059
+     - 1
+     - 0 (0)
+     - 52,732
+     - 1.147
+   * - s9
+     - 2992a1e
+     - make signoff, clean checkout
+     - +0.078
+     - 0
+     - 0.059
+     - 1
+     - 0 (0)
+     - 52,732
+     - 1.147

@@ -4,16 +4,16 @@ impulse_detector,bench_erase_latency,9
 impulse_detector,bench_power_from_ns,687806
 impulse_detector,bench_power_to_ns,883620
 impulse_detector,bench_samples_per_cycle,2
-impulse_detector,cell_area_um2,1.1348e+06
+impulse_detector,cell_area_um2,1.14686e+06
 impulse_detector,core_area_um2,5.19634e+06
 impulse_detector,die_area_um2,5.3051e+06
 impulse_detector,excepted_endpoints,10
 impulse_detector,exceptions,11
-impulse_detector,hold_slack_ns,0.063842
+impulse_detector,hold_slack_ns,0.059439
 impulse_detector,max_delays_ns,33.966
 impulse_detector,period_ns,11.322
-impulse_detector,power_mw,23.0882
-impulse_detector,setup_slack_ns,0.212489
-impulse_detector,synth_cells,52873
+impulse_detector,power_mw,23.2974
+impulse_detector,setup_slack_ns,0.0784
+impulse_detector,synth_cells,52726
 impulse_detector,timed_endpoints,43790
-impulse_detector,wire_length_um,4.75862e+06
+impulse_detector,wire_length_um,4.77679e+06
