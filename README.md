@@ -12,17 +12,23 @@ SRAM.
 
 ![Routed layout](doc/layout.png)
 
-Release 1.0 is signed off: `make signoff` from a clean clone of commit
-`eb9917c` gave `SIGNOFF PASS` with every own check passing (run s7), and
+The routed layout of run s9. White boxes mark the 69 spare groups and the
+red box the revision ties beside the register file.
+
+Release 1.1 is signed off: `make signoff` from a clean clone of commit
+`9dae49c` gave `SIGNOFF PASS` with every own check passing (run s9), and
 `signoff run signoff/impulse_detector.toml --release` gave `SIGNOFF PASS` on
-that build. One flow item stays open: global routing ends one track over its
-adjusted capacity before detailed routing, which ends clean (pending row
-`grt_overflow`, see Open items). The figures below come from run s6 (`signoff run --record`
-at `6714f3d`), whose synthesized netlist, final DEF and SPEF are byte for
-byte those of s7, unless the row names another run. The RTL was frozen at
-commit `db2c019`; one later change (`2fd200a`) isolates every ignored input
+a build whose synthesized netlist, final DEF, netlist and SPEF are byte for
+byte s9's (run s8). Release 1.1 adds 69 groups of spare cells and a revision
+field in `ID` that a metal fix can set, and builds each reset as a buffer
+tree (see Releases). One flow item stays open: global routing ends one track
+over its adjusted capacity before detailed routing, which ends clean
+(pending row `grt_overflow`, see Open items). The figures below come from
+run s9 unless the row names another run. The RTL was frozen at
+commit `db2c019`. One later change (`2fd200a`) isolates every ignored input
 field at its pin and clocks the sample input's window table a line at a time,
-for the power targets. The outline is fixed: a die of 3,448.32 x 1,538.46 um
+for the power targets, and another (`2992a1e`) reads bits 7:0 of `ID` from
+tie cells that a metal fix can rewire. The outline is fixed: a die of 3,448.32 x 1,538.46 um
 less a notch of 1,714.08 x 336.42 um at the north-east corner (4.7285 mm2,
 against 5.3051 mm2 for the bounding box), and a core of 3,428.16 x 1,515.78 um
 less the same notch (4.6197 mm2, against 5.1963 mm2). The block is one flat
@@ -34,27 +40,27 @@ measurements, each with the run that made it (run records in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.212 ns | s6 |
-| hold at fast (and slow) | slack >= 0 | +0.064 ns at fast | s6 |
-| sustained input rate | >= 1.6 samples a cycle | 2.0 | s6, bench run workload |
-| erasure decision latency | <= 14 edges | 9 in the workload, 12 worst over all runs | s6 |
-| standard-cell power, idle | <= 15% of full load | 10.0% with random ignored inputs, 8.8% with them held | s6, `make power-ratios`, `make power-ratios-held` |
-| standard-cell power, one line | <= 40% of full load | 37.0% with random ignored inputs, 36.2% with them held | s6, as above |
-| static IR drop | <= 3% a rail | 0.054% (VDD), 0.048% (VSS), at 607 feed points | s6 |
-| DRC and LVS | clean | clean (kit's main DRC rules in every sign-off, all 862 with the extra rules once; LVS with the macros as black boxes) | s6, `make drc-extra` on s6's layout |
-| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 52,873 standard cells after synthesis, 52,879 with the six macros | s6 |
-| die area | at most 5,305,200 um2 (bounding box) | 5,305,102 um2 | s6 |
-| starting utilization | 53% of the free L-shaped core | 53.4% at the floorplan, 55.7% after detailed placement | s6, `make check-floorplan` |
+| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.078 ns | s9 |
+| hold at fast (and slow) | slack >= 0 | +0.059 ns at fast | s9 |
+| sustained input rate | >= 1.6 samples a cycle | 2.0 | s9, bench run workload |
+| erasure decision latency | <= 14 edges | 9 in the workload, 12 worst over all runs | s9 |
+| standard-cell power, idle | <= 15% of full load | 10.1% with random ignored inputs, 8.8% with them held | s9, `make power-ratios`, `make power-ratios-held` |
+| standard-cell power, one line | <= 40% of full load | 37.2% with random ignored inputs, 36.3% with them held | s9, as above |
+| static IR drop | <= 3% a rail | 0.056% (VDD), 0.080% (VSS), at 607 feed points | s9 |
+| DRC and LVS | clean | clean (kit's main DRC rules in every sign-off, all 862 with the extra rules on this layout; LVS with the macros as black boxes) | s9, `make drc-extra` on s8's layout |
+| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 52,726 standard cells after synthesis, 52,732 with the six macros; 1,380 spare and spare tie cells added in layout | s9 |
+| die area | at most 5,305,200 um2 (bounding box) | 5,305,102 um2 | s9 |
+| starting utilization | 53% of the free L-shaped core | 53.3% at the floorplan, 56.6% after detailed placement | s9, `make check-floorplan` |
 
 Power of the three runs at the typical corner on the extracted final layout
-(run s6, random ignored inputs; the clock tree holds the clock buffers and
+(run s9, random ignored inputs; the clock tree holds the clock buffers and
 gates):
 
 | run | total mW | macros mW | standard cells mW | clock tree mW | of full load |
 |---|---|---|---|---|---|
-| workload | 23.30 | 8.49 | 14.81 | 3.86 | |
-| one line | 8.36 | 2.88 | 5.48 | 2.17 | 37.0% |
-| idle | 1.77 | 0.29 | 1.48 | 1.04 | 10.0% |
+| workload | 23.50 | 8.49 | 15.01 | 4.16 | |
+| one line | 8.47 | 2.88 | 5.59 | 2.32 | 37.2% |
+| idle | 1.81 | 0.29 | 1.52 | 1.06 | 10.1% |
 
 One flow item is pending ([signoff/pending](signoff/pending)): global
 routing ends 1 track over the adjusted capacity. What else is open is listed,
@@ -64,11 +70,13 @@ with its figure, at the end of this page.
 
 A release is named by its commit. The record commit adds the run records and
 documents of the release on top of the build commit, and changes nothing that
-the build reads.
+`make signoff` runs. From release 1.1 on, the record commit also redraws the
+layout picture.
 
 | release | build commit | record commit | run | verdict | what changed |
 |---|---|---|---|---|---|
 | 1.0 | `eb9917c` | `d029837` | s7 (`make signoff` from a clean clone), then `signoff run --release` on its build | `SIGNOFF PASS` in both, every own check passing | first release |
+| 1.1 | `9dae49c` | `d0edc13` | s9 (`make signoff` from a clean clone), and `signoff run --release` on s8's build, which is byte for byte s9's | `SIGNOFF PASS` in both, every own check passing | spare cells, revision field in `ID` (`0x494D4431`), reset buffer trees, the `shift` mode's SDC in the views ([record](runs/s8_s9_release_1_1.rst)) |
 
 ## Building and testing
 
@@ -91,7 +99,7 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 
 Every stage keeps its database in `build/impulse_detector/` and reruns only
 when the content of its inputs changes. From a clean checkout, `make signoff`
-took 35 minutes on eight threads (run s7): a few minutes for synthesis and
+took 36 minutes on eight threads (runs s8 and s9): a few minutes for synthesis and
 the layout flow, 20 for the sign-off command and the rest for the own checks.
 
 ## Repository
@@ -111,23 +119,30 @@ the layout flow, 20 for the sign-off command and the rest for the own checks.
 
 ## Open items
 
-- Global routing ends 1 track over the adjusted capacity on one gcell edge at
-  `bank4`'s pin-edge corner in the mouth of the south pin gap (2 in run s5's
-  layout), after six attempts. This is a flow item, not a sign-off check:
+- Global routing ends 1 track over the adjusted capacity on one gcell edge
+  (run s9; in s6 it lay in the mouth of the south pin gap, and run s5 had 2),
+  after six attempts in release 1.0. This is a flow item, not a sign-off check:
   detailed routing ends without a violation and sign-off's routing check
   passes. The item stays in the pending list.
 - Sign-off's rtl check rests 10 of 30,879 compare points (in the error
-  unit's squarers) on random simulation rather than a proof (run s6).
+  unit's squarers) on random simulation rather than a proof (run s9).
 - The DRC check runs the kit's main rules only, without density, and treats
-  the macros as black boxes. The kit's extra rules ran once on the final
-  layout with `make drc-extra` and passed all 862 rules (run record of r0 to
-  s7).
+  the macros as black boxes. The kit's extra rules ran with `make drc-extra`
+  on release 1.1's layout (s8's, byte for byte s9's) and passed all 862 rules
+  (run record of s8 and s9).
 - The static IR drop rests on an assumed chip grid (one TopMetal2 strap a net
   every 200 um), which the integration notes state.
 - The mutation check catches 28 of 30 drawn mutants and all 20 control
-  mutants (run s6). Survivor 4 changes nothing that a legal input can show, as
+  mutants (run s9). Survivor 4 changes nothing that a legal input can show, as
   the verification notes argue. Survivor 9 only costs power; our own clock
   gate check catches it, but sign-off's bench may not bind into the design,
   so sign-off still counts it.
-- The idle floor is mostly the ungated clock trunks (0.91 mW of 1.48 mW), so
-  idle power cannot fall much further without gating the trunk itself.
+- The idle floor is mostly the ungated clock trunks (0.92 mW of 1.52 mW in
+  run s9), so idle power cannot fall much further without gating the trunk
+  itself.
+- The spare cells' constant outputs have no entry in the sign-off
+  configuration's allow list: sign-off's structure check reports none of
+  them, and an entry that matches no finding fails the check.
+- The spare flops sit on gated branches of `core_clk` for power, so a fix
+  that needs another enable or the AXI clock moves the flop's clock pin in
+  metal. No metal fix has been tried on the layout.
