@@ -70,8 +70,9 @@ with its figure, at the end of this page.
 
 A release is named by its commit. The record commit adds the run records and
 documents of the release on top of the build commit, and changes nothing that
-`make signoff` runs. From release 1.1 on, the record commit also redraws the
-layout picture.
+the flow builds from. From release 1.1 on, it also renews `runs/signoff.csv`
+(the figures that sign-off's record check holds later runs to) and redraws
+the layout picture.
 
 | release | build commit | record commit | run | verdict | what changed |
 |---|---|---|---|---|---|
