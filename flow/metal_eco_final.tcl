@@ -32,13 +32,13 @@ close $handle
 puts "ECO final: $flags flags set again"
 
 # Checks of the routed design
+# The router's own check of markers and opens comes from the file that the
+# tools include names, and the step stops without it.
+if {![info exists ::env(ECO_HOOKS)]} { error "ECO_HOOKS names no file with check_routing" }
+source $::env(ECO_HOOKS)
 check_placement -verbose
-detailed_route -check_only -output_drc $report_dir/metal_eco_final_drc.rpt
-set faults [check_wiring]
+check_routing $report_dir/metal_eco_final_drc.rpt
 check_antennas -report_file $report_dir/metal_eco_final_antennas.rpt
-set markers [file size $report_dir/metal_eco_final_drc.rpt]
-puts "ECO final: router marker report of $markers bytes, $faults wiring faults"
-if {$markers || $faults} { error "the fix's routing is not clean" }
 
 estimate_parasitics -placement
 check_stage
