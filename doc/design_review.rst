@@ -7,7 +7,10 @@ cases through it step by step, recomputed its budgets, and reported only
 faults that they could show with a failing case. The plan was then fixed.
 Findings R22 to R26 came later from the same kind of review of the plan, and
 their fixes are in the interface specification (Interface of the impulse
-detector). Serious findings break the function or a target. Minor ones are
+detector). Findings R27 to R35 come from the same kind of review
+of the plan of release 1.2's metal fix (Metal fix of release 1.2), by a
+reviewer who had only the requirements, the changed specification, the plan
+and its patch table. Serious findings break the function or a target. Minor ones are
 gaps that the first layout or bench run would have shown.
 
 .. list-table::
@@ -204,3 +207,77 @@ gaps that the first layout or bench run would have shown.
        request, and the core reset is applied four cycles after the request.
        Transfers accepted before then complete with ``SLVERR``.
      - bench run core_reset
+   * - R27
+     - The four flops of the fix stay outside the scan chains. After a shift
+       their values are unknown, so the tone request sees the pending flag
+       ORed with an unknown value, and faults of release 1.1's request logic
+       that only the request observes are lost as well as the patch's own.
+     - serious
+     - Kept outside the chains, which the fix's scope requires. The plan's
+       section Scan states the loss, reaching into the request logic, and
+       that patterns must clear the flops by core reset to keep it small.
+       Release 1.2 is not full scan, and the pending list and integration
+       notes carry it. No coverage figure was computed.
+     - scan shift simulation on the fix's netlist (chains unchanged); the
+       loss itself is listed, not measured
+   * - R28
+     - The plan said the grid's straps lie on TopMetal1 and TopMetal2, but
+       TopMetal2 belongs to the chip.
+     - minor
+     - Release 1.1's final DEF has no shape on TopMetal2 or TopVia2 (tracks
+       only). The plan now says so, and the fix's frozen layers hold them
+       empty.
+     - sign-off's frozen check of the fix
+   * - R29
+     - Routing ``tones_off`` into all seven loads of the pending net equals
+       the RTL's new term only if synthesis used that net as the pending
+       term alone. A load that used it as a flag's hold value would leave a
+       flag set for good once the bit is cleared.
+     - minor
+     - The equivalence check of the edited netlist with the patched RTL,
+       synthesized again, decides it, before sign-off and in it. A bench case
+       sets the bit, closes a burst window, clears the bit and expects the
+       next burst window's stream.
+     - equivalence check of the fix's netlist; bench run axi_reset
+   * - R30
+     - The flops of the fix keep their spare names, so a check that pairs
+       registers by name finds four unmatched registers on each side.
+     - minor
+     - Sign-off's equivalence check pairs registers by function and passed on
+       the fix's netlist.
+     - sign-off's equiv check of the fix
+   * - R31
+     - The patch table names nets and cells that synthesis and layout number
+       as they go, so a rebuild that numbered differently would make the edit
+       stop, or connect the wrong net.
+     - minor
+     - The fix first holds the rebuilt final database, DEF and netlist to
+       release 1.1's sums (``eco/start.sha256``) and stops on a difference.
+       The equivalence check catches a wrong tap that gets past that.
+     - make eco from a clean clone
+   * - R32
+     - The switch points section said that "the enable" is read at sample 0
+       with a free interval around it, while the tone flags section gives
+       bit 1 an exact edge.
+     - minor
+     - The section now names bit 0 of ``ENABLE`` and gives bit 1's exact
+       switch point, whose outcome is never free.
+     - bench run core_reset (same-edge case)
+   * - R33
+     - The specification moved a revision net in Metal1 and Metal2 only,
+       while the fix routes each touched net on Metal2 to Metal5.
+     - minor
+     - The specification now gives the metal layers below TopMetal1.
+     - sign-off's frozen check of the fix (held layers unchanged)
+   * - R34
+     - The plan listed no tests for the new field, so a design that read the
+       bit one edge off could pass.
+     - minor
+     - The plan's section Tests lists them, and the verification notes give
+       the run of each.
+     - bench runs settings, axi_reset, core_reset and bist
+   * - R35
+     - The plan counted 12 spare groups where the table takes 11.
+     - minor
+     - Counts come from the edit's lists of spares and nets.
+     - run record of the fix

@@ -12,7 +12,11 @@ made, so that the next metal fix can follow it.
 The RTL, the interface specification, the model and the testbench of release
 1.2 are a patch in ``eco/tones_off.patch``, which make applies to a copy of
 the repository's files. The files that build release 1.1 stay unchanged, so
-make still rebuilds release 1.1's database, and the fix starts from it.
+make still rebuilds release 1.1's database, and the fix starts from it. The
+patch table names nets and cells of that database, which synthesis and
+layout number as they go, so the fix first holds the rebuilt final database,
+DEF and netlist to the sums of release 1.1's in ``eco/start.sha256`` and
+stops on any difference.
 
 The change in logic
 -------------------
@@ -56,11 +60,16 @@ table, ``eco/tones_off.tsv``.
   ``_061805_/Y`` and ``fanout6785/X``, which also load ``mark_erase_line``),
   and a ``nor2`` and an inverter OR it into that net's seven loads. A
   blocked line then looks as if its stream were already pending, which is
-  exactly the RTL's new term.
+  the RTL's new term as long as synthesis used that net only as the pending
+  term of the request. The equivalence check of the edited netlist with the
+  patched RTL, synthesized again, is what shows this. It passed on the
+  netlists of runs e1 and e5, and sign-off's
+  equivalence check compares them again, matching the renamed flops by
+  function.
 - Revision. Bit 0's load moves to its tie-low cell and bit 1's to its
   tie-high cell, as the interface specification describes.
 
-The patch takes 22 spare cells from 12 groups (run e5). Each row of the table
+The patch takes 22 spare cells from 11 groups (run e5). Each row of the table
 takes the unused spare of its type nearest to a named cell, so the choice
 below follows from the table and release 1.1's placement.
 
@@ -129,14 +138,23 @@ Scan
 ----
 
 The new flops stay outside the eight chains, with ``SCE`` and ``SCD`` tied low
-as they were. In shift mode their clock gate is open and they load their
-functional input each cycle, which is harmless, since no chain reads them.
-The cost is test coverage. The four flops can be neither loaded nor read by
-the chains, so stuck-at faults on the 22 cells of the patch are found only
-where a capture cycle carries them into a chain flop (``read_data_q[1]``,
-``tone_pending``, ``order_line`` and ``order_count``), and the flops' own
-faults need two capture cycles. No pattern count or coverage figure was
-computed for this; the integration notes list the loss.
+as they were, so the chains and their lengths are those of release 1.1. In
+shift mode their clock gate is open and they load their functional input each
+cycle, which disturbs no chain. After a shift their values are unknown to
+test generation, unless core reset clears them before the capture. The cost
+is test coverage, and it reaches into release 1.1's logic:
+
+- The four flops can be neither loaded nor read by the chains. Faults on the
+  patch cells are found only where a capture carries them into a chain flop
+  (``read_data_q[1]``, ``tone_pending``, ``order_line``, ``order_count``).
+- With a flop unknown, the tone request sees ``tone_pending[pick_line]``
+  ORed with an unknown value, so faults of the request logic and of the
+  pending flags that only the request observes are lost too, unless the
+  patterns clear the flops by core reset first.
+
+So release 1.2 is no longer full scan: four functional flops are outside the
+chains. No pattern count or coverage figure was computed. The integration
+notes list the loss, and the pending list carries it.
 
 Timing
 ------
@@ -171,8 +189,9 @@ Layers
 
 The fix may change Metal1 (pin access only), Metal2 to Metal5 and Via1 to
 Via4. TopMetal1, TopMetal2, TopVia1 and TopVia2 are held, and with them the
-power grid, whose straps lie on TopMetal1 and TopMetal2 and whose special
-nets are never routed. The base layers, the cells, the fill and the pins are
+power grid, whose straps lie on TopMetal1 (and Metal5 over the memories) and
+whose special nets are never routed. TopMetal2 and TopVia2 carry no shape of
+the block, and the check keeps them empty. The base layers, the cells, the fill and the pins are
 held, which sign-off's ``[frozen]`` table checks against release 1.1's final
 DEF.
 
@@ -206,6 +225,29 @@ no access point, run e3). In run e5 the router moved four of the 113 movable
 nets, so 69 nets were routed again. The sign-off configuration bounds
 ``nets_rerouted`` at 80: the touched nets and at most 15 wires moved aside at
 the changed pins.
+
+Tests
+-----
+
+The patched testbench, written from the changed specification, adds these
+cases to its runs (the verification notes give the run of each):
+
+1. A write to ``ENABLE`` taken one edge before, at and one edge after the
+   edge that loads the line's closing message, setting and clearing the bit.
+2. The bit set while a stream is asked for, queued or running, which is then
+   sent in full.
+3. The bit set on a line, a burst window closed, the bit cleared, and the
+   next burst window streamed.
+4. The bit set and cleared on each line, with the counters unchanged.
+5. Core reset alone in mid-stream with the bit set, and AXI reset alone, each
+   with an access in the first cycle after it ends.
+6. BIST with a stream queued and the bit set on another line.
+7. Read-back of bits 1 and 0 on every line, a write with ``wstrb`` bit 0
+   clear, and bits 31:2 reading zero.
+8. ``ID`` reading ``0x494D4432``.
+
+The workload run's output is that of release 1.1, byte for byte, since its
+bits 1 stay at 0.
 
 Sign-off
 --------
