@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Largest distance from a logic cell to the nearest spare of each type, from a placed DEF."""
+"""Largest distance from a logic cell to the nearest spare of each type, from a placed DEF.
+
+With --used FILE (instance names, one a line, # comments allowed), the spares
+that a metal fix has used are left out of the spares and counted as logic, so
+that only the spares left unused count; a name that is no spare of the DEF
+fails the check.
+"""
 
 import argparse
 import os
@@ -74,22 +80,44 @@ def read_components(path):
     return int(units.group(1)), components
 
 
+def read_used(path):
+    """The instance names of a list, one a line, with # comments and blank lines left out."""
+    with open(path) as handle:
+        return [line.split("#", 1)[0].strip() for line in handle if line.split("#", 1)[0].strip()]
+
+
+def plain(name):
+    """A DEF name without its escapes, as a database names the instance."""
+    return name.replace("\\", "")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", help="placed or routed DEF")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares that a fix used, one a line (# comments allowed): left out of the spares")
     args = parser.parse_args()
 
     try:
         group, bound, lef = read_settings()
         masters = read_lef(lef)
         units, components = read_components(args.def_file)
+        used = set(read_used(args.used)) if args.used else set()
     except (InputError, OSError) as error:
         sys.exit(f"ERROR {error}")
+    spare_names = {plain(name) for name, *_ in components if name.startswith("spare_")}
+    unknown = sorted(name for name in used if plain(name) not in spare_names)
+    if unknown:
+        print(f"SPARE DISTANCE FAIL: {len(unknown)} names of {args.used} are no spare cells of {args.def_file}: "
+              + ", ".join(unknown[:10]) + (" ..." if len(unknown) > 10 else ""))
+        sys.exit(1)
+    used = {plain(name) for name in used}
 
     # Centres in um. Fill, taps, antenna diodes and macros are no logic.
     logic = []
     logic_names = []
     spares = {kind: [] for kind in group}
+    left_out = {kind: 0 for kind in group}
     groups = set()
     for name, master, x, y, orientation in components:
         if master not in masters:
@@ -102,6 +130,13 @@ def main():
         centre = (x / units + width / 2, y / units + height / 2)
         if name.startswith("spare_"):
             groups.add(name.split("_")[1])
+        if name.startswith("spare_") and plain(name) in used:
+            # A used spare is logic now, and leaves its type one short.
+            logic.append(centre)
+            logic_names.append(name)
+            if master in left_out:
+                left_out[master] += 1
+        elif name.startswith("spare_"):
             if master in spares:
                 spares[master].append(centre)
         else:
@@ -115,11 +150,13 @@ def main():
     # leaves its type short.
     failed = []
     print(f"{len(logic)} logic cells, {len(groups)} spare groups; bound {bound:.0f} um")
+    if args.used:
+        print(f"{len(used)} used spares left out ({args.used}), {sum(left_out.values())} of them of the group's types")
     print(f"{'type':<18}{'spares':>7}{'largest um':>12}  farthest cell")
     for kind, count in group.items():
         places = numpy.array(spares[kind])
-        if len(places) != count * len(groups):
-            failed.append(f"{len(places)} {kind} in {len(groups)} groups")
+        if len(places) != count * len(groups) - left_out[kind]:
+            failed.append(f"{len(places)} {kind} in {len(groups)} groups" + (f" less {left_out[kind]} used" if left_out[kind] else ""))
         if not len(places):
             print(f"{kind:<18}{0:>7}{'-':>12}  -")
             failed.append(f"no {kind}")
