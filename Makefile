@@ -3,10 +3,39 @@
 DESIGN := impulse_detector
 THREADS := 8
 BUILD_DIR := build
-RESULT_DIR := $(BUILD_DIR)/$(DESIGN)
+
+# ECO=1 selects release 1.2, the metal-only ECO on release 1.1's routed
+# database (see "Release 1.2" below): its own result folder, the patched copy
+# of the sources in place of rtl/, tb/, tests/cases/ and design.json, and own
+# folders for the own checks. Without it every rule is release 1.1's.
+ECO ?=
+ifneq ($(filter-out 1,$(ECO)),)
+$(error ECO is 1 or empty, not "$(ECO)")
+endif
+ECO_MODE := $(filter 1,$(ECO))
+LEVEL_SUFFIX := $(if $(ECO_MODE),_eco)
+BASE_RESULT_DIR := $(BUILD_DIR)/$(DESIGN)
+ECO_RESULT_DIR := $(BUILD_DIR)/$(DESIGN)_eco
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+SOURCE_PREFIX := $(if $(ECO_MODE),$(ECO_SOURCE)/)
+ifneq ($(ECO_MODE),)
+ifeq ($(wildcard $(ECO_SOURCE)/design.json),)
+$(error ECO=1 works on the patched copy of the sources in $(ECO_SOURCE): run make eco-source first)
+endif
+endif
+
+RESULT_DIR := $(BUILD_DIR)/$(DESIGN)$(LEVEL_SUFFIX)
 STAMP_DIR := $(RESULT_DIR)/stamps
 LOG_DIR := $(RESULT_DIR)/logs
-RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+RTL_FILES ?= $(sort $(wildcard $(SOURCE_PREFIX)rtl/*.v $(SOURCE_PREFIX)rtl/*.sv))
+TB_DIR := $(SOURCE_PREFIX)tb
+CASES_DIR := $(SOURCE_PREFIX)tests/cases
+DESIGN_JSON := $(SOURCE_PREFIX)design.json
+# The bench reads its cases from tests/cases unless told otherwise.
+# $(call bench_run,TEST) gives a run's plusargs.
+BENCH_PLUSARGS := $(if $(ECO_MODE),+cases=$(CASES_DIR))
+bench_run = +test=$(1)$(if $(BENCH_PLUSARGS), $(BENCH_PLUSARGS))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 FLOW_COMMON := flow/lib.tcl flow/settings.tcl $(FUNC_SDC)
@@ -71,11 +100,18 @@ $(RESULT_DIR)/$(1).odb: $(STAMP_DIR)/$(1).sum
 	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log
 endef
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-# The last stage writes the final database, DEF, netlist and SPEF.
+# The last stage writes the final database, DEF, netlist and SPEF. At the ECO
+# level that stage is the metal ECO (below), and the stages from the floorplan
+# on have no rule, so that nothing lays out the patched RTL afresh.
+ifeq ($(ECO_MODE),)
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+FINAL_FROM := $(RESULT_DIR)/13_eco.odb
+else
+FINAL_FROM := $(RESULT_DIR)/metal_eco.odb
+endif
 FINAL_FILES := $(addprefix $(RESULT_DIR)/final.,odb def v spef)
-$(FINAL_FILES): $(RESULT_DIR)/13_eco.odb
+$(FINAL_FILES): $(FINAL_FROM)
 
 # GDS: the routed DEF with the kit's layouts of the cells and memories
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -157,7 +193,10 @@ $(VIEW_DIR)/$(DESIGN).spef: $(RESULT_DIR)/final.spef
 # trees held against their listing from placement. RESET_BEFORE may name the
 # result folder of an earlier build, whose final design then gets a column of
 # its own.
+# The listing from placement is release 1.1's at the ECO level too, whose
+# placement it keeps.
 RESET_BEFORE ?=
+RESET_RECORD ?= $(PLACED_DIR)/8_dpl_reset_trees.txt
 RESET_DIR := $(RESULT_DIR)/reset_trees
 RESET_SCRIPTS := flow/reset_report.tcl flow/reset_tree.tcl scripts/reset_table.py $(FLOW_COMMON) $(SCENE_COMMON)
 .PHONY: reset-report
@@ -165,7 +204,7 @@ reset-report: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(RESET_SCRIPTS)
 	@mkdir -p $(RESET_DIR) $(LOG_DIR)
 	$(if $(RESET_BEFORE),RESET_DB=$(RESET_BEFORE)/final.odb RESET_SPEF=$(RESET_BEFORE)/final.spef \
 		RESET_FIGURES=$(RESET_DIR)/before.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOG_DIR)/reset_report_before.log)
-	RESET_DB=$(RESULT_DIR)/final.odb RESET_SPEF=$(RESULT_DIR)/final.spef RESET_RECORD=$(RESULT_DIR)/8_dpl_reset_trees.txt \
+	RESET_DB=$(RESULT_DIR)/final.odb RESET_SPEF=$(RESULT_DIR)/final.spef RESET_RECORD=$(RESET_RECORD) \
 		RESET_FIGURES=$(RESET_DIR)/after.txt $(PNR_RUN) flow/reset_report.tcl 2>&1 | tee $(LOG_DIR)/reset_report.log
 	python3 scripts/reset_table.py $(if $(RESET_BEFORE),--column before=$(RESET_DIR)/before.txt) \
 		--column after=$(RESET_DIR)/after.txt > $(RESET_DIR)/report.rst
@@ -201,13 +240,139 @@ signoff: $(RESULT_DIR)/final.gds views
 
 # Sign-off's DRC with the kit's extra rules, which the configuration leaves
 # out at this size because they take about an hour on one core
-DRC_EXTRA_CONFIG := $(BUILD_DIR)/signoff/drc_extra.toml
+DRC_EXTRA_CONFIG := $(BUILD_DIR)/signoff/drc_extra$(LEVEL_SUFFIX).toml
 .PHONY: drc-extra
 drc-extra: $(RESULT_DIR)/final.gds
 	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
-	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a name = "$(DESIGN)"' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a name = "$(DESIGN)$(LEVEL_SUFFIX)"' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
 	grep -q '^extra_rules = true' $(DRC_EXTRA_CONFIG)
-	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(THREADS) --out $(BUILD_DIR)/signoff/drc_extra
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(THREADS) --out $(BUILD_DIR)/signoff/drc_extra$(LEVEL_SUFFIX)
+
+# Release 1.2: a metal-only ECO on release 1.1's routed database
+#
+# Release 1.1's RTL and scripts stay as they are, so that the rules above
+# rebuild its database. The ECO's sources are release 1.1's rtl/, tb/,
+# model/, doc/, tests/ and design.json with every eco/*.patch applied, in a
+# copy (eco-source). Its layout is flow/metal_eco.tcl on release 1.1's final
+# database (the stage metal_eco), and its GDS and views come from the rules
+# above, run at ECO=1.
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)_eco
+ECO_MAKE = $(MAKE) --no-print-directory ECO=1
+
+ifeq ($(ECO_MODE),)
+# The patched copy in build/eco/source, made again when a patch or a copied
+# file changes in content. A patch must apply exactly: a reject, a hunk that
+# needs fuzz or one already applied stops it, and so does a file that it
+# writes outside the copied folders.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model doc tests design.json
+ECO_COPIED_FILES := $(sort $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' ! -path '*/__pycache__/*'))
+ECO_STAMP_DIR := $(ECO_DIR)/stamps
+# The stamp of the copy takes the files as they stand: some (the pictures in
+# doc/) have rules of their own, which the copy must not run.
+$(ECO_STAMP_DIR)/eco_source.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_COPIED_FILES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# build/eco/design.json is the patched one with every path into the copied
+# folders pointing into the copy, and each bench run given +cases= on the
+# copy's cases, under its name of release 1.1, so that sign-off's bench,
+# gatesim and mutants read the patched cases.
+define ECO_DESIGN_PY
+import glob, json, re, sys
+
+source, folder, out = sys.argv[1:]
+copied = ("rtl/", "tb/", "model/", "doc/", "tests/")
+moved = []
+
+def into_copy(value):
+    if isinstance(value, dict):
+        return {key: into_copy(item) for key, item in value.items()}
+    if isinstance(value, list):
+        return [into_copy(item) for item in value]
+    if isinstance(value, str) and value.startswith(copied):
+        moved.append(value)
+        return f"{folder}/{value}"
+    return value
+
+def run(entry):
+    if not isinstance(entry, str):
+        sys.exit(f"{source}: a bench run must be a string of plusargs, not {entry!r}")
+    words = entry.split()
+    name = ",".join(re.sub(r"(?<==).*/", "", word[1:]) for word in words)
+    words = [word.replace("=", f"={folder}/", 1) if word.partition("=")[2].startswith(copied) else word for word in words]
+    if not any(word.startswith("+cases=") for word in words):
+        words.append(f"+cases={folder}/tests/cases")
+    return {"name": name, "plusargs": " ".join(words)}
+
+with open(source) as handle:
+    design = into_copy(json.load(handle))
+missing = [path for path in moved if not glob.glob(f"{folder}/{path}")]
+if missing:
+    sys.exit(f"{source} names files that the copy lacks: {', '.join(missing)}")
+bench = design.get("bench") or {}
+bench["plusargs"] = [run(entry) for entry in bench.get("plusargs") or []]
+with open(out, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+print(f"{out.removesuffix('.new')}: {len(moved)} paths into {folder}, {len(bench['plusargs'])} bench runs on {folder}/tests/cases")
+endef
+export ECO_DESIGN_PY
+
+.PHONY: eco-source eco eco-synth
+eco-source: $(ECO_DIR)/design.json
+$(ECO_DIR)/design.json: $(ECO_STAMP_DIR)/eco_source.sum
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new $@ $(ECO_DIR)/patches
+	mkdir -p $(ECO_SOURCE).new $(ECO_DIR)/patches
+	@echo "cp --parents (the $(words $(ECO_COPIED_FILES)) files of $(ECO_COPIED)) $(ECO_SOURCE).new"
+	@cp --parents $(ECO_COPIED_FILES) $(ECO_SOURCE).new
+	@test -n "$(ECO_PATCHES)" || echo "eco-source: no patch in eco/, the copy is release 1.1's sources"
+	@for patch in $(ECO_PATCHES); do \
+		log=$(ECO_DIR)/patches/$$(basename $$patch .patch).log; \
+		echo "patch -p1 < $$patch"; \
+		patch -d $(ECO_SOURCE).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+			< $$patch > $$log 2>&1; status=$$?; \
+		sed 's/^/    /' $$log; \
+		if [ $$status -ne 0 ] || grep -qiE 'fuzz|FAILED|reversed|ignoring|skipping' $$log; then \
+			echo "eco-source: $$patch does not apply exactly to the sources (see $$log)"; exit 1; \
+		fi; \
+	done
+	@extra=$$(ls -A $(ECO_SOURCE).new | grep -vxF $(addprefix -e ,$(ECO_COPIED))); \
+		test -z "$$extra" || { echo "eco-source: the patches write outside $(ECO_COPIED): $$extra"; exit 1; }
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	python3 -c "$$ECO_DESIGN_PY" $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@.new
+	mv $@.new $@
+
+# The ECO's layout, GDS and views, with release 1.1's final database built
+# first; and the synthesis of the patched RTL, by the same script and
+# settings, for the ECO's equivalence check
+eco: eco-source $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef
+	$(ECO_MAKE) gds views
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+
+else
+# The metal ECO on release 1.1's final database and parasitics, run again
+# when the content of the start, the script, its table, the shared settings
+# or the constraints changes. It writes metal_eco.odb, the final database,
+# DEF, netlist and SPEF, and eco_spares.txt (the spares that it used).
+ECO_SCRIPT ?= flow/metal_eco.tcl
+ECO_TABLE ?= eco/tones_off.tsv
+ECO_START := $(BASE_RESULT_DIR)/final.odb
+ECO_START_SPEF := $(BASE_RESULT_DIR)/final.spef
+ECO_OUTPUTS := $(FINAL_FILES) $(RESULT_DIR)/eco_spares.txt
+$(eval $(call stamp,metal_eco,$(ECO_START) $(ECO_START_SPEF) $(ECO_SCRIPT) $(ECO_TABLE) $(FLOW_COMMON) $(SCENE_COMMON)))
+$(RESULT_DIR)/metal_eco.odb: $(STAMP_DIR)/metal_eco.sum
+	@mkdir -p $(LOG_DIR)
+	rm -f $@ $(ECO_OUTPUTS)
+	ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_TABLE=$(ECO_TABLE) \
+		$(PNR_RUN) $(ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/metal_eco.log || { rm -f $@; false; }
+	@missing=$$(for file in $@ $(ECO_OUTPUTS); do test -f $$file || echo $$file; done); \
+		test -z "$$missing" || { rm -f $@; echo "metal_eco: $(ECO_SCRIPT) did not write" $$missing; false; }
+$(RESULT_DIR)/eco_spares.txt: $(RESULT_DIR)/metal_eco.odb
+endif
 
 # Continuous integration: the model's own tests and its cases, the bench and
 # its mutants, the flow through detailed placement with its checks, the
@@ -240,17 +405,23 @@ doc/layout_placed.png: $(RESULT_DIR)/8_dpl.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULT_DIR)/8_dpl.def PICTURE_PNG=$@ \
 		openroad -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 
-# Floorplan and scan targets held against the placed design
-CHECK_DEF ?= $(RESULT_DIR)/8_dpl.def
+# Floorplan and scan targets held against the placed design. The ECO keeps
+# release 1.1's placement and grid, which [frozen] holds it to, so PLACED_DIR
+# is release 1.1's folder at both levels.
+PLACED_DIR := $(if $(ECO_MODE),$(BASE_RESULT_DIR),$(RESULT_DIR))
+CHECK_DEF ?= $(PLACED_DIR)/8_dpl.def
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-# Largest distance from a logic cell to the nearest spare of each type
+# Largest distance from a logic cell to the nearest spare of each type. At
+# the ECO level only the spares left unused count: SPARE_USED lists the ones
+# that the ECO used.
 SPARE_DEF ?= $(RESULT_DIR)/final.def
+SPARE_USED ?= $(if $(ECO_MODE),$(RESULT_DIR)/eco_spares.txt)
 .PHONY: spare-distance
-spare-distance: $(SPARE_DEF) scripts/spare_distance.py flow/settings.tcl
+spare-distance: $(SPARE_DEF) $(SPARE_USED) scripts/spare_distance.py flow/settings.tcl
 	@mkdir -p $(LOG_DIR)
-	python3 scripts/spare_distance.py $(SPARE_DEF) 2>&1 | tee $(LOG_DIR)/spare_distance.log
+	python3 scripts/spare_distance.py $(SPARE_DEF)$(if $(SPARE_USED), --used $(SPARE_USED)) 2>&1 | tee $(LOG_DIR)/spare_distance.log
 
 # Standard cells, flip-flops and area per unit of synthesized netlists, printed
 # as an rst table with a column group for each netlist
@@ -263,17 +434,26 @@ unit-size: $(UNIT_NETLISTS) scripts/unit_size.py
 		$(UNIT_NETLISTS)
 
 # Supply feed points for the IR-drop analysis, generated from the power grid
-# (power-sources) and held against it (check-power-sources)
+# (power-sources) and held against it (check-power-sources). At the ECO level
+# the ECO's final DEF must give release 1.1's feed points, and its supply
+# nets must be release 1.1's final ones shape for shape: [frozen] holds only
+# the top layers, and the grid has rails and straps below them too.
 POWER_SOURCES := signoff/power_sources.toml
-SOURCES_DEF := $(RESULT_DIR)/4_pdn.def
+SOURCES_DEF := $(if $(ECO_MODE),$(RESULT_DIR)/final.def,$(RESULT_DIR)/4_pdn.def)
+SOURCES_NAME := $(if $(ECO_MODE),$(BASE_RESULT_DIR)/4_pdn.def)
+GRID_START := $(if $(ECO_MODE),$(BASE_RESULT_DIR)/final.def)
+supply_nets = sed -n '/^SPECIALNETS /,/^END SPECIALNETS/p' $(1)
 .PHONY: power-sources check-power-sources
 power-sources: $(SOURCES_DEF) scripts/power_sources.py
-	python3 scripts/power_sources.py $(SOURCES_DEF) $(POWER_SOURCES)
-check-power-sources: $(SOURCES_DEF) scripts/power_sources.py
-	python3 scripts/power_sources.py $(SOURCES_DEF) $(POWER_SOURCES) --check
+	python3 scripts/power_sources.py $(SOURCES_DEF) $(POWER_SOURCES)$(if $(SOURCES_NAME), --name $(SOURCES_NAME))
+check-power-sources: $(SOURCES_DEF) $(GRID_START) scripts/power_sources.py
+	python3 scripts/power_sources.py $(SOURCES_DEF) $(POWER_SOURCES) --check$(if $(SOURCES_NAME), --name $(SOURCES_NAME))
+	$(if $(GRID_START),cmp -s <($(call supply_nets,$(GRID_START))) <($(call supply_nets,$(SOURCES_DEF))) \
+		&& echo "supply nets of $(SOURCES_DEF) equal those of $(GRID_START)" \
+		|| { echo "supply nets of $(SOURCES_DEF) differ from those of $(GRID_START)"; false; })
 
 # Sign-off's early checks on the placed design
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)$(LEVEL_SUFFIX).toml
 early: $(RESULT_DIR)/8_dpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULT_DIR)/8_dpl.def
 
@@ -284,14 +464,14 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-VERIFY_DIR := $(BUILD_DIR)/verify
+VERIFY_DIR := $(BUILD_DIR)/verify$(LEVEL_SUFFIX)
 
 # Scan shift through every chain of the stitched netlist, in test mode
 SCAN_NETLIST ?= $(RESULT_DIR)/8_dpl.v
 SCAN_DIR := $(VERIFY_DIR)/scan
-scan-sim: $(SCAN_NETLIST) tb/scan_shift_tb.sv scripts/scan_chains.py
+scan-sim: $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv scripts/scan_chains.py
 	@mkdir -p $(SCAN_DIR)
-	printf '%s\n' $(SIM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	printf '%s\n' $(SIM_MODELS) $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/lengths.txt \
 		| tee $(SCAN_DIR)/chains.log; traced=$$?; \
 	$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/files.f,$$(cat $(SCAN_DIR)/lengths.txt)) \
@@ -300,9 +480,9 @@ scan-sim: $(SCAN_NETLIST) tb/scan_shift_tb.sv scripts/scan_chains.py
 
 # Unknown control outputs and macro modes after power-up and reset, on the RTL
 XCHECK_DIR := $(VERIFY_DIR)/xcheck
-xcheck: $(RTL_FILES) tb/reset_xcheck_tb.sv
+xcheck: $(RTL_FILES) $(TB_DIR)/reset_xcheck_tb.sv
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) tb/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(TB_DIR)/reset_xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call simulate,reset_xcheck_tb,$(XCHECK_DIR)/files.f,) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
@@ -317,13 +497,13 @@ POWER_DIR := $(VERIFY_DIR)/power
 POWER_SCOPE := power_window.bench.dut
 POWER_LIMITS := idle=15 one_line=40
 POWER_RUNS := workload $(foreach limit,$(POWER_LIMITS),$(firstword $(subst =, ,$(limit))))
-POWER_BENCH := tb/clock_gate_check.sv tb/impulse_detector_tb.sv tb/power_window.sv
+POWER_BENCH := $(TB_DIR)/clock_gate_check.sv $(TB_DIR)/impulse_detector_tb.sv $(TB_DIR)/power_window.sv
 # The bench drives a new random value into every input field that the design
 # ignores, in every cycle. power-ratios-held repeats the runs with those fields
 # held, as a source that keeps its bus would, for a second figure.
 POWER_PLUSARGS :=
-CASE_FILES = tests/cases/$(1)/input.hex tests/cases/$(1)/replica.hex tests/cases/$(1)/regs.hex \
-	tests/cases/$(1)/phases.hex
+CASE_FILES = $(CASES_DIR)/$(1)/input.hex $(CASES_DIR)/$(1)/replica.hex $(CASES_DIR)/$(1)/regs.hex \
+	$(CASES_DIR)/$(1)/phases.hex
 
 power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power) scripts/power_ratios.py scripts/power_units.py
 	python3 scripts/power_units.py $(POWER_DIR) $(POWER_RUNS) | tee $(POWER_DIR)/units.txt
@@ -343,7 +523,7 @@ $(POWER_DIR)/files.f: $(POWER_NETLIST) $(POWER_BENCH)
 # the tail of the last replica.
 POWER_QUIET_RUNS := idle
 $(POWER_DIR)/%.bench.log: $(POWER_DIR)/files.f $(call CASE_FILES,%)
-	$(call simulate_netlist,power_window,$<,+test=$* $(POWER_PLUSARGS)) > $@.new 2>&1 || (tail $@.new; false)
+	$(call simulate_netlist,power_window,$<,$(call bench_run,$*) $(POWER_PLUSARGS)) > $@.new 2>&1 || (tail $@.new; false)
 	grep -q '^BENCH PASS' $@.new && ! grep -q 'BENCH FAIL' $@.new && mv $@.new $@
 
 # The run again, cut at the window's end, with the activity from its start
@@ -355,7 +535,7 @@ $(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.bench.log
 	from_ps=$$(awk "BEGIN { printf \"%d\", $$from_ns * 1000 }"); \
 	awk "BEGIN { exit !($$from_ns > 0 && $$to_ns > $$from_ns) }" && \
 	echo "$*: activity from $$from_ns ns to $$to_ns ns" && \
-	$(call simulate_activity,power_window,$(POWER_DIR)/files.f,+test=$* $(POWER_PLUSARGS) +power_to_ns=$$to_ns,$@.new,$(POWER_SCOPE),$$from_ps) \
+	$(call simulate_activity,power_window,$(POWER_DIR)/files.f,$(call bench_run,$*) $(POWER_PLUSARGS) +power_to_ns=$$to_ns,$@.new,$(POWER_SCOPE),$$from_ps) \
 		> $(POWER_DIR)/$*.window.log 2>&1 || (tail $(POWER_DIR)/$*.window.log; false)
 	grep -q '^POWER WINDOW END' $(POWER_DIR)/$*.window.log && mv $@.new $@
 
@@ -375,7 +555,7 @@ $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/pow
 # the check runs here and in the power runs. The file list is rewritten only
 # when it changes, so a scratch RTL_FILES is picked up.
 GATE_CHECK_DIR := $(VERIFY_DIR)/gate_check
-GATE_CHECK_RUNS := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' design.json)
+GATE_CHECK_RUNS := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' $(DESIGN_JSON))
 .PHONY: clock-gate-check
 clock-gate-check: $(foreach run,$(GATE_CHECK_RUNS),$(GATE_CHECK_DIR)/$(run).log)
 	@echo "clock gate check passed in $(words $(GATE_CHECK_RUNS)) runs"
@@ -386,7 +566,7 @@ $(GATE_CHECK_DIR)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GATE_CHECK_DIR)/%.log: $(GATE_CHECK_DIR)/files.f $(RTL_FILES) $(POWER_BENCH)
-	$(call simulate,power_window,$<,+test=$*) > $@.new 2>&1 || (grep -m 4 -A 1 'ERROR' $@.new; false)
+	$(call simulate,power_window,$<,$(call bench_run,$*)) > $@.new 2>&1 || (grep -m 4 -A 1 'ERROR' $@.new; false)
 	grep -q '^BENCH PASS' $@.new && mv $@.new $@
 
 FORCE:
