@@ -222,12 +222,14 @@ doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl scripts/mark_
 		--expect-spares $(SPARE_GROUPS) -o $@
 
 # Sign-off from a clean checkout: every level to GDS and the views, then the
-# sign-off checks and every one of the project's own checks. Scan and power
-# take the final design, the floorplan check its placed one.
+# sign-off checks and every one of the project's own checks, for release 1.1
+# and then for the ECO (signoff-eco, under Release 1.2). Scan and power take
+# the final design, the floorplan check its placed one.
 OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views \
 	reset-report spare-distance
-OWN_CHECK_FILES := SCAN_NETLIST=$(RESULT_DIR)/final.v \
-	POWER_NETLIST=$(RESULT_DIR)/final.v POWER_DEF=$(RESULT_DIR)/final.def POWER_SPEF=$(RESULT_DIR)/final.spef
+own_check_files = SCAN_NETLIST=$(1)/final.v \
+	POWER_NETLIST=$(1)/final.v POWER_DEF=$(1)/final.def POWER_SPEF=$(1)/final.spef
+OWN_CHECK_FILES := $(call own_check_files,$(RESULT_DIR))
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
 signoff: $(RESULT_DIR)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
@@ -236,7 +238,11 @@ signoff: $(RESULT_DIR)/final.gds views
 		$(MAKE) $$check $(OWN_CHECK_FILES) || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" && echo "Own checks passed: $(OWN_CHECKS)" || echo "Own checks failed:$$failed"; \
-	test $$verdict -eq 0 -a -z "$$failed"
+	$(MAKE) --no-print-directory signoff-eco; eco=$$?; \
+	echo "Release 1.1: signoff run $$(test $$verdict -eq 0 && echo passed || echo FAILED)," \
+		"own checks $${failed:+FAILED:}$${failed:-passed}"; \
+	echo "Release 1.2 (ECO): $$(test $$eco -eq 0 && echo passed || echo "FAILED, see the ECO's summary above")"; \
+	test $$verdict -eq 0 -a -z "$$failed" -a $$eco -eq 0
 
 # Sign-off's DRC with the kit's extra rules, which the configuration leaves
 # out at this size because they take about an hour on one core
@@ -255,7 +261,8 @@ drc-extra: $(RESULT_DIR)/final.gds
 # model/, doc/, tests/ and design.json with every eco/*.patch applied, in a
 # copy (eco-source). Its layout is flow/metal_eco.tcl on release 1.1's final
 # database (the stage metal_eco), and its GDS and views come from the rules
-# above, run at ECO=1.
+# above, run at ECO=1. It is signed off by its own configuration, with
+# release 1.1's limits and a [frozen] table (signoff-eco).
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)_eco
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1
@@ -321,7 +328,7 @@ print(f"{out.removesuffix('.new')}: {len(moved)} paths into {folder}, {len(bench
 endef
 export ECO_DESIGN_PY
 
-.PHONY: eco-source eco eco-synth
+.PHONY: eco-source eco eco-synth signoff-eco
 eco-source: $(ECO_DIR)/design.json
 $(ECO_DIR)/design.json: $(ECO_STAMP_DIR)/eco_source.sum
 	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new $@ $(ECO_DIR)/patches
@@ -353,6 +360,17 @@ eco: eco-source $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef
 eco-synth: eco-source
 	$(ECO_MAKE) synth
 
+# The ECO's sign-off: its configuration, then every own check at ECO=1, in
+# the ECO's folders
+signoff-eco: eco eco-synth
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT); verdict=$$?; \
+	failed=; \
+	for check in $(OWN_CHECKS); do \
+		$(ECO_MAKE) $$check $(call own_check_files,$(ECO_RESULT_DIR)) || failed="$$failed $$check"; \
+	done; \
+	test -z "$$failed" && echo "ECO own checks passed: $(OWN_CHECKS)" || echo "ECO own checks failed:$$failed"; \
+	test $$verdict -eq 0 || echo "ECO sign-off failed: signoff run $(ECO_SIGNOFF_CONFIG) (report in $(ECO_SIGNOFF_OUT))"; \
+	test $$verdict -eq 0 -a -z "$$failed"
 else
 # The metal ECO on release 1.1's final database and parasitics, run again
 # when the content of the start, the script, its table, the shared settings
