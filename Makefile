@@ -328,7 +328,7 @@ print(f"{out.removesuffix('.new')}: {len(moved)} paths into {folder}, {len(bench
 endef
 export ECO_DESIGN_PY
 
-.PHONY: eco-source eco eco-synth signoff-eco
+.PHONY: eco-source eco eco-synth signoff-eco ci-eco-bench
 eco-source: $(ECO_DIR)/design.json
 $(ECO_DIR)/design.json: $(ECO_STAMP_DIR)/eco_source.sum
 	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new $@ $(ECO_DIR)/patches
@@ -371,6 +371,10 @@ signoff-eco: eco eco-synth
 	test -z "$$failed" && echo "ECO own checks passed: $(OWN_CHECKS)" || echo "ECO own checks failed:$$failed"; \
 	test $$verdict -eq 0 || echo "ECO sign-off failed: signoff run $(ECO_SIGNOFF_CONFIG) (report in $(ECO_SIGNOFF_OUT))"; \
 	test $$verdict -eq 0 -a -z "$$failed"
+
+# CI's part: the patched copy's design, bench and mutants
+ci-eco-bench: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/eco_ci
 else
 # The metal ECO on release 1.1's final database and parasitics, run again
 # when the content of the start, the script, its table, the shared settings
@@ -395,7 +399,8 @@ endif
 # Continuous integration: the model's own tests and its cases, the bench and
 # its mutants, the flow through detailed placement with its checks, the
 # equivalence of the placed netlist and the early sign-off on the placed DEF
-CI_STEPS := ci-model ci-bench clock-gate-check place equiv early check-floorplan check-power-sources
+CI_STEPS := ci-model ci-bench clock-gate-check place equiv early check-floorplan check-power-sources \
+	eco-source ci-eco-bench
 CI_DIR := $(BUILD_DIR)/ci
 .PHONY: ci ci-model ci-bench
 ci:
