@@ -14,6 +14,9 @@ SYNTH_RUN = DESIGN=$(DESIGN) SYNTH_DIR=$(RESULT_DIR) SYNTH_THREADS=$(THREADS) \
 # stages also source the router's own settings.
 PNR_HOOKS := tools/pnr_hooks.tcl
 PNR_RUN = RESULT_DIR=$(RESULT_DIR) LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit
+# The metal fix's final step takes the router's own routing checks from here
+# (ECO_HOOKS in its environment).
+ECO_HOOKS := tools/eco_hooks.tcl
 
 # Equivalence of the last netlist of the flow with the RTL. The checker
 # refuses paths through symbolic links, so its folder is resolved first.
