@@ -259,7 +259,7 @@ drc-extra: $(RESULT_DIR)/final.gds
 # Release 1.1's RTL and scripts stay as they are, so that the rules above
 # rebuild its database. The ECO's sources are release 1.1's rtl/, tb/,
 # model/, doc/, tests/ and design.json with every eco/*.patch applied, in a
-# copy (eco-source). Its layout is flow/metal_eco.tcl on release 1.1's final
+# copy (eco-source). Its layout is the metal fix on release 1.1's final
 # database (the stage metal_eco), and its GDS and views come from the rules
 # above, run at ECO=1. It is signed off by its own configuration, with
 # release 1.1's limits and a [frozen] table (signoff-eco).
@@ -376,23 +376,42 @@ signoff-eco: eco eco-synth
 ci-eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/eco_ci
 else
-# The metal ECO on release 1.1's final database and parasitics, run again
-# when the content of the start, the script, its table, the shared settings
-# or the constraints changes. It writes metal_eco.odb, the final database,
-# DEF, netlist and SPEF, and eco_spares.txt (the spares that it used).
-ECO_SCRIPT ?= flow/metal_eco.tcl
+# The metal fix on release 1.1's final database, in the four steps of
+# doc/metal_fix.rst (Routing): the edit connects the spares from the patch
+# table and takes up the touched nets' wires, a scratch design routes them
+# with every other wire fixed, the splice puts their wires into the edit's
+# DEF, and the final step reads it back, checks it and writes the final
+# database, netlist and SPEF. The rebuilt start must be release 1.1's by the
+# sums in eco/start.sha256, since the table names its cells and nets. The
+# stage runs again when the content of the start, a step, the table, the
+# sums, the shared settings or the constraints changes.
 ECO_TABLE ?= eco/tones_off.tsv
+ECO_START_SUMS := eco/start.sha256
 ECO_START := $(BASE_RESULT_DIR)/final.odb
 ECO_START_SPEF := $(BASE_RESULT_DIR)/final.spef
+ECO_STEPS := flow/metal_eco.tcl flow/metal_eco_route.tcl scripts/splice_routes.py flow/metal_eco_final.tcl
+ECO_INPUTS := $(ECO_START) $(ECO_START_SPEF) $(ECO_STEPS) flow/eco_settings.tcl $(ECO_HOOKS) $(ECO_TABLE) $(ECO_START_SUMS)
+# What the steps write, besides metal_eco.odb: the final files, the spares
+# used, and what one step hands the next
 ECO_OUTPUTS := $(FINAL_FILES) $(RESULT_DIR)/eco_spares.txt
-$(eval $(call stamp,metal_eco,$(ECO_START) $(ECO_START_SPEF) $(ECO_SCRIPT) $(ECO_TABLE) $(FLOW_COMMON) $(SCENE_COMMON)))
+ECO_HANDOVER := $(addprefix $(RESULT_DIR)/,metal_eco_edit.def metal_eco_routed.def eco_nets.txt eco_pins.txt \
+	eco_flags.txt eco_movable.txt eco_rerouted.txt)
+$(eval $(call stamp,metal_eco,$(ECO_INPUTS) $(FLOW_COMMON) $(SCENE_COMMON)))
 $(RESULT_DIR)/metal_eco.odb: $(STAMP_DIR)/metal_eco.sum
 	@mkdir -p $(LOG_DIR)
-	rm -f $@ $(ECO_OUTPUTS)
+	rm -f $@ $(ECO_OUTPUTS) $(ECO_HANDOVER)
+	sha256sum --quiet -c $(ECO_START_SUMS) || \
+		{ echo "metal_eco: the rebuilt start is not release 1.1's ($(ECO_START_SUMS))"; false; }
 	ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_TABLE=$(ECO_TABLE) \
-		$(PNR_RUN) $(ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/metal_eco.log || { rm -f $@; false; }
+		$(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $(LOG_DIR)/metal_eco.log
+	$(PNR_RUN) flow/metal_eco_route.tcl 2>&1 | tee $(LOG_DIR)/metal_eco_route.log
+	python3 scripts/splice_routes.py --edit $(RESULT_DIR)/metal_eco_edit.def --routed $(RESULT_DIR)/metal_eco_routed.def \
+		--touched $(RESULT_DIR)/eco_nets.txt --movable $(RESULT_DIR)/eco_movable.txt \
+		--rerouted $(RESULT_DIR)/eco_rerouted.txt -o $(RESULT_DIR)/final.def 2>&1 | tee $(LOG_DIR)/splice_routes.log
+	ECO_HOOKS=$(ECO_HOOKS) $(PNR_RUN) flow/metal_eco_final.tcl 2>&1 | tee $(LOG_DIR)/metal_eco_final.log \
+		|| { rm -f $@; false; }
 	@missing=$$(for file in $@ $(ECO_OUTPUTS); do test -f $$file || echo $$file; done); \
-		test -z "$$missing" || { rm -f $@; echo "metal_eco: $(ECO_SCRIPT) did not write" $$missing; false; }
+		test -z "$$missing" || { rm -f $@; echo "metal_eco: the steps did not write" $$missing; false; }
 $(RESULT_DIR)/eco_spares.txt: $(RESULT_DIR)/metal_eco.odb
 endif
 
