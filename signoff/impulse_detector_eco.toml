@@ -143,9 +143,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Placeholder until the ECO's plan gives the count: the nets of the used
-# spares and of the logic that they cut into, wired again on Metal1 to
-# Metal5. A bound keeps the router from rewiring more than the fix needs.
+# The plan's bound (doc/metal_fix.rst, Routing): the nets whose pins the fix
+# changes, routed again on Metal2 to Metal5, and at most 15 wires that the
+# router moves aside at the changed pins (69 in all in the trial run e5).
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 80
