@@ -99,7 +99,7 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 | `make unit-size` | standard cells, flip-flops and cell area per unit of the synthesized netlist, as in the design plan's section Size |
 | **Release 1.2, the metal-only ECO** | |
 | `make eco-source` | a copy of `rtl/`, `tb/`, `model/`, `doc/`, `tests/` and `design.json` in `build/eco/source/` with every `eco/*.patch` applied (`patch -p1`, failing on a reject or fuzz), and `build/eco/design.json`, which points into the copy and gives each bench run `+cases=` on the copy's cases |
-| `make eco`, `make eco-synth` | `flow/metal_eco.tcl` on release 1.1's final database, then the GDS and every hand-off view in `build/impulse_detector_eco/`; the synthesis of the patched RTL there, for the ECO's equivalence |
+| `make eco`, `make eco-synth` | the metal fix on release 1.1's final database, once that is held to `eco/start.sha256` (edit, scratch route, splice and final step, as in [the fix's plan](doc/metal_fix.rst)), then the GDS and every hand-off view in `build/impulse_detector_eco/`; the synthesis of the patched RTL there, for the ECO's equivalence |
 | `make signoff-eco` | the ECO's build, `signoff run signoff/impulse_detector_eco.toml` (release 1.1's limits, a `[frozen]` table and the ECO's goals) and every own check on the ECO; `make signoff` runs it after release 1.1's |
 | `make ECO=1 TARGET` | any view or own check above on the ECO: its result folder, the patched copy, and own folders (`build/verify_eco/`); the placed design, grid feed points and reset listing stay release 1.1's, which the ECO keeps |
 
