@@ -328,7 +328,7 @@ print(f"{out.removesuffix('.new')}: {len(moved)} paths into {folder}, {len(bench
 endef
 export ECO_DESIGN_PY
 
-.PHONY: eco-source eco eco-synth signoff-eco ci-eco-bench
+.PHONY: eco-source eco eco-synth signoff-eco ci-eco-model ci-eco-bench
 eco-source: $(ECO_DIR)/design.json
 $(ECO_DIR)/design.json: $(ECO_STAMP_DIR)/eco_source.sum
 	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new $@ $(ECO_DIR)/patches
@@ -372,7 +372,12 @@ signoff-eco: eco eco-synth
 	test $$verdict -eq 0 || echo "ECO sign-off failed: signoff run $(ECO_SIGNOFF_CONFIG) (report in $(ECO_SIGNOFF_OUT))"; \
 	test $$verdict -eq 0 -a -z "$$failed"
 
-# CI's part: the patched copy's design, bench and mutants
+# CI's part: the patched model's tests and its cases, and sign-off's design,
+# bench and mutants on the patched copy
+ci-eco-model: eco-source
+	cd $(ECO_SOURCE) && python3 -m unittest discover -s model
+	cd $(ECO_SOURCE) && python3 model/generate_cases.py --check
+
 ci-eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/eco_ci
 else
@@ -419,7 +424,7 @@ endif
 # its mutants, the flow through detailed placement with its checks, the
 # equivalence of the placed netlist and the early sign-off on the placed DEF
 CI_STEPS := ci-model ci-bench clock-gate-check place equiv early check-floorplan check-power-sources \
-	eco-source ci-eco-bench
+	eco-source ci-eco-model ci-eco-bench
 CI_DIR := $(BUILD_DIR)/ci
 .PHONY: ci ci-model ci-bench
 ci:

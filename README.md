@@ -88,7 +88,7 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks, the clock gate check on the RTL, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF and the floorplan check; then the ECO's patched copy and sign-off's lock, design, bench and mutation checks on it |
+| `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks, the clock gate check on the RTL, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF and the floorplan check; then the ECO's patched copy, its model's tests and cases, and sign-off's lock, design, bench and mutation checks on it |
 | `make place` | synthesis through detailed placement, with scan |
 | `make route`, `make gds`, `make views` | clock tree, routing, fill and ECO; the merged GDS; the hand-off views (GDS, LEF, Liberty at slow and fast, netlist, an SDC for each mode, SPEF) |
 | `make check-views`, `make view-arcs` | the hand-off views read back in fresh sessions as the chip reads them, failing on any miss; the main arcs of both timing views as an rst table |
