@@ -193,10 +193,11 @@ $(VIEW_DIR)/$(DESIGN).spef: $(RESULT_DIR)/final.spef
 # trees held against their listing from placement. RESET_BEFORE may name the
 # result folder of an earlier build, whose final design then gets a column of
 # its own.
-# The listing from placement is release 1.1's at the ECO level too, whose
-# placement it keeps.
+# At the ECO level the listing is release 1.1's from placement with the
+# fix's edit applied, which the edit writes after holding every change to a
+# net that the patch touches.
 RESET_BEFORE ?=
-RESET_RECORD ?= $(PLACED_DIR)/8_dpl_reset_trees.txt
+RESET_RECORD ?= $(if $(ECO_MODE),$(RESULT_DIR)/eco_reset_trees.txt,$(PLACED_DIR)/8_dpl_reset_trees.txt)
 RESET_DIR := $(RESULT_DIR)/reset_trees
 RESET_SCRIPTS := flow/reset_report.tcl flow/reset_tree.tcl scripts/reset_table.py $(FLOW_COMMON) $(SCENE_COMMON)
 .PHONY: reset-report
@@ -395,10 +396,12 @@ ECO_START_SUMS := eco/start.sha256
 ECO_START := $(BASE_RESULT_DIR)/final.odb
 ECO_START_SPEF := $(BASE_RESULT_DIR)/final.spef
 ECO_STEPS := flow/metal_eco.tcl flow/metal_eco_route.tcl scripts/splice_routes.py flow/metal_eco_final.tcl
-ECO_INPUTS := $(ECO_START) $(ECO_START_SPEF) $(ECO_STEPS) flow/eco_settings.tcl $(ECO_HOOKS) $(ECO_TABLE) $(ECO_START_SUMS)
+ECO_RESET_START := $(BASE_RESULT_DIR)/8_dpl_reset_trees.txt
+ECO_INPUTS := $(ECO_START) $(ECO_START_SPEF) $(ECO_STEPS) flow/eco_settings.tcl flow/reset_tree.tcl $(ECO_HOOKS) \
+	$(ECO_TABLE) $(ECO_START_SUMS) $(ECO_RESET_START)
 # What the steps write, besides metal_eco.odb: the final files, the spares
 # used, and what one step hands the next
-ECO_OUTPUTS := $(FINAL_FILES) $(RESULT_DIR)/eco_spares.txt
+ECO_OUTPUTS := $(FINAL_FILES) $(RESULT_DIR)/eco_spares.txt $(RESULT_DIR)/eco_reset_trees.txt
 ECO_HANDOVER := $(addprefix $(RESULT_DIR)/,metal_eco_edit.def metal_eco_routed.def eco_nets.txt eco_pins.txt \
 	eco_flags.txt eco_movable.txt eco_rerouted.txt)
 $(eval $(call stamp,metal_eco,$(ECO_INPUTS) $(FLOW_COMMON) $(SCENE_COMMON)))
@@ -407,7 +410,7 @@ $(RESULT_DIR)/metal_eco.odb: $(STAMP_DIR)/metal_eco.sum
 	rm -f $@ $(ECO_OUTPUTS) $(ECO_HANDOVER)
 	sha256sum --quiet -c $(ECO_START_SUMS) || \
 		{ echo "metal_eco: the rebuilt start is not release 1.1's ($(ECO_START_SUMS))"; false; }
-	ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_TABLE=$(ECO_TABLE) \
+	ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_TABLE=$(ECO_TABLE) ECO_RESET_START=$(ECO_RESET_START) \
 		$(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $(LOG_DIR)/metal_eco.log
 	$(PNR_RUN) flow/metal_eco_route.tcl 2>&1 | tee $(LOG_DIR)/metal_eco_route.log
 	python3 scripts/splice_routes.py --edit $(RESULT_DIR)/metal_eco_edit.def --routed $(RESULT_DIR)/metal_eco_routed.def \
@@ -417,7 +420,7 @@ $(RESULT_DIR)/metal_eco.odb: $(STAMP_DIR)/metal_eco.sum
 		|| { rm -f $@; false; }
 	@missing=$$(for file in $@ $(ECO_OUTPUTS); do test -f $$file || echo $$file; done); \
 		test -z "$$missing" || { rm -f $@; echo "metal_eco: the steps did not write" $$missing; false; }
-$(RESULT_DIR)/eco_spares.txt: $(RESULT_DIR)/metal_eco.odb
+$(RESULT_DIR)/eco_spares.txt $(RESULT_DIR)/eco_reset_trees.txt: $(RESULT_DIR)/metal_eco.odb
 endif
 
 # Continuous integration: the model's own tests and its cases, the bench and

@@ -261,6 +261,27 @@ set file [open $result_dir/eco_spares.txt w]
 dict for {name inst} $patch { puts $file "[$inst getName]  # $name" }
 close $file
 
+# Reset trees after the edit, for the reset report of the fix. Against the
+# start's listing from placement, only touched nets may differ.
+source flow/reset_tree.tcl
+set listings {}
+foreach root [reset_roots] { lappend listings {*}[reset_listing $root] }
+set file [open $::env(ECO_RESET_START)]
+set built [split [string trim [read $file]] "\n"]
+close $file
+set changed {}
+foreach line [concat [lmap line $built { expr {$line in $listings ? [continue] : $line} }] \
+        [lmap line $listings { expr {$line in $built ? [continue] : $line} }]] {
+    dict set changed [lindex $line 0] 1
+}
+foreach name [dict keys $changed] {
+    if {![dict exists $touched $name]} { error "reset tree net $name changed, but the patch does not touch it" }
+}
+set file [open $result_dir/eco_reset_trees.txt w]
+foreach line $listings { puts $file $line }
+close $file
+puts "ECO: reset trees of [llength $listings] nets, [dict size $changed] of them changed by the patch"
+
 # The routed design goes out as DEF with the flags that DEF does not hold,
 # for the design that is read back from it.
 set file [open $result_dir/eco_flags.txt w]
