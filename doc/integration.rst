@@ -340,14 +340,15 @@ Revision
 --------
 
 Bits 7:0 of the ``ID`` register hold the block's revision, ``0x31`` in
-release 1.1 (*Interface of the impulse detector*, Identifier and revision).
+release 1.1 and ``0x32`` in release 1.2 (*Interface of the impulse detector*,
+Identifier and revision).
 Each bit has its own pair of tie cells, ``sg13g2_tiehi`` and ``sg13g2_tielo``,
 named ``u_registers.revision_bits[i].tie_pair.tie_high`` and ``tie_low`` in the
 netlist. Both cells of every pair stay in the layout, and the bit's net reaches
 only one of them. A metal fix sets the revision by moving each changed bit's net
-to the other cell of its pair in Metal1 and Metal2 and their vias, with the
-base layers untouched, so that software can tell a metal-only fix from the
-release before it. In the layout the pairs stand side by side in one block of
+to the other cell of its pair in the metal layers below TopMetal1 and their
+vias, with the base layers untouched, so that software can tell a metal-only
+fix from the release before it. Release 1.2 moved bits 0 and 1 so. In the layout the pairs stand side by side in one block of
 two rows, bit 0 at the west end and each tie-high cell below its tie-low
 cell, with the block's lower-left corner at (2,506.56, 676.62) um (run s9).
 
@@ -389,6 +390,54 @@ All but one of the farthest cells lie in the upper east arm, whose tiles of
 west end, along the notch's edge and at the east edge. The other is at the
 corner of the block above the class table. On run s7's final DEF, which has
 no spares, the check fails on every type.
+
+Release 1.2
+-----------
+
+Release 1.2 is a fix made in metal alone on release 1.1's routed layout
+(*Metal fix of release 1.2*). For the chip:
+
+- ``ID`` reads ``0x494D4432``.
+- Bit 1 of each line's ``ENABLE`` (``tones_off``) turns that line's tone
+  streams off (*Interface of the impulse detector*, Tone flags and Fields of
+  ``ENABLE``). It resets to 0, so software that never writes it sees release
+  1.1's behaviour, and the workload's output is unchanged.
+- The ports, pins, outline and base layers are those of release 1.1. The
+  fix changes Metal1 to Metal5 and Via1 to Via4 only, on the nets listed in
+  its run record. TopMetal1, TopMetal2 and their vias, the power grid, the
+  cells and the fill are unchanged, which sign-off's frozen check holds.
+- Four functional flops (``tones_off_q``, in the spare flops of groups 25,
+  26, 27 and 42) are outside the scan chains, so the block is no longer full
+  scan. Their values are unknown after a shift unless core reset clears them,
+  and patterns lose the faults that only they, or the tone request behind
+  them, would show. The chains and their lengths are unchanged.
+- The new flops hang on a new leaf of the settings branch of ``clk`` and a new
+  leaf of the core reset tree, each made from a spare cell.
+
+The hand-off views of release 1.2 are written by the same rules from the
+fix's final layout, in ``build/impulse_detector_eco/views``. The GDS, the
+netlist and the SPEF change with the fix. Whether the LEF, the Liberty models
+and the SDC files change is given in the run record, file by file.
+
+A later metal fix is made the same way:
+
+1. Write the change of the sources as a patch in ``eco/`` and the patch as
+   gates in a table like ``eco/tones_off.tsv``: one row a spare cell with
+   its type, a cell it should lie near and its pins' nets, and rows that
+   move pins or loads. Nets are named as in the final netlist, by a pin, or
+   by a query of a clock or reset tree. Spares that a fix used drive nets,
+   so the edit never takes them again.
+2. Hold the start to sums of its final database, DEF and netlist, as
+   ``eco/start.sha256`` does, since the table names cells and nets of that
+   build.
+3. ``make eco`` runs the four steps of the fix (edit, scratch route, splice,
+   final) and writes the layout and the views. The settings of the fix, the
+   held layers included, are in ``flow/eco_settings.tcl``.
+4. Sign it off with a configuration like ``signoff/impulse_detector_eco.toml``,
+   whose ``[frozen]`` table starts from the release before.
+
+For a fix on top of release 1.2 the start is release 1.2's final layout, so
+its configuration and sums name that build instead.
 
 Hand-off views
 --------------
