@@ -213,14 +213,17 @@ reset-report: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(RESET_SCRIPTS)
 
 # Picture of the routed design
 layout-picture: doc/layout.png
-# The spare groups are outlined in white and the revision ties in red.
+# The spare groups are outlined in white and the revision ties in red. At the
+# ECO level the spares that the fix used are outlined in cyan too.
 SPARE_GROUPS := 69
-doc/layout.png: $(RESULT_DIR)/final.def scripts/layout_picture.tcl scripts/mark_picture.py
+PICTURE_USED := $(if $(ECO_MODE),$(RESULT_DIR)/eco_spares.txt)
+doc/layout.png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/layout_picture.tcl scripts/mark_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(RESULT_DIR)/layout_plain.png \
-		PICTURE_MARKS=$(RESULT_DIR)/layout_marks.txt \
+		PICTURE_MARKS=$(RESULT_DIR)/layout_marks.txt PICTURE_USED=$(PICTURE_USED) \
 		openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(LOG_DIR)/layout_picture.log
 	$(PYTHON_EXE) scripts/mark_picture.py $(RESULT_DIR)/layout_plain.png $(RESULT_DIR)/layout_marks.txt \
-		--expect-spares $(SPARE_GROUPS) -o $@
+		--expect-spares $(SPARE_GROUPS) -o $@ \
+		$(if $(PICTURE_USED),--expect-used $$(grep -c '^spare_' $(PICTURE_USED)))
 
 # Sign-off from a clean checkout: every level to GDS and the views, then the
 # sign-off checks and every one of the project's own checks, for release 1.1
