@@ -415,9 +415,18 @@ Release 1.2 is a fix made in metal alone on release 1.1's routed layout
   leaf of the core reset tree, each made from a spare cell.
 
 The hand-off views of release 1.2 are written by the same rules from the
-fix's final layout, in ``build/impulse_detector_eco/views``. The GDS, the
-netlist and the SPEF change with the fix. Whether the LEF, the Liberty models
-and the SDC files change is given in the run record, file by file.
+fix's final layout, in ``build/impulse_detector_eco/views``, and every file
+differs from release 1.1's (run s10). The GDS, the netlist and the SPEF carry
+the fix. The LEF holds the same pins and shapes, with the supply pins listed
+first. Both SDC files hold the same constraints, but their port delays name
+another register clock pin as reference, since the new clock leaf moved the
+registers' mean arrival. The Liberty models differ in the fourth or fifth
+digit. The chip should take all of them again.
+
+The fix took 22 spares from 11 groups, so the distance from a logic cell to
+an unused spare of a type grew where it took them: up to 479.0 um for
+``mux2_1`` and 376.4 um for ``sdfrbp_1`` around the register file and the
+marker (run s10, over the 210 um bound for five types).
 
 A later metal fix is made the same way:
 
