@@ -7,8 +7,11 @@ where a clock tree exists, and overflow is the global router's. Area is the
 standard-cell area without the macros. In the b runs DRC counts the router's
 markers; in the s runs slack is the sign-off's and DRC is the sign-off's deck
 count, with the router's own markers in parentheses (45 at the notch up to
-s4, none from s6 on). The r runs measured power only. The records beside
-this file give the paths, the diagnosis and what followed.
+s4, none from s6 on). The r runs measured power only. The e runs developed
+release 1.2's metal fix on s9's final layout, and their slack is the layout
+tool's own; their cells are release 1.1's, and the fix adds, removes and
+resizes none. The records beside this file give the paths, the diagnosis
+and what followed.
 
 .. list-table::
    :header-rows: 1
@@ -222,4 +225,84 @@ this file give the paths, the diagnosis and what followed.
      - 1
      - 0 (0)
      - 52,732
+     - 1.147
+   * - e1
+     - patch in progress
+     - metal fix, router alone
+     - +0.408 (tool)
+     - 0
+     - 0.087 (tool)
+     - 
+     - 0 (24 untouched nets moved)
+     - 52,732
+     - 1.147
+   * - e2
+     - patch in progress
+     - metal fix, router with dont_touch
+     - +0.408 (tool)
+     - 0
+     - 0.087 (tool)
+     - 
+     - 0 (19 untouched nets moved)
+     - 52,732
+     - 1.147
+   * - e3
+     - patch in progress
+     - metal fix, scratch route
+     - not run
+     - 
+     - not run
+     - 
+     - no access to 2 spare pins
+     - 52,732
+     - 1.147
+   * - e4
+     - patch in progress
+     - metal fix, flops on existing leaves
+     - +0.408 (tool)
+     - 0
+     - 0.006 (tool)
+     - 
+     - 0
+     - 52,732
+     - 1.147
+   * - e5
+     - patch in progress
+     - metal fix, new clock and reset leaves
+     - +0.408 (tool)
+     - 0
+     - 0.087 (tool)
+     - 
+     - 0
+     - 52,732
+     - 1.147
+   * - e6
+     - patch in progress
+     - metal fix, flop outputs named as the RTL
+     - +0.408 (tool)
+     - 0
+     - 0.087 (tool)
+     - 
+     - 0
+     - 52,732
+     - 1.147
+   * - s10
+     - 2992a1e
+     - make signoff, clean checkout, release 1.1
+     - +0.078
+     - 0
+     - 0.059
+     - 1
+     - 0 (0)
+     - 52,732
+     - 1.147
+   * - s10
+     - 2992a1e and the patch of f109a19
+     - make signoff, clean checkout, release 1.2 fix
+     - +0.080
+     - 0
+     - 0.059
+     - 
+     - 0 (0)
+     - 52,750
      - 1.147
