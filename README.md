@@ -12,19 +12,28 @@ SRAM.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run s9. White boxes mark the 69 spare groups and the
-red box the revision ties beside the register file.
+The routed layout of release 1.2 (run s10). White boxes mark the 69 spare
+groups, cyan boxes the 22 spares that the metal fix of release 1.2 used, and
+the red box the revision ties beside the register file.
 
-Release 1.1 is signed off: `make signoff` from a clean clone of commit
-`9dae49c` gave `SIGNOFF PASS` with every own check passing (run s9), and
-`signoff run signoff/impulse_detector.toml --release` gave `SIGNOFF PASS` on
-a build whose synthesized netlist, final DEF, netlist and SPEF are byte for
-byte s9's (run s8). Release 1.1 adds 69 groups of spare cells and a revision
-field in `ID` that a metal fix can set, and builds each reset as a buffer
-tree (see Releases). One flow item stays open: global routing ends one track
-over its adjusted capacity before detailed routing, which ends clean
-(pending row `grt_overflow`, see Open items). The figures below come from
-run s9 unless the row names another run. The RTL was frozen at
+Release 1.2 adds bit 1 of each line's `ENABLE` (`tones_off`, which stops the
+line's tone streams) and the revision `0x32`, made in metal alone on release
+1.1's routed layout ([Metal fix of release 1.2](doc/metal_fix.rst)). Release
+1.1's sources are unchanged, and release 1.2's changes to the RTL,
+specification, model and testbench are the patch `eco/tones_off.patch`.
+`make signoff` from a clean clone of commit `6eba3db` rebuilt release 1.1
+byte for byte and gave `SIGNOFF PASS` for it with every own check passing,
+then built the fix and gave `SIGNOFF PASS` for it too (run s10), with no cell
+added, removed, moved or resized and 69 nets routed again. Two
+items of the fix stay open and are pending: its own spare-distance check
+fails, since the spares left after the fix are over the distance bound for
+five types, and the fix's four flops are outside the scan chains (see Open
+items). `signoff run signoff/impulse_detector_eco.toml
+--release` gave `SIGNOFF PASS` on s10's build. One flow item of release 1.1 stays
+open: global routing ends one track over its adjusted capacity before
+detailed routing, which ends clean (pending row `grt_overflow`). The figures
+below come from run s10's release 1.2 unless the row names another run;
+release 1.1's figures in s10 are byte for byte those of s9. The RTL was frozen at
 commit `db2c019`. One later change (`2fd200a`) isolates every ignored input
 field at its pin and clocks the sample input's window table a line at a time,
 for the power targets, and another (`2992a1e`) reads bits 7:0 of `ID` from
@@ -34,27 +43,27 @@ against 5.3051 mm2 for the bounding box), and a core of 3,428.16 x 1,515.78 um
 less the same notch (4.6197 mm2, against 5.1963 mm2). The block is one flat
 level, so no flat timing across a hierarchy applies.
 
-The table below compares the specification's targets with the last
+The table below compares the specification's targets with release 1.2's
 measurements, each with the run that made it (run records in
 [runs/](runs/README.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.078 ns | s9 |
-| hold at fast (and slow) | slack >= 0 | +0.059 ns at fast | s9 |
-| sustained input rate | >= 1.6 samples a cycle | 2.0 | s9, bench run workload |
-| erasure decision latency | <= 14 edges | 9 in the workload, 12 worst over all runs | s9 |
-| standard-cell power, idle | <= 15% of full load | 10.1% with random ignored inputs, 8.8% with them held | s9, `make power-ratios`, `make power-ratios-held` |
-| standard-cell power, one line | <= 40% of full load | 37.2% with random ignored inputs, 36.3% with them held | s9, as above |
-| static IR drop | <= 3% a rail | 0.056% (VDD), 0.080% (VSS), at 607 feed points | s9 |
-| DRC and LVS | clean | clean (kit's main DRC rules in every sign-off, all 862 with the extra rules on this layout; LVS with the macros as black boxes) | s9, `make drc-extra` on s8's layout |
-| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 52,726 standard cells after synthesis, 52,732 with the six macros; 1,380 spare and spare tie cells added in layout | s9 |
-| die area | at most 5,305,200 um2 (bounding box) | 5,305,102 um2 | s9 |
+| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.080 ns | s10 |
+| hold at fast (and slow) | slack >= 0 | +0.059 ns at fast | s10 |
+| sustained input rate | >= 1.6 samples a cycle | 2.0 | s10, bench run workload |
+| erasure decision latency | <= 14 edges | 9 in the workload, 12 worst over all runs | s10 |
+| standard-cell power, idle | <= 15% of full load | 10.1% with random ignored inputs, 8.8% with them held | s10, `make ECO=1 power-ratios`, `make ECO=1 power-ratios-held` |
+| standard-cell power, one line | <= 40% of full load | 37.2% with random ignored inputs, 36.3% with them held | s10, as above |
+| static IR drop | <= 3% a rail | 0.056% (VDD), 0.080% (VSS), at 607 feed points | s10 |
+| DRC and LVS | clean | clean (kit's main DRC rules; LVS with the macros as black boxes); all 862 rules with the extra ones on release 1.1's layout only | s10, `make drc-extra` on s8's layout |
+| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | release 1.1: 52,726 standard cells after synthesis, 52,732 with the six macros, and 1,380 spare and spare tie cells added in layout; release 1.2's RTL synthesized again gives 52,750 with the macros, and its layout is release 1.1's cells | s10 |
+| die area | at most 5,305,200 um2 (bounding box) | 5,305,102 um2 | s10 |
 | starting utilization | 53% of the free L-shaped core | 53.3% at the floorplan, 56.6% after detailed placement | s9, `make check-floorplan` |
 
-Power of the three runs at the typical corner on the extracted final layout
-(run s9, random ignored inputs; the clock tree holds the clock buffers and
-gates):
+Power of the three runs at the typical corner on release 1.2's extracted
+final layout (run s10, random ignored inputs; the clock tree holds the clock
+buffers and gates). The figures are release 1.1's to the last digit:
 
 | run | total mW | macros mW | standard cells mW | clock tree mW | of full load |
 |---|---|---|---|---|---|
@@ -62,9 +71,10 @@ gates):
 | one line | 8.47 | 2.88 | 5.59 | 2.32 | 37.2% |
 | idle | 1.81 | 0.29 | 1.52 | 1.06 | 10.1% |
 
-One flow item is pending ([signoff/pending](signoff/pending)): global
-routing ends 1 track over the adjusted capacity. What else is open is listed,
-with its figure, at the end of this page.
+Three items are pending ([signoff/pending](signoff/pending)): global routing
+ends 1 track over the adjusted capacity, and release 1.2's spare distance and
+scan chains. What else is open is listed, with its figure, at the end of this
+page.
 
 ## Releases
 
@@ -78,6 +88,7 @@ the layout picture.
 |---|---|---|---|---|---|
 | 1.0 | `eb9917c` | `d029837` | s7 (`make signoff` from a clean clone), then `signoff run --release` on its build | `SIGNOFF PASS` in both, every own check passing | first release |
 | 1.1 | `9dae49c` | `d0edc13` | s9 (`make signoff` from a clean clone), and `signoff run --release` on s8's build, which is byte for byte s9's | `SIGNOFF PASS` in both, every own check passing | spare cells, revision field in `ID` (`0x494D4431`), reset buffer trees, the `shift` mode's SDC in the views ([record](runs/s8_s9_release_1_1.rst)) |
+| 1.2 | `6eba3db` | `8f558ca` | s10 (`make signoff` from a clean clone, release 1.1 rebuilt byte for byte and then the fix), and `signoff run --release` of the fix on s10's build | `SIGNOFF PASS` for release 1.1 and for the fix in s10, and `SIGNOFF PASS` in the release run; every own check passing but the fix's spare distance (pending) | `ENABLE` bit 1 (`tones_off`) and `ID` `0x494D4432`, in metal alone on release 1.1's layout from 22 spare cells ([plan](doc/metal_fix.rst), [record](runs/s10_release_1_2.rst)) |
 
 ## Building and testing
 
@@ -103,10 +114,12 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 | `make signoff-eco` | the ECO's build, `signoff run signoff/impulse_detector_eco.toml` (release 1.1's limits, a `[frozen]` table and the ECO's goals) and every own check on the ECO; `make signoff` runs it after release 1.1's |
 | `make ECO=1 TARGET` | any view or own check above on the ECO: its result folder, the patched copy, and own folders (`build/verify_eco/`); the placed design, grid feed points and reset listing stay release 1.1's, which the ECO keeps |
 
-Every stage keeps its database in `build/impulse_detector/` and reruns only
-when the content of its inputs changes. From a clean checkout, `make signoff`
-took 36 minutes on eight threads (runs s8 and s9): a few minutes for synthesis and
-the layout flow, 20 for the sign-off command and the rest for the own checks.
+Every stage keeps its database in `build/impulse_detector/` (the fix's in
+`build/impulse_detector_eco/`) and reruns only when the content of its inputs
+changes. From a clean checkout, `make signoff` took 70 minutes on eight
+threads (run s10): 38 for release 1.1, of which a few minutes are synthesis
+and the layout flow, 20 the sign-off command and the rest the own checks, and
+32 for the fix, of which the fix's layout took under a minute.
 
 ## Repository
 
@@ -120,7 +133,8 @@ the layout flow, 20 for the sign-off command and the rest for the own checks.
 | `flow/` | the layout scripts, one a stage, and their settings |
 | `scripts/` | the GDS merge, pictures and the own checks |
 | `tools/` | everything that names a particular tool |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | release 1.2's metal fix: the patch of the sources, the patch table and the start's sums |
+| `signoff/` | the sign-off configurations of release 1.1 and of the fix, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
@@ -151,4 +165,23 @@ the layout flow, 20 for the sign-off command and the rest for the own checks.
   them, and an entry that matches no finding fails the check.
 - The spare flops sit on gated branches of `core_clk` for power, so a fix
   that needs another enable or the AXI clock moves the flop's clock pin in
-  metal. No metal fix has been tried on the layout.
+  metal. Release 1.2 did so, and gave its four flops a new leaf of the
+  settings branch made from a spare inverter, since every nearby leaf was
+  full.
+- Release 1.2's spares: with the fix's 22 spares gone, the largest distance
+  from a logic cell to an unused spare is over the 210 um bound for five
+  types (`mux2_1` 479.0 um, `sdfrbp_1` 376.4 um, `buf_4` 257.4 um,
+  `a21oi_1` 221.6 um, `inv_4` 216.8 um; run s10). The fix took its
+  multiplexers and flops from neighbouring groups around the register file
+  and the marker. `make ECO=1 spare-distance` fails on it, and the pending
+  list carries it.
+- Release 1.2 is not full scan: the fix's four flops stay outside the
+  chains, so their values are unknown to test patterns after a shift, and
+  the tone request's logic behind them loses coverage. No coverage figure was
+  computed. The pending list carries it.
+- The kit's extra DRC rules were not run on release 1.2's layout, only on
+  release 1.1's.
+- The worst setup path is the bank0 read into its capture register (+0.080
+  ns, run s10). It lost 0.134 ns between s7 and s9 to a slower driver of
+  the read bit's long wire and less shared clock tree (release 1.2's run
+  record).
