@@ -63,7 +63,7 @@ measurements, each with the run that made it (run records in
 
 Power of the three runs at the typical corner on release 1.2's extracted
 final layout (run s10, random ignored inputs; the clock tree holds the clock
-buffers and gates). The figures are release 1.1's to the last digit:
+buffers and gates). Every figure is within 0.002 mW of release 1.1's (run s9):
 
 | run | total mW | macros mW | standard cells mW | clock tree mW | of full load |
 |---|---|---|---|---|---|
