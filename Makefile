@@ -4,10 +4,12 @@ DESIGN := impulse_detector
 THREADS := 8
 BUILD_DIR := build
 
-# ECO=1 selects release 1.2, the metal-only ECO on release 1.1's routed
-# database (see "Release 1.2" below): its own result folder, the patched copy
-# of the sources in place of rtl/, tb/, tests/cases/ and design.json, and own
-# folders for the own checks. Without it every rule is release 1.1's.
+# ECO=1 selects a metal-only fix on the release's routed database (see
+# "Metal fix" below): its own result folder, the patched copy of the sources
+# in place of rtl/, tb/, tests/cases/ and design.json, and own folders for the
+# own checks. Without it every rule is the release's. No fix is open now, so
+# eco/ holds no patch and the ECO level is not part of make ci or make
+# signoff.
 ECO ?=
 ifneq ($(filter-out 1,$(ECO)),)
 $(error ECO is 1 or empty, not "$(ECO)")
@@ -193,7 +195,7 @@ $(VIEW_DIR)/$(DESIGN).spef: $(RESULT_DIR)/final.spef
 # trees held against their listing from placement. RESET_BEFORE may name the
 # result folder of an earlier build, whose final design then gets a column of
 # its own.
-# At the ECO level the listing is release 1.1's from placement with the
+# At the ECO level the listing is the release's from placement with the
 # fix's edit applied, which the edit writes after holding every change to a
 # net that the patch touches.
 RESET_BEFORE ?=
@@ -225,10 +227,9 @@ doc/layout.png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/layout_picture.t
 		--expect-spares $(SPARE_GROUPS) -o $@ \
 		$(if $(PICTURE_USED),--expect-used $$(grep -c '^spare_' $(PICTURE_USED)))
 
-# Sign-off from a clean checkout: every level to GDS and the views, then the
-# sign-off checks and every one of the project's own checks, for release 1.1
-# and then for the ECO (signoff-eco, under Release 1.2). Scan and power take
-# the final design, the floorplan check its placed one.
+# Sign-off from a clean checkout: the layout to GDS and the views, then the
+# sign-off checks and every one of the project's own checks. Scan and power
+# take the final design, the floorplan check its placed one.
 OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views \
 	reset-report spare-distance
 own_check_files = SCAN_NETLIST=$(1)/final.v \
@@ -242,11 +243,9 @@ signoff: $(RESULT_DIR)/final.gds views
 		$(MAKE) $$check $(OWN_CHECK_FILES) || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" && echo "Own checks passed: $(OWN_CHECKS)" || echo "Own checks failed:$$failed"; \
-	$(MAKE) --no-print-directory signoff-eco; eco=$$?; \
-	echo "Release 1.1: signoff run $$(test $$verdict -eq 0 && echo passed || echo FAILED)," \
+	echo "signoff run $$(test $$verdict -eq 0 && echo passed || echo FAILED)," \
 		"own checks $${failed:+FAILED:}$${failed:-passed}"; \
-	echo "Release 1.2 (ECO): $$(test $$eco -eq 0 && echo passed || echo "FAILED, see the ECO's summary above")"; \
-	test $$verdict -eq 0 -a -z "$$failed" -a $$eco -eq 0
+	test $$verdict -eq 0 -a -z "$$failed"
 
 # Sign-off's DRC with the kit's extra rules, which the configuration leaves
 # out at this size because they take about an hour on one core
@@ -258,15 +257,17 @@ drc-extra: $(RESULT_DIR)/final.gds
 	grep -q '^extra_rules = true' $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(THREADS) --out $(BUILD_DIR)/signoff/drc_extra$(LEVEL_SUFFIX)
 
-# Release 1.2: a metal-only ECO on release 1.1's routed database
+# Metal fix: a metal-only ECO on the release's routed database
 #
-# Release 1.1's RTL and scripts stay as they are, so that the rules above
-# rebuild its database. The ECO's sources are release 1.1's rtl/, tb/,
+# The release's RTL and scripts stay as they are, so that the rules above
+# rebuild its database. The fix's sources are the release's rtl/, tb/,
 # model/, doc/, tests/ and design.json with every eco/*.patch applied, in a
-# copy (eco-source). Its layout is the metal fix on release 1.1's final
+# copy (eco-source). Its layout is the metal fix on the release's final
 # database (the stage metal_eco), and its GDS and views come from the rules
-# above, run at ECO=1. It is signed off by its own configuration, with
-# release 1.1's limits and a [frozen] table (signoff-eco).
+# above, run at ECO=1. It is signed off by its own configuration, with the
+# release's limits and a [frozen] table (signoff-eco). A fix needs a patch,
+# a patch table (ECO_TABLE), the start's sums and that configuration; release
+# 1.2's, at commit 6eba3db, show the form.
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)_eco
 ECO_MAKE = $(MAKE) --no-print-directory ECO=1
@@ -289,7 +290,7 @@ $(ECO_STAMP_DIR)/eco_source.sum: FORCE
 
 # build/eco/design.json is the patched one with every path into the copied
 # folders pointing into the copy, and each bench run given +cases= on the
-# copy's cases, under its name of release 1.1, so that sign-off's bench,
+# copy's cases, under its name of the release, so that sign-off's bench,
 # gatesim and mutants read the patched cases.
 define ECO_DESIGN_PY
 import glob, json, re, sys
@@ -339,7 +340,7 @@ $(ECO_DIR)/design.json: $(ECO_STAMP_DIR)/eco_source.sum
 	mkdir -p $(ECO_SOURCE).new $(ECO_DIR)/patches
 	@echo "cp --parents (the $(words $(ECO_COPIED_FILES)) files of $(ECO_COPIED)) $(ECO_SOURCE).new"
 	@cp --parents $(ECO_COPIED_FILES) $(ECO_SOURCE).new
-	@test -n "$(ECO_PATCHES)" || echo "eco-source: no patch in eco/, the copy is release 1.1's sources"
+	@test -n "$(ECO_PATCHES)" || echo "eco-source: no patch in eco/, the copy is the release's sources"
 	@for patch in $(ECO_PATCHES); do \
 		log=$(ECO_DIR)/patches/$$(basename $$patch .patch).log; \
 		echo "patch -p1 < $$patch"; \
@@ -356,7 +357,7 @@ $(ECO_DIR)/design.json: $(ECO_STAMP_DIR)/eco_source.sum
 	python3 -c "$$ECO_DESIGN_PY" $(ECO_SOURCE)/design.json $(ECO_SOURCE) $@.new
 	mv $@.new $@
 
-# The ECO's layout, GDS and views, with release 1.1's final database built
+# The ECO's layout, GDS and views, with the release's final database built
 # first; and the synthesis of the patched RTL, by the same script and
 # settings, for the ECO's equivalence check
 eco: eco-source $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef
@@ -385,16 +386,16 @@ ci-eco-model: eco-source
 ci-eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/eco_ci
 else
-# The metal fix on release 1.1's final database, in the four steps of
-# doc/metal_fix.rst (Routing): the edit connects the spares from the patch
+# The metal fix on the release's final database, in the four steps of
+# the metal fix's plan (Routing): the edit connects the spares from the patch
 # table and takes up the touched nets' wires, a scratch design routes them
 # with every other wire fixed, the splice puts their wires into the edit's
 # DEF, and the final step reads it back, checks it and writes the final
-# database, netlist and SPEF. The rebuilt start must be release 1.1's by the
+# database, netlist and SPEF. The rebuilt start must be the release's by the
 # sums in eco/start.sha256, since the table names its cells and nets. The
 # stage runs again when the content of the start, a step, the table, the
 # sums, the shared settings or the constraints changes.
-ECO_TABLE ?= eco/tones_off.tsv
+ECO_TABLE ?= $(firstword $(wildcard eco/*.tsv))
 ECO_START_SUMS := eco/start.sha256
 ECO_START := $(BASE_RESULT_DIR)/final.odb
 ECO_START_SPEF := $(BASE_RESULT_DIR)/final.spef
@@ -412,7 +413,7 @@ $(RESULT_DIR)/metal_eco.odb: $(STAMP_DIR)/metal_eco.sum
 	@mkdir -p $(LOG_DIR)
 	rm -f $@ $(ECO_OUTPUTS) $(ECO_HANDOVER)
 	sha256sum --quiet -c $(ECO_START_SUMS) || \
-		{ echo "metal_eco: the rebuilt start is not release 1.1's ($(ECO_START_SUMS))"; false; }
+		{ echo "metal_eco: the rebuilt start is not the release's ($(ECO_START_SUMS))"; false; }
 	ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_TABLE=$(ECO_TABLE) ECO_RESET_START=$(ECO_RESET_START) \
 		$(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $(LOG_DIR)/metal_eco.log
 	$(PNR_RUN) flow/metal_eco_route.tcl 2>&1 | tee $(LOG_DIR)/metal_eco_route.log
@@ -429,8 +430,7 @@ endif
 # Continuous integration: the model's own tests and its cases, the bench and
 # its mutants, the flow through detailed placement with its checks, the
 # equivalence of the placed netlist and the early sign-off on the placed DEF
-CI_STEPS := ci-model ci-bench clock-gate-check place equiv early check-floorplan check-power-sources \
-	eco-source ci-eco-model ci-eco-bench
+CI_STEPS := ci-model ci-bench clock-gate-check place equiv early check-floorplan check-power-sources
 CI_DIR := $(BUILD_DIR)/ci
 .PHONY: ci ci-model ci-bench
 ci:
@@ -459,8 +459,8 @@ doc/layout_placed.png: $(RESULT_DIR)/8_dpl.odb flow/picture.tcl
 		openroad -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 
 # Floorplan and scan targets held against the placed design. The ECO keeps
-# release 1.1's placement and grid, which [frozen] holds it to, so PLACED_DIR
-# is release 1.1's folder at both levels.
+# the release's placement and grid, which [frozen] holds it to, so PLACED_DIR
+# is the release's folder at both levels.
 PLACED_DIR := $(if $(ECO_MODE),$(BASE_RESULT_DIR),$(RESULT_DIR))
 CHECK_DEF ?= $(PLACED_DIR)/8_dpl.def
 check-floorplan: $(CHECK_DEF)
@@ -488,8 +488,8 @@ unit-size: $(UNIT_NETLISTS) scripts/unit_size.py
 
 # Supply feed points for the IR-drop analysis, generated from the power grid
 # (power-sources) and held against it (check-power-sources). At the ECO level
-# the ECO's final DEF must give release 1.1's feed points, and its supply
-# nets must be release 1.1's final ones shape for shape: [frozen] holds only
+# the ECO's final DEF must give the release's feed points, and its supply
+# nets must be the release's final ones shape for shape: [frozen] holds only
 # the top layers, and the grid has rails and straps below them too.
 POWER_SOURCES := signoff/power_sources.toml
 SOURCES_DEF := $(if $(ECO_MODE),$(RESULT_DIR)/final.def,$(RESULT_DIR)/4_pdn.def)

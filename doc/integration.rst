@@ -428,25 +428,34 @@ an unused spare of a type grew where it took them: up to 479.0 um for
 ``mux2_1`` and 376.4 um for ``sdfrbp_1`` around the register file and the
 marker (run s10, over the 210 um bound for five types).
 
-A later metal fix is made the same way:
+From release 2.0 on, release 1.2's function is in the sources, and release
+1.2's patch, patch table, start sums and configuration have left the
+repository. Release 1.2 is rebuilt from its build commit ``6eba3db`` with
+``make signoff`` in a clean clone of that commit.
+
+A metal fix on release 2.0 starts from release 2.0's final layout and uses
+the same steps, which stay in ``flow/metal_eco*.tcl``,
+``scripts/splice_routes.py`` and the Makefile's ECO level:
 
 1. Write the change of the sources as a patch in ``eco/`` and the patch as
-   gates in a table like ``eco/tones_off.tsv``: one row a spare cell with
-   its type, a cell it should lie near and its pins' nets, and rows that
-   move pins or loads. Nets are named as in the final netlist, by a pin, or
-   by a query of a clock or reset tree. Spares that a fix used drive nets,
-   so the edit never takes them again.
-2. Hold the start to sums of its final database, DEF and netlist, as
-   ``eco/start.sha256`` does, since the table names cells and nets of that
+   gates in a table ``eco/NAME.tsv`` in the form of release 1.2's
+   (``eco/tones_off.tsv`` at ``6eba3db``): one row a spare cell with its
+   type, a cell it should lie near and its pins' nets, and rows that move
+   pins or loads. Nets are named as in the final netlist, by a pin, or by a
+   query of a clock or reset tree. Spares that a fix used drive nets, so the
+   edit never takes them again.
+2. Hold the start to sums of release 2.0's final database, DEF and netlist
+   in ``eco/start.sha256``, since the table names cells and nets of that
    build.
 3. ``make eco`` runs the four steps of the fix (edit, scratch route, splice,
    final) and writes the layout and the views. The settings of the fix, the
-   held layers included, are in ``flow/eco_settings.tcl``.
-4. Sign it off with a configuration like ``signoff/impulse_detector_eco.toml``,
-   whose ``[frozen]`` table starts from the release before.
-
-For a fix on top of release 1.2 the start is release 1.2's final layout, so
-its configuration and sums name that build instead.
+   held layers included, are in ``flow/eco_settings.tcl``. A revision bit is
+   moved from one cell of its tie pair to the other by a table row, as
+   release 1.2 did for bits 0 and 1.
+4. Sign it off with ``signoff/impulse_detector_eco.toml`` in the form of
+   release 1.2's, whose ``[frozen]`` table starts from release 2.0's final
+   DEF, and add ``signoff-eco`` and the ECO's model and bench steps to
+   ``make signoff`` and ``make ci`` again.
 
 Hand-off views
 --------------

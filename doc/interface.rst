@@ -357,6 +357,22 @@ each other in the order of their windows' closing messages. A line whose stream
 has not started when its next request comes keeps the first request and drops
 the second. A stream that BIST interrupts is not resumed.
 
+Bit 1 of a line's ``ENABLE`` (``tones_off``) turns the line's tone streams
+off. A window whose closing message leaves while the bit is set sends no
+stream, and asks for none. Everything else stays as it is with the bit clear:
+the window's intervals, its closing message, its severity and the counters
+``WINDOWS``, ``BURSTS`` and ``FLAGGED``. A stream that has already been asked
+for, queued or started when the bit is set is sent in full. With the bit
+clear on every line the block behaves exactly as with no such bit.
+
+The bit is read at the ``clk`` edge that loads the window's closing message
+onto the ``mark_erase_*`` outputs, the edge after which ``mark_erase_valid``,
+``mark_erase_last`` and ``mark_erase_checked`` are high for that window. A
+write to ``ENABLE`` sets the bit's new value at the ``clk`` edge at which the
+register file takes the write (see Register access timing). A closing message
+loaded at that same edge still reads the value from before the write; one
+loaded at a later edge reads the new value.
+
 Registers
 ---------
 
@@ -374,7 +390,7 @@ address return zero, writes to one are ignored, and both answer ``OKAY``.
      - fields
    * - ``0x0000``
      - ``ID``
-     - ``0x494D4431``
+     - ``0x494D4432``
      - bits 31:8: identifier ``0x494D44``; bits 7:0: revision; read only
    * - ``0x0004``
      - ``STATUS``
@@ -384,7 +400,8 @@ address return zero, writes to one are ignored, and both answer ``OKAY``.
    * - ``0x0100 + 0x40*l``
      - ``ENABLE``
      - 0
-     - bit 0: line ``l`` is enabled
+     - bit 0: line ``l`` is enabled; bit 1 (``tones_off``): line ``l``
+       sends no tone streams (see Tone flags)
    * - ``0x0104 + 0x40*l``
      - ``DETECT``
      - ``0x12404``
@@ -427,29 +444,56 @@ Identifier and revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Bits 31:8 of ``ID`` are the fixed identifier ``0x494D44`` ("IMD" in ASCII).
-Bits 7:0 are the block's revision, which is ``0x31`` for release 1.1, so the
-register reads ``0x494D4431`` ("IMD1"). Release 1.0 had no revision field and
-read ``0x494D4430``.
+Bits 7:0 are the block's revision, which is ``0x32`` for release 1.2, so the
+register reads ``0x494D4432`` ("IMD2"). Release 1.1 read ``0x494D4431``
+("IMD1"). Release 1.0 had no revision field and read ``0x494D4430``.
 
 The revision is not held in a register. Each of its bits is driven by a tie
 cell of its own, and every bit has a tie-high and a tie-low cell in the layout,
 of which the bit's net reaches one. A metal fix sets the revision by moving the
-net of each bit that changes from one cell of its pair to the other, in Metal1
-and Metal2 and their vias. The base layers stay as they are, so a fix made in
+net of each bit that changes from one cell of its pair to the other, in the
+metal layers below TopMetal1 and their vias. The base layers stay as they are,
+so a fix made in
 metal alone can still be told apart by software. For example, a fix that makes
 the revision ``0x32`` moves bit 0 to its tie-low cell and bit 1 to its tie-high
-cell, and ``ID`` then reads ``0x494D4432``.
+cell, and ``ID`` then reads ``0x494D4432``. Release 1.2 is that fix.
+
+Fields of ``ENABLE``
+~~~~~~~~~~~~~~~~~~~~
+
+Bits 0 and 1 of ``ENABLE`` are separate fields. A write with ``wstrb`` bit 0
+set writes both, and one with ``wstrb`` bit 0 clear leaves both as they are. Bits 31:2 read as zero and ignore writes. A write that
+keeps bit 0 at 1 leaves the line enabled and clears nothing; only a write that
+sets bit 0 from 0 to 1 clears the floors and starts the warm-up (see
+Detection). A write of bit 1 alone therefore changes neither the line's enable
+nor its floors or warm-up. Core reset clears both bits. AXI reset alone leaves
+both as they are, like every other setting.
+
+Register access timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+While the register file is idle and no core reset is requested, it takes a
+write at the third ``clk`` edge after the ``aclk`` edge that completes the
+write's later handshake on AW or W. That ``aclk`` edge is also a ``clk`` edge
+and is not counted: with the handshake at edge ``h``, the write is taken at
+edge ``h+3``, and the written value holds from that edge on. A register read
+samples the register at the same edge after its AR handshake.
 
 Settings switch points
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The enable is read at each window's sample 0 on the sample stream and is kept
-with the window. ``DETECT`` is copied at the replica's ``first`` and holds for
-that whole window, including the thresholds of its block 0. A write whose
-response has been sent is seen by every later switch point, and a write whose
-address has not yet been accepted by none. Between the two the outcome is
-free, so a test keeps writes at least 32 cycles away from a switch point of the
-line that they change.
+Bit 0 of ``ENABLE`` is read at each window's sample 0 on the sample stream
+and is kept with the window. ``DETECT`` is copied at the replica's ``first``
+and holds for that whole window, including the thresholds of its block 0. A
+write whose response has been sent is seen by every later switch point, and a
+write whose address has not yet been accepted by none. Between the two the
+outcome is free, so a test keeps writes at least 32 cycles away from a switch
+point of the line that they change.
+
+Bit 1 of ``ENABLE`` has an exact switch point instead: the edge that loads the
+window's closing message (see Tone flags), against the edge at which the
+register file takes the write (see Register access timing). Its outcome is
+never free.
 
 AXI transfers
 ~~~~~~~~~~~~~

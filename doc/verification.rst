@@ -29,7 +29,11 @@ window's ``last`` message. A replica that starts a window retires the older
 windows of its line that still wait for their replica before its first
 sample is compared, so their closing messages come first. Tone streams are
 produced when a window closes with ``checked`` high and at least one flagged
-block. Only their order within a line is modelled.
+block, unless the line's ``tones_off`` (``ENABLE`` bit 1) is set as the closing
+message leaves. The bit changes nothing else: intervals, closing message,
+severity and counters are those of a clear bit. Only bit 0 rising clears the
+floors and starts the warm-up, and ``ENABLE`` reads back bits 1:0. Only the
+order of tone streams within a line is modelled.
 
 Cycles matter to the model in three places. A stored window turns late when the
 input accepts the sample that opens its first word again, and a replica
@@ -46,7 +50,9 @@ outcome could depend on them:
 - a replica sample of a stalled line arrives between 156 and 256 cycles into
   the stall, or within 100 cycles after the timeout,
 - a register write that changes ``ENABLE`` or ``DETECT`` lies within 32 cycles
-  of a switch point of its line (window start or replica ``first``), where a
+  of a switch point of its line (window start or replica ``first``, and for a
+  write that changes ``tones_off`` the closing message of a window with
+  ``checked`` high and a flagged block), where a
   write is taken to last 64 cycles, or the outcome changes when every write
   issued during traffic is moved 32 cycles earlier or 96 cycles later (this
   covers the floors cleared by setting ``ENABLE``),
@@ -229,10 +235,13 @@ Cases
      - Lag 1,024 on lines 0 and 1, with a constant error so that every quiet
        block holds 32. Line 0 is disabled inside window 1 (still compared, its
        ``last`` kept) and enabled again inside window 2 (not stored, its
-       replica dropped, floors cleared while window 1's replica runs). Line 1
-       gets factor 2.0 inside window 0. Window 0 keeps factor 4.0 for its
-       blocks 500 and 505 at 96, and block 0 of window 1 at 96 is flagged only
-       with the new factor.
+       replica dropped, floors cleared while window 1's replica runs). The
+       write that enables it again also sets ``tones_off``, so window 1,
+       which has bursts and closes inside window 3, sends no tone stream; a
+       write of bit 1 alone clears it inside window 3, whose stream is sent.
+       Line 1 gets factor 2.0 inside window 0. Window 0 keeps factor 4.0 for
+       its blocks 500 and 505 at 96, and block 0 of window 1 at 96 is flagged
+       only with the new factor.
    * - ``lag_limit``
      - Line 0 on both lanes at two a cycle. Window 0's replica ``first`` is
        offered with the beat that reopens the window's first word and the
@@ -327,7 +336,7 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
    * - ``settings``
      - 44,027
      - 39
-     - 768
+     - 512
      - 1.5 MB
    * - ``lag_limit``
      - 29,675
@@ -354,6 +363,122 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 220
      - 1,792
      - 2.1 MB
+
+Tone flags off
+--------------
+
+Release 1.2 adds ``tones_off``, bit 1 of ``ENABLE``. Besides the ``settings``
+case, three directed runs check it, with their expectations written by hand
+from the impulse pattern of the directed traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - ``axi_reset``
+     - Three windows on all four lines. Before traffic each line's ``ENABLE``
+       goes from 0 to 1, lines 0 and 2 through 2 and line 3 through 3, mostly
+       written with ones in bits 31:2, and every write of ``ENABLE`` in the
+       run is read back, bits 31:2 zero. On the way, four writes with
+       ``wstrb`` bit 0 clear (strobes 0000, 0010 and 1110) try to set, clear
+       and swap the two bits, and both read back as they were.
+       Lines 0 and 1 set the bit alone at block 8 of window 0, inside the
+       warm-up, and send no stream for window 0; their impulses at blocks 36
+       and 37 are flagged as usual, so the warm-up was not started again.
+       Lines 2 and 3 set it once window 0 has closed, while one of their
+       streams runs and the other waits, and both streams go out in full.
+       Lines 0 and 1 clear it at the same time with bit 0 kept, ``STATUS``
+       shows no warm-up, and window 1's impulses at blocks 24 to 27, inside
+       what a new warm-up would be, are flagged on every line. The AXI reset
+       then cuts the class-table read held behind the streams. ``ENABLE``
+       reads 1, 1, 3 and 3 after it, and in window 1 lines 2 and 3 send no
+       stream while lines 0 and 1 send theirs again. Lines 2 and 3 clear the
+       bit once window 1 has closed, and every line sends its stream of
+       window 2. ``WINDOWS``, ``BURSTS`` and ``FLAGGED`` end at 3, 3 and 24 on
+       every line.
+   * - ``core_reset``
+     - Every line sets the bit with bit 0 kept once window 0 has closed, while
+       the streams of window 0 run or wait (they go out in full), and reads
+       back 3. The core reset in mid-traffic clears it: ``ENABLE`` reads 0 on
+       every line right after the read in the first cycle after the release.
+       The run ends with the same-edge runs below.
+   * - ``bist``
+     - Lines 0 to 2 have a burst in window 3, and line 1 sets the bit
+       before that window starts. The second BIST session starts 100
+       messages into the first stream of window 3 while the other stream
+       waits. Neither stream is resumed after BIST, and line 1 sends none.
+       ``ENABLE`` of line 1 still reads 3 after BIST, and once the bit is
+       cleared no stream of line 1 follows.
+
+The bit is read at the edge that loads the window's closing message. With
+the later of a write's AW and W handshakes at the ``aclk`` edge ``h``, the
+register file takes the write at the ``clk`` edge ``h+3`` (interface
+specification, sections Tone flags and Register access timing). The bench
+records the handshake edges of its own writes (``axi_write_timed``) and the
+edge that loads each closing message with ``checked`` high. Line 2 runs one
+window alone, two samples a cycle on both streams with the replica 1,024
+samples behind, from a core reset each time, since the class table stays
+through it. A first run with no write during traffic finds the closing edge,
+4,618 edges after the start of the streams. Six more runs write ``ENABLE``
+from 1 to 3 and from 3 to 1 so that the register file takes the write one edge
+before that edge, at it and one edge after it. The edges from an AXI point to
+the later handshake are measured on a write before traffic, and the streams
+start in a cycle that puts the handshake, three edges before the target edge,
+on a rising edge of ``aclk``. A run fails when its closing edge moves or its
+write is taken elsewhere. The closing message must read the new bit only
+when the write is taken before it: a set bit sends no stream, a cleared one
+sends it. Each run also reads ``ENABLE`` back and checks the counters. The
+mismatch is reported once a run (``line 2 sent 256 tone messages, so its
+closing message read tones_off as it was before the write``) rather than
+message by message.
+
+The bench first took the write at ``h+2``, from an earlier wording of the
+specification. Both runs with the write one edge before the closing edge then
+failed, because the write was in fact taken at the closing edge itself. With
+``h+3`` all seven runs pass on the release 1.2 RTL. With the closing message
+loaded 4,618 edges after the start of the streams, a write that sets the bit
+and is taken 4,617 edges after the start stops the stream, and one taken at
+4,618 or 4,619 does not.
+
+Against release 1.1 the ``axi_reset`` run grew from 98,390 to 119,960 cycles
+and ``core_reset`` from 140,964 to 179,654 cycles. The ``bist`` run takes
+176,465 cycles, 68 more than without its checks of the bit.
+
+Each check of the bit is held by the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - check
+     - run
+   * - a write taken one edge before, at and one edge after the closing
+       edge, setting and clearing the bit
+     - ``core_reset``
+   * - the bit set while a stream is asked for, queued or running, and the
+       stream sent in full
+     - ``axi_reset`` (queued and running), ``core_reset`` (asked for, with
+       the write taken one edge after the closing edge)
+   * - the bit set, the burst window closed, the bit cleared, and the next
+       burst window streams
+     - ``axi_reset``
+   * - the bit set and cleared on each line with the counters unchanged
+     - ``axi_reset``
+   * - core reset alone in mid-traffic with the bit set, with an access in
+       the first cycle after it
+     - ``core_reset``
+   * - AXI reset alone with the bit set, with an access in the first cycle
+       after it
+     - ``axi_reset``
+   * - BIST with a stream queued and the bit set on another line
+     - ``bist``
+   * - bits 1:0 read back on every line, writes with ``wstrb`` bit 0 clear,
+       bits 31:2 read as zero
+     - ``axi_reset``
+   * - ``ID`` reads ``0x494D4432``
+     - ``core_reset`` and ``axi_reset``
 
 Mutation check
 --------------
@@ -471,6 +596,17 @@ bench cannot carry, so sign-off still counts it as a survivor.
        ``wdata_q`` at ``u``, and ``write_data_q`` takes it at ``u + 1``, the
        handshake edge. The extra loads at edges with ``WVALID`` low are
        always replaced before they are used.
+
+On the release 1.2 change the draw is the same as at run s9. With the bench
+taking writes at ``h+3`` (section Tone flags off), every run passes with no
+mutant on, and ``--only lock,design,bench,coverage,mutants`` on four jobs
+caught 28 of 30 drawn and 20 of 20 control mutants, survivors 4 and 9, with
+control mutant 100 set aside and redrawn as before. Coverage reached 97.9% of
+the lines and 96.5% of the branches, and the twelve runs took 13.9 s of
+simulation. No mutant of this draw is in the new logic, so the mutation check
+says nothing of it. The new tests were instead run once against release 1.1's
+RTL, which has no ``tones_off``, and the runs settings, axi_reset and
+core_reset failed there.
 
 Netlist and power-up checks
 ---------------------------

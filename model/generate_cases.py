@@ -334,7 +334,11 @@ def idle(folder):
 
 def settings(folder):
     # Line 0 is disabled inside window 1 and enabled again inside window 2,
-    # so window 1 is still compared and window 2 is not stored. Line 1 gets a
+    # so window 1 is still compared and window 2 is not stored. The write
+    # that enables line 0 again also sets tones_off (ENABLE bit 1), so
+    # window 1, which has bursts and closes inside window 3, sends no tone
+    # stream. A write of bit 1 alone clears it inside window 3, before
+    # window 3 closes, and window 3 sends its stream. Line 1 gets a
     # lower factor inside window 0; window 0 keeps the old one and block 0 of
     # window 1, at 3 times the floor, is flagged only with the new one.
     rng = random.Random(1604)
@@ -368,7 +372,8 @@ def settings(folder):
     writes = class_table_writes(rng, [0, 1]) + enables([0, 1])
     writes += [
         (at(line0, 1, 4000), ENABLE, 0),
-        (at(line0, 2, 4000), ENABLE, 1),
+        (at(line0, 2, 4000), ENABLE, 3),
+        (at(line0, 3, 4000), ENABLE, 1),
         (at(line1, 1, 3000), DETECT + 0x40, 0x12204),
     ]
     writes.sort(key=lambda write: write[0])

@@ -17,7 +17,7 @@ PREFETCH_WORDS = 4
 TONE_ROWS = 256
 COUNTER_MAX = 0xFFFF
 DETECT_RESET = 0x12404
-ID_VALUE = 0x494D4431
+ID_VALUE = 0x494D4432
 
 # Margins that keep a case clear of timing the model does not see
 STALL_MARGIN = 100
@@ -89,6 +89,7 @@ class Line:
 
         # registers
         self.enable = 0
+        self.tones_off = 0
         self.detect = DETECT_RESET
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
 
@@ -173,6 +174,7 @@ class ImpulseModel:
         self.tone_requests = {}
         self.cycle = 0
         self.events = [[] for _ in range(LINES)]
+        self.enable_changes = []
 
     def note(self, line, kind):
         self.events[line.index].append((self.cycle, kind))
@@ -192,11 +194,17 @@ class ImpulseModel:
         line = self.lines[(address - 0x0100) >> 6]
         offset = (address - 0x0100) & 0x3F
         if offset == 0x00:
+            # Bits 0 and 1 are separate fields. Only bit 0 rising clears the
+            # floors and starts the warm-up; bit 1 alone changes neither.
             if data & 1 and not line.enable:
                 line.floors = {length: 0 for length in line.lengths}
                 line.seeded = {length: False for length in line.lengths}
                 line.warmup = WARMUP_BLOCKS
+            changed = (line.enable ^ data & 1) | (line.tones_off ^ data >> 1 & 1) << 1
+            if changed:
+                self.enable_changes.append((self.cycle, line.index, changed))
             line.enable = data & 1
+            line.tones_off = data >> 1 & 1
         elif offset == 0x04:
             line.detect = data & 0xFFFFF
         elif offset in COUNTER_OFFSETS:
@@ -216,7 +224,7 @@ class ImpulseModel:
         line = self.lines[(address - 0x0100) >> 6]
         offset = (address - 0x0100) & 0x3F
         if offset == 0x00:
-            return line.enable
+            return line.enable | line.tones_off << 1
         if offset == 0x04:
             return line.detect
         if offset in COUNTER_OFFSETS:
@@ -246,7 +254,11 @@ class ImpulseModel:
         line.count("WINDOWS")
         if window.flagged:
             line.count("BURSTS")
-            self.request_tones(line, window.severity)
+            # tones_off is read as the closing message leaves: the window
+            # then asks for no stream, and nothing else changes.
+            self.note(line, "tones")
+            if not line.tones_off:
+                self.request_tones(line, window.severity)
 
     def retire(self, line, window):
         if window.closed:
@@ -681,8 +693,10 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
             issued_writes.append((max(0, issue + write_delay), address, data))
         while issued_writes and issued_writes[0][0] <= cycle:
             issue, address, data = issued_writes.popleft()
+            changes = len(model.enable_changes)
             model.write(address, data, cycle)
-            write_log.append((issue, address, data))
+            changed = model.enable_changes[-1][2] if len(model.enable_changes) > changes else 0
+            write_log.append((issue, address, data, changed))
         if bist_cycles and bist_cycles[0] <= cycle:
             model.bist(bist_cycles.popleft())
 
@@ -747,7 +761,8 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
 
 
 def check_write_margins(model, write_log):
-    for issue, address, data in write_log:
+    # changed holds the ENABLE bits that the write changed
+    for issue, address, data, changed in write_log:
         address &= 0x3FFC
         if address >= 0x2000:
             if any(issue - TONE_SPAN < requested <= issue + WRITE_SPAN
@@ -759,6 +774,9 @@ def check_write_margins(model, write_log):
         line = (address - 0x0100) >> 6
         offset = (address - 0x0100) & 0x3F
         kinds = {0x00: ("window",), 0x04: ("replica",)}.get(offset)
+        if offset == 0x00 and changed & 2:
+            # tones_off is read where a checked window with a flagged block closes
+            kinds += ("tones",)
         if kinds is None:
             raise AmbiguousCase(f"counter write at {issue} during traffic")
         low = issue - SWITCH_MARGIN

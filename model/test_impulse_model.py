@@ -300,9 +300,12 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(model.erase[0], [])
 
     def test_id_reads_identifier_and_revision(self):
+        # release 1.2: identifier 0x494D44 and revision 0x32
         model = im.ImpulseModel()
-        self.assertEqual(model.read(0x0000), 0x494D4431)
-        self.assertEqual(model.read(0x0003), 0x494D4431)
+        self.assertEqual(model.read(0x0000), 0x494D4432)
+        self.assertEqual(model.read(0x0003), 0x494D4432)
+        model.write(0x0000, 0)
+        self.assertEqual(model.read(0x0000), 0x494D4432)
 
     def test_status_reads_warmup_of_every_line_after_reset(self):
         model = im.ImpulseModel()
@@ -325,6 +328,116 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(model.erase[1], [(0, 0, 1, 0)])
         model.sample_beat([(0, 1, 0, 2)])
         self.assertIsNone(model.lines[0].current)
+
+
+class TonesOffTest(unittest.TestCase):
+    """Bit 1 of ENABLE (tones_off), read as the closing message leaves."""
+
+    def flagged_window(self, model, line=0, number=1, block=100):
+        stored, replica = quiet_window()
+        send_window(model, line, number, stored)
+        send_replica(model, line, number, with_bursts(replica, [block]))
+
+    def test_enable_fields_read_back(self):
+        model = im.ImpulseModel()
+        for line in range(4):
+            address = ENABLE + 0x40 * line
+            self.assertEqual(model.read(address), 0)
+            for data, expected in ((0xFFFFFFFE, 2), (0xFFFFFFFF, 3), (0xFFFFFFFD, 1), (0xFFFFFFFC, 0),
+                                   (0x00000003, 3)):
+                model.write(address, data)
+                self.assertEqual(model.read(address), expected)
+                self.assertEqual(model.lines[line].enable, expected & 1)
+                self.assertEqual(model.lines[line].tones_off, expected >> 1)
+        model.reset()
+        self.assertEqual([model.read(ENABLE + 0x40 * line) for line in range(4)], [0] * 4)
+
+    def test_window_sends_no_stream_and_keeps_the_rest(self):
+        plain = trained_model(detect(guard=4))
+        self.flagged_window(plain)
+        model = trained_model(detect(guard=4))
+        model.write(ENABLE, 3)
+        self.flagged_window(model)
+        self.assertEqual(len(plain.tone[0]), 256)
+        self.assertEqual(model.tone[0], [])
+        self.assertEqual(model.erase, plain.erase)
+        self.assertEqual(model.counter_words(), plain.counter_words())
+        self.assertEqual(model.lines[0].counters["BURSTS"], 1)
+        self.assertEqual(model.lines[0].entries[1].severity, plain.lines[0].entries[1].severity)
+        self.assertEqual(model.tone_requests, {})
+
+    def test_stream_again_after_clear(self):
+        model = trained_model(detect())
+        model.write(ENABLE, 3)
+        self.flagged_window(model, number=1)
+        self.assertEqual(model.tone[0], [])
+        model.write(ENABLE, 1)
+        self.flagged_window(model, number=2)
+        self.assertEqual(len(model.tone[0]), 256)
+        self.assertEqual(model.lines[0].counters["BURSTS"], 2)
+
+    def test_bit_of_one_line_leaves_the_others(self):
+        model = enabled_model(lines=(0, 1, 2, 3))
+        model.write(ENABLE + 0x80, 3)
+        stored, replica = quiet_window()
+        for line in range(4):
+            send_window(model, line, 0, stored)
+            send_replica(model, line, 0, with_bursts(replica, [100]))
+        self.assertEqual([len(model.tone[line]) for line in range(4)], [256, 256, 0, 256])
+        self.assertEqual([model.lines[line].counters["BURSTS"] for line in range(4)], [1] * 4)
+
+    def test_bit_alone_keeps_floors_and_warmup(self):
+        model = enabled_model(detect())
+        line = model.lines[0]
+        stored, replica = quiet_window()
+        send_window(model, 0, 0, stored)
+        send_replica(model, 0, 0, replica[:16 * 10])
+        state = (dict(line.floors), dict(line.seeded), line.warmup)
+        self.assertEqual(state[2], 22)
+        for data in (3, 1, 0xFFFFFFFF, 0xFFFFFFFD):
+            model.write(ENABLE, data)
+            self.assertEqual((dict(line.floors), dict(line.seeded), line.warmup), state)
+            self.assertEqual(model.read(0x0004), 0xF0)
+        # with the warm-up over, a write of bit 1 alone leaves STATUS clear
+        for value in replica[16 * 10:16 * 40]:
+            model.replica_beat([(0, value, 0, 0)])
+        self.assertEqual(line.warmup, 0)
+        model.write(ENABLE, 3)
+        self.assertEqual(model.read(0x0004), 0xE0)
+        # bit 0 rising clears the floors, whatever bit 1 does
+        model.write(ENABLE, 2)
+        model.write(ENABLE, 3)
+        self.assertEqual(line.warmup, im.WARMUP_BLOCKS)
+        self.assertEqual(line.seeded, {1: False, 4: False, 8: False})
+
+    def test_bit_set_while_line_disabled_still_applies(self):
+        # the window was stored with the enable set and is still compared
+        model = trained_model(detect())
+        stored, replica = quiet_window()
+        send_window(model, 0, 1, stored)
+        model.write(ENABLE, 2)
+        send_replica(model, 0, 1, with_bursts(replica, [100]))
+        self.assertEqual(model.erase[0][-1], (0, 0, 1, 1))
+        self.assertEqual(model.tone[0], [])
+        self.assertEqual(model.lines[0].counters["BURSTS"], 1)
+
+    def test_bit_set_after_the_closing_message_keeps_the_stream(self):
+        model = trained_model(detect())
+        self.flagged_window(model)
+        model.write(ENABLE, 3)
+        self.assertEqual(len(model.tone[0]), 256)
+
+    def test_retired_window_is_unaffected(self):
+        model = trained_model(detect())
+        model.write(ENABLE, 3)
+        stored, replica = quiet_window()
+        send_window(model, 0, 1, stored)
+        send_window(model, 0, 2, stored[:100])
+        send_replica(model, 0, 1, with_bursts(replica, [10])[:16 * 20])
+        send_replica(model, 0, 2, replica[:10])
+        self.assertEqual(model.erase[0][1:], [(160, 16, 0, 1), (0, 0, 1, 0)])
+        self.assertEqual(model.lines[0].counters["FLAGGED"], 1)
+        self.assertEqual(model.lines[0].counters["LATE"], 1)
 
 
 def single_lane(line, values, number=0, first_at=(0,), after=None):
@@ -382,6 +495,42 @@ class ScheduleTest(unittest.TestCase):
         beats_replica[200].gap = 200
         with self.assertRaises(im.AmbiguousCase):
             im.run_case(beats_in, beats_replica, [(0, ENABLE, 1)])
+
+
+class TonesOffScheduleTest(unittest.TestCase):
+    # A trained window 0 on line 0 with a burst in block 100, its replica
+    # after the window, and idle input beats that let a write be placed
+    # by input progress up to the closing message at about cycle 16,384.
+    def case(self, write_after, data):
+        stored, replica = quiet_window()
+        beats_in = single_lane(0, stored, 0) + [im.Beat(0, 0, []) for _ in range(10000)]
+        beats_replica = single_lane(0, with_bursts(replica, [100]), 0, after=8192)
+        writes = [(0, 0x2000 + 8 * row + 4 * half, 0) for row in range(256) for half in range(2)]
+        writes += [(0, ENABLE, 1), (write_after, ENABLE, data)]
+        model = im.run_case(beats_in, beats_replica, writes)
+        im.check_write_timing(beats_in, beats_replica, writes, model)
+        return model
+
+    def test_bit_set_well_before_the_closing_message(self):
+        model = self.case(12000, 3)
+        self.assertEqual(model.tone[0], [])
+        self.assertEqual(model.lines[0].counters["BURSTS"], 1)
+        self.assertEqual(model.read(ENABLE), 3)
+
+    def test_bit_set_well_after_the_closing_message(self):
+        model = self.case(16600, 3)
+        self.assertEqual(len(model.tone[0]), 256)
+
+    def test_bit_changed_next_to_the_closing_message_is_ambiguous(self):
+        closing = [cycle for cycle, kind in self.case(12000, 3).events[0] if kind == "tones"]
+        self.assertEqual(len(closing), 1)
+        for after in (closing[0] - 40, closing[0] - 8, closing[0] + 20):
+            with self.assertRaises(im.AmbiguousCase):
+                self.case(after, 3)
+
+    def test_write_keeping_both_bits_next_to_the_closing_message(self):
+        model = self.case(16380, 1)
+        self.assertEqual(len(model.tone[0]), 256)
 
 
 class CaseFileTest(unittest.TestCase):

@@ -287,6 +287,7 @@ module impulse_detector (
     wire         access_error;
     wire [31:0]  access_read_data;
     wire [3:0]   line_enable;
+    wire [3:0]   tones_off;
     wire [15:0]  detect_shift;
     wire [31:0]  detect_factor;
     wire [15:0]  detect_hangover;
@@ -581,6 +582,7 @@ module impulse_detector (
         .rst_n                (core_rst_n),
         .scan_en              (scan_en),
         .functional_stop      (functional_stop),
+        .tones_off            (tones_off),
         .interval_valid       (interval_valid),
         .interval_send        (interval_send),
         .interval_start_block (interval_start_block),
@@ -636,6 +638,7 @@ module impulse_detector (
         .access_error       (access_error),
         .access_read_data   (access_read_data),
         .line_enable        (line_enable),
+        .tones_off          (tones_off),
         .detect_shift       (detect_shift),
         .detect_factor      (detect_factor),
         .detect_hangover    (detect_hangover),

@@ -10,6 +10,7 @@ module marker (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         functional_stop,
+    input  wire [3:0]   tones_off,
 
     // from the detector
     input  wire [3:0]   interval_valid,
@@ -259,7 +260,9 @@ module marker (
     // tone stream requests, in closing order
     wire [1:0] order_head = order_line[0];
     wire       stream_start = ~stream_active & ~functional_stop & (order_count != 3'd0) & severity_known[order_head];
-    wire       request_tone = picked_burst_end & ~tone_pending[pick_line];
+    // A line with its tone streams off asks for none; a request already
+    // taken and a stream already started go on.
+    wire       request_tone = picked_burst_end & ~tone_pending[pick_line] & ~tones_off[pick_line];
     wire       stream_done = stream_active & (stream_group == 8'd255);
     wire [1:0] order_last = order_count[1:0] - 2'd1;
 

@@ -22,6 +22,7 @@ module registers (
 
     // settings, one field a line
     output wire [3:0]   line_enable,
+    output wire [3:0]   tones_off,
     output wire [15:0]  detect_shift,
     output wire [31:0]  detect_factor,
     output wire [15:0]  detect_hangover,
@@ -48,7 +49,7 @@ module registers (
 );
 
     localparam [31:8] IDENTIFIER   = 24'h494D_44;
-    localparam [7:0]  REVISION     = 8'h31;
+    localparam [7:0]  REVISION     = 8'h32;
     localparam [19:0] DETECT_RESET = 20'h12404;
 
     // register offsets within a line's block
@@ -73,6 +74,7 @@ module registers (
     reg  [63:0] table_write_mask_q;
     reg         table_half_q;
     reg  [3:0]  enable_q;
+    reg  [3:0]  tones_off_q;
     reg  [19:0] detect_q [0:3];
 
     wire control_clk;
@@ -178,13 +180,15 @@ module registers (
     always @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_q    <= 4'd0;
+            tones_off_q <= 4'd0;
             detect_q[0] <= DETECT_RESET;
             detect_q[1] <= DETECT_RESET;
             detect_q[2] <= DETECT_RESET;
             detect_q[3] <= DETECT_RESET;
         end else begin
             if (offset == OFFSET_ENABLE && access_strobe[0]) begin
-                enable_q[line] <= access_write_data[0];
+                enable_q[line]    <= access_write_data[0];
+                tones_off_q[line] <= access_write_data[1];
             end
             if (offset == OFFSET_DETECT) begin
                 detect_q[line] <= detect_written;
@@ -262,7 +266,7 @@ module registers (
     endgenerate
 
     // read multiplexer
-    assign line_value = (offset == OFFSET_ENABLE)    ? {31'd0, enable_q[line]} :
+    assign line_value = (offset == OFFSET_ENABLE)    ? {30'd0, tones_off_q[line], enable_q[line]} :
                         (offset == OFFSET_DETECT)    ? {12'd0, detect_q[line]} :
                         (offset == OFFSET_WINDOWS)   ? {16'd0, counter_value[5 * line + 0]} :
                         (offset == OFFSET_BURSTS)    ? {16'd0, counter_value[5 * line + 1]} :
@@ -282,6 +286,7 @@ module registers (
     assign access_read_data = read_data_q;
 
     assign line_enable      = enable_q;
+    assign tones_off        = tones_off_q;
     assign floor_clear      = floor_clear_q;
     assign table_request    = table_request_q;
     assign table_write      = table_write_q;

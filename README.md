@@ -19,10 +19,12 @@ the red box the revision ties beside the register file.
 Release 1.2 adds bit 1 of each line's `ENABLE` (`tones_off`, which stops the
 line's tone streams) and the revision `0x32`, made in metal alone on release
 1.1's routed layout ([Metal fix of release 1.2](doc/metal_fix.rst)). Release
-1.1's sources are unchanged, and release 1.2's changes to the RTL,
-specification, model and testbench are the patch `eco/tones_off.patch`.
-`make signoff` from a clean clone of commit `6eba3db` rebuilt release 1.1
-byte for byte and gave `SIGNOFF PASS` for it with every own check passing,
+1.2's changes to the RTL, specification, model and testbench were a patch of
+release 1.1's sources. Main now carries them in the sources, as the start of
+release 2.0, an all-layer respin, and release 1.2's patch, patch table,
+start sums and configuration have left it. Release 1.2 is rebuilt by `make
+signoff` in a clean clone of its build commit `6eba3db`, which rebuilt
+release 1.1 byte for byte and gave `SIGNOFF PASS` for it with every own check passing,
 then built the fix and gave `SIGNOFF PASS` for it too (run s10), with no cell
 added, removed, moved or resized and 69 nets routed again. Two
 items of the fix stay open and are pending: its own spare-distance check
@@ -99,20 +101,20 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks, the clock gate check on the RTL, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF and the floorplan check; then the ECO's patched copy, its model's tests and cases, and sign-off's lock, design, bench and mutation checks on it |
+| `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks, the clock gate check on the RTL, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, the floorplan check and the feed points against the grid |
 | `make place` | synthesis through detailed placement, with scan |
 | `make route`, `make gds`, `make views` | clock tree, routing, fill and ECO; the merged GDS; the hand-off views (GDS, LEF, Liberty at slow and fast, netlist, an SDC for each mode, SPEF) |
 | `make check-views`, `make view-arcs` | the hand-off views read back in fresh sessions as the chip reads them, failing on any miss; the main arcs of both timing views as an rst table |
-| `make signoff` | everything from a clean checkout to GDS and views, then the whole `signoff run` and the project's own checks, for release 1.1 and then for the ECO (`make signoff-eco`) |
+| `make signoff` | everything from a clean checkout to GDS and views, then the whole `signoff run` and the project's own checks |
 | `make scan-sim`, `make xcheck`, `make clock-gate-check`, `make power-ratios`, `make power-ratios-held`, `make check-floorplan`, `make check-power-sources`, `make spare-distance` | the project's own checks: scan shift through all eight chains, unknown outputs after reset in four states, gated clocks quiet while their enable and `scan_en` are low, the two power ratios with random ignored inputs and with them held (with the power by class and unit), the floorplan and scan targets, the supply feed points against the power grid, and the largest distance from a logic cell to a spare cell of each type |
 | `make reset-report` | each reset tree of the final design, held against its listing from placement and the cells' limits: registers, depth, release against each register's clock, recovery and removal slack at both corners (`RESET_BEFORE=FOLDER` adds an earlier build's column) |
 | `make drc-extra` | sign-off's DRC with the kit's extra rules, which the configuration leaves out at this size (about an hour) |
 | `make unit-size` | standard cells, flip-flops and cell area per unit of the synthesized netlist, as in the design plan's section Size |
-| **Release 1.2, the metal-only ECO** | |
+| **A metal-only fix** (none is open; release 1.2's, at `6eba3db`, shows the form) | |
 | `make eco-source` | a copy of `rtl/`, `tb/`, `model/`, `doc/`, `tests/` and `design.json` in `build/eco/source/` with every `eco/*.patch` applied (`patch -p1`, failing on a reject or fuzz), and `build/eco/design.json`, which points into the copy and gives each bench run `+cases=` on the copy's cases |
-| `make eco`, `make eco-synth` | the metal fix on release 1.1's final database, once that is held to `eco/start.sha256` (edit, scratch route, splice and final step, as in [the fix's plan](doc/metal_fix.rst)), then the GDS and every hand-off view in `build/impulse_detector_eco/`; the synthesis of the patched RTL there, for the ECO's equivalence |
-| `make signoff-eco` | the ECO's build, `signoff run signoff/impulse_detector_eco.toml` (release 1.1's limits, a `[frozen]` table and the ECO's goals) and every own check on the ECO; `make signoff` runs it after release 1.1's |
-| `make ECO=1 TARGET` | any view or own check above on the ECO: its result folder, the patched copy, and own folders (`build/verify_eco/`); the placed design, grid feed points and reset listing stay release 1.1's, which the ECO keeps |
+| `make eco`, `make eco-synth` | the metal fix on the release's final database, once that is held to `eco/start.sha256` (edit, scratch route, splice and final step, as in [the fix's plan](doc/metal_fix.rst)), then the GDS and every hand-off view in `build/impulse_detector_eco/`; the synthesis of the patched RTL there, for the ECO's equivalence |
+| `make signoff-eco` | the ECO's build, `signoff run signoff/impulse_detector_eco.toml` (the release's limits, a `[frozen]` table and the ECO's goals) and every own check on the ECO |
+| `make ECO=1 TARGET` | any view or own check above on the ECO: its result folder, the patched copy, and own folders (`build/verify_eco/`); the placed design, grid feed points and reset listing stay the release's, which the ECO keeps |
 
 Every stage keeps its database in `build/impulse_detector/` (the fix's in
 `build/impulse_detector_eco/`) and reruns only when the content of its inputs
@@ -133,8 +135,8 @@ and the layout flow, 20 the sign-off command and the rest the own checks, and
 | `flow/` | the layout scripts, one a stage, and their settings |
 | `scripts/` | the GDS merge, pictures and the own checks |
 | `tools/` | everything that names a particular tool |
-| `eco/` | release 1.2's metal fix: the patch of the sources, the patch table and the start's sums |
-| `signoff/` | the sign-off configurations of release 1.1 and of the fix, the locked limits and the pending list |
+| `eco/` | a metal fix's patch, patch table and start sums, while one is open (none now) |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
