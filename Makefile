@@ -603,6 +603,22 @@ $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/pow
 
 .PRECIOUS: $(POWER_DIR)/%.bench.log $(POWER_DIR)/%.nets.saif $(POWER_DIR)/%.saif
 
+# Where the power of a power run goes: clock edges against data changes of
+# every register, and the clock trees by level, gate and trunk, on the layout
+# that the run measured
+ACTIVITY_RUN ?= workload
+.PHONY: register-activity clock-tree-report
+register-activity: $(POWER_DIR)/$(ACTIVITY_RUN).power scripts/register_activity.py
+	python3 scripts/register_activity.py $(ACTIVITY_RUN) --folder $(POWER_DIR) --merge-generate --top 40 \
+		| tee $(POWER_DIR)/$(ACTIVITY_RUN).registers.txt
+
+CLOCK_DB ?= $(RESULT_DIR)/final.odb
+clock-tree-report: $(POWER_DIR)/workload.power scripts/clock_tree_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CELLS=$(POWER_DIR)/workload.cells CLOCK_SPEF=$(POWER_SPEF) \
+		CLOCK_REPORT=$(POWER_DIR)/clock_tree.txt $(PNR_RUN) scripts/clock_tree_report.tcl \
+		> $(LOG_DIR)/clock_tree_report.log 2>&1 || (tail $(LOG_DIR)/clock_tree_report.log; false)
+	cat $(POWER_DIR)/clock_tree.txt
+
 # Gated clocks quiet while their enable and scan_en are low, on the RTL in
 # every run of the bench. Sign-off's bench may not bind into the design, so
 # the check runs here and in the power runs. The file list is rewritten only

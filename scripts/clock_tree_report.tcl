@@ -1,28 +1,10 @@
 # Structure, wire and power of the clock trees of a placed or routed design
 #
-# Walks each clock from its port through buffers and inverters and through
-# clock gates down to the sinks, finding every object by query: the clock ports
-# are the ports whose nets are of type CLOCK (or CLOCK_PORTS), buffers and
-# inverters are the cells whose Liberty cell is a buffer or an inverter, clock
-# gates the cells whose Liberty cell is an integrated clock gate, and a sink is
-# any other cell input on a clock net (flop CLK, macro A_CLK, latch GATE_N, or
-# logic that a clock reaches).
-#
-# Run from the repository's top folder in the layout tool:
-#   CLOCK_DB=final.odb [CLOCK_CELLS=workload.cells] [CLOCK_SPEF=final.spef]
-#   [CLOCK_PORTS="clk aclk"] [CLOCK_REPORT=out.txt] [CLOCK_SMALL_GATE=8]
-#   laypnr -exit -threads 4 scripts/clock_tree_report.tcl
-# CLOCK_CELLS is a cell list of scripts/power.tcl; its total power of each
-# cell gives the power by level, by gate and of the trunk. CLOCK_SPEF adds
-# each net's wire and pin capacitance.
-#
-# Levels: a buffer's level is the number of buffers and inverters from the
-# port down to it, itself included; a gate's depth is the number of buffers
-# between the port and its CLK pin; a gated buffer's level below its gate
-# counts from the gate's GCLK. The trunk is every buffer with no gate between
-# it and the port. Wire length is that of the routed wires (dbWire) of the net
-# a cell drives, or the half-perimeter of the net's pins where a net has no
-# routed wire; the report says how many nets took which.
+# Run by make clock-tree-report. CLOCK_DB names the database, CLOCK_CELLS a
+# cell list of scripts/power.tcl (power by level, gate and trunk) and
+# CLOCK_SPEF the parasitics. A buffer's level counts the buffers from the port
+# down to it, a gate's depth those ahead of its CLK pin, and the trunk is
+# every buffer with no gate between it and the port.
 
 source flow/settings.tcl
 set typical typ_1p20V_25C
