@@ -231,7 +231,7 @@ doc/layout.png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/layout_picture.t
 # sign-off checks and every one of the project's own checks. Scan and power
 # take the final design, the floorplan check its placed one.
 OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views \
-	reset-report spare-distance
+	reset-report spare-distance check-outline
 own_check_files = SCAN_NETLIST=$(1)/final.v \
 	POWER_NETLIST=$(1)/final.v POWER_DEF=$(1)/final.def POWER_SPEF=$(1)/final.spef
 OWN_CHECK_FILES := $(call own_check_files,$(RESULT_DIR))
@@ -465,6 +465,12 @@ PLACED_DIR := $(if $(ECO_MODE),$(BASE_RESULT_DIR),$(RESULT_DIR))
 CHECK_DEF ?= $(PLACED_DIR)/8_dpl.def
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+
+# Outline, pins and pin order of the abstract LEF held to release 1.1's
+LEF_BEFORE ?= tests/fixtures/release_1_1.lef
+.PHONY: check-outline
+check-outline: $(VIEW_DIR)/$(DESIGN).lef $(LEF_BEFORE) scripts/compare_lef.py
+	python3 scripts/compare_lef.py $(LEF_BEFORE) $(VIEW_DIR)/$(DESIGN).lef
 
 # Largest distance from a logic cell to the nearest spare of each type. At
 # the ECO level only the spares left unused count: SPARE_USED lists the ones
