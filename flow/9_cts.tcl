@@ -75,7 +75,7 @@ foreach port [get_ports [list $scan_in_port* $scan_out_port*]] {
 }
 
 # Trees of both clocks, with the gated branches and the memories' clock pins
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
 
 # Spare flops are sinks of the tree now, and kept from repairs as the rest of
 # their groups
