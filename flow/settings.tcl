@@ -198,7 +198,9 @@ set hold_margin 0.1
 # Global route
 # Capacity held back for detailed routing, most on the pin layers. Twice
 # these values left hundreds of gcells in the west channel over capacity.
-set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.0}
+# Metal5 keeps back half as much as Metal4, since the horizontal channel
+# between the memory rows ran one or two tracks over at 0.1.
+set layer_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.05 TopMetal1 0.0}
 set clock_layers Metal4-Metal5
 set route_setup_margin 0.2
 set diode_cell sg13g2_antennanp
