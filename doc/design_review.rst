@@ -10,7 +10,13 @@ their fixes are in the interface specification (Interface of the impulse
 detector). Findings R27 to R35 come from the same kind of review
 of the plan of release 1.2's metal fix (Metal fix of release 1.2), by a
 reviewer who had only the requirements, the changed specification, the plan
-and its patch table. Serious findings break the function or a target. Minor ones are
+and its patch table. Findings R36 to R44 come from the same kind of review of
+release 2.0's power plan (Power plan of release 2.0), by a reviewer who had
+only the requirements, the interface specification and that plan, and who
+worked the first sample after a long idle period, each reset with its clocks
+gated, scan and BIST with the gates closed, AXI accesses to gated units and
+the one-line run through it. Where the RTL already did what the finding asks,
+the fix is the plan's statement of it. Serious findings break the function or a target. Minor ones are
 gaps that the first layout or bench run would have shown.
 
 .. list-table::
@@ -281,3 +287,85 @@ gaps that the first layout or bench run would have shown.
      - minor
      - Counts come from the edit's lists of spares and nets.
      - run record of the fix
+   * - R36
+     - With the AXI slave's control gate closed in idle, its ready outputs
+       could not fall for a core reset request or rise after a release, if
+       they stood high in idle.
+     - minor
+     - The readies stand low in idle and rise only in answer to a registered
+       valid. The valid port registers stay on the ungated ``aclk`` and open
+       the control gate, so a transfer is taken at the same edge as in
+       release 1.2. The plan says so.
+     - bench runs axi_reset and core_reset (each reset mid-traffic, with an
+       access in the first cycle after it), clock gate check
+   * - R37
+     - A new gate behind an older one loses the load that its enable asks
+       for if the gate ahead of it is closed at that edge.
+     - serious
+     - The clock gate check now also fails when a gate's enable is high at an
+       edge of its root clock and its own clock does not rise. The plan
+       names each new gate's parent. The check found one such enable, the
+       replica input's first-flag gate, whose clear term stood high while the
+       port gate was closed. Its enable now repeats the port gate's
+       condition.
+     - ``make clock-gate-check`` in all twelve bench runs; it failed on a copy
+       whose register file control gate closed for settings writes
+   * - R38
+     - "Below the control gate" could mean the AXI slave's gate on ``aclk``,
+       which would move the switch point of ``tones_off`` off edge h+3.
+     - serious
+     - The settings hang on the register file's control gate, on ``clk``,
+       whose enable (a request or the busy bit) is high at every take edge.
+       The plan names it.
+     - bench runs settings and core_reset (same-edge case), clock gate check
+   * - R39
+     - The error unit's upper products clear only if the last error was
+       large, so a bubble, a negative error or power-up could leave stale
+       upper bits.
+     - serious
+     - The flag is kept a lane, loads with every valid operand and so holds
+       across bubbles, compares the magnitude, and is set by reset so that
+       the first pair loads the upper products.
+     - ``make error-unit-check`` (bubbles, errors of 63, 64, 65 of both signs,
+       the ends of the range); it failed on a copy without the last-error
+       term
+   * - R40
+     - Valid bits behind the new read-return and slot gates would never
+       clear, so a slot could load twice.
+     - serious
+     - Only the line and slot fields moved behind the new gates. The tag
+       valid bits and the slots' ready bits stay on their stage's and line's
+       existing clocks. The plan says so.
+     - bench runs prefetch, lag_limit and stall_order, clock gate check
+   * - R41
+     - The BIST access gate could close before the last read returns.
+     - serious
+     - The gate's enable is the OR of all seven stages of the enable chain,
+       so it stays open for seven cycles after ``bist_en`` falls, past the
+       last read's data at x+3.
+     - bench run bist
+   * - R42
+     - The first-flag gate is enabled from the pins, with no stated timing
+       and no ready in its enable.
+     - minor
+     - The path from the pins to the gate's enable is timed with the port's
+       input budget, as are release 1.1's input, data and payload gates. The
+       copies follow every beat with a first regardless of ready, as the port
+       registers always did, and the lane's valid and ready are read with
+       them.
+     - sign-off's slack check
+   * - R43
+     - The tree's settings were chosen on the RTL without the new gates.
+     - minor
+     - The settings were measured again on the gated RTL, and the release's
+       run gives the tree, slack and power.
+     - run record of release 2.0
+   * - R44
+     - The plan did not list the replica input's gates, which registers lack
+       a reset, or what the gates do on a retirement.
+     - minor
+     - The plan lists every new gate with its enable and parent. A register
+       moved behind a new gate keeps the reset that it had. Late, misplaced
+       and timed-out windows retire in the bench runs below, which pass on
+       the gated RTL.
+     - bench runs misplaced, lag_limit and idle

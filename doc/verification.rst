@@ -877,6 +877,33 @@ The message of the inverted test enable was::
     power_window.bench.dut.u_axi_slave.wdata_gate.gate.quiet_check: gated clock
     rose at 28.305 ns with its enable and scan_en low
 
+Release 2.0 hangs more gates behind other gates, and a gate behind a closed
+gate loses the load that its enable asks for without any edge that the check
+above would see. The checker therefore also fails when a gate's enable is high
+at an edge of its root clock, ``scan_en`` is low and its own clock, known low,
+does not rise in that time step. The root is ``clk``, or ``aclk`` for a gate
+whose every edge so far has come with an ``aclk`` edge, which is checked on
+those edges only. On the gated RTL of release 2.0 (175 cells and 175
+wrappers) all twelve runs pass. A copy whose register file control gate closed
+for settings writes failed the ``settings`` run at the first such write, at
+the settings gate's cell and wrapper.
+
+Error unit
+~~~~~~~~~~
+
+Release 2.0 gives the error unit's upper byte products and the upper bits of
+its square gates of their own, which open only for an error of 64 or more or
+to clear the last one. The bench does not reach every combination of large
+and small errors with bubbles between them, so ``tb/error_unit_tb.sv`` drives
+the unit alone (``make error-unit-check``). For 200,000 cycles each lane
+carries a pair with a probability of 0.6, with the errors drawn from the edge
+values (0, 1, 63, 64 and 65 of both signs, 181, 255, 256 and the ends of the
+range) and from small and random ones. Each square, line and index is checked
+three edges later against the saturated difference squared and shifted by
+seven. It passes on release 2.0's and release 1.2's RTL (239,838 squares), and
+a copy whose upper result gate forgot the last large error failed 91,618 of
+them. It is one of ``make signoff``'s own checks and a step of ``make ci``.
+
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,211 @@
+Power plan of release 2.0
+=========================
+
+Release 2.0 must bring the workload power that sign-off measures to at most
+21.8 mW, with the idle and one-line runs' standard-cell power still at most
+15% and 40% of the workload's. Release 1.1 reads 23.30 mW at sign-off (runs
+s9 and s10). This plan starts from where that power goes, and then takes each
+candidate cut with its estimate, its effect on both ratios and what was
+measured.
+
+Where the power goes
+--------------------
+
+All figures below are from release 1.1's extracted final layout at the
+typical corner (run s10, random ignored inputs), as ``make power-ratios``
+prints them. Sign-off's own figure for the workload is 23.30 mW, of which
+8.51 mW are the memories, 7.01 mW flip-flops, 4.00 mW clock tree and gates and
+3.78 mW combinational logic.
+
+================  ========  =======  ========
+Class (mW)        workload  idle     one line
+================  ========  =======  ========
+memories          8.490     0.293    2.880
+clock tree        3.841     1.008    2.113
+clock gates       0.318     0.051    0.205
+flip-flops        7.008     0.240    2.074
+combinational     3.792     0.221    1.181
+spare cells       0.050     0.000    0.012
+standard cells    15.009    1.520    5.584
+ratio                       10.1%    37.2%
+================  ========  =======  ========
+
+==================  ========  =======  ========
+Unit (mW)           workload  idle     one line
+==================  ========  =======  ========
+``u_sample_in``     4.437     0.054    1.261
+``u_delay_line``    2.229     0.007    0.871
+``u_error_unit``    2.107     0.006    0.630
+``u_detector``      1.144     0.035    0.282
+``u_energy_unit``   0.958     0.021    0.223
+clock trunk         0.918     0.918    0.918
+``u_replica_in``    0.893     0.030    0.332
+bank wrappers       1.744     0.068    0.640
+top level           0.187     0.121    0.135
+``u_bist_port``     0.138     0.139    0.139
+other units         0.203     0.130    0.151
+spare cells         0.050     0.000    0.012
+==================  ========  =======  ========
+
+Three further views of the same run (``make register-activity`` and ``make
+clock-tree-report``) show where the standard cells lose it:
+
+- The flip-flops' clock pins take about 5.2 mW at workload, and about 4.3 mW
+  of that comes from edges that leave the flop unchanged. The largest groups
+  are the sample input's start table (192 flops clocked on 52% of cycles and
+  never changed in the window, 0.40 mW), its pack words (0.24 mW), the error
+  unit's results and upper partial products (0.34 mW), the energy unit's
+  accumulators (0.15 mW) and the delay line's tags (0.17 mW).
+- Registers clocked in every cycle without a gate take 0.41 mW at workload
+  and 0.33 mW in the one-line and idle runs. Most never change in the window.
+- D pins of flops whose clock is off still toggle with a shared bus. The
+  delay line's prefetch words see the read data of every refill (0.37 mW),
+  the sample input's slot and stage data about 0.28 mW.
+- The clk tree has 1,986 buffers over 11 levels and 338 mm of wire. The
+  gated leaf levels hold most of it: a leaf buffer drives 8 flops over about
+  130 um of wire. The leaves aim at a slew of 104 ps, where sign-off allows
+  150 ps at the typical corner. The trunk, the part with no gate between the
+  port and the buffer, is 89 buffers and 22 mm and takes 0.92 mW in every
+  run, 60% of the idle figure.
+
+The memories are at their floor. Each ring word is written once and read
+once, 0.4 writes and 0.4 reads a cycle in the workload's window at 155 pJ and
+122 pJ, and a memory whose enable is low takes no energy on its clock pin.
+
+What the cut needs
+------------------
+
+Sign-off's figure lies 0.2 mW below ours, so the workload's standard cells
+must fall from 15.0 to at most about 13.3 mW, a cut of 1.7 mW. The one-line
+run must then stay at most 40% of that, so it must fall by at least
+
+    0.4 x cut - (0.4 x 15.0 - 5.58) = 0.4 x 1.7 - 0.42 = 0.26 mW.
+
+A cut that lowers only the workload raises both ratios, so each candidate
+below gives its estimate for all three runs.
+
+Candidates
+----------
+
+======================================================  ================  ===========  =======  ============================
+Candidate                                               Estimate (mW),    one line     idle     Judged
+                                                        workload
+======================================================  ================  ===========  =======  ============================
+Leaf slew aimed at 135 ps, not the libraries' 104 ps    0.4 to 0.6        0.2 to 0.3   0.1      taken (measured below)
+Skew limit of the tree 0.3 ns, not 0.15 ns              0.2 to 0.4        0.1 to 0.2   0.05     measured below
+No non-default rule on the tree's upper nets            0.1               small        small    rejected (measured +0.1)
+Registers placed by their gated clock                   0.3 to 0.6        0.1 to 0.2   small    measured below
+Finer gates on registers loaded without need            1.0 to 1.5        0.2 to 0.3   0        taken
+Gates on the registers clocked in every cycle           0.3 to 0.4        0.3          0.3      taken
+Isolation of shared buses ahead of unclocked D pins     0.3 to 0.5        0.1          0        taken where cheap
+Stopping the trunk at idle                              0                 0            0.8      not taken: idle has margin
+Fewer memory accesses                                   0                 0            0        none left to remove
+Operand isolation in the error and energy datapaths     0.1               small        0        rejected: too small
+======================================================  ================  ===========  =======  ============================
+
+Clock tree settings
+-------------------
+
+Each setting was tried on release 2.0's sources before any RTL change, with
+the layout flow run to the final design and the three power runs on its
+extracted parasitics (runs q0 to q11 in the run records). Standard-cell power
+in mW:
+
+======================================================  ========  ========  =====  ==========
+Run and setting                                         workload  one line  idle   clock tree
+======================================================  ========  ========  =====  ==========
+q0, the flow of release 1.1                             15.21     5.73      1.58   3.90
+q1, leaf slew 0.135 ns                                  14.61     5.41      1.43   3.51
+q2, no non-default rule on upper clock nets             15.31     5.74      1.58   4.04
+q3, skew limit 0.3 ns                                   14.50     5.32      1.43   3.38
+q4, registers placed by their gated clock               14.49     5.31      1.40   3.38
+q6, leaf slew 0.18 ns and skew limit 0.3 ns             14.59     5.27      1.32   3.35
+q7, leaf slew 0.24 ns and skew limit 0.3 ns             14.30     5.10      1.20   3.08
+q10, q6 with registers placed by their clock            14.61     5.39      1.47   3.47
+======================================================  ========  ========  =====  ==========
+
+Every change to the tree, whatever it was, took the tree from 3.90 to
+between 3.1 and 3.5 mW, so release 1.1's tree is an unlucky draw as much as
+a poor setting, and a few tenths of a milliwatt in these figures are the tree
+builder's scatter. The same run at four and eight threads gave the same
+tree. We keep q6's settings, since both have a reason of their own. The slew
+aim of 0.18 ns reads 126 ps at the typical corner in sign-off's clock check,
+against its limit of 150 ps, where q7's 0.24 ns read 162 ps and failed. The
+skew limit of 0.3 ns is what the tree builder itself reports room for once
+its reserve for routing is counted. Placing registers by their clock gave
+nothing beside q6, and the non-default rule stays.
+
+Clock gates added in release 2.0
+--------------------------------
+
+Release 1.1 gates every unit at its root and its pipeline stages, line
+groups, bank inputs and capture registers below that (design plan, Power).
+Release 2.0 keeps that structure and adds gates below it where the register
+activity showed edges that load nothing, and moves a few registers that ran
+on the ungated root behind a gate. Every new gate is the same kit cell as the
+others, opened by ``scan_en`` in scan. A register moved behind a new gate
+keeps the reset that it had, so a reset acts whether its clock runs or not.
+No gate is more than two deep below the root, and each new gate's enable
+implies its parent's in the same cycle, which the clock gate check holds in
+every bench run (Verification of the impulse detector, Clock gates).
+
+=====================  ================  ==========================================  ==============================================
+Unit and gate          Parent            Registers it clocks                         Open in a cycle where
+=====================  ================  ==========================================  ==============================================
+sample input, window   unit gate         a line's four start words and its window    a window of the line opens
+                                         age order
+sample input, sample   unit gate         a line's sample count, window number,       the line has a beat in its port register or
+                                         stored flag and packing word                words on their way to the delay line
+sample input, write    unit gate         a line's write address, bank and queue      the line's registered write request is up, or
+                                         head                                        a stop is pending
+sample input, first    root              the first flags and window numbers of the   lane 0 is valid and a first is on the port or
+                                         four port copies                            in a copy
+error unit, high       unit gate         a lane's two upper byte products            the lane is valid and its error magnitude is
+                                                                                     64 or more, or the lane's last valid one was
+error unit, result     unit gate         bits 23:5 of a lane's square                the product stage is valid and its error, or
+high                                                                                 the lane's last valid one, was 64 or more
+delay line, want       unit gate         the replica's fetch requests and the        a request is raised or held, or the
+                                         write protection                            protection changes
+delay line, wait       unit gate         the four write wait counters and timeouts   a write waits, a window retires or a count is
+                                                                                     not yet zero
+delay line, fetch      unit gate         a line's fetch target, address, offset,     the line is retargeted or has a read request
+                                         bank and window flags
+delay line, issue,     unit gate         the line and slot fields of the three read  a read is requested, or a valid tag is in the
+first and second                         return stages                               stage before
+replica input, state   unit gate         the skid, running and lane-done bits        a stop, a full skid, a done lane, or a beat
+                                                                                     that waits
+replica input, first   port gate         the port's first flags and window numbers   a first is on the port or in the register
+replica input, word    unit gate         a line's word index and window              the line advances or its value changes
+register file,         root              the four counter line gates                 a counter counts or is written
+statistics
+register file,         control gate      the per-line settings (formerly on the      an AXI write reaches a line's settings
+settings                                 root)
+AXI slave, control     root (``aclk``)   the transfer state, handshakes and          the slave is out of idle, a valid is
+                                         responses                                   registered, or a flag of the last transfer is
+                                                                                     left to clear
+BIST port, access      root              the port registers and read selects; the    any of the seven stages of the enable chain is
+                                         request and read-data gates now hang        up
+                                         below it
+=====================  ================  ==========================================  ==============================================
+
+Three changes of data, not of clocks, go with them. Each prefetch word of the
+delay line sees the returning read data only in the cycle that it loads, from
+a slot select decoded one stage early, so the other fifteen words' data pins
+stay still. The tag valid bits and the slots' ready bits stay on the clocks
+that they had, and only the line and slot fields moved. The AXI slave's
+readies stand low in idle and rise only in answer to a valid, whose port
+registers stay on the ungated ``aclk`` and open the control gate, so a
+transfer is taken at the same edge as in release 1.2.
+
+The BIST port's sequencing registers (the enable chain, the stop bit and the
+read valids), the reset synchronizers and the core reset's delay, the units'
+busy bits, the stream readies, the bank wrappers' request and read-done flops
+and the memories' clock pins stay on the ungated root, 48 sinks besides 30
+gates. They must follow their inputs from power-up or time the memories. A
+BIST chain on a gate opened by a change of its own state passed the RTL
+checks but failed the netlist power run, since the cells' flops keep an
+unknown value through an unknown clock edge. The trunk that feeds these sinks
+and the unit gates runs in every cycle, at idle too. Stopping it would save
+about 0.8 mW at idle only, where the ratio has room, and would put the first
+sample after an idle period behind a gate enabled from the port, so we leave
+it running.
