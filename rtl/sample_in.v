@@ -794,7 +794,6 @@ module sample_in (
                     line_count <= 3'd0;
                     line_waiting <= 1'b0;
                     line_staged <= 1'b0;
-                    line_older <= 12'd0;
                 end else begin
                     if (functional_stop) begin
                         line_synced <= 1'b0;
@@ -818,7 +817,6 @@ module sample_in (
                             line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
                         end
                     end
-                    line_older <= older_next[line_index];
                 end
             end
 
@@ -835,11 +833,29 @@ module sample_in (
             assign staged[line_index] = line_staged;
             assign older[line_index] = line_older;
 
+            // The start words and the age order change only when a window of
+            // the line opens, and the first opening of a cycle marks create_early.
+            wire        window_clock;
+
+            clock_gate window_gate (
+                .clk(unit_clock),
+                .enable(create_early[line_index]),
+                .test_enable(scan_en),
+                .gated_clk(window_clock)
+            );
+
+            always @(posedge window_clock or negedge rst_n) begin
+                if (!rst_n)
+                    line_older <= 12'd0;
+                else
+                    line_older <= older_next[line_index];
+            end
+
             // start words
             for (entry_slot = 0; entry_slot < 4; entry_slot = entry_slot + 1) begin : start_entry
                 reg [11:0] word;
 
-                always @(posedge line_clock or negedge rst_n) begin
+                always @(posedge window_clock or negedge rst_n) begin
                     if (!rst_n)
                         word <= 12'd0;
                     else if (create[4*line_index + entry_slot])
