@@ -205,6 +205,8 @@ module sample_in (
     wire [11:0] older         [0:3];
 
     // staged words and the write queue, four words a line
+    wire [3:0]  sample_clock;
+    wire [3:0]  stage_clock;
     wire [3:0]  staged;
     wire [63:0] staged_data   [0:3];
     wire [1:0]  staged_window [0:3];
@@ -746,8 +748,9 @@ module sample_in (
         end
     end
 
-    // Line state, clocked a line at a time while the line has a beat in the
-    // port register or words on their way to the delay line.
+    // Line state, clocked a line at a time. The queue state follows every
+    // cycle in which the line has a beat in the port register or words on
+    // their way to the delay line, the rest only its own loads.
     genvar line_index;
     genvar slot_index;
     genvar entry_slot;
@@ -784,10 +787,6 @@ module sample_in (
             always @(posedge line_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     line_synced <= 1'b0;
-                    line_index_count <= 13'd0;
-                    line_window <= 2'd0;
-                    line_stored <= 1'b0;
-                    line_word <= 12'd0;
                     line_write <= 12'd0;
                     line_bank <= {1'b0, LINE};
                     line_head <= 2'd0;
@@ -804,10 +803,6 @@ module sample_in (
                         line_bank <= stop_bank[line_index];
                     end else begin
                         line_synced <= next_synced[line_index];
-                        line_index_count <= next_index[line_index];
-                        line_window <= next_window[line_index];
-                        line_stored <= next_stored[line_index];
-                        line_word <= next_word[line_index];
                         line_staged <= push[line_index];
                         line_count <= line_count + {2'b00, line_staged} - {2'b00, write_grant[line_index]};
                         line_waiting <= write_grant[line_index] ? more_words : any_word;
@@ -818,6 +813,34 @@ module sample_in (
                         end
                     end
                 end
+            end
+
+            // sample count, window and packing, moved only by a sample of the line
+            clock_gate sample_gate (
+                .clk(unit_clock),
+                .enable(line_busy[line_index]),
+                .test_enable(scan_en),
+                .gated_clk(sample_clock[line_index])
+            );
+
+            always @(posedge sample_clock[line_index] or negedge rst_n) begin
+                if (!rst_n) begin
+                    line_index_count <= 13'd0;
+                    line_window <= 2'd0;
+                    line_stored <= 1'b0;
+                end else begin
+                    line_index_count <= next_index[line_index];
+                    line_window <= next_window[line_index];
+                    line_stored <= next_stored[line_index];
+                end
+            end
+
+            // the word address moves exactly when a word is staged
+            always @(posedge stage_clock[line_index] or negedge rst_n) begin
+                if (!rst_n)
+                    line_word <= 12'd0;
+                else
+                    line_word <= next_word[line_index];
             end
 
             assign synced[line_index] = line_synced;
@@ -874,23 +897,14 @@ module sample_in (
 
             assign head_slot[line_index] = {LINE, queue_head[line_index]};
 
-            wire        pack_clock;
             reg  [47:0] pack_word;
 
-            clock_gate pack_gate (
-                .clk(unit_clock),
-                .enable(line_busy[line_index]),
-                .test_enable(scan_en),
-                .gated_clk(pack_clock)
-            );
-
-            always @(posedge pack_clock)
+            always @(posedge sample_clock[line_index])
                 pack_word <= next_pack[line_index];
 
             assign pack[line_index] = pack_word;
 
             // a completed word is staged for a cycle before it enters the queue
-            wire        stage_clock;
             reg  [63:0] stage_data;
             reg  [1:0]  stage_window;
             reg         stage_last;
@@ -899,13 +913,13 @@ module sample_in (
                 .clk(unit_clock),
                 .enable(push[line_index]),
                 .test_enable(scan_en),
-                .gated_clk(stage_clock)
+                .gated_clk(stage_clock[line_index])
             );
 
-            always @(posedge stage_clock)
+            always @(posedge stage_clock[line_index])
                 stage_data <= push_data[line_index];
 
-            always @(posedge stage_clock or negedge rst_n) begin
+            always @(posedge stage_clock[line_index] or negedge rst_n) begin
                 if (!rst_n) begin
                     stage_window <= 2'd0;
                     stage_last <= 1'b0;
