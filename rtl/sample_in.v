@@ -787,9 +787,6 @@ module sample_in (
             always @(posedge line_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     line_synced <= 1'b0;
-                    line_write <= 12'd0;
-                    line_bank <= {1'b0, LINE};
-                    line_head <= 2'd0;
                     line_count <= 3'd0;
                     line_waiting <= 1'b0;
                     line_staged <= 1'b0;
@@ -799,18 +796,11 @@ module sample_in (
                         line_staged <= 1'b0;
                         line_count <= 3'd0;
                         line_waiting <= 1'b0;
-                        line_write <= line_word;
-                        line_bank <= stop_bank[line_index];
                     end else begin
                         line_synced <= next_synced[line_index];
                         line_staged <= push[line_index];
                         line_count <= line_count + {2'b00, line_staged} - {2'b00, write_grant[line_index]};
                         line_waiting <= write_grant[line_index] ? more_words : any_word;
-                        if (write_grant[line_index]) begin
-                            line_head <= line_head + 2'd1;
-                            line_write <= write_next[line_index];
-                            line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
-                        end
                     end
                 end
             end
@@ -841,6 +831,32 @@ module sample_in (
                     line_word <= 12'd0;
                 else
                     line_word <= next_word[line_index];
+            end
+
+            // Write address, bank and queue head. A grant comes only to a
+            // waiting line, so the registered request gates them, not the late grant.
+            wire        write_clock;
+
+            clock_gate write_gate (
+                .clk(unit_clock),
+                .enable(line_waiting || functional_stop),
+                .test_enable(scan_en),
+                .gated_clk(write_clock)
+            );
+
+            always @(posedge write_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    line_write <= 12'd0;
+                    line_bank <= {1'b0, LINE};
+                    line_head <= 2'd0;
+                end else if (functional_stop) begin
+                    line_write <= line_word;
+                    line_bank <= stop_bank[line_index];
+                end else if (write_grant[line_index]) begin
+                    line_head <= line_head + 2'd1;
+                    line_write <= write_next[line_index];
+                    line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
+                end
             end
 
             assign synced[line_index] = line_synced;
