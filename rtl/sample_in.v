@@ -134,6 +134,18 @@ module sample_in (
     wire [3:0]  beat_window [0:3];
     wire [31:0] beat_data   [0:3];
 
+    // The first flags and window numbers of the copies are zero but around a
+    // beat with a first, so they are clocked only by such a beat or the next.
+    wire        first_clock;
+
+    clock_gate first_gate (
+        .clk(clk),
+        .enable(sample_valid[0] && (open_first != 2'b00
+            || {beat_first[3], beat_first[2], beat_first[1], beat_first[0]} != 8'd0)),
+        .test_enable(scan_en),
+        .gated_clk(first_clock)
+    );
+
     genvar port_index;
     generate
         for (port_index = 0; port_index < 4; port_index = port_index + 1) begin : line_port
@@ -159,12 +171,17 @@ module sample_in (
                 port_data <= open_data & {{16{carries[1]}}, {16{carries[0]}}};
 
             always @(posedge input_clock or negedge rst_n) begin
-                if (!rst_n) begin
+                if (!rst_n)
                     port_line <= 4'd0;
+                else
+                    port_line <= open_line;
+            end
+
+            always @(posedge first_clock or negedge rst_n) begin
+                if (!rst_n) begin
                     port_first <= 2'b00;
                     port_window <= 4'd0;
                 end else begin
-                    port_line <= open_line;
                     port_first <= open_first & carries;
                     port_window <= open_window & {{2{carries[1]}}, {2{carries[0]}}};
                 end
