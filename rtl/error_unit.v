@@ -89,9 +89,12 @@ module error_unit (
 
             // edge 2, byte products of the isolated operand
             wire [15:0] operand = difference_valid[lane] ? magnitude : 16'd0;
+            wire        large_error = magnitude[15:6] != 10'd0;
             wire        product_clock;
+            wire        high_clock;
             reg  [1:0]  product_line;
             reg  [12:0] product_index;
+            reg         product_large;
             reg  [14:0] high_high;
             reg  [15:0] high_low;
             reg  [15:0] low_low;
@@ -103,12 +106,33 @@ module error_unit (
                 .gated_clk(product_clock)
             );
 
+            // Errors are mostly below 64, where both high products are zero.
+            // Their gate opens for a large operand, or once more to clear the
+            // products of the last one.
+            clock_gate high_gate (
+                .clk(unit_clock),
+                .enable(difference_valid[lane] & (large_error | product_large)),
+                .test_enable(scan_en),
+                .gated_clk(high_clock)
+            );
+
             always @(posedge product_clock) begin
                 product_line <= difference_line;
                 product_index <= difference_index;
+                low_low <= operand[7:0] * operand[7:0];
+            end
+
+            // set at reset so that the first pair loads the high products
+            always @(posedge product_clock or negedge rst_n) begin
+                if (!rst_n)
+                    product_large <= 1'b1;
+                else
+                    product_large <= large_error;
+            end
+
+            always @(posedge high_clock) begin
                 high_high <= operand[15:8] * operand[15:8];
                 high_low <= operand[15:8] * operand[7:0];
-                low_low <= operand[7:0] * operand[7:0];
             end
 
             // edge 3, sum and drop seven bits
@@ -116,9 +140,12 @@ module error_unit (
             wire [30:0] square = {high_high, 16'd0} + {6'd0, high_low, 9'd0} + {15'd0, low_low};
             /* verilator lint_on UNUSEDSIGNAL */
             wire        square_clock;
+            wire        result_high_clock;
             reg  [1:0]  result_line;
             reg  [12:0] result_index;
-            reg  [23:0] result;
+            reg         result_large;
+            reg  [4:0]  result_low;
+            reg  [23:5] result_high;
 
             clock_gate square_gate (
                 .clk(unit_clock),
@@ -127,15 +154,33 @@ module error_unit (
                 .gated_clk(square_clock)
             );
 
+            // square bits 30:12, zero unless the error was 64 or more
+            clock_gate result_high_gate (
+                .clk(unit_clock),
+                .enable(product_valid[lane] & (product_large | result_large)),
+                .test_enable(scan_en),
+                .gated_clk(result_high_clock)
+            );
+
             always @(posedge square_clock) begin
                 result_line <= product_line;
                 result_index <= product_index;
-                result <= square[30:7];
+                result_low <= square[11:7];
             end
+
+            always @(posedge square_clock or negedge rst_n) begin
+                if (!rst_n)
+                    result_large <= 1'b1;
+                else
+                    result_large <= product_large;
+            end
+
+            always @(posedge result_high_clock)
+                result_high <= square[30:12];
 
             assign square_line[2*lane +: 2] = result_line;
             assign square_index[13*lane +: 13] = result_index;
-            assign square_value[24*lane +: 24] = result;
+            assign square_value[24*lane +: 24] = {result_high, result_low};
         end
     endgenerate
 
