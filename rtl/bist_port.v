@@ -34,8 +34,8 @@ module bist_port (
 );
 
     // No register here has a reset, so that BIST runs with the core held in
-    // reset. The sequencing registers follow the port every cycle, so any
-    // power-up state has left them after eight edges.
+    // reset. The sequencing registers and the read valids follow the port
+    // every cycle, so any power-up state has left them after eight edges.
     reg  [6:0]  enable_chain;
     reg         stop;
     wire        stop_next;
@@ -52,6 +52,7 @@ module bist_port (
     reg  [2:0]  sel_third;
     reg  [63:0] dout_q;
 
+    wire access_clk;
     wire request_clk;
     wire dout_clk;
     wire access_allowed;
@@ -85,15 +86,25 @@ module bist_port (
     (* keep *) wire [63:0] open_din  = bist_din & {64{bist_men}};
     (* keep *) wire [63:0] open_bm   = bist_bm & {64{bist_men}};
 
+    // The port registers and the read select are read only while the chain
+    // is up, so they are clocked only then. An unknown power-up value waits
+    // there until the first BIST run.
+    clock_gate access_gate (
+        .clk         (clk),
+        .enable      (stop_next),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
     // port registers
-    always @(posedge clk) begin
+    always @(posedge access_clk) begin
         men_q <= bist_men;
         wen_q <= open_wen;
         ren_q <= open_ren;
     end
 
     clock_gate request_gate (
-        .clk         (clk),
+        .clk         (access_clk),
         .enable      (enable_chain[0]),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
@@ -125,8 +136,11 @@ module bist_port (
     always @(posedge clk) begin
         read_second <= access & ren_q & (sel_q < 3'd6);
         read_third  <= read_second;
-        sel_second  <= sel_q;
-        sel_third   <= sel_second;
+    end
+
+    always @(posedge access_clk) begin
+        sel_second <= sel_q;
+        sel_third  <= sel_second;
     end
 
     assign selected_data = (sel_third == 3'd0) ? memory_read_data[63:0]    :
@@ -137,7 +151,7 @@ module bist_port (
                                                  memory_read_data[383:320];
 
     clock_gate dout_gate (
-        .clk         (clk),
+        .clk         (access_clk),
         .enable      (read_third),
         .test_enable (scan_en),
         .gated_clk   (dout_clk)
