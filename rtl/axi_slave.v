@@ -79,6 +79,7 @@ module axi_slave (
     reg  [1:0]  rresp_q;
     reg  [31:0] rdata_q;
 
+    wire control_clk;
     wire awaddr_clk;
     wire wdata_clk;
     wire araddr_clk;
@@ -149,7 +150,18 @@ module axi_slave (
     assign answer_error   = core_reset_request | failed | access_error;
     assign response_taken = (bvalid_q & axi_bready) | (rvalid_q & axi_rready);
 
-    always @(posedge aclk or negedge reset_n) begin
+    // Control and responses are clocked outside the idle state, and in it
+    // while a valid is up or a flag of the last transfer is left to clear.
+    // The responses are always down by then.
+    clock_gate control_gate (
+        .clk         (aclk),
+        .enable      (state != STATE_IDLE || awvalid_q || wvalid_q || arvalid_q
+                      || have_address || have_data || failed),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always @(posedge control_clk or negedge reset_n) begin
         if (!reset_n) begin
             state        <= STATE_WAIT;
             awready_q    <= 1'b0;
@@ -250,7 +262,7 @@ module axi_slave (
 
     // hand-off payload, loaded as each half is accepted
     clock_gate payload_gate (
-        .clk         (aclk),
+        .clk         (control_clk),
         .enable      (state == STATE_ACCEPT),
         .test_enable (scan_en),
         .gated_clk   (payload_clk)
@@ -277,7 +289,7 @@ module axi_slave (
     // responses
     // bready and rready reach the valid registers through one gate, because
     // the valid must fall right after the handshake edge.
-    always @(posedge aclk or negedge reset_n) begin
+    always @(posedge control_clk or negedge reset_n) begin
         if (!reset_n) begin
             bvalid_q <= 1'b0;
             bresp_q  <= RESPONSE_OKAY;
@@ -295,7 +307,7 @@ module axi_slave (
     end
 
     clock_gate rdata_gate (
-        .clk         (aclk),
+        .clk         (control_clk),
         .enable      (state == STATE_FORWARD),
         .test_enable (scan_en),
         .gated_clk   (rdata_clk)
