@@ -467,18 +467,35 @@ module delay_line (
         end
     end
 
-    // requests and the write protection, on the unit clock
+    // read requests, on the unit clock
     always @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             turn <= 2'd0;
             read_request <= 4'd0;
-            fetch_wanted <= 4'd0;
-            fetch_wanted_window <= 8'd0;
-            write_blocked <= 4'd0;
         end else begin
             if (request_any != 4'd0 || write_valid != 4'd0)
                 turn <= turn + 2'd1;
             read_request <= request_next;
+        end
+    end
+
+    // the replica's fetch requests and the write protection, clocked only
+    // in cycles where one of them changes
+    wire want_clock;
+
+    clock_gate want_gate (
+        .clk(unit_clock),
+        .enable(fetch_request != 4'd0 || fetch_wanted != 4'd0 || blocked_change != 4'd0),
+        .test_enable(scan_en),
+        .gated_clk(want_clock)
+    );
+
+    always @(posedge want_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_wanted <= 4'd0;
+            fetch_wanted_window <= 8'd0;
+            write_blocked <= 4'd0;
+        end else begin
             fetch_wanted <= fetch_request;
             fetch_wanted_window <= fetch_window;
             write_blocked <= blocked_next;
