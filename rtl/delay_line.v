@@ -388,8 +388,7 @@ module delay_line (
             blocked_change[line] = write_blocked[line] != blocked_next[line];
             quiet_request[line] = request_none[line];
             line_active[line] = read_request[line] || retarget[line] || (fetch_stop[line] && fetch_active[line])
-                || pop[line] || arrival[line] || (flush[line] && (reserved[line] != 3'd0 || slot_ready[line] != 4'd0))
-                || write_valid[line] || wait_count[line] != 8'd0 || timeout_retire[line];
+                || pop[line] || arrival[line] || (flush[line] && (reserved[line] != 3'd0 || slot_ready[line] != 4'd0));
         end
     end
 
@@ -502,13 +501,27 @@ module delay_line (
         end
     end
 
-    // Fetch pointers, buffer bookkeeping and wait counters, clocked a line
-    // at a time while the line fetches, pops, receives or waits to write.
+    // wait counters, clocked while a write waits or a count is left to clear
+    wire wait_clock;
+
+    clock_gate wait_gate (
+        .clk(unit_clock),
+        .enable((write_valid & write_blocked) != 4'd0 || timeout_retire != 4'd0
+            || wait_count[0] != 8'd0 || wait_count[1] != 8'd0 || wait_count[2] != 8'd0 || wait_count[3] != 8'd0),
+        .test_enable(scan_en),
+        .gated_clk(wait_clock)
+    );
+
+    // Fetch pointers and buffer bookkeeping, clocked a line at a time while
+    // the line fetches, pops or receives. The pointers and slot tags change
+    // only on a retarget or a grant, so they have a gate of their own, opened
+    // by a retarget or a request.
     genvar line_index;
     genvar slot_index;
     generate
         for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : line_state
             wire        line_clock;
+            wire        fetch_clock;
             reg         line_fetching;
             reg  [1:0]  line_target;
             reg  [11:0] line_address;
@@ -551,20 +564,20 @@ module delay_line (
                 .gated_clk(line_clock)
             );
 
+            clock_gate fetch_gate (
+                .clk(unit_clock),
+                .enable(retarget[line_index] || read_request[line_index]),
+                .test_enable(scan_en),
+                .gated_clk(fetch_clock)
+            );
+
             always @(posedge line_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     line_fetching <= 1'b0;
-                    line_target <= 2'd0;
-                    line_address <= 12'd0;
-                    line_offset <= 12'd0;
-                    line_bank <= FIRST_BANK;
                     line_head <= 2'd0;
                     line_head_copy <= 8'd0;
                     line_reserved <= 3'd0;
                     line_ready <= 4'd0;
-                    line_windows <= 8'd0;
-                    line_wait <= 8'd0;
-                    line_timeout <= 1'b0;
                 end else begin
                     if (flush[line_index]) begin
                         line_reserved <= 3'd0;
@@ -579,24 +592,47 @@ module delay_line (
                             line_head <= line_head + 2'd1;
                             line_head_copy <= {4{line_head + 2'd1}};
                         end
-                        line_windows <= windows_next;
                         line_ready <= ready_next;
                     end
 
-                    if (fetch_stop[line_index]) begin
+                    if (fetch_stop[line_index])
                         line_fetching <= 1'b0;
-                    end else if (retarget[line_index]) begin
+                    else if (retarget[line_index])
                         line_fetching <= 1'b1;
-                        line_target <= new_target[line_index];
-                        line_address <= start_of[{line_index[1:0], new_target[line_index]}];
-                        line_offset <= 12'd0;
-                        line_bank <= retarget_bank[line_index];
-                    end else if (read_grant[line_index]) begin
-                        line_address <= fetch_next[line_index];
-                        line_offset <= line_offset + 12'd1;
-                        line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
-                    end
+                end
+            end
 
+            always @(posedge fetch_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    line_target <= 2'd0;
+                    line_address <= 12'd0;
+                    line_offset <= 12'd0;
+                    line_bank <= FIRST_BANK;
+                    line_windows <= 8'd0;
+                end else begin
+                    if (!flush[line_index])
+                        line_windows <= windows_next;
+
+                    if (!fetch_stop[line_index]) begin
+                        if (retarget[line_index]) begin
+                            line_target <= new_target[line_index];
+                            line_address <= start_of[{line_index[1:0], new_target[line_index]}];
+                            line_offset <= 12'd0;
+                            line_bank <= retarget_bank[line_index];
+                        end else if (read_grant[line_index]) begin
+                            line_address <= fetch_next[line_index];
+                            line_offset <= line_offset + 12'd1;
+                            line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
+                        end
+                    end
+                end
+            end
+
+            always @(posedge wait_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    line_wait <= 8'd0;
+                    line_timeout <= 1'b0;
+                end else begin
                     line_timeout <= write_valid[line_index] && write_blocked[line_index] && !replica_accepted[line_index]
                         && !functional_stop && line_wait == 8'd255;
                     if (write_valid[line_index] && write_blocked[line_index] && !replica_accepted[line_index] && !functional_stop)
