@@ -88,10 +88,12 @@ module delay_line (
     reg [7:0]  fetch_wanted_window;
     reg [1:0]  turn;
 
-    // read return tags, three stages a bank
+    // Read return tags, three stages a bank. The third stage keeps the slot
+    // decoded, one bit per line and slot.
     reg [4:0]  tag_valid     [0:2];
     reg [9:0]  tag_line      [0:2];
-    reg [9:0]  tag_slot      [0:2];
+    reg [9:0]  tag_slot      [0:1];
+    reg [15:0] arrival_slots;
 
     wire [63:0] slot_data [0:15];
 
@@ -142,7 +144,6 @@ module delay_line (
     reg [2:0]  write_bank_of [0:3];
     reg [3:0]  read_grant;
     reg        arrival       [0:3];
-    reg [1:0]  arrival_slot  [0:3];
     reg [63:0] arrival_data  [0:3];
 
     // window at the head of each line's buffer, from registers only
@@ -343,16 +344,11 @@ module delay_line (
         integer line;
         integer bank;
         for (line = 0; line < 4; line = line + 1) begin
-            arrival[line] = 1'b0;
-            arrival_slot[line] = 2'd0;
+            arrival[line] = arrival_slots[4*line +: 4] != 4'd0;
             arrival_data[line] = 64'd0;
-            for (bank = 0; bank < 5; bank = bank + 1) begin
-                if (tag_valid[2][bank] && tag_line[2][2*bank +: 2] == line[1:0]) begin
-                    arrival[line] = 1'b1;
-                    arrival_slot[line] = tag_slot[2][2*bank +: 2];
+            for (bank = 0; bank < 5; bank = bank + 1)
+                if (tag_valid[2][bank] && tag_line[2][2*bank +: 2] == line[1:0])
                     arrival_data[line] = bank_read_data[64*bank +: 64];
-                end
-            end
         end
     end
 
@@ -422,9 +418,11 @@ module delay_line (
     reg [9:0] issue_slot;
     reg [4:0] keep_first;
     reg [4:0] keep_second;
+    reg [15:0] arrival_next;
 
     always @(*) begin : tag_issue
         integer   bank;
+        integer   entry;
         reg [1:0] line;
         line = 2'd0;
         issue_valid = 5'd0;
@@ -432,6 +430,7 @@ module delay_line (
         issue_slot = 10'd0;
         keep_first = 5'd0;
         keep_second = 5'd0;
+        arrival_next = 16'd0;
         for (bank = 0; bank < 5; bank = bank + 1) begin
             line = bank_address[11*bank + 9 +: 2];
             issue_valid[bank] = bank_request[bank] && !bank_write[bank] && !flush[line];
@@ -439,6 +438,9 @@ module delay_line (
             issue_slot[2*bank +: 2] = buffer_head[line] + reserved[line][1:0];
             keep_first[bank] = tag_valid[0][bank] && !flush[tag_line[0][2*bank +: 2]];
             keep_second[bank] = tag_valid[1][bank] && !flush[tag_line[1][2*bank +: 2]];
+            for (entry = 0; entry < 16; entry = entry + 1)
+                if (keep_second[bank] && {tag_line[1][2*bank +: 2], tag_slot[1][2*bank +: 2]} == entry[3:0])
+                    arrival_next[entry] = 1'b1;
         end
     end
 
@@ -452,7 +454,7 @@ module delay_line (
             tag_line[2] <= 10'd0;
             tag_slot[0] <= 10'd0;
             tag_slot[1] <= 10'd0;
-            tag_slot[2] <= 10'd0;
+            arrival_slots <= 16'd0;
         end else begin
             tag_valid[0] <= issue_valid;
             tag_valid[1] <= keep_first;
@@ -462,7 +464,7 @@ module delay_line (
             tag_line[2] <= tag_line[1];
             tag_slot[0] <= issue_slot;
             tag_slot[1] <= tag_slot[0];
-            tag_slot[2] <= tag_slot[1];
+            arrival_slots <= arrival_next;
         end
     end
 
@@ -552,7 +554,7 @@ module delay_line (
                         windows_next[2*slot +: 2] = line_target;
                     if (pop[line_index] && line_head == slot[1:0])
                         ready_next[slot] = 1'b0;
-                    if (arrival[line_index] && arrival_slot[line_index] == slot[1:0])
+                    if (arrival_slots[4*line_index + slot])
                         ready_next[slot] = 1'b1;
                 end
             end
@@ -657,12 +659,13 @@ module delay_line (
         end
     endgenerate
 
-    // buffer words, one gate a slot
+    // Buffer words, one gate a slot. Each slot sees the returning word only
+    // in the cycle that it loads, so the other slots' data pins stay still.
     generate
         for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : line_buffer
             for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : slot
                 wire       slot_clock;
-                wire       slot_load = arrival[line_index] && arrival_slot[line_index] == slot_index;
+                wire       slot_load = arrival_slots[4*line_index + slot_index];
                 reg [63:0] word;
 
                 clock_gate slot_gate (
@@ -673,7 +676,7 @@ module delay_line (
                 );
 
                 always @(posedge slot_clock)
-                    word <= arrival_data[line_index];
+                    word <= arrival_data[line_index] & {64{slot_load}};
 
                 assign slot_data[4*line_index + slot_index] = word;
             end
