@@ -449,23 +449,68 @@ module delay_line (
             tag_valid[0] <= 5'd0;
             tag_valid[1] <= 5'd0;
             tag_valid[2] <= 5'd0;
-            tag_line[0] <= 10'd0;
-            tag_line[1] <= 10'd0;
-            tag_line[2] <= 10'd0;
-            tag_slot[0] <= 10'd0;
-            tag_slot[1] <= 10'd0;
             arrival_slots <= 16'd0;
         end else begin
             tag_valid[0] <= issue_valid;
             tag_valid[1] <= keep_first;
             tag_valid[2] <= keep_second;
-            tag_line[0] <= issue_line;
-            tag_line[1] <= tag_line[0];
-            tag_line[2] <= tag_line[1];
-            tag_slot[0] <= issue_slot;
-            tag_slot[1] <= tag_slot[0];
             arrival_slots <= arrival_next;
         end
+    end
+
+    // Line and slot fields are read only beside a valid tag, so a stage's
+    // fields load only when a read can enter it: the first on a request,
+    // the others behind a valid tag.
+    wire issue_clock;
+    wire first_clock;
+    wire second_clock;
+
+    clock_gate issue_gate (
+        .clk(unit_clock),
+        .enable(request_any != 4'd0),
+        .test_enable(scan_en),
+        .gated_clk(issue_clock)
+    );
+
+    clock_gate first_gate (
+        .clk(unit_clock),
+        .enable(tag_valid[0] != 5'd0),
+        .test_enable(scan_en),
+        .gated_clk(first_clock)
+    );
+
+    clock_gate second_gate (
+        .clk(unit_clock),
+        .enable(tag_valid[1] != 5'd0),
+        .test_enable(scan_en),
+        .gated_clk(second_clock)
+    );
+
+    always @(posedge issue_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_line[0] <= 10'd0;
+            tag_slot[0] <= 10'd0;
+        end else begin
+            tag_line[0] <= issue_line;
+            tag_slot[0] <= issue_slot;
+        end
+    end
+
+    always @(posedge first_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_line[1] <= 10'd0;
+            tag_slot[1] <= 10'd0;
+        end else begin
+            tag_line[1] <= tag_line[0];
+            tag_slot[1] <= tag_slot[0];
+        end
+    end
+
+    always @(posedge second_clock or negedge rst_n) begin
+        if (!rst_n)
+            tag_line[2] <= 10'd0;
+        else
+            tag_line[2] <= tag_line[1];
     end
 
     // read requests, on the unit clock
