@@ -79,6 +79,7 @@ module registers (
 
     wire control_clk;
     wire settings_clk;
+    wire statistics_clk;
     wire start;
     wire table_access;
     wire register_read;
@@ -171,7 +172,7 @@ module registers (
     assign detect_written = (detect_q[line] & ~strobe_mask[19:0]) | (access_write_data[19:0] & strobe_mask[19:0]);
 
     clock_gate settings_gate (
-        .clk         (clk),
+        .clk         (control_clk),
         .enable      (register_write & line_space),
         .test_enable (scan_en),
         .gated_clk   (settings_clk)
@@ -196,7 +197,16 @@ module registers (
         end
     end
 
-    // statistics counters
+    // Statistics counters. One gate opens on any count or counter write,
+    // and each line's gate below it on the line's own.
+    clock_gate statistics_gate (
+        .clk         (clk),
+        .enable      (|{count_windows, count_bursts, count_flagged, count_late, count_misplaced}
+                      | (register_write & line_space)),
+        .test_enable (scan_en),
+        .gated_clk   (statistics_clk)
+    );
+
     genvar index;
     generate
         for (index = 0; index < 4; index = index + 1) begin : line_counters
@@ -217,7 +227,7 @@ module registers (
             assign clear[4]  = selected & (offset == OFFSET_MISPLACED);
 
             clock_gate counter_gate (
-                .clk         (clk),
+                .clk         (statistics_clk),
                 .enable      (|increment | |clear),
                 .test_enable (scan_en),
                 .gated_clk   (counter_clk)
