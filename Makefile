@@ -231,7 +231,7 @@ doc/layout.png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/layout_picture.t
 # sign-off checks and every one of the project's own checks. Scan and power
 # take the final design, the floorplan check its placed one.
 OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views \
-	reset-report spare-distance check-outline
+	reset-report spare-distance check-outline error-unit-check
 own_check_files = SCAN_NETLIST=$(1)/final.v \
 	POWER_NETLIST=$(1)/final.v POWER_DEF=$(1)/final.def POWER_SPEF=$(1)/final.spef
 OWN_CHECK_FILES := $(call own_check_files,$(RESULT_DIR))
@@ -430,7 +430,7 @@ endif
 # Continuous integration: the model's own tests and its cases, the bench and
 # its mutants, the flow through detailed placement with its checks, the
 # equivalence of the placed netlist and the early sign-off on the placed DEF
-CI_STEPS := ci-model ci-bench clock-gate-check place equiv early check-floorplan check-power-sources
+CI_STEPS := ci-model ci-bench clock-gate-check error-unit-check place equiv early check-floorplan check-power-sources
 CI_DIR := $(BUILD_DIR)/ci
 .PHONY: ci ci-model ci-bench
 ci:
@@ -536,6 +536,17 @@ scan-sim: $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv scripts/scan_chains.py
 	$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/files.f,$$(cat $(SCAN_DIR)/lengths.txt)) \
 		2>&1 | tee $(SCAN_DIR)/shift.log; \
 	grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log && test $$traced -eq 0
+
+# The error unit against its arithmetic, with bubbles and the edge values
+# around the gated upper products
+ERROR_UNIT_DIR := $(VERIFY_DIR)/error_unit
+.PHONY: error-unit-check
+error-unit-check: $(RTL_FILES) $(TB_DIR)/error_unit_tb.sv
+	@mkdir -p $(ERROR_UNIT_DIR)
+	printf '%s\n' $(SIM_MODELS) $(filter %/clock_gate.v %/error_unit.v,$(RTL_FILES)) $(TB_DIR)/error_unit_tb.sv \
+		> $(ERROR_UNIT_DIR)/files.f
+	$(call simulate,error_unit_tb,$(ERROR_UNIT_DIR)/files.f,) 2>&1 | tee $(ERROR_UNIT_DIR)/run.log
+	grep -q '^BENCH PASS' $(ERROR_UNIT_DIR)/run.log
 
 # Unknown control outputs and macro modes after power-up and reset, on the RTL
 XCHECK_DIR := $(VERIFY_DIR)/xcheck
