@@ -60,6 +60,7 @@ module replica_in (
     reg  [3:0]  port_window;
     reg         port_held;
     wire        port_clock;
+    wire        first_clock;
     (* keep *) wire [31:0] open_data = replica_data & {{16{replica_valid[1]}}, {16{replica_valid[0]}}};
     (* keep *) wire [3:0]  open_line = replica_line & {{2{replica_valid[1]}}, {2{replica_valid[0]}}};
     (* keep *) wire [1:0]  open_first = replica_first & replica_valid;
@@ -79,11 +80,26 @@ module replica_in (
         if (!rst_n) begin
             port_lanes <= 2'b00;
             port_line <= 4'd0;
-            port_first <= 2'b00;
-            port_window <= 4'd0;
         end else begin
             port_lanes <= replica_valid;
             port_line <= open_line;
+        end
+    end
+
+    // first flags and window numbers, loaded only by a beat with first and
+    // the beat after it, since they are zero otherwise
+    clock_gate first_gate (
+        .clk(port_clock),
+        .enable(open_first != 2'b00 || port_first != 2'b00),
+        .test_enable(scan_en),
+        .gated_clk(first_clock)
+    );
+
+    always @(posedge first_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            port_first <= 2'b00;
+            port_window <= 4'd0;
+        end else begin
             port_first <= open_first;
             port_window <= open_window;
         end
@@ -405,7 +421,21 @@ module replica_in (
             replica_ready <= !functional_stop_next && !functional_stop && ready_level <= 2'd1;
     end
 
-    always @(posedge unit_clock or negedge rst_n) begin
+    // The skid bits and the running bits change only on a stop, a beat that
+    // waits or leaves the skid, and a window that starts, ends or is retired,
+    // so they are clocked only then.
+    wire [3:0] running_next = functional_stop ? 4'd0 : stall ? live : run_next;
+    wire       state_clock;
+
+    clock_gate state_gate (
+        .clk(unit_clock),
+        .enable(functional_stop || skid_full || lane0_done || (head_occupied && !consume)
+            || running_next != running),
+        .test_enable(scan_en),
+        .gated_clk(state_clock)
+    );
+
+    always @(posedge state_clock or negedge rst_n) begin
         if (!rst_n) begin
             port_held <= 1'b0;
             skid_full <= 1'b0;
@@ -436,12 +466,7 @@ module replica_in (
                     lane0_done <= 1'b1;
             end
 
-            if (functional_stop)
-                running <= 4'd0;
-            else if (stall)
-                running <= live;
-            else
-                running <= run_next;
+            running <= running_next;
         end
     end
 
