@@ -471,12 +471,16 @@ module replica_in (
     end
 
     // Window and sample position of each line, clocked only when the line
-    // compares a sample, which keeps the stall off their data inputs.
+    // compares a sample, which keeps the stall off their data inputs. The
+    // word part of the position and the window change at most every fourth
+    // sample, so they have a gate of their own.
     genvar line_index;
     generate
         for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : line_state
             wire        line_clock;
-            reg  [12:0] index;
+            wire        word_clock;
+            reg  [1:0]  index_position;
+            reg  [10:0] index_word;
             reg  [1:0]  window;
 
             clock_gate advance_gate (
@@ -486,17 +490,32 @@ module replica_in (
                 .gated_clk(line_clock)
             );
 
+            clock_gate word_gate (
+                .clk(unit_clock),
+                .enable(advance[line_index]
+                    && (new_index[line_index][12:2] != index_word || new_window[line_index] != window)),
+                .test_enable(scan_en),
+                .gated_clk(word_clock)
+            );
+
             always @(posedge line_clock or negedge rst_n) begin
+                if (!rst_n)
+                    index_position <= 2'd0;
+                else
+                    index_position <= new_index[line_index][1:0];
+            end
+
+            always @(posedge word_clock or negedge rst_n) begin
                 if (!rst_n) begin
-                    index <= 13'd0;
+                    index_word <= 11'd0;
                     window <= 2'd0;
                 end else begin
-                    index <= new_index[line_index];
+                    index_word <= new_index[line_index][12:2];
                     window <= new_window[line_index];
                 end
             end
 
-            assign sample_index[line_index] = index;
+            assign sample_index[line_index] = {index_word, index_position};
             assign running_window[2*line_index +: 2] = window;
         end
     endgenerate
