@@ -86,11 +86,12 @@ module replica_in (
         end
     end
 
-    // first flags and window numbers, loaded only by a beat with first and
-    // the beat after it, since they are zero otherwise
+    // First flags and window numbers, loaded only by a beat with first and
+    // the beat after it, since they are zero otherwise. The port gate's own
+    // condition is repeated so that no enable is lost behind it.
     clock_gate first_gate (
         .clk(port_clock),
-        .enable(open_first != 2'b00 || port_first != 2'b00),
+        .enable(replica_valid[0] && replica_ready && (open_first != 2'b00 || port_first != 2'b00)),
         .test_enable(scan_en),
         .gated_clk(first_clock)
     );
