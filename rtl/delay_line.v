@@ -88,10 +88,12 @@ module delay_line (
     reg [7:0]  fetch_wanted_window;
     reg [1:0]  turn;
 
-    // read return tags, three stages a bank
+    // Read return tags, three stages a bank. The third stage keeps the slot
+    // decoded, one bit per line and slot.
     reg [4:0]  tag_valid     [0:2];
     reg [9:0]  tag_line      [0:2];
-    reg [9:0]  tag_slot      [0:2];
+    reg [9:0]  tag_slot      [0:1];
+    reg [15:0] arrival_slots;
 
     wire [63:0] slot_data [0:15];
 
@@ -142,7 +144,6 @@ module delay_line (
     reg [2:0]  write_bank_of [0:3];
     reg [3:0]  read_grant;
     reg        arrival       [0:3];
-    reg [1:0]  arrival_slot  [0:3];
     reg [63:0] arrival_data  [0:3];
 
     // window at the head of each line's buffer, from registers only
@@ -343,16 +344,11 @@ module delay_line (
         integer line;
         integer bank;
         for (line = 0; line < 4; line = line + 1) begin
-            arrival[line] = 1'b0;
-            arrival_slot[line] = 2'd0;
+            arrival[line] = arrival_slots[4*line +: 4] != 4'd0;
             arrival_data[line] = 64'd0;
-            for (bank = 0; bank < 5; bank = bank + 1) begin
-                if (tag_valid[2][bank] && tag_line[2][2*bank +: 2] == line[1:0]) begin
-                    arrival[line] = 1'b1;
-                    arrival_slot[line] = tag_slot[2][2*bank +: 2];
+            for (bank = 0; bank < 5; bank = bank + 1)
+                if (tag_valid[2][bank] && tag_line[2][2*bank +: 2] == line[1:0])
                     arrival_data[line] = bank_read_data[64*bank +: 64];
-                end
-            end
         end
     end
 
@@ -388,8 +384,7 @@ module delay_line (
             blocked_change[line] = write_blocked[line] != blocked_next[line];
             quiet_request[line] = request_none[line];
             line_active[line] = read_request[line] || retarget[line] || (fetch_stop[line] && fetch_active[line])
-                || pop[line] || arrival[line] || (flush[line] && (reserved[line] != 3'd0 || slot_ready[line] != 4'd0))
-                || write_valid[line] || wait_count[line] != 8'd0 || timeout_retire[line];
+                || pop[line] || arrival[line] || (flush[line] && (reserved[line] != 3'd0 || slot_ready[line] != 4'd0));
         end
     end
 
@@ -423,9 +418,11 @@ module delay_line (
     reg [9:0] issue_slot;
     reg [4:0] keep_first;
     reg [4:0] keep_second;
+    reg [15:0] arrival_next;
 
     always @(*) begin : tag_issue
         integer   bank;
+        integer   entry;
         reg [1:0] line;
         line = 2'd0;
         issue_valid = 5'd0;
@@ -433,6 +430,7 @@ module delay_line (
         issue_slot = 10'd0;
         keep_first = 5'd0;
         keep_second = 5'd0;
+        arrival_next = 16'd0;
         for (bank = 0; bank < 5; bank = bank + 1) begin
             line = bank_address[11*bank + 9 +: 2];
             issue_valid[bank] = bank_request[bank] && !bank_write[bank] && !flush[line];
@@ -440,6 +438,9 @@ module delay_line (
             issue_slot[2*bank +: 2] = buffer_head[line] + reserved[line][1:0];
             keep_first[bank] = tag_valid[0][bank] && !flush[tag_line[0][2*bank +: 2]];
             keep_second[bank] = tag_valid[1][bank] && !flush[tag_line[1][2*bank +: 2]];
+            for (entry = 0; entry < 16; entry = entry + 1)
+                if (keep_second[bank] && {tag_line[1][2*bank +: 2], tag_slot[1][2*bank +: 2]} == entry[3:0])
+                    arrival_next[entry] = 1'b1;
         end
     end
 
@@ -448,50 +449,126 @@ module delay_line (
             tag_valid[0] <= 5'd0;
             tag_valid[1] <= 5'd0;
             tag_valid[2] <= 5'd0;
-            tag_line[0] <= 10'd0;
-            tag_line[1] <= 10'd0;
-            tag_line[2] <= 10'd0;
-            tag_slot[0] <= 10'd0;
-            tag_slot[1] <= 10'd0;
-            tag_slot[2] <= 10'd0;
+            arrival_slots <= 16'd0;
         end else begin
             tag_valid[0] <= issue_valid;
             tag_valid[1] <= keep_first;
             tag_valid[2] <= keep_second;
-            tag_line[0] <= issue_line;
-            tag_line[1] <= tag_line[0];
-            tag_line[2] <= tag_line[1];
-            tag_slot[0] <= issue_slot;
-            tag_slot[1] <= tag_slot[0];
-            tag_slot[2] <= tag_slot[1];
+            arrival_slots <= arrival_next;
         end
     end
 
-    // requests and the write protection, on the unit clock
+    // Line and slot fields are read only beside a valid tag, so a stage's
+    // fields load only when a read can enter it: the first on a request,
+    // the others behind a valid tag.
+    wire issue_clock;
+    wire first_clock;
+    wire second_clock;
+
+    clock_gate issue_gate (
+        .clk(unit_clock),
+        .enable(request_any != 4'd0),
+        .test_enable(scan_en),
+        .gated_clk(issue_clock)
+    );
+
+    clock_gate first_gate (
+        .clk(unit_clock),
+        .enable(tag_valid[0] != 5'd0),
+        .test_enable(scan_en),
+        .gated_clk(first_clock)
+    );
+
+    clock_gate second_gate (
+        .clk(unit_clock),
+        .enable(tag_valid[1] != 5'd0),
+        .test_enable(scan_en),
+        .gated_clk(second_clock)
+    );
+
+    always @(posedge issue_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_line[0] <= 10'd0;
+            tag_slot[0] <= 10'd0;
+        end else begin
+            tag_line[0] <= issue_line;
+            tag_slot[0] <= issue_slot;
+        end
+    end
+
+    always @(posedge first_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_line[1] <= 10'd0;
+            tag_slot[1] <= 10'd0;
+        end else begin
+            tag_line[1] <= tag_line[0];
+            tag_slot[1] <= tag_slot[0];
+        end
+    end
+
+    always @(posedge second_clock or negedge rst_n) begin
+        if (!rst_n)
+            tag_line[2] <= 10'd0;
+        else
+            tag_line[2] <= tag_line[1];
+    end
+
+    // read requests, on the unit clock
     always @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             turn <= 2'd0;
             read_request <= 4'd0;
-            fetch_wanted <= 4'd0;
-            fetch_wanted_window <= 8'd0;
-            write_blocked <= 4'd0;
         end else begin
             if (request_any != 4'd0 || write_valid != 4'd0)
                 turn <= turn + 2'd1;
             read_request <= request_next;
+        end
+    end
+
+    // the replica's fetch requests and the write protection, clocked only
+    // in cycles where one of them changes
+    wire want_clock;
+
+    clock_gate want_gate (
+        .clk(unit_clock),
+        .enable(fetch_request != 4'd0 || fetch_wanted != 4'd0 || blocked_change != 4'd0),
+        .test_enable(scan_en),
+        .gated_clk(want_clock)
+    );
+
+    always @(posedge want_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_wanted <= 4'd0;
+            fetch_wanted_window <= 8'd0;
+            write_blocked <= 4'd0;
+        end else begin
             fetch_wanted <= fetch_request;
             fetch_wanted_window <= fetch_window;
             write_blocked <= blocked_next;
         end
     end
 
-    // Fetch pointers, buffer bookkeeping and wait counters, clocked a line
-    // at a time while the line fetches, pops, receives or waits to write.
+    // wait counters, clocked while a write waits or a count is left to clear
+    wire wait_clock;
+
+    clock_gate wait_gate (
+        .clk(unit_clock),
+        .enable((write_valid & write_blocked) != 4'd0 || timeout_retire != 4'd0
+            || wait_count[0] != 8'd0 || wait_count[1] != 8'd0 || wait_count[2] != 8'd0 || wait_count[3] != 8'd0),
+        .test_enable(scan_en),
+        .gated_clk(wait_clock)
+    );
+
+    // Fetch pointers and buffer bookkeeping, clocked a line at a time while
+    // the line fetches, pops or receives. The pointers and slot tags change
+    // only on a retarget or a grant, so they have a gate of their own, opened
+    // by a retarget or a request.
     genvar line_index;
     genvar slot_index;
     generate
         for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : line_state
             wire        line_clock;
+            wire        fetch_clock;
             reg         line_fetching;
             reg  [1:0]  line_target;
             reg  [11:0] line_address;
@@ -522,7 +599,7 @@ module delay_line (
                         windows_next[2*slot +: 2] = line_target;
                     if (pop[line_index] && line_head == slot[1:0])
                         ready_next[slot] = 1'b0;
-                    if (arrival[line_index] && arrival_slot[line_index] == slot[1:0])
+                    if (arrival_slots[4*line_index + slot])
                         ready_next[slot] = 1'b1;
                 end
             end
@@ -534,20 +611,20 @@ module delay_line (
                 .gated_clk(line_clock)
             );
 
+            clock_gate fetch_gate (
+                .clk(unit_clock),
+                .enable(retarget[line_index] || read_request[line_index]),
+                .test_enable(scan_en),
+                .gated_clk(fetch_clock)
+            );
+
             always @(posedge line_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     line_fetching <= 1'b0;
-                    line_target <= 2'd0;
-                    line_address <= 12'd0;
-                    line_offset <= 12'd0;
-                    line_bank <= FIRST_BANK;
                     line_head <= 2'd0;
                     line_head_copy <= 8'd0;
                     line_reserved <= 3'd0;
                     line_ready <= 4'd0;
-                    line_windows <= 8'd0;
-                    line_wait <= 8'd0;
-                    line_timeout <= 1'b0;
                 end else begin
                     if (flush[line_index]) begin
                         line_reserved <= 3'd0;
@@ -562,24 +639,47 @@ module delay_line (
                             line_head <= line_head + 2'd1;
                             line_head_copy <= {4{line_head + 2'd1}};
                         end
-                        line_windows <= windows_next;
                         line_ready <= ready_next;
                     end
 
-                    if (fetch_stop[line_index]) begin
+                    if (fetch_stop[line_index])
                         line_fetching <= 1'b0;
-                    end else if (retarget[line_index]) begin
+                    else if (retarget[line_index])
                         line_fetching <= 1'b1;
-                        line_target <= new_target[line_index];
-                        line_address <= start_of[{line_index[1:0], new_target[line_index]}];
-                        line_offset <= 12'd0;
-                        line_bank <= retarget_bank[line_index];
-                    end else if (read_grant[line_index]) begin
-                        line_address <= fetch_next[line_index];
-                        line_offset <= line_offset + 12'd1;
-                        line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
-                    end
+                end
+            end
 
+            always @(posedge fetch_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    line_target <= 2'd0;
+                    line_address <= 12'd0;
+                    line_offset <= 12'd0;
+                    line_bank <= FIRST_BANK;
+                    line_windows <= 8'd0;
+                end else begin
+                    if (!flush[line_index])
+                        line_windows <= windows_next;
+
+                    if (!fetch_stop[line_index]) begin
+                        if (retarget[line_index]) begin
+                            line_target <= new_target[line_index];
+                            line_address <= start_of[{line_index[1:0], new_target[line_index]}];
+                            line_offset <= 12'd0;
+                            line_bank <= retarget_bank[line_index];
+                        end else if (read_grant[line_index]) begin
+                            line_address <= fetch_next[line_index];
+                            line_offset <= line_offset + 12'd1;
+                            line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
+                        end
+                    end
+                end
+            end
+
+            always @(posedge wait_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    line_wait <= 8'd0;
+                    line_timeout <= 1'b0;
+                end else begin
                     line_timeout <= write_valid[line_index] && write_blocked[line_index] && !replica_accepted[line_index]
                         && !functional_stop && line_wait == 8'd255;
                     if (write_valid[line_index] && write_blocked[line_index] && !replica_accepted[line_index] && !functional_stop)
@@ -604,12 +704,13 @@ module delay_line (
         end
     endgenerate
 
-    // buffer words, one gate a slot
+    // Buffer words, one gate a slot. Each slot sees the returning word only
+    // in the cycle that it loads, so the other slots' data pins stay still.
     generate
         for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : line_buffer
             for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : slot
                 wire       slot_clock;
-                wire       slot_load = arrival[line_index] && arrival_slot[line_index] == slot_index;
+                wire       slot_load = arrival_slots[4*line_index + slot_index];
                 reg [63:0] word;
 
                 clock_gate slot_gate (
@@ -620,7 +721,7 @@ module delay_line (
                 );
 
                 always @(posedge slot_clock)
-                    word <= arrival_data[line_index];
+                    word <= arrival_data[line_index] & {64{slot_load}};
 
                 assign slot_data[4*line_index + slot_index] = word;
             end

@@ -134,6 +134,18 @@ module sample_in (
     wire [3:0]  beat_window [0:3];
     wire [31:0] beat_data   [0:3];
 
+    // The first flags and window numbers of the copies are zero but around a
+    // beat with a first, so they are clocked only by such a beat or the next.
+    wire        first_clock;
+
+    clock_gate first_gate (
+        .clk(clk),
+        .enable(sample_valid[0] && (open_first != 2'b00
+            || {beat_first[3], beat_first[2], beat_first[1], beat_first[0]} != 8'd0)),
+        .test_enable(scan_en),
+        .gated_clk(first_clock)
+    );
+
     genvar port_index;
     generate
         for (port_index = 0; port_index < 4; port_index = port_index + 1) begin : line_port
@@ -159,12 +171,17 @@ module sample_in (
                 port_data <= open_data & {{16{carries[1]}}, {16{carries[0]}}};
 
             always @(posedge input_clock or negedge rst_n) begin
-                if (!rst_n) begin
+                if (!rst_n)
                     port_line <= 4'd0;
+                else
+                    port_line <= open_line;
+            end
+
+            always @(posedge first_clock or negedge rst_n) begin
+                if (!rst_n) begin
                     port_first <= 2'b00;
                     port_window <= 4'd0;
                 end else begin
-                    port_line <= open_line;
                     port_first <= open_first & carries;
                     port_window <= open_window & {{2{carries[1]}}, {2{carries[0]}}};
                 end
@@ -205,6 +222,8 @@ module sample_in (
     wire [11:0] older         [0:3];
 
     // staged words and the write queue, four words a line
+    wire [3:0]  sample_clock;
+    wire [3:0]  stage_clock;
     wire [3:0]  staged;
     wire [63:0] staged_data   [0:3];
     wire [1:0]  staged_window [0:3];
@@ -746,8 +765,9 @@ module sample_in (
         end
     end
 
-    // Line state, clocked a line at a time while the line has a beat in the
-    // port register or words on their way to the delay line.
+    // Line state, clocked a line at a time. The queue state follows every
+    // cycle in which the line has a beat in the port register or words on
+    // their way to the delay line, the rest only its own loads.
     genvar line_index;
     genvar slot_index;
     genvar entry_slot;
@@ -784,41 +804,75 @@ module sample_in (
             always @(posedge line_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     line_synced <= 1'b0;
-                    line_index_count <= 13'd0;
-                    line_window <= 2'd0;
-                    line_stored <= 1'b0;
-                    line_word <= 12'd0;
-                    line_write <= 12'd0;
-                    line_bank <= {1'b0, LINE};
-                    line_head <= 2'd0;
                     line_count <= 3'd0;
                     line_waiting <= 1'b0;
                     line_staged <= 1'b0;
-                    line_older <= 12'd0;
                 end else begin
                     if (functional_stop) begin
                         line_synced <= 1'b0;
                         line_staged <= 1'b0;
                         line_count <= 3'd0;
                         line_waiting <= 1'b0;
-                        line_write <= line_word;
-                        line_bank <= stop_bank[line_index];
                     end else begin
                         line_synced <= next_synced[line_index];
-                        line_index_count <= next_index[line_index];
-                        line_window <= next_window[line_index];
-                        line_stored <= next_stored[line_index];
-                        line_word <= next_word[line_index];
                         line_staged <= push[line_index];
                         line_count <= line_count + {2'b00, line_staged} - {2'b00, write_grant[line_index]};
                         line_waiting <= write_grant[line_index] ? more_words : any_word;
-                        if (write_grant[line_index]) begin
-                            line_head <= line_head + 2'd1;
-                            line_write <= write_next[line_index];
-                            line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
-                        end
                     end
-                    line_older <= older_next[line_index];
+                end
+            end
+
+            // sample count, window and packing, moved only by a sample of the line
+            clock_gate sample_gate (
+                .clk(unit_clock),
+                .enable(line_busy[line_index]),
+                .test_enable(scan_en),
+                .gated_clk(sample_clock[line_index])
+            );
+
+            always @(posedge sample_clock[line_index] or negedge rst_n) begin
+                if (!rst_n) begin
+                    line_index_count <= 13'd0;
+                    line_window <= 2'd0;
+                    line_stored <= 1'b0;
+                end else begin
+                    line_index_count <= next_index[line_index];
+                    line_window <= next_window[line_index];
+                    line_stored <= next_stored[line_index];
+                end
+            end
+
+            // the word address moves exactly when a word is staged
+            always @(posedge stage_clock[line_index] or negedge rst_n) begin
+                if (!rst_n)
+                    line_word <= 12'd0;
+                else
+                    line_word <= next_word[line_index];
+            end
+
+            // Write address, bank and queue head. A grant comes only to a
+            // waiting line, so the registered request gates them, not the late grant.
+            wire        write_clock;
+
+            clock_gate write_gate (
+                .clk(unit_clock),
+                .enable(line_waiting || functional_stop),
+                .test_enable(scan_en),
+                .gated_clk(write_clock)
+            );
+
+            always @(posedge write_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    line_write <= 12'd0;
+                    line_bank <= {1'b0, LINE};
+                    line_head <= 2'd0;
+                end else if (functional_stop) begin
+                    line_write <= line_word;
+                    line_bank <= stop_bank[line_index];
+                end else if (write_grant[line_index]) begin
+                    line_head <= line_head + 2'd1;
+                    line_write <= write_next[line_index];
+                    line_bank <= (line_bank == 3'd4) ? 3'd0 : line_bank + 3'd1;
                 end
             end
 
@@ -835,11 +889,29 @@ module sample_in (
             assign staged[line_index] = line_staged;
             assign older[line_index] = line_older;
 
+            // The start words and the age order change only when a window of
+            // the line opens, and the first opening of a cycle marks create_early.
+            wire        window_clock;
+
+            clock_gate window_gate (
+                .clk(unit_clock),
+                .enable(create_early[line_index]),
+                .test_enable(scan_en),
+                .gated_clk(window_clock)
+            );
+
+            always @(posedge window_clock or negedge rst_n) begin
+                if (!rst_n)
+                    line_older <= 12'd0;
+                else
+                    line_older <= older_next[line_index];
+            end
+
             // start words
             for (entry_slot = 0; entry_slot < 4; entry_slot = entry_slot + 1) begin : start_entry
                 reg [11:0] word;
 
-                always @(posedge line_clock or negedge rst_n) begin
+                always @(posedge window_clock or negedge rst_n) begin
                     if (!rst_n)
                         word <= 12'd0;
                     else if (create[4*line_index + entry_slot])
@@ -858,23 +930,14 @@ module sample_in (
 
             assign head_slot[line_index] = {LINE, queue_head[line_index]};
 
-            wire        pack_clock;
             reg  [47:0] pack_word;
 
-            clock_gate pack_gate (
-                .clk(unit_clock),
-                .enable(line_busy[line_index]),
-                .test_enable(scan_en),
-                .gated_clk(pack_clock)
-            );
-
-            always @(posedge pack_clock)
+            always @(posedge sample_clock[line_index])
                 pack_word <= next_pack[line_index];
 
             assign pack[line_index] = pack_word;
 
             // a completed word is staged for a cycle before it enters the queue
-            wire        stage_clock;
             reg  [63:0] stage_data;
             reg  [1:0]  stage_window;
             reg         stage_last;
@@ -883,13 +946,13 @@ module sample_in (
                 .clk(unit_clock),
                 .enable(push[line_index]),
                 .test_enable(scan_en),
-                .gated_clk(stage_clock)
+                .gated_clk(stage_clock[line_index])
             );
 
-            always @(posedge stage_clock)
+            always @(posedge stage_clock[line_index])
                 stage_data <= push_data[line_index];
 
-            always @(posedge stage_clock or negedge rst_n) begin
+            always @(posedge stage_clock[line_index] or negedge rst_n) begin
                 if (!rst_n) begin
                     stage_window <= 2'd0;
                     stage_last <= 1'b0;
