@@ -40,18 +40,18 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``13_eco`` clock report, run s9) they are:
+(``13_eco`` clock report, run s12) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     1.923             0.847
-aclk    1.869             0.794
+clk     1.874             0.793
+aclk    1.838             0.782
 ======  ================  ================
 
 The chip's clock tree must balance the two pins to these delays, as it would
-two sinks of those depths. The macros' clock pins arrive at 1.893 ns (slow)
-and 0.821 ns (fast) on the mean.
+two sinks of those depths. The macros' clock pins arrive at 1.688 ns (slow)
+and 0.734 ns (fast) on the mean.
 
 There is no asynchronous clock and no data synchronizer in the block.
 
@@ -141,9 +141,9 @@ Port           Width   Use
 In functional mode both controls are low. In shift mode both are high, and
 ``scan_in`` and ``scan_out`` have 10 ns budgets against the 25 MHz shift
 clock. The eight chains are stitched by location after placement. In the
-final netlist (run s9) each holds 1,208 flip-flops, 9,664 in all, and 52
-lockup latches (``sg13g2_dllrq_1``) sit where a chain passes from one clock
-tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
+final netlist (run s12) the chains hold 1,209 or 1,210 flip-flops, 9,678 in
+all, and 40 lockup latches (``sg13g2_dllrq_1``) sit where a chain passes from
+one clock tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
 functional mode. ``make scan-sim`` shifts a pseudo-random sequence through
 every chain of the routed netlist.
 
@@ -176,7 +176,7 @@ class driver and outputs drive up to 20 fF. Every input field that the block
 ignores passes a port buffer and then an AND gate at its pin that masks it
 with its valid, so an idle bus toggles nothing further inside.
 
-The main arcs of the timing models (run s9, ``make view-arcs``) are below.
+The main arcs of the timing models (run s12, ``make view-arcs``) are below.
 Setup and hold are the worst over each interface's inputs, and clock to output
 is the range over the outputs.
 
@@ -192,76 +192,75 @@ is the range over the outputs.
    * - setup
      - ``sample_*`` inputs
      - ``clk``
-     - 2.999
-     - 1.172
+     - 3.581
+     - 1.399
      - ``sample_valid[1]``
    * - setup
      - ``replica_*`` inputs
      - ``clk``
-     - 0.338
-     - 0.077
+     - 0.833
+     - 0.273
      - ``replica_valid[0]``
    * - setup
      - ``axi_*`` inputs
      - ``aclk``
-     - 0.223
-     - 0.074
+     - 0.474
+     - 0.180
      - ``axi_bready``
    * - setup
      - ``bist_*`` inputs
      - ``clk``
-     - 0.727
-     - 0.243
+     - 1.000
+     - 0.358
      - ``bist_men``
    * - hold
      - ``sample_*`` inputs
      - ``clk``
-     - 1.134
-     - 0.525
-     - ``sample_data[19]``
+     - 1.020
+     - 0.486
+     - ``sample_data[3]``
    * - hold
      - ``replica_*`` inputs
      - ``clk``
-     - 1.318
-     - 0.604
-     - ``replica_first[1]``
+     - 1.146
+     - 0.524
+     - ``replica_data[17]``
    * - hold
      - ``axi_*`` inputs
      - ``aclk``
-     - 1.324
-     - 0.576
-     - ``axi_araddr[13]``
+     - 1.313
+     - 0.573
+     - ``axi_wdata[22]``
    * - hold
      - ``bist_*`` inputs
      - ``clk``
-     - 1.328
-     - 0.611
-     - ``bist_ren``
+     - 1.120
+     - 0.516
+     - ``bist_bm[1]``
    * - clock to output
      - ``mark_*``
      - ``clk``
-     - 2.487 to 3.933
-     - 1.097 to 1.690
-     - ``mark_tone_group[6]``
+     - 2.392 to 3.811
+     - 0.992 to 1.566
+     - ``mark_tone_group[0]``
    * - clock to output
      - ``sample_ready``
      - ``clk``
-     - 3.845 to 4.145
-     - 1.616 to 1.752
+     - 3.162 to 3.373
+     - 1.340 to 1.441
      - ``sample_ready``
    * - clock to output
      - ``replica_ready``
      - ``clk``
-     - 2.642 to 2.730
-     - 1.133 to 1.176
+     - 2.362 to 2.424
+     - 1.020 to 1.055
      - ``replica_ready``
    * - clock to output
      - ``axi_*`` outputs
      - ``aclk``
-     - 2.846 to 3.261
-     - 1.193 to 1.361
-     - ``axi_awready``
-
+     - 2.565 to 3.144
+     - 1.076 to 1.329
+     - ``axi_arready``
 
 Power
 -----
@@ -283,13 +282,13 @@ drop in the chip's grid down to the crossings adds to the block's, so the
 chip's own share is the limit less the block's measured drop. The feed points
 are written by ``make power-sources`` from the power grid and held against it
 by ``make check-power-sources``. The block's own drop at these points is
-0.056% on ``VDD`` and 0.080% on ``VSS`` (run s9).
+0.047% on ``VDD`` and 0.056% on ``VSS`` (run s12).
 
 Power figures
 -------------
 
 The table gives the bench's three power runs on the extracted final layout of
-run s9 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
+run s12 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
 new random value on every input field that the block ignores in every cycle.
 The clock tree column holds the clock buffers and clock gates, which are part
 of the standard cells. ``make power-ratios`` writes these figures and
@@ -307,41 +306,43 @@ of the standard cells. ``make power-ratios`` writes these figures and
      - of full load
    * - workload (full load)
      - 687,806 to 883,620
-     - 23.50
+     - 21.10
      - 8.49
-     - 15.01
-     - 4.16
+     - 12.61
+     - 3.50
      -
    * - one_line
      - 371,130 to 568,981
-     - 8.47
+     - 7.81
      - 2.88
-     - 5.59
-     - 2.32
-     - 37.2% (limit 40%)
+     - 4.93
+     - 2.19
+     - 39.1% (limit 40%)
    * - idle
      - 371,911 to 598,351
-     - 1.81
+     - 1.65
      - 0.29
-     - 1.52
-     - 1.06
-     - 10.1% (limit 15%)
+     - 1.36
+     - 1.00
+     - 10.8% (limit 15%)
 
 With the ignored fields held instead (a source that keeps its bus), the same
-layout gives 14.81 mW of standard cells at full load, 36.3% for one line and
-8.8% at idle. The ratios therefore assume nothing of the sources. The idle
-floor is mostly the ungated clock trunks (0.92 mW), which run from ``clk`` to
-35 clock gates, 43 free-running flip-flops and the twelve macro clock pins,
-and from ``aclk`` to 5 gates and 22 flip-flops, and the macros' own clock
-power (0.29 mW). Sign-off's power check gives 23.30 mW for
-the workload run (run s9). Figures by unit are kept with the run records.
+layout gives 12.41 mW of standard cells at full load, 38.3% for one line and
+9.5% at idle. The ratios therefore assume nothing of the sources. The idle
+floor is mostly the ungated clock trunk (0.91 mW), which runs from ``clk`` to
+30 clock gates, the reset synchronizers, the BIST enable chain, the units'
+busy bits and the twelve macro clock pins, and the macros' own clock power
+(0.29 mW). Sign-off's power check gives 20.95 mW for the workload run (run
+s12), against 23.30 mW in release 1.1 and 1.2. Figures by unit are kept with
+the run records.
 
 Revision
 --------
 
 Bits 7:0 of the ``ID`` register hold the block's revision, ``0x31`` in
-release 1.1 and ``0x32`` in release 1.2 (*Interface of the impulse detector*,
-Identifier and revision).
+release 1.1 and ``0x32`` in release 1.2 and 2.0 (*Interface of the impulse
+detector*, Identifier and revision). Release 2.0 has release 1.2's function,
+so it keeps ``0x32``, now from the sources.
 Each bit has its own pair of tie cells, ``sg13g2_tiehi`` and ``sg13g2_tielo``,
 named ``u_registers.revision_bits[i].tie_pair.tie_high`` and ``tie_low`` in the
 netlist. Both cells of every pair stay in the layout, and the bit's net reaches
@@ -350,7 +351,8 @@ to the other cell of its pair in the metal layers below TopMetal1 and their
 vias, with the base layers untouched, so that software can tell a metal-only
 fix from the release before it. Release 1.2 moved bits 0 and 1 so. In the layout the pairs stand side by side in one block of
 two rows, bit 0 at the west end and each tie-high cell below its tie-low
-cell, with the block's lower-left corner at (2,506.56, 676.62) um (run s9).
+cell, with the block's lower-left corner at (2,506.56, 676.62) um (run s9;
+the revision block is placed there in release 2.0 too).
 
 Spare cells
 -----------
@@ -364,32 +366,51 @@ the ``clk`` tree, so they add no power at idle.
 
 The table gives, for each type of the group, the largest distance along the
 wires from any logic cell to the nearest spare of that type, measured by
-``make spare-distance`` on the final DEF of run s9.
+``make spare-distance`` on the final DEF of run s12.
 Fill, antenna diodes, spares and macros are not logic. The check fails over
 210 um.
 
 ===================  ======  ============  ========================
 Type                 Spares  Largest (um)  Farthest logic cell (um)
 ===================  ======  ============  ========================
-``sg13g2_inv_1``     138     174.5         (1,618, 1,038)
-``sg13g2_inv_4``     69      187.6         (1,810, 1,189)
-``sg13g2_nand2_1``   138     173.1         (3,240, 1,038)
-``sg13g2_nand2_2``   69      179.5         (1,810, 1,189)
-``sg13g2_nor2_1``    138     171.9         (2,022, 1,038)
-``sg13g2_nor2_2``    69      178.0         (3,029, 1,041)
-``sg13g2_a21oi_1``   69      177.8         (1,816, 1,185)
-``sg13g2_o21ai_1``   69      180.4         (3,045, 361)
-``sg13g2_mux2_1``    69      183.7         (1,997, 1,189)
-``sg13g2_xor2_1``    69      187.4         (3,437, 1,041)
-``sg13g2_buf_4``     69      179.8         (3,437, 1,041)
-``sg13g2_sdfrbp_1``  69      178.4         (3,437, 898)
+``sg13g2_inv_1``     138     179.2         (2,645, 505)
+``sg13g2_inv_4``     69      187.0         (3,042, 1,189)
+``sg13g2_nand2_1``   138     173.6         (1,611, 1,034)
+``sg13g2_nand2_2``   69      184.7         (2,020, 1,189)
+``sg13g2_nor2_1``    138     173.6         (2,645, 505)
+``sg13g2_nor2_2``    69      181.0         (2,840, 361)
+``sg13g2_a21oi_1``   69      182.1         (2,020, 1,189)
+``sg13g2_o21ai_1``   69      180.4         (2,645, 361)
+``sg13g2_mux2_1``    69      184.2         (3,025, 1,189)
+``sg13g2_xor2_1``    69      181.1         (3,437, 1,041)
+``sg13g2_buf_4``     69      179.7         (3,037, 361)
+``sg13g2_sdfrbp_1``  69      178.6         (2,820, 1,185)
 ===================  ======  ============  ========================
 
-All but one of the farthest cells lie in the upper east arm, whose tiles of
-203 x 151 um are the largest (farthest point 177 um from the centre): at its
-west end, along the notch's edge and at the east edge. The other is at the
-corner of the block above the class table. On run s7's final DEF, which has
-no spares, the check fails on every type.
+Most of the farthest cells lie in the upper east arm, whose tiles of 203 x
+151 um are the largest, and along the edges of the memory rows. On run s7's
+final DEF, which has no spares, the check fails on every type.
+
+Release 2.0
+-----------
+
+Release 2.0 is an all-layer respin with release 1.2's function in the
+sources (Power plan of release 2.0). For the chip:
+
+- ``ID`` reads ``0x494D4432``, as in release 1.2, and the registers and their
+  behaviour are release 1.2's.
+- The ports, pin shapes, pin order and outline are release 1.1's, which
+  ``make check-outline`` holds the abstract LEF to.
+- Every hand-off view is new: the GDS, netlist, SPEF, both Liberty models and
+  both SDC files come from a new layout. The clock insertion delays above
+  are shorter by 0.05 ns (``clk``) and 0.03 ns (``aclk``) at the slow corner,
+  and the chip's tree must balance to the new figures.
+- Full-load power falls from 23.30 to 20.95 mW at sign-off, and the block's
+  own IR drop at the same feed points from 0.080% to 0.056%.
+- The block is full scan again: the four flops of ``tones_off`` are on the
+  chains, which now hold 9,678 flip-flops.
+- All 69 spare groups and the revision ties are unused, so a metal fix on
+  release 2.0 starts from the full set (see below).
 
 Release 1.2
 -----------

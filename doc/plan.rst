@@ -556,6 +556,12 @@ Power is measured on the final netlist with the bench's workload, one_line and
 idle runs, with a new random value on every ignored field in every cycle. The
 breakdown by class and unit is kept with the run records.
 
+Release 2.0 adds gates below these where registers were clocked without
+loading anything, moves a few root registers behind gates, and builds the
+clock tree for a leaf slew of 0.18 ns and a skew limit of 0.3 ns. The power
+plan of release 2.0 gives the measured breakdown, the candidates and every
+new gate.
+
 Floorplan
 ---------
 

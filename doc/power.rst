@@ -87,21 +87,38 @@ below gives its estimate for all three runs.
 Candidates
 ----------
 
-======================================================  ================  ===========  =======  ============================
-Candidate                                               Estimate (mW),    one line     idle     Judged
+The estimates were made from the breakdown above before any change. The
+last column gives what the runs in the run records measured (release 2.0's
+record, runs q, a, b, c and s12).
+
+======================================================  ================  ===========  =======  ================================================
+Candidate                                               Estimate (mW),    one line     idle     Judged and measured
                                                         workload
-======================================================  ================  ===========  =======  ============================
-Leaf slew aimed at 135 ps, not the libraries' 104 ps    0.4 to 0.6        0.2 to 0.3   0.1      taken (measured below)
-Skew limit of the tree 0.3 ns, not 0.15 ns              0.2 to 0.4        0.1 to 0.2   0.05     measured below
-No non-default rule on the tree's upper nets            0.1               small        small    rejected (measured +0.1)
-Registers placed by their gated clock                   0.3 to 0.6        0.1 to 0.2   small    measured below
-Finer gates on registers loaded without need            1.0 to 1.5        0.2 to 0.3   0        taken
-Gates on the registers clocked in every cycle           0.3 to 0.4        0.3          0.3      taken
-Isolation of shared buses ahead of unclocked D pins     0.3 to 0.5        0.1          0        taken where cheap
-Stopping the trunk at idle                              0                 0            0.8      not taken: idle has margin
+======================================================  ================  ===========  =======  ================================================
+Leaf slew aimed at 0.18 ns, not the libraries' 104 ps   0.4 to 0.6        0.2 to 0.3   0.1      taken with the next, q6: 15.21 to 14.59 mW
+Skew limit of the tree 0.3 ns, not 0.15 ns              0.2 to 0.4        0.1 to 0.2   0.05     taken (q6), see Clock tree settings
+No non-default rule on the tree's upper nets            0.1               small        small    rejected, q2 took 0.10 mW more
+Registers placed by their gated clock                   0.3 to 0.6        0.1 to 0.2   small    rejected, nothing beside q6 (q10)
+Finer gates on registers loaded without need            1.0 to 1.5        0.2 to 0.3   0        taken, flip-flops 7.01 to 5.22 mW at sign-off
+Gates on the registers clocked in every cycle           0.3 to 0.4        0.3          0.3      taken, 88 to 56 such flops (0.35 to 0.23 mW)
+Isolation of shared buses ahead of unclocked D pins     0.3 to 0.5        0.1          0        taken for the prefetch words (0.37 to 0.10 mW
+                                                                                                of data-pin power); the sample input's slot
+                                                                                                data cost more than it saved
+Stopping the trunk at idle                              0                 0            0.8      not taken, idle has room
 Fewer memory accesses                                   0                 0            0        none left to remove
-Operand isolation in the error and energy datapaths     0.1               small        0        rejected: too small
-======================================================  ================  ===========  =======  ============================
+Operand isolation in the error and energy datapaths     0.1               small        0        rejected, too small
+======================================================  ================  ===========  =======  ================================================
+
+Result
+------
+
+Release 2.0 (run s12) reads 20.95 mW at sign-off against 23.30 mW, 2.35 mW
+less, with the memories unchanged at 8.51 mW. The standard cells of the
+bench's runs fell from 15.01 to 12.61 mW at workload, from 5.58 to 4.93 mW
+in the one-line run and from 1.52 to 1.36 mW at idle, so the one-line ratio
+rose from 37.2% to 39.1% and the idle ratio from 10.1% to 10.8%, as the
+section What the cut needs foresaw. With the ignored inputs held the ratios
+are 38.3% and 9.5%.
 
 Clock tree settings
 -------------------

@@ -7,7 +7,10 @@ where a clock tree exists, and overflow is the global router's. Area is the
 standard-cell area without the macros. In the b runs DRC counts the router's
 markers; in the s runs slack is the sign-off's and DRC is the sign-off's deck
 count, with the router's own markers in parentheses (45 at the notch up to
-s4, none from s6 on). The r runs measured power only. The e runs developed
+s4, none from s6 on). The r runs measured power only. The q, a, b, c and i
+runs developed release 2.0's power cuts, each to the final layout with the
+three power runs on it, and their slack is the layout tool's own at the end
+of the flow. The e runs developed
 release 1.2's metal fix on s9's final layout, and their slack is the layout
 tool's own; their cells are release 1.1's, and the fix adds, removes and
 resizes none. The records beside this file give the paths, the diagnosis
@@ -306,3 +309,223 @@ and what followed.
      - 0 (0)
      - 52,750
      - 1.147
+   * - q0
+     - f35a392
+     - final layout and power runs, release 2.0 sources before the RTL changes
+     - +0.460 (tool)
+     - 0
+     - 0.089 (tool)
+     - 2
+     - 
+     - 52,756
+     - 
+   * - q1
+     - f35a392
+     - as q0, leaf slew 0.135 ns
+     - +0.512 (tool)
+     - 0
+     - 0.081 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q2
+     - f35a392
+     - as q0, no non-default rule
+     - +0.440 (tool)
+     - 0
+     - 0.090 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q3
+     - f35a392
+     - as q0, skew limit 0.3 ns
+     - +0.537 (tool)
+     - 0
+     - 0.056 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q4
+     - f35a392
+     - as q0, placement by clock, weight 1
+     - +0.456 (tool)
+     - 0
+     - 0.086 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q5
+     - f35a392
+     - as q0, placement by clock, weight 2
+     - +0.495 (tool)
+     - 0
+     - 0.086 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q6
+     - f35a392
+     - as q0, leaf slew 0.18 ns and skew limit 0.3 ns
+     - +0.515 (tool)
+     - 0
+     - 0.084 (tool)
+     - 2
+     - 
+     - 
+     - 
+   * - q7
+     - f35a392
+     - as q0, leaf slew 0.24 ns and skew limit 0.3 ns
+     - +0.760 (tool)
+     - 0
+     - 0.071 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q8
+     - f35a392
+     - q7 at eight threads
+     - +0.760 (tool)
+     - 0
+     - 0.071 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q9
+     - f35a392
+     - q6 at eight threads
+     - +0.515 (tool)
+     - 0
+     - 0.084 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q10
+     - f35a392
+     - q6 with placement by clock
+     - +0.635 (tool)
+     - 0
+     - 0.094 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q11
+     - f35a392
+     - q3 with placement by clock
+     - +0.611 (tool)
+     - 0
+     - 0.081 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - q12
+     - a6bc448
+     - q6, 0.05 of Metal5 held back
+     - +0.461 (tool)
+     - 0
+     - 0.069 (tool)
+     - 1
+     - 0 (router)
+     - 
+     - 
+   * - a1 to a4
+     - ed58b39 to cf30843
+     - sample input gates, one run a commit, release 1.1 tree settings
+     - +0.311 to +0.491 (tool)
+     - 0
+     - 0.051 to 0.091 (tool)
+     - 
+     - 
+     - 52,809 at a4
+     - 
+   * - b1
+     - 29fa837
+     - error unit gates, release 1.1 tree settings
+     - +0.440 (tool)
+     - 0
+     - 0.073 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - c1 to c9
+     - fc8e985 to 0203cde
+     - delay line, replica input, register file, AXI and BIST gates, one run a commit, release 1.1 tree settings
+     - +0.375 to +0.608 (tool)
+     - 0
+     - 0.048 to 0.094 (tool)
+     - 
+     - 
+     - 53,896 at c9
+     - 
+   * - i1
+     - integration of a, b1 and c1 to c4
+     - final layout and power runs, q6 settings
+     - +0.466 (tool)
+     - 0
+     - 0.090 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - i2
+     - integration of a, b1 and c1 to c7
+     - as i1
+     - +0.599 (tool)
+     - 0
+     - 0.065 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - i3
+     - integration of all
+     - as i1, stopped by the lost-edge check in the workload power run
+     - +0.465 (tool)
+     - 0
+     - 0.075 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - i4
+     - 7cbbbdc
+     - as i1, release 2.0 RTL
+     - +0.555 (tool)
+     - 0
+     - 0.073 (tool)
+     - 2
+     - 0 (router)
+     - 53,672
+     - 
+   * - s11
+     - 0f5e999
+     - GDS and views from a clean clone, signoff run --record, own checks, make drc-extra
+     - +0.254
+     - 0
+     - 0.039
+     - 2
+     - 0 (0)
+     - 53,672
+     - 1.162
+   * - s12
+     - 46ded11
+     - make signoff, clean checkout, and signoff run --release
+     - +0.254
+     - 0
+     - 0.039
+     - 2
+     - 0 (0)
+     - 53,672
+     - 1.162
