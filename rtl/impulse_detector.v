@@ -1,5 +1,20 @@
 // Impulse-noise detector and erasure marker, four lines, top level
-module impulse_detector (
+//
+// The main configuration keeps 8 blocks of history. A derivative defines
+// IMPULSE_DETECTOR_TOP, IMPULSE_DETECTOR_DEPTH and IMPULSE_DETECTOR_IDENTIFIER
+// and then includes this file, so that its top has the same body and
+// instance names under its own name.
+`ifndef IMPULSE_DETECTOR_TOP
+`define IMPULSE_DETECTOR_TOP impulse_detector
+`define IMPULSE_DETECTOR_DEPTH 8
+`define IMPULSE_DETECTOR_IDENTIFIER 24'h494D_44
+`endif
+module `IMPULSE_DETECTOR_TOP #(
+    // block sums kept per line, the longest sliding window (8 to 16)
+    parameter HISTORY_DEPTH = `IMPULSE_DETECTOR_DEPTH,
+    // ID[31:8]; ID[7:0] is the revision from the tie cells
+    parameter [31:8] IDENTIFIER = `IMPULSE_DETECTOR_IDENTIFIER
+) (
     // clocks and resets
     input  wire        clk,
     input  wire        rst_n,
@@ -514,7 +529,9 @@ module impulse_detector (
     wire [3:0]   count_late;
     wire [3:0]   warmup_active;
 
-    energy_unit u_energy_unit (
+    energy_unit #(
+        .HISTORY_DEPTH  (HISTORY_DEPTH)
+    ) u_energy_unit (
         .clk            (clk),
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
@@ -622,7 +639,9 @@ module impulse_detector (
     );
 
     // registers and AXI
-    registers u_registers (
+    registers #(
+        .IDENTIFIER         (IDENTIFIER)
+    ) u_registers (
         .clk                (clk),
         .rst_n              (core_rst_n),
         .scan_en            (scan_en),

@@ -2,7 +2,10 @@
 // answers register reads and writes in one cycle and passes class-table
 // accesses to the marker. Any access is refused while the core reset is
 // requested, and the answer is held until the slave drops its request.
-module registers (
+module registers #(
+    // ID[31:8], set by the top level
+    parameter [31:8] IDENTIFIER = 24'h494D_44
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -48,7 +51,6 @@ module registers (
     input  wire [63:0]  table_read_data
 );
 
-    localparam [31:8] IDENTIFIER   = 24'h494D_44;
     localparam [7:0]  REVISION     = 8'h32;
     localparam [19:0] DETECT_RESET = 20'h12404;
 
