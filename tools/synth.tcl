@@ -29,7 +29,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+# RTL_INCLUDES: folders of included files (a derivative's top includes the
+# main top)
+set includes {}
+if {[info exists ::env(RTL_INCLUDES)]} {
+    foreach folder $::env(RTL_INCLUDES) { lappend includes -include $folder }
+}
+read_rtl -top $top {*}$includes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Instantiated clock gates, also those whose enable is constant
