@@ -1,6 +1,19 @@
 # Build of impulse_detector from RTL to GDS and its hand-off views
 
-DESIGN := impulse_detector
+# DESIGN selects the configuration: the main one (impulse_detector, 8 blocks
+# of history) or the derivative at 16 blocks (impulse_detector_h16). The
+# derivative has its own top, which includes the main one, its own cases and
+# bench define, and its own result folders; the flow, floorplan and settings
+# are the main configuration's.
+MAIN_DESIGN := impulse_detector
+DERIVATIVE := impulse_detector_h16
+DESIGNS := $(MAIN_DESIGN) $(DERIVATIVE)
+DESIGN ?= $(MAIN_DESIGN)
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN is one of $(DESIGNS), not "$(DESIGN)")
+endif
+DERIVED := $(filter $(DERIVATIVE),$(DESIGN))
+CONFIG_SUFFIX := $(if $(DERIVED),_h16)
 THREADS := 8
 BUILD_DIR := build
 
@@ -15,6 +28,11 @@ ifneq ($(filter-out 1,$(ECO)),)
 $(error ECO is 1 or empty, not "$(ECO)")
 endif
 ECO_MODE := $(filter 1,$(ECO))
+ifneq ($(ECO_MODE)$(DERIVED),)
+ifneq ($(ECO_MODE),)
+$(error the metal fix is set up for the main configuration only)
+endif
+endif
 LEVEL_SUFFIX := $(if $(ECO_MODE),_eco)
 BASE_RESULT_DIR := $(BUILD_DIR)/$(DESIGN)
 ECO_RESULT_DIR := $(BUILD_DIR)/$(DESIGN)_eco
@@ -30,10 +48,19 @@ endif
 RESULT_DIR := $(BUILD_DIR)/$(DESIGN)$(LEVEL_SUFFIX)
 STAMP_DIR := $(RESULT_DIR)/stamps
 LOG_DIR := $(RESULT_DIR)/logs
-RTL_FILES ?= $(sort $(wildcard $(SOURCE_PREFIX)rtl/*.v $(SOURCE_PREFIX)rtl/*.sv))
+MAIN_RTL_FILES := $(sort $(wildcard $(SOURCE_PREFIX)rtl/*.v $(SOURCE_PREFIX)rtl/*.sv))
+ifeq ($(DERIVED),)
+RTL_FILES ?= $(MAIN_RTL_FILES)
+RTL_INCLUDES :=
+SIM_DEFINES :=
+else
+RTL_FILES ?= $(filter-out rtl/$(MAIN_DESIGN).v,$(MAIN_RTL_FILES)) rtl/h16/$(DERIVATIVE).v
+RTL_INCLUDES := rtl
+SIM_DEFINES := IMPULSE_DETECTOR_H16
+endif
 TB_DIR := $(SOURCE_PREFIX)tb
-CASES_DIR := $(SOURCE_PREFIX)tests/cases
-DESIGN_JSON := $(SOURCE_PREFIX)design.json
+CASES_DIR := $(SOURCE_PREFIX)tests/cases$(if $(DERIVED),/h16)
+DESIGN_JSON := $(SOURCE_PREFIX)design$(CONFIG_SUFFIX).json
 # The bench reads its cases from tests/cases unless told otherwise.
 # $(call bench_run,TEST) gives a run's plusargs.
 BENCH_PLUSARGS := $(if $(ECO_MODE),+cases=$(CASES_DIR))
@@ -45,7 +72,7 @@ SCENE_COMMON = flow/scenes.tcl flow/report_clocks.tcl $(SHIFT_SDC) $(PNR_HOOKS)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
-export PDK_ROOT FLOW_HOME THREADS
+export PDK_ROOT FLOW_HOME THREADS DESIGN
 
 include tools/tools.mk
 
@@ -214,12 +241,12 @@ reset-report: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(RESET_SCRIPTS)
 	cat $(RESET_DIR)/report.rst
 
 # Picture of the routed design
-layout-picture: doc/layout.png
+layout-picture: doc/layout$(CONFIG_SUFFIX).png
 # The spare groups are outlined in white and the revision ties in red. At the
 # ECO level the spares that the fix used are outlined in cyan too.
 SPARE_GROUPS := 69
 PICTURE_USED := $(if $(ECO_MODE),$(RESULT_DIR)/eco_spares.txt)
-doc/layout.png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/layout_picture.tcl scripts/mark_picture.py
+doc/layout$(CONFIG_SUFFIX).png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/layout_picture.tcl scripts/mark_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(RESULT_DIR)/layout_plain.png \
 		PICTURE_MARKS=$(RESULT_DIR)/layout_marks.txt PICTURE_USED=$(PICTURE_USED) \
 		openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(LOG_DIR)/layout_picture.log
@@ -236,26 +263,31 @@ own_check_files = SCAN_NETLIST=$(1)/final.v \
 	POWER_NETLIST=$(1)/final.v POWER_DEF=$(1)/final.def POWER_SPEF=$(1)/final.spef
 OWN_CHECK_FILES := $(call own_check_files,$(RESULT_DIR))
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
-signoff: $(RESULT_DIR)/final.gds views
+.PHONY: signoff-one $(addprefix signoff-,$(DESIGNS))
+signoff: $(addprefix signoff-,$(DESIGNS))
+	@echo "Sign-off of every configuration passed: $(DESIGNS)"
+$(addprefix signoff-,$(DESIGNS)):
+	$(MAKE) --no-print-directory signoff-one DESIGN=$(@:signoff-%=%)
+signoff-one: $(RESULT_DIR)/final.gds views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	failed=; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check $(OWN_CHECK_FILES) || failed="$$failed $$check"; \
 	done; \
 	test -z "$$failed" && echo "Own checks passed: $(OWN_CHECKS)" || echo "Own checks failed:$$failed"; \
-	echo "signoff run $$(test $$verdict -eq 0 && echo passed || echo FAILED)," \
+	echo "$(DESIGN): signoff run $$(test $$verdict -eq 0 && echo passed || echo FAILED)," \
 		"own checks $${failed:+FAILED:}$${failed:-passed}"; \
 	test $$verdict -eq 0 -a -z "$$failed"
 
 # Sign-off's DRC with the kit's extra rules, which the configuration leaves
 # out at this size because they take about an hour on one core
-DRC_EXTRA_CONFIG := $(BUILD_DIR)/signoff/drc_extra$(LEVEL_SUFFIX).toml
+DRC_EXTRA_CONFIG := $(BUILD_DIR)/signoff/drc_extra$(LEVEL_SUFFIX)$(CONFIG_SUFFIX).toml
 .PHONY: drc-extra
 drc-extra: $(RESULT_DIR)/final.gds
 	@mkdir -p $(dir $(DRC_EXTRA_CONFIG))
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a name = "$(DESIGN)$(LEVEL_SUFFIX)"' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
 	grep -q '^extra_rules = true' $(DRC_EXTRA_CONFIG)
-	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(THREADS) --out $(BUILD_DIR)/signoff/drc_extra$(LEVEL_SUFFIX)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -j $(THREADS) --out $(BUILD_DIR)/signoff/drc_extra$(LEVEL_SUFFIX)$(CONFIG_SUFFIX)
 
 # Metal fix: a metal-only ECO on the release's routed database
 #
@@ -430,9 +462,15 @@ endif
 # Continuous integration: the model's own tests and its cases, the bench and
 # its mutants, the flow through detailed placement with its checks, the
 # equivalence of the placed netlist and the early sign-off on the placed DEF
-CI_STEPS := ci-model ci-bench clock-gate-check error-unit-check place equiv early check-floorplan check-power-sources
+# and the same for the derivative, whose clock gate check runs in make signoff
+CI_DERIVATIVE_STEPS := $(addsuffix -h16,ci-bench place equiv early)
+CI_STEPS := ci-model ci-bench clock-gate-check error-unit-check place equiv early check-floorplan check-power-sources \
+	$(CI_DERIVATIVE_STEPS)
 CI_DIR := $(BUILD_DIR)/ci
-.PHONY: ci ci-model ci-bench
+.PHONY: ci ci-model ci-bench $(CI_DERIVATIVE_STEPS)
+$(CI_DERIVATIVE_STEPS):
+	$(MAKE) --no-print-directory $(@:%-h16=%) DESIGN=$(DERIVATIVE)
+
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -450,11 +488,11 @@ ci-model:
 	python3 model/generate_cases.py --check
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/ci$(CONFIG_SUFFIX)
 
 # Picture of the placed design, drawn by OpenROAD from the DEF
-picture: doc/layout_placed.png
-doc/layout_placed.png: $(RESULT_DIR)/8_dpl.odb flow/picture.tcl
+picture: doc/layout_placed$(CONFIG_SUFFIX).png
+doc/layout_placed$(CONFIG_SUFFIX).png: $(RESULT_DIR)/8_dpl.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULT_DIR)/8_dpl.def PICTURE_PNG=$@ \
 		openroad -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 
@@ -464,13 +502,13 @@ doc/layout_placed.png: $(RESULT_DIR)/8_dpl.odb flow/picture.tcl
 PLACED_DIR := $(if $(ECO_MODE),$(BASE_RESULT_DIR),$(RESULT_DIR))
 CHECK_DEF ?= $(PLACED_DIR)/8_dpl.def
 check-floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+	CHECK_DEF=$(CHECK_DEF) CHECK_LIMITS=signoff/$(DESIGN).limits.toml openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
 # Outline, pins and pin order of the abstract LEF held to release 1.1's
 LEF_BEFORE ?= tests/fixtures/release_1_1.lef
 .PHONY: check-outline
 check-outline: $(VIEW_DIR)/$(DESIGN).lef $(LEF_BEFORE) scripts/compare_lef.py
-	python3 scripts/compare_lef.py $(LEF_BEFORE) $(VIEW_DIR)/$(DESIGN).lef
+	python3 scripts/compare_lef.py --macro $(DESIGN) $(LEF_BEFORE) $(VIEW_DIR)/$(DESIGN).lef
 
 # Largest distance from a logic cell to the nearest spare of each type. At
 # the ECO level only the spares left unused count: SPARE_USED lists the ones
@@ -496,10 +534,12 @@ unit-size: $(UNIT_NETLISTS) scripts/unit_size.py
 # (power-sources) and held against it (check-power-sources). At the ECO level
 # the ECO's final DEF must give the release's feed points, and its supply
 # nets must be the release's final ones shape for shape: [frozen] holds only
-# the top layers, and the grid has rails and straps below them too.
+# the top layers, and the grid has rails and straps below them too. The
+# derivative shares the main configuration's file, generated from its grid,
+# and its own grid must give the same points.
 POWER_SOURCES := signoff/power_sources.toml
 SOURCES_DEF := $(if $(ECO_MODE),$(RESULT_DIR)/final.def,$(RESULT_DIR)/4_pdn.def)
-SOURCES_NAME := $(if $(ECO_MODE),$(BASE_RESULT_DIR)/4_pdn.def)
+SOURCES_NAME := $(if $(ECO_MODE),$(BASE_RESULT_DIR)/4_pdn.def,$(if $(DERIVED),$(BUILD_DIR)/$(MAIN_DESIGN)/4_pdn.def))
 GRID_START := $(if $(ECO_MODE),$(BASE_RESULT_DIR)/final.def)
 supply_nets = sed -n '/^SPECIALNETS /,/^END SPECIALNETS/p' $(1)
 .PHONY: power-sources check-power-sources
@@ -523,7 +563,7 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-VERIFY_DIR := $(BUILD_DIR)/verify$(LEVEL_SUFFIX)
+VERIFY_DIR := $(BUILD_DIR)/verify$(LEVEL_SUFFIX)$(CONFIG_SUFFIX)
 
 # Scan shift through every chain of the stitched netlist, in test mode
 SCAN_NETLIST ?= $(RESULT_DIR)/8_dpl.v
@@ -531,7 +571,7 @@ SCAN_DIR := $(VERIFY_DIR)/scan
 scan-sim: $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv scripts/scan_chains.py
 	@mkdir -p $(SCAN_DIR)
 	printf '%s\n' $(SIM_MODELS) $(SCAN_NETLIST) $(TB_DIR)/scan_shift_tb.sv > $(SCAN_DIR)/files.f
-	python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/lengths.txt \
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --top $(DESIGN) --plusargs $(SCAN_DIR)/lengths.txt \
 		| tee $(SCAN_DIR)/chains.log; traced=$$?; \
 	$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/files.f,$$(cat $(SCAN_DIR)/lengths.txt)) \
 		2>&1 | tee $(SCAN_DIR)/shift.log; \
@@ -610,7 +650,7 @@ $(POWER_DIR)/%.nets.saif: $(POWER_DIR)/%.bench.log
 	grep -q '^POWER WINDOW END' $(POWER_DIR)/$*.window.log && mv $@.new $@
 
 $(POWER_DIR)/%.saif: $(POWER_DIR)/%.nets.saif scripts/saif_pins.py
-	python3 scripts/saif_pins.py $(POWER_NETLIST) $< --scope $(subst .,/,$(POWER_SCOPE)) -o $@
+	python3 scripts/saif_pins.py $(POWER_NETLIST) $< --top $(DESIGN) --scope $(subst .,/,$(POWER_SCOPE)) -o $@
 
 $(POWER_DIR)/%.power: $(POWER_DIR)/%.saif $(POWER_DEF) $(POWER_SPEF) scripts/power.tcl
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SAIF=$< POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) \

@@ -1,6 +1,7 @@
-# Flow settings of impulse_detector, by stage
+# Flow settings of impulse_detector and its derivative, by stage
 
 set design impulse_detector
+if {[info exists ::env(DESIGN)]} { set design $::env(DESIGN) }
 set threads 8
 if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -29,6 +30,9 @@ set site CoreSite
 # core less the macros.
 # The core's notch is fixed, width by height in um.
 set utilization_band {0.50 0.58}
+# The derivative keeps the main configuration's outline, and its 896 more
+# history flip-flops take the placed cells to about 60% of the free core.
+if {$design eq "impulse_detector_h16"} { set utilization_band {0.50 0.62} }
 set notch_size {1714.08 336.42}
 set channel_west 260.0
 set pin_gap 250.0

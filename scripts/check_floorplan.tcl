@@ -242,7 +242,7 @@ if {[llength $lengths]} {
 }
 
 # Top routing layer
-set limits [read [open signoff/impulse_detector.limits.toml]]
+set limits [read [open $::env(CHECK_LIMITS)]]
 regexp {\[routing\][^\[]*top_layer\s*=\s*"([^"]+)"} $limits -> limit_layer
 verdict [expr {$top_layer eq $limit_layer && [lindex [split $signal_layers -] end] eq $top_layer}] \
     "top routing layer $top_layer (limit $limit_layer, signals $signal_layers)"

@@ -60,13 +60,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("before", help="the earlier release's LEF")
     parser.add_argument("after", help="the LEF to hold against it")
+    parser.add_argument("--macro", help="the cell name that the later LEF must have (default: the earlier one's)")
     args = parser.parse_args()
 
     before = read_abstract(args.before)
     after = read_abstract(args.after)
     differences = []
-    if before[0] != after[0]:
-        differences.append(f"macro {before[0]} became {after[0]}")
+    macro = args.macro or before[0]
+    if after[0] != macro:
+        differences.append(f"macro {after[0]}, not {macro}")
     if before[1] != after[1]:
         differences.append(f"size {before[1]} became {after[1]}")
     if before[2] != after[2]:
