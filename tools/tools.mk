@@ -8,7 +8,7 @@ EQUIV_TOOL := eqcheck
 # Synthesis: a Tcl script with its settings in the environment
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = DESIGN=$(DESIGN) SYNTH_DIR=$(RESULT_DIR) SYNTH_THREADS=$(THREADS) \
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" SDC_FILE=$(FUNC_SDC) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Layout: one script a stage, run to its end. From the clock tree on, the
 # stages also source the router's own settings.
@@ -20,7 +20,7 @@ ECO_HOOKS := tools/eco_hooks.tcl
 
 # Equivalence of the last netlist of the flow with the RTL. The checker
 # refuses paths through symbolic links, so its folder is resolved first.
-EQUIV_DIR ?= $(BUILD_DIR)/equiv
+EQUIV_DIR ?= $(BUILD_DIR)/equiv$(CONFIG_SUFFIX)
 EQUIV_NETLIST ?= $(RESULT_DIR)/5_gpl.v
 EQUIV_THREADS ?= $(THREADS)
 EQUIV_BUDGET_S := 300
@@ -39,7 +39,7 @@ equiv_work = $(shell realpath -m $(EQUIV_DIR))
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(equiv_work) && mkdir -p $(equiv_work)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-		--remove-port $(SCAN_OUTPUTS) --findings $(equiv_work)/findings.txt \
+		$(addprefix -I ,$(RTL_INCLUDES)) --remove-port $(SCAN_OUTPUTS) --findings $(equiv_work)/findings.txt \
 		-o $(equiv_work)/in/ref.v $(RTL_FILES) 2>&1 | tee $(equiv_work)/ref.log
 	sha256sum --quiet -c $(STAMP_DIR)/1_synth.sum || \
 		{ echo "The RTL has changed since synthesis: run make equiv again."; false; }
@@ -53,7 +53,7 @@ equiv: $(EQUIV_NETLIST)
 # without the cells' specify blocks.
 # $(call simulate,TOP,FILE LIST,PLUSARGS)
 SIM_THREADS := 4
-simulate = $(SIM_TOOL) sim -DFUNCTIONAL --threads $(SIM_THREADS) --top $(1) -f $(2) $(3)
+simulate = $(SIM_TOOL) sim -DFUNCTIONAL $(addprefix -D,$(SIM_DEFINES)) $(addprefix -I,$(RTL_INCLUDES)) --threads $(SIM_THREADS) --top $(1) -f $(2) $(3)
 simulate_netlist = $(call simulate,$(1),$(2),$(3)) -nospecify
 
 # Activity of one instance as SAIF, from a time in ps to the end of the run
