@@ -397,7 +397,7 @@ from the impulse pattern of the directed traffic.
        stream while lines 0 and 1 send theirs again. Lines 2 and 3 clear the
        bit once window 1 has closed, and every line sends its stream of
        window 2. ``WINDOWS``, ``BURSTS`` and ``FLAGGED`` end at 3, 3 and 24 on
-       every line.
+       every line (48 at 16 blocks of history).
    * - ``core_reset``
      - Every line sets the bit with bit 0 kept once window 0 has closed, while
        the streams of window 0 run or wait (they go out in full), and reads
@@ -477,8 +477,63 @@ Each check of the bit is held by the runs below.
    * - bits 1:0 read back on every line, writes with ``wstrb`` bit 0 clear,
        bits 31:2 read as zero
      - ``axi_reset``
-   * - ``ID`` reads ``0x494D4432``
+   * - ``ID`` reads ``0x494D4432``, or ``0x494D4832`` in the derivative
      - ``core_reset`` and ``axi_reset``
+
+History depth
+-------------
+
+The bench is built for the main configuration, with 8 blocks of history,
+unless ``IMPULSE_DETECTOR_H16`` is defined, as ``design_h16.json`` does for
+the derivative. With the define it instantiates ``impulse_detector_h16`` as
+``dut``, takes a depth of 16 blocks, expects ``ID`` to read ``0x494D4832``
+and reads its cases from ``tests/cases/h16``. ``+cases=`` still names another
+folder. The depth, the ID and the folder are set together at the top of the
+bench, and every expectation that depends on the depth is derived from
+``HISTORY_DEPTH`` there. ``tb/reset_xcheck_tb.sv`` and ``tb/scan_shift_tb.sv``
+follow the same define, so they run the derivative's RTL and netlists. The
+derivative's top includes the main one, so the simulator also needs ``rtl``
+as an include folder.
+
+The case runs take everything they expect from the case files, which the
+model writes at the folder's depth. Only the three directed runs use the
+bench's own depth. In their impulse pattern the longest sum with the impulse
+is 16 times the depth plus 1,000, against a threshold of 64 times the depth,
+so it hits for every depth up to 20. An impulse in block ``b`` therefore flags
+blocks ``b`` to ``b + HISTORY_DEPTH - 1``, the window sends
+``HISTORY_DEPTH + 2`` intervals with the two hangover blocks, and ``FLAGGED``
+grows by ``HISTORY_DEPTH``. The warm-up lasts 32 blocks at either depth, and
+every impulse of the directed traffic is at block 24 or later, where the
+longest sum exists at 16 blocks too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - run
+     - erasure messages at 8 blocks
+     - erasure messages at 16 blocks
+   * - ``core_reset``
+     - 205
+     - 357
+   * - ``axi_reset``
+     - 132
+     - 228
+   * - ``bist``
+     - 126
+     - 214
+
+With the define all twelve runs pass on the derivative's RTL and cases, in
+sign-off's bench (15.7 s of simulation for the twelve runs) and in the
+simulator's four states with the clock gate check. The main configuration's
+runs print what they printed before the define was added, apart from source
+line numbers in the simulators' own messages. A wrong depth fails. A copy of
+the bench with its depth set to 8 under the define failed ``core_reset``,
+``axi_reset`` and ``bist`` on the derivative's RTL (218, 192 and 147 errors)
+and passed the nine case runs, which do not read the bench's depth. The main
+bench failed eight of the nine case runs on ``tests/cases/h16``, and the
+derivative's bench failed the same eight on the main cases. ``idle`` has no
+burst, so it reads the same at either depth.
 
 Mutation check
 --------------

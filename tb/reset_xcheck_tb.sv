@@ -26,7 +26,11 @@ module reset_xcheck_tb;
   wire [63:0] bist_dout;
 
   // Every input other than the clocks and resets is idle and known.
+`ifdef IMPULSE_DETECTOR_H16
+  impulse_detector_h16 dut (
+`else
   impulse_detector dut (
+`endif
     .clk(clk), .rst_n(rst_n), .aclk(aclk), .aresetn(aresetn),
     .sample_valid(2'b0), .sample_ready(sample_ready), .sample_data(32'b0), .sample_line(4'b0),
     .sample_first(2'b0), .sample_window(4'b0),

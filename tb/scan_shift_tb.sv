@@ -14,7 +14,11 @@ module scan_shift_tb;
 
   // Test mode: one clock on both clock pins, resets held inactive, every
   // functional input low.
+`ifdef IMPULSE_DETECTOR_H16
+  impulse_detector_h16 dut (
+`else
   impulse_detector dut (
+`endif
     .clk(clk), .rst_n(1'b1), .aclk(clk), .aresetn(1'b1),
     .sample_valid(2'b0), .sample_ready(), .sample_data(32'b0), .sample_line(4'b0),
     .sample_first(2'b0), .sample_window(4'b0),
