@@ -61,16 +61,35 @@ outcome could depend on them:
 - a window number is reused while its window still waits for its replica or
   is being compared.
 
-``HISTORY_DEPTH`` is a constructor argument and defaults to the design's 8,
-so the longest sum is ``E8``. The model's own tests are run with::
+``HISTORY_DEPTH`` and the identifier in ``ID[31:8]`` are constructor
+arguments. They default to the main configuration's 8 blocks and
+``0x494D44``, so the longest sum is ``E8``. The derivative
+``impulse_detector_h16`` is modelled with 16 blocks and ``0x494D48``, which
+gives ``E16`` and ``F16`` in place of ``E8`` and ``F8`` and an ``ID`` of
+``0x494D4832``. The model's own tests are run with::
 
     python3 -m unittest discover -s model
+
+Every test in which the depth matters runs at both depths: the sums and the
+block at which the longest floor is seeded, the warm-up of 32 blocks, an
+impulse that ``FLAGGED`` counts once for each block of the longest sum, the
+hangover and guard at a window boundary, sums and floors at full scale, and
+``ID``. Three tests cover the burst that only ``E16`` flags (see Cases
+below): it is flagged at 16 blocks, not at 8, and in mid-window at neither.
+
+At full scale a block holds ``2**27``, so ``E16`` reaches ``2**31`` and still
+fits its 32 bits. A seeded ``F16`` of ``2**31`` times the largest factor
+(15.9375) is a 39-bit product, and the threshold ``(F16 * factor) >> 4``
+has 35 bits. The model keeps every value whole, and its test saturates a
+block after the warm-up whose thresholds need more than 32 bits. A model
+that cut either the product or the threshold to 32 bits failed that test.
 
 Case files
 ----------
 
-Each case is a folder under ``tests/cases``. Every file is ``$readmemh`` text
-with one hexadecimal word a line.
+Each case is a folder under ``tests/cases``, and the derivative's cases are
+folders of the same names under ``tests/cases/h16``. Every file is
+``$readmemh`` text with one hexadecimal word a line.
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +222,14 @@ pair of ``after`` fields that could hold both streams at once.
 The expected files can be recomputed from the stream and register files alone::
 
     python3 model/impulse_model.py tests/cases/workload
+    python3 model/impulse_model.py --history-depth 16 tests/cases/h16/workload
 
-and ``python3 model/generate_cases.py --check`` regenerates every case in a
-scratch folder and fails if a committed file differs.
+``python3 model/generate_cases.py`` writes both trees, or one with
+``--history-depth 8`` or ``16``, building the cases in parallel. With
+``--check`` it regenerates both trees in a scratch folder and fails if a
+committed file differs, is missing or is not generated. A one-byte change of
+``tests/cases/h16/settings/info.hex``, a removed ``phases.hex`` and an added
+file were each reported.
 
 Cases
 -----
@@ -363,6 +387,108 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 220
      - 1,792
      - 2.1 MB
+
+Cases of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's cases in ``tests/cases/h16`` are the nine cases above with
+the expectations of the model at 16 blocks. The runs ``core_reset``,
+``axi_reset`` and ``bist`` are directed runs with their expectations in the
+bench, so they have no folder at either depth. The stimulus is that of the
+main configuration except for two additions, placed so that both power runs
+of one line and of no traffic keep their character. ``one_line`` and
+``idle`` are unchanged, and in ``workload`` only sample values and two
+register writes are new, so its traffic and rate are kept.
+
+Rising noise at a window start (``settings``, line 1, window 2). The error
+of line 1 rises over blocks 0 to 15 so that block ``k`` holds ``48 + 3k``
+instead of 32, and falls back to 32 from block 16. The line runs with factor
+2.0, shift 4, hangover 2 and guard 1, and its floors are 32, 128 and 512 as
+the window starts. At block 15, ``E16`` is 1,128 against a threshold of
+1,024, while ``E4`` is 354 against 418 and ``E1`` 93 against 108. ``E16``
+stays over its threshold up to block 19, so the window sends an interval
+from sample 224 (one guard block) and one for each of blocks 16 to 21, of
+which 20 and 21 are hangover blocks, and ``FLAGGED`` of line 1 ends at 6
+instead of 1. Over the window, ``E1`` and ``E4`` reach at most 90% and 87%
+of their thresholds (block 8). At a depth of 8 the same stimulus flags
+nothing, and ``E8`` comes closest at block 9 with 516 against 564. The
+generator runs the case again at 8 blocks and stops if that changes.
+
+Such a burst must sit at a window start. A floor follows its own sum, and
+``E16`` is four consecutive ``E4`` added, so where the floors have followed
+the noise for a while ``T16`` is about the sum of the four ``T4`` of those
+sums. A burst over ``T16`` is then over ``T4`` in at least one of them, and
+at a depth of 8 over ``T8`` in one of two. The same rise in mid-window is
+flagged at neither depth. At a window start ``F16`` lags instead, because no
+16-block sum exists before block 15, while ``F1`` and ``F4`` have followed
+the rising noise from blocks 0 and 3.
+
+Full scale (``workload``, line 3). Every error of blocks 0 to 15 of window 0
+is saturated at -32768, so each block holds ``2**27`` and ``E16`` reaches
+``2**31`` at block 15. These blocks fall in the warm-up, where no hit counts
+and every floor is updated, so the floors are seeded at ``2**27``,
+``2**29`` and ``2**31``. ``DETECT`` of line 3 is written before traffic with
+the largest factor (``0x12FF4``), which makes the product ``F16 * factor``
+39 bits wide and the threshold of block 16 ``0x7F8000000``, and is set back
+to its reset value at sample 4,000 of window 1, between the replica
+``first`` of windows 0 and 1. ``T16`` stays above ``2**32`` up to block 60.
+Block 40 is saturated again, with ``E1`` at ``2**27`` against 454,507,760 and
+``E16`` at 134,218,563 against 12,328,997,326, and is not flagged. A model
+that cut the threshold or its product to 32 bits, the seeded floor to 31
+bits or the sums to 31 bits changed the expectations of this case. In window
+2, on the trained line, blocks 200 to 215 are saturated as well. All three
+sums hit at severity 15 there, ``E16`` with ``2**31`` against 3,968 at block
+215, and blocks 219 to 230 are flagged by ``E16`` alone.
+
+The schedule is the same as at 8 blocks, apart from the bench's one more
+write before traffic in ``workload``. The messages differ, mostly because an
+impulse stays in ``E16`` for 16 blocks. The windows of ``classtable`` keep
+their severities, so every severity from 0 to 15 is reached at 16 blocks too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - case
+     - erase
+     - tone
+     - ``FLAGGED`` of lines 0 to 3
+   * - ``workload``
+     - 755
+     - 3,072
+     - 175, 156, 155, 167
+   * - ``one_line``
+     - 107
+     - 512
+     - 94, 0, 0, 0
+   * - ``idle``
+     - 4
+     - 0
+     - 0, 0, 0, 0
+   * - ``settings``
+     - 70
+     - 768
+     - 48, 6, 0, 0
+   * - ``lag_limit``
+     - 43
+     - 512
+     - 35, 0, 0, 0
+   * - ``prefetch``
+     - 397
+     - 512
+     - 41, 39, 131, 120
+   * - ``misplaced``
+     - 67
+     - 256
+     - 17, 0, 0, 0
+   * - ``classtable``
+     - 505
+     - 5,120
+     - 67, 81, 84, 97
+   * - ``stall_order``
+     - 329
+     - 1,792
+     - 76, 78, 86, 36
 
 Tone flags off
 --------------

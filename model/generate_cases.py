@@ -7,6 +7,7 @@ import random
 import shutil
 import sys
 import tempfile
+from concurrent.futures import ProcessPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -132,6 +133,49 @@ def random_bursts(rng, strong, weak, first_block=0, last_block=511):
     return bursts
 
 
+# Stimuli of the derivative
+
+def full_scale(stored, replica, first_block, blocks=16):
+    """Saturates every error of the blocks at -32768, whose square is the
+    largest, so that each block holds 2**27."""
+    for index in range(im.BLOCK_SAMPLES * first_block, im.BLOCK_SAMPLES * (first_block + blocks)):
+        stored[index], replica[index] = -32768, 32767
+
+
+# Energies of blocks 0 to 15 of a window whose noise rises from the start.
+# On a line trained at 32 a block with factor 2.0 and shift 4, only the
+# 16-block sum goes over its threshold, at block 15. Its floor is the only
+# one that no block of the window has updated by then, so it still holds
+# the level of the previous window. The same rise in mid-window, or at a
+# depth of 8 blocks, is flagged by no sum.
+RISING_START = [48 + 3 * block for block in range(16)]
+
+
+def square_error(square):
+    """Smallest error whose square, shifted by 7, is square."""
+    error = math.isqrt(128 * square)
+    if error * error < 128 * square:
+        error += 1
+    if error * error >> 7 != square:
+        raise ValueError(f"no error gives a square of {square}")
+    return error
+
+
+def level_errors(energy):
+    """Errors of one block, of alternating sign and as even as they can be,
+    whose squares add up to energy."""
+    low, extra = divmod(energy, im.BLOCK_SAMPLES)
+    squares = [low + 1] * extra + [low] * (im.BLOCK_SAMPLES - extra)
+    return [square_error(square) * (-1) ** index for index, square in enumerate(squares)]
+
+
+def rising_start(stored, replica):
+    for block, energy in enumerate(RISING_START):
+        for index, error in enumerate(level_errors(energy)):
+            position = im.BLOCK_SAMPLES * block + index
+            replica[position] = clip16(stored[position] - error)
+
+
 # Streams
 
 def line_tokens(rng, counts, both_lanes=0.0):
@@ -241,14 +285,24 @@ def enables(lines, after=0, value=1):
 
 # Files
 
+def window_lists(messages):
+    """A line's erasure messages, split into its windows."""
+    windows = [[]]
+    for message in messages:
+        windows[-1].append(message)
+        if message[2]:
+            windows.append([])
+    return windows[:-1]
+
+
 def hex_lines(words, digits):
     return [f"{word:0{digits}x}" for word in words] or ["0"]
 
 
-def write_case(folder, beats_in, beats_replica, writes, phases=None):
+def write_case(folder, depth, beats_in, beats_replica, writes, phases=None):
     check_dependencies(beats_in, beats_replica)
-    model = im.run_case(beats_in, beats_replica, writes)
-    im.check_write_timing(beats_in, beats_replica, writes, model)
+    model = im.run_case(beats_in, beats_replica, writes, depth)
+    im.check_write_timing(beats_in, beats_replica, writes, model, depth)
     files = {
         "input.hex": hex_lines([beat.word() for beat in beats_in], 24),
         "replica.hex": hex_lines([beat.word() for beat in beats_replica], 24),
@@ -268,7 +322,16 @@ def write_case(folder, beats_in, beats_replica, writes, phases=None):
 
 # Cases
 
-def workload(folder):
+# Line 3 of the derivative's workload saturates blocks 0 to 15 of window 0,
+# inside the warm-up, so that the floors are seeded at 2**27, 2**29 and
+# 2**31 with the factor at 15.9375. Block 40 of that window, saturated
+# again, must stay under thresholds of more than 32 bits. Blocks 200 to 215
+# of window 2 are saturated on the trained line.
+FULL_SCALE = {0: ((0, 16), (40, 1)), 2: ((200, 16),)}
+WIDE_DETECT = im.DETECT_RESET & ~0xFF0 | 0xFF << 4
+
+
+def workload(folder, depth):
     rng = random.Random(1601)
     lags = (1000, 940, 1060, 1000)
     plans = [LinePlan(line) for line in range(4)]
@@ -282,6 +345,9 @@ def workload(folder):
                 bursts = random_bursts(rng, 3, 4)
             saturate = [16 * 300 + index for index in range(3)] if number == 2 else []
             stored, replica = noise_window(rng, bursts=bursts, saturate=saturate)
+            if depth == im.DERIVATIVE_DEPTH and plan.line == 3:
+                for first_block, blocks in FULL_SCALE.get(number, ()):
+                    full_scale(stored, replica, first_block, blocks)
             plan.window(number, stored)
             replicas.append((plan, number, replica))
     for plan, number, replica in replicas:
@@ -294,12 +360,16 @@ def workload(folder):
         plans, order_in, rate_gaps(sustained_beats), order_replica, lambda beat: 0)
 
     writes = class_table_writes(rng, range(4)) + enables(range(4))
+    if depth == im.DERIVATIVE_DEPTH:
+        # the largest factor for window 0 of line 3 only
+        restore = where_in[(3, plans[3].windows[1]["start"] + 4000)] + 1
+        writes += [(0, DETECT + 0xC0, WIDE_DETECT), (restore, DETECT + 0xC0, im.DETECT_RESET)]
     steady_start = max(where_in[(plan.line, plan.windows[1]["start"] + 1200)] for plan in plans)
     phases = [steady_start, sustained_beats - 1, sustained_beats, len(beats_in)]
-    return write_case(folder, beats_in, beats_replica, writes, phases)
+    return write_case(folder, depth, beats_in, beats_replica, writes, phases)
 
 
-def one_line(folder):
+def one_line(folder, depth):
     # line 0 at its own rate of 0.4 samples a cycle, two a beat
     rng = random.Random(1602)
     plan = LinePlan(0)
@@ -314,10 +384,10 @@ def one_line(folder):
         [plan], order_in, rate_gaps(every=1, gap=4), order_replica, rate_gaps(every=1, gap=4))
     writes = class_table_writes(rng, [0]) + enables(range(4))
     phases = [where_in[(0, WINDOW + 1200)], len(beats_in) - 1, len(beats_in), len(beats_in)]
-    return write_case(folder, beats_in, beats_replica, writes, phases)
+    return write_case(folder, depth, beats_in, beats_replica, writes, phases)
 
 
-def idle(folder):
+def idle(folder, depth):
     # one quiet window a line trains the floors, then 20,000 idle cycles
     rng = random.Random(1603)
     plans = [LinePlan(line) for line in range(4)]
@@ -329,10 +399,10 @@ def idle(folder):
     beats_in, beats_replica, _, _ = assemble(plans, order, lambda beat: 0, order, lambda beat: 0)
     beats_in.append(im.Beat(len(beats_replica), 20000, []))
     phases = [len(beats_in) - 2, len(beats_in) - 1, len(beats_in), len(beats_in)]
-    return write_case(folder, beats_in, beats_replica, enables(range(4)), phases)
+    return write_case(folder, depth, beats_in, beats_replica, enables(range(4)), phases)
 
 
-def settings(folder):
+def settings(folder, depth):
     # Line 0 is disabled inside window 1 and enabled again inside window 2,
     # so window 1 is still compared and window 2 is not stored. The write
     # that enables line 0 again also sets tones_off (ENABLE bit 1), so
@@ -340,7 +410,9 @@ def settings(folder):
     # stream. A write of bit 1 alone clears it inside window 3, before
     # window 3 closes, and window 3 sends its stream. Line 1 gets a
     # lower factor inside window 0; window 0 keeps the old one and block 0 of
-    # window 1, at 3 times the floor, is flagged only with the new one.
+    # window 1, at 3 times the floor, is flagged only with the new one. For
+    # the derivative, the noise of line 1 rises over blocks 0 to 15 of window
+    # 2, which only the 16-block sum flags.
     rng = random.Random(1604)
     lag = 1024
     plans = [LinePlan(0), LinePlan(1)]
@@ -358,6 +430,8 @@ def settings(folder):
                 replica[16 * block] = clip16(stored[16 * block] - 92)
         if number == 1:
             replica[0] = clip16(stored[0] - 92)
+        if number == 2 and depth == im.DERIVATIVE_DEPTH:
+            rising_start(stored, replica)
         line1.window(number, stored)
         line1.replica_window(number, replica, lag)
 
@@ -377,10 +451,18 @@ def settings(folder):
         (at(line1, 1, 3000), DETECT + 0x40, 0x12204),
     ]
     writes.sort(key=lambda write: write[0])
-    return write_case(folder, beats_in, beats_replica, writes)
+    model = write_case(folder, depth, beats_in, beats_replica, writes)
+
+    if depth == im.DERIVATIVE_DEPTH:
+        # the rise must open a burst at block 15, and none at a depth of 8
+        shallow = im.run_case(beats_in, beats_replica, writes)
+        onset = window_lists(model.erase[1])[2][0]
+        if onset[:2] != (16 * 14, 32) or window_lists(shallow.erase[1])[2] != [(0, 0, 1, 1)]:
+            raise ValueError("line 1: the rise of window 2 is not flagged by the 16-block sum alone")
+    return model
 
 
-def lag_limit(folder):
+def lag_limit(folder, depth):
     # Line 0 on both lanes at two a cycle. The replica of window 0 starts at
     # the very beat that reopens its first word and comes in bursts of 32
     # samples, so the input waits on it. Window 1's replica starts one beat
@@ -420,10 +502,10 @@ def lag_limit(folder):
     if where_in[(2, reopen - 1)] != where_in[(2, reopen)]:
         raise ValueError("line 2 reopens window 2 on lane 0")
     writes = class_table_writes(rng, [0]) + enables([0, 2])
-    return write_case(folder, beats_in, beats_replica, writes)
+    return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
-def prefetch(folder):
+def prefetch(folder, depth):
     # Line 0 takes both replica lanes for a whole window while line 1's window
     # ends and becomes due, with the input at two a cycle on lanes 0 and 1.
     #
@@ -484,10 +566,10 @@ def prefetch(folder):
         phases += [beat, where_replica[(line, count - 1)] + 1]
 
     writes = class_table_writes(rng, [0, 1]) + enables(range(4))
-    return write_case(folder, beats_in, beats_replica, writes, phases)
+    return write_case(folder, depth, beats_in, beats_replica, writes, phases)
 
 
-def misplaced(folder):
+def misplaced(folder, depth):
     # Window 1 of line 0 is cut by a misplaced first at sample 1,001, off a
     # word boundary, while window 0's replica is due at a lag of 2,000. The
     # windows after it keep their numbers and their pairing.
@@ -553,7 +635,7 @@ def misplaced(folder):
     beats_in, beats_replica, _, _ = assemble(
         plans, order_in, rate_gaps(), None, lambda beat: 0)
     writes = class_table_writes(rng, [0]) + enables(range(4))
-    return write_case(folder, beats_in, beats_replica, writes)
+    return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
 def set_block_energy(stored, replica, block, energy, constant):
@@ -575,7 +657,7 @@ def set_block_energy(stored, replica, block, energy, constant):
     return total
 
 
-def classtable(folder):
+def classtable(folder, depth):
     # All four lines in step at two a cycle, so their blocks close together.
     # Every line has bursts in the same blocks of window 1, one in block 0
     # with a guard of 4, at strengths that give different severities. The
@@ -625,10 +707,10 @@ def classtable(folder):
     writes = class_table_writes(rng, range(4), pattern) + enables(range(4))
     writes += [(0, DETECT + 0x40 * line, 0x42404) for line in range(3)]
     writes += [(0, DETECT + 0xC0, 0x421F4)]
-    return write_case(folder, beats_in, beats_replica, writes)
+    return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
-def stall_order(folder):
+def stall_order(folder, depth):
     # Line 0: the replica of window 0 stops at sample 3,000 and the input runs
     # into its unread words until the replica times out. Line 1: window 0's
     # replica starts at its limit and window 1 gets none, so window 1 turns
@@ -667,7 +749,7 @@ def stall_order(folder):
     beats_in, beats_replica, _, _ = assemble(
         plans, order_in, rate_gaps(), order_replica, lambda beat: 0)
     writes = class_table_writes(rng, range(4)) + enables(range(4))
-    return write_case(folder, beats_in, beats_replica, writes)
+    return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
 def replica_order(plans, where_in):
@@ -698,19 +780,34 @@ CASE_BUILDERS = {
 }
 
 
-def generate(target, names):
-    results = {}
-    for name in names:
-        folder = os.path.join(target, name)
-        if os.path.isdir(folder):
-            shutil.rmtree(folder)
-        results[name] = CASE_BUILDERS[name](folder)
-    with open(os.path.join(target, "README.rst"), "w") as handle:
-        handle.write(README)
+# Folder of each history depth's cases under tests/cases
+TREES = {im.HISTORY_DEPTH: "", im.DERIVATIVE_DEPTH: "h16"}
+
+
+def build(job):
+    target, depth, name = job
+    folder = os.path.join(target, TREES[depth], name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    model = CASE_BUILDERS[name](folder, depth)
+    erase = sum(len(messages) for messages in model.erase)
+    tone = sum(len(messages) for messages in model.tone)
+    return model.cycle, erase, tone, model.counter_words()
+
+
+def generate(target, names, depths):
+    jobs = [(target, depth, name) for depth in depths for name in names]
+    with ProcessPoolExecutor() as pool:
+        results = dict(zip(jobs, pool.map(build, jobs)))
+    for depth in depths:
+        os.makedirs(os.path.join(target, TREES[depth]), exist_ok=True)
+        with open(os.path.join(target, TREES[depth], "README.rst"), "w") as handle:
+            handle.write(README[depth])
     return results
 
 
-README = """Testbench cases
+README = {
+    im.HISTORY_DEPTH: """Testbench cases
 ===============
 
 Every file below this folder is generated by ``model/generate_cases.py`` from
@@ -718,7 +815,17 @@ the reference model in ``model/impulse_model.py``, so edit the generator and
 run it again rather than editing the files. ``python3 model/generate_cases.py
 --check`` regenerates the cases in a scratch folder and fails if any file here
 differs. The format and the cases are described in the verification document.
-"""
+""",
+    im.DERIVATIVE_DEPTH: """Cases of the derivative
+=======================
+
+The cases of ``impulse_detector_h16``, whose longest sum is 16 blocks, in the
+formats of the main configuration's cases one folder up. The generator and the
+check are the same, with the model at a history depth of 16. Two stimuli of
+the derivative's own are added to the ``workload`` and ``settings`` cases, as
+the verification document describes.
+""",
+}
 
 
 def compare_trees(left, right):
@@ -745,27 +852,28 @@ def compare_trees(left, right):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true",
-                        help="regenerate in a scratch folder and compare with tests/cases")
+                        help="regenerate both trees in a scratch folder and compare with tests/cases")
+    parser.add_argument("--history-depth", type=int, choices=sorted(TREES),
+                        help="write only the cases of this depth (both by default)")
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
     arguments = parser.parse_args()
     names = arguments.names or list(CASE_BUILDERS)
 
     if arguments.check:
         with tempfile.TemporaryDirectory() as scratch:
-            generate(scratch, list(CASE_BUILDERS))
+            generate(scratch, list(CASE_BUILDERS), list(TREES))
             differences = compare_trees(scratch, CASES)
         for line in differences:
             print(line)
         print("cases match their generator" if not differences else "cases are stale")
         return 1 if differences else 0
 
-    os.makedirs(CASES, exist_ok=True)
-    results = generate(CASES, names)
-    for name, model in results.items():
-        erase = sum(len(messages) for messages in model.erase)
-        tone = sum(len(messages) for messages in model.tone)
-        print(f"{name}: {model.cycle} cycles, {erase} erase and {tone} tone messages, "
-              f"counters {model.counter_words()}")
+    depths = [arguments.history_depth] if arguments.history_depth else list(TREES)
+    results = generate(CASES, names, depths)
+    for (_, depth, name), (cycles, erase, tone, counters) in results.items():
+        label = os.path.join(TREES[depth], name)
+        print(f"{label}: {cycles} cycles, {erase} erase and {tone} tone messages, "
+              f"counters {counters}")
     return 0
 
 

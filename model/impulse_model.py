@@ -1,5 +1,6 @@
 """Bit-exact transaction model of the impulse detector."""
 
+import argparse
 import os
 import sys
 from collections import deque
@@ -17,7 +18,12 @@ PREFETCH_WORDS = 4
 TONE_ROWS = 256
 COUNTER_MAX = 0xFFFF
 DETECT_RESET = 0x12404
-ID_VALUE = 0x494D4432
+IDENTIFIER = 0x494D44
+REVISION = 0x32
+
+# Derivative impulse_detector_h16
+DERIVATIVE_DEPTH = 16
+DERIVATIVE_IDENTIFIER = 0x494D48
 
 # Margins that keep a case clear of timing the model does not see
 STALL_MARGIN = 100
@@ -159,8 +165,9 @@ class Line:
 
 
 class ImpulseModel:
-    def __init__(self, history_depth=HISTORY_DEPTH):
+    def __init__(self, history_depth=HISTORY_DEPTH, identifier=IDENTIFIER):
         self.history_depth = history_depth
+        self.identifier = identifier
         self.reset()
 
     # state
@@ -216,7 +223,7 @@ class ImpulseModel:
             value = self.class_table[(address - 0x2000) >> 2]
             return 0 if value is None else value
         if address == 0x0000:
-            return ID_VALUE
+            return self.identifier << 8 | REVISION
         if address == 0x0004:
             return sum(1 << (4 + line.index) for line in self.lines if line.warmup)
         if not 0x0100 <= address < 0x0200:
@@ -832,8 +839,8 @@ def expected_files(model):
     }
 
 
-def check_case(folder):
-    model = run_case(*load_case(folder))
+def check_case(folder, history_depth=HISTORY_DEPTH):
+    model = run_case(*load_case(folder), history_depth)
     mismatches = []
     for name, lines in expected_files(model).items():
         with open(os.path.join(folder, name)) as handle:
@@ -844,9 +851,14 @@ def check_case(folder):
 
 
 if __name__ == "__main__":
+    parser = argparse.ArgumentParser(description="Recomputes the expected files of cases and compares them.")
+    parser.add_argument("--history-depth", type=int, default=HISTORY_DEPTH,
+                        help=f"blocks of the longest sum ({DERIVATIVE_DEPTH} for the cases under h16)")
+    parser.add_argument("folders", nargs="+", help="case folders")
+    arguments = parser.parse_args()
     status = 0
-    for folder in sys.argv[1:]:
-        model, mismatches = check_case(folder)
+    for folder in arguments.folders:
+        model, mismatches = check_case(folder, arguments.history_depth)
         name = os.path.basename(os.path.normpath(folder))
         if mismatches:
             status = 1

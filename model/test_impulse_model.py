@@ -4,19 +4,21 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import generate_cases as cases
 import impulse_model as im
 
 ENABLE = 0x0100
 DETECT = 0x0104
 BASE_DETECT = 0x40 << 4 | 4
+DEPTHS = (im.HISTORY_DEPTH, im.DERIVATIVE_DEPTH)
 
 
 def detect(shift=4, factor=0x40, hangover=0, guard=0):
     return guard << 16 | hangover << 12 | factor << 4 | shift
 
 
-def enabled_model(setting=BASE_DETECT, lines=(0,)):
-    model = im.ImpulseModel()
+def enabled_model(setting=BASE_DETECT, lines=(0,), depth=im.HISTORY_DEPTH):
+    model = im.ImpulseModel(depth)
     for row in range(4 * 256):
         model.write(0x2000 + 8 * row, 0xFFFFFFFF)
         model.write(0x2004 + 8 * row, 0xFFFFFFFF)
@@ -49,8 +51,8 @@ def with_bursts(replica, blocks, error=186):
     return replica
 
 
-def trained_model(setting):
-    model = enabled_model(setting)
+def trained_model(setting, depth=im.HISTORY_DEPTH):
+    model = enabled_model(setting, depth=depth)
     stored, replica = quiet_window()
     send_window(model, 0, 0, stored)
     send_replica(model, 0, 0, replica)
@@ -86,14 +88,47 @@ class ArithmeticTest(unittest.TestCase):
 
     def test_longest_window_follows_history_depth(self):
         self.assertEqual(im.ImpulseModel().lines[0].lengths, (1, 4, 8))
-        model = im.ImpulseModel(16)
-        model.write(ENABLE, 1)
-        send_window(model, 0, 0, [0] * 256)
-        send_replica(model, 0, 0, [16] * 14 * 16)
-        self.assertFalse(model.lines[0].seeded[16])
-        for _ in range(2 * 16):
-            model.replica_beat([(0, 16, 0, 0)])
-        self.assertEqual(model.lines[0].floors[16], 16 * 32)
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = im.ImpulseModel(depth)
+                line = model.lines[0]
+                self.assertEqual(line.lengths, (1, 4, depth))
+                model.write(ENABLE, 1)
+                send_window(model, 0, 0, [0] * 256)
+                # seeded at block depth - 1, the first block with the whole sum
+                send_replica(model, 0, 0, [16] * (depth - 1) * 16)
+                self.assertEqual(line.seeded, {1: True, 4: True, depth: False})
+                for _ in range(16):
+                    model.replica_beat([(0, 16, 0, 0)])
+                self.assertEqual(line.floors, {1: 32, 4: 4 * 32, depth: depth * 32})
+
+    def test_full_scale_sums_and_floors(self):
+        # Blocks 0 to 15 of the first window are saturated at -32768, inside
+        # the warm-up and with the largest factor, and block 40 again after
+        # it. Block 40 stays under thresholds that need more than 32 bits.
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = enabled_model(detect(factor=0xFF), depth=depth)
+                line = model.lines[0]
+                saturated = [block < 16 or block == 40 for block in range(im.WINDOW_BLOCKS)]
+                send_window(model, 0, 0, [0x8000 if saturated[index // 16] else 0
+                                          for index in range(im.WINDOW_SAMPLES)])
+                replica = [0x7FFF if saturated[index // 16] else 16 for index in range(im.WINDOW_SAMPLES)]
+                send_replica(model, 0, 0, replica[:16 * 16])
+                self.assertEqual(line.blocks, [1 << 27] * 16)
+                self.assertEqual(line.floors, {1: 1 << 27, 4: 1 << 29, depth: depth << 27})
+                self.assertLess(depth << 27, 1 << 32)
+
+                for value in replica[16 * 16:16 * 40]:
+                    model.replica_beat([(0, value, 0, 0)])
+                self.assertEqual(line.warmup, 0)
+                thresholds = {length: (floor * 0xFF) >> 4 for length, floor in line.floors.items()}
+                if depth == 16:
+                    self.assertGreater(thresholds[16], 1 << 33)
+                for value in replica[16 * 40:]:
+                    model.replica_beat([(0, value, 0, 0)])
+                self.assertEqual(model.erase[0], [(0, 0, 1, 1)])
+                self.assertEqual(line.counters["FLAGGED"], 0)
 
     def test_onset_examples(self):
         self.assertEqual(im.onset_start(2, 4, 0), 0)
@@ -103,73 +138,113 @@ class ArithmeticTest(unittest.TestCase):
 
 class DetectionTest(unittest.TestCase):
     def test_interval_examples_with_guard_four(self):
-        model = trained_model(detect(guard=4))
-        stored, replica = quiet_window()
-        send_window(model, 0, 1, stored)
-        send_replica(model, 0, 1, with_bursts(replica, [2, 20]))
-        self.assertEqual(model.erase[0], [
-            (0, 0, 1, 1),
-            (0, 48, 0, 1),
-            (256, 80, 0, 1),
-            (0, 0, 1, 1),
-        ])
-        self.assertEqual(model.lines[0].counters["FLAGGED"], 2)
-        self.assertEqual(model.lines[0].counters["BURSTS"], 1)
-        self.assertEqual(model.lines[0].counters["WINDOWS"], 2)
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = trained_model(detect(guard=4), depth)
+                stored, replica = quiet_window()
+                send_window(model, 0, 1, stored)
+                send_replica(model, 0, 1, with_bursts(replica, [2, 20]))
+                self.assertEqual(model.erase[0], [
+                    (0, 0, 1, 1),
+                    (0, 48, 0, 1),
+                    (256, 80, 0, 1),
+                    (0, 0, 1, 1),
+                ])
+                self.assertEqual(model.lines[0].counters["FLAGGED"], 2)
+                self.assertEqual(model.lines[0].counters["BURSTS"], 1)
+                self.assertEqual(model.lines[0].counters["WINDOWS"], 2)
 
     def test_directed_runs_of_the_testbench(self):
         # errors of 12 with one of 358 at sample 5 of the impulse block, and
-        # the reset DETECT value, as the testbench's directed runs send them
-        model = enabled_model(im.DETECT_RESET)
-        stored = [(7919 * index) % 16000 - 8000 for index in range(im.WINDOW_SAMPLES)]
-        expected = []
-        for number, block in ((0, 100), (1, 60)):
-            model.cycle = 100000 * number
-            replica = [value - 12 for value in stored]
-            replica[16 * block + 5] = stored[16 * block + 5] - 358
-            send_window(model, 0, number, [value & 0xFFFF for value in stored])
-            send_replica(model, 0, number, [value & 0xFFFF for value in replica])
-            expected.append((16 * (block - 1), 32, 0, 1))
-            expected += [(16 * next_block, 16, 0, 1) for next_block in range(block + 1, block + 10)]
-            expected.append((0, 0, 1, 1))
-        self.assertEqual(model.erase[0], expected)
-        self.assertEqual(model.lines[0].floors, {1: 16, 4: 64, 8: 128})
-        self.assertEqual(model.lines[0].counters["FLAGGED"], 16)
-        for number in (0, 1):
-            self.assertEqual(model.lines[0].entries[number].severity, 3)
+        # the reset DETECT value, as the testbench's directed runs send them.
+        # The longest sum keeps the impulse for depth blocks, and two hangover
+        # blocks follow.
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = enabled_model(im.DETECT_RESET, depth=depth)
+                stored = [(7919 * index) % 16000 - 8000 for index in range(im.WINDOW_SAMPLES)]
+                expected = []
+                for number, block in ((0, 100), (1, 60)):
+                    model.cycle = 100000 * number
+                    replica = [value - 12 for value in stored]
+                    replica[16 * block + 5] = stored[16 * block + 5] - 358
+                    send_window(model, 0, number, [value & 0xFFFF for value in stored])
+                    send_replica(model, 0, number, [value & 0xFFFF for value in replica])
+                    expected.append((16 * (block - 1), 32, 0, 1))
+                    expected += [(16 * next_block, 16, 0, 1)
+                                 for next_block in range(block + 1, block + depth + 2)]
+                    expected.append((0, 0, 1, 1))
+                self.assertEqual(model.erase[0], expected)
+                self.assertEqual(model.lines[0].floors, {1: 16, 4: 64, depth: 16 * depth})
+                self.assertEqual(model.lines[0].counters["FLAGGED"], 2 * depth)
+                for number in (0, 1):
+                    self.assertEqual(model.lines[0].entries[number].severity, 3)
 
     def test_floors_seed_and_leak(self):
-        model = enabled_model(detect(shift=4))
-        line = model.lines[0]
-        send_window(model, 0, 0, [0] * 48)
-        replica = [0] * 16 + [0x81] * 16 + [0] * 16
-        send_replica(model, 0, 0, replica)
-        # seeded by block 0 (energy 0), then 0 + (2080 >> 4), then 130 + (-130 >> 4)
-        self.assertEqual(line.floors[1], 121)
-        self.assertEqual(line.warmup, 29)
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = enabled_model(detect(shift=4), depth=depth)
+                line = model.lines[0]
+                send_window(model, 0, 0, [0] * 48)
+                replica = [0] * 16 + [0x81] * 16 + [0] * 16
+                send_replica(model, 0, 0, replica)
+                # seeded by block 0 (energy 0), then 0 + (2080 >> 4), then 130 + (-130 >> 4)
+                self.assertEqual(line.floors[1], 121)
+                self.assertEqual(line.warmup, 29)
 
     def test_warmup_hides_early_hits(self):
-        model = enabled_model(detect())
-        stored, replica = quiet_window()
-        send_window(model, 0, 0, stored)
-        send_replica(model, 0, 0, with_bursts(replica, [10, 40]))
-        self.assertEqual(model.erase[0], [(16 * 40, 16, 0, 1), (0, 0, 1, 1)])
+        # 32 blocks at every depth, although the longest floor is seeded
+        # only at block depth - 1, here with the burst of block 10 in it
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = enabled_model(detect(), depth=depth)
+                stored, replica = quiet_window()
+                send_window(model, 0, 0, stored)
+                send_replica(model, 0, 0, with_bursts(replica, [10, 40]))
+                self.assertEqual(model.erase[0], [(16 * 40, 16, 0, 1), (0, 0, 1, 1)])
 
     def test_hangover_blocks_and_frozen_floor(self):
-        model = trained_model(detect(hangover=2, guard=1))
-        stored, replica = quiet_window()
-        send_window(model, 0, 1, stored)
-        replica = with_bursts(replica, [100])
-        replica[16 * 101:16 * 102] = [0] * 16
-        send_replica(model, 0, 1, replica[:16 * 103])
-        self.assertEqual(model.erase[0][1:], [
-            (16 * 99, 32, 0, 1),
-            (16 * 101, 16, 0, 1),
-            (16 * 102, 16, 0, 1),
-        ])
-        # block 101 is a hangover block, so its zero energy left F1 alone
-        self.assertEqual(model.lines[0].floors[1], 32)
-        self.assertEqual(model.lines[0].counters["FLAGGED"], 1)
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = trained_model(detect(hangover=2, guard=1), depth)
+                stored, replica = quiet_window()
+                send_window(model, 0, 1, stored)
+                replica = with_bursts(replica, [100])
+                replica[16 * 101:16 * 102] = [0] * 16
+                send_replica(model, 0, 1, replica[:16 * 103])
+                self.assertEqual(model.erase[0][1:], [
+                    (16 * 99, 32, 0, 1),
+                    (16 * 101, 16, 0, 1),
+                    (16 * 102, 16, 0, 1),
+                ])
+                # block 101 is a hangover block, so its zero energy left the floors alone
+                self.assertEqual(model.lines[0].floors, {1: 32, 4: 128, depth: 32 * depth})
+                self.assertEqual(model.lines[0].counters["FLAGGED"], 1)
+
+    def test_hangover_and_guard_stop_at_the_window_boundary(self):
+        # burst at block 510: block 511 is a hangover block and block 0 of
+        # the next window is not. The guard of a burst at block 1 stops at
+        # sample 0.
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = trained_model(detect(hangover=2, guard=4), depth)
+                stored, replica = quiet_window()
+                send_window(model, 0, 1, stored)
+                send_window(model, 0, 2, stored[:1000])
+                send_replica(model, 0, 1, with_bursts(replica, [510]))
+                for value in stored[1000:]:
+                    model.sample_beat([(0, value, 0, 2)])
+                model.cycle = 100000
+                send_replica(model, 0, 2, with_bursts(replica, [1]))
+                self.assertEqual(model.erase[0][1:], [
+                    (16 * 506, 80, 0, 1),
+                    (16 * 511, 16, 1, 1),
+                    (0, 32, 0, 1),
+                    (32, 16, 0, 1),
+                    (48, 16, 0, 1),
+                    (0, 0, 1, 1),
+                ])
+                self.assertEqual(model.lines[0].counters["FLAGGED"], 2)
 
     def test_tone_stream_from_class_table(self):
         model = trained_model(detect(guard=4))
@@ -186,6 +261,52 @@ class DetectionTest(unittest.TestCase):
         self.assertEqual(len(model.tone[0]), 256)
         self.assertEqual(model.tone[0][0], (0, 0x00FF))
         self.assertEqual(model.tone[0][1], (1, 0x0000))
+
+
+class LongestSumTest(unittest.TestCase):
+    """The rise of the derivative's settings case, on a line trained at 32 a
+    block with factor 2.0, shift 4, hangover 2 and guard 1."""
+
+    def rise(self, depth, first_block):
+        model = trained_model(detect(factor=0x20, hangover=2, guard=1), depth)
+        line = model.lines[0]
+        stored, replica = quiet_window()
+        for block, energy in enumerate(cases.RISING_START, first_block):
+            for index, error in enumerate(cases.level_errors(energy)):
+                replica[16 * block + index] = -error & 0xFFFF
+        send_window(model, 0, 1, stored)
+
+        # sums that hit at each block, against the floors from before it
+        hits = []
+        for block in range(im.WINDOW_BLOCKS):
+            thresholds = {length: (floor * 0x20) >> 4 for length, floor in line.floors.items()}
+            for index in range(16 * block, 16 * block + 16):
+                model.replica_beat([(0, replica[index], int(index == 0), 1)])
+            hits.append({length for length in line.lengths if block >= length - 1
+                         and sum(line.blocks[block - length + 1:block + 1]) > thresholds[length]})
+        self.assertEqual(line.blocks[first_block:first_block + 16], cases.RISING_START)
+        return model, hits
+
+    def test_rise_at_window_start_only_the_16_block_sum(self):
+        model, hits = self.rise(16, 0)
+        self.assertEqual([block for block, lengths in enumerate(hits) if lengths], list(range(15, 20)))
+        self.assertTrue(all(lengths <= {16} for lengths in hits))
+        self.assertEqual(model.erase[0][1:3], [(16 * 14, 32, 0, 1), (16 * 16, 16, 0, 1)])
+        self.assertEqual(len(model.erase[0]), 1 + 7 + 1)
+        self.assertEqual(model.lines[0].counters["FLAGGED"], 5)
+
+    def test_rise_at_window_start_not_flagged_at_8_blocks(self):
+        model, hits = self.rise(8, 0)
+        self.assertEqual(hits, [set()] * im.WINDOW_BLOCKS)
+        self.assertEqual(model.erase[0], [(0, 0, 1, 1)] * 2)
+
+    def test_rise_in_mid_window_flagged_at_neither_depth(self):
+        # the 16-block floor has followed the rise
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model, hits = self.rise(depth, 100)
+                self.assertEqual(hits, [set()] * im.WINDOW_BLOCKS)
+                self.assertEqual(model.lines[0].counters["FLAGGED"], 0)
 
 
 class WindowTest(unittest.TestCase):
@@ -300,21 +421,26 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(model.erase[0], [])
 
     def test_id_reads_identifier_and_revision(self):
-        # release 1.2: identifier 0x494D44 and revision 0x32
-        model = im.ImpulseModel()
-        self.assertEqual(model.read(0x0000), 0x494D4432)
-        self.assertEqual(model.read(0x0003), 0x494D4432)
-        model.write(0x0000, 0)
-        self.assertEqual(model.read(0x0000), 0x494D4432)
+        # revision 0x32 in both builds, identifier 0x494D48 in the derivative
+        builds = ((im.ImpulseModel(), 0x494D4432),
+                  (im.ImpulseModel(im.DERIVATIVE_DEPTH, im.DERIVATIVE_IDENTIFIER), 0x494D4832))
+        for model, value in builds:
+            with self.subTest(depth=model.history_depth):
+                self.assertEqual(model.read(0x0000), value)
+                self.assertEqual(model.read(0x0003), value)
+                model.write(0x0000, 0)
+                self.assertEqual(model.read(0x0000), value)
 
     def test_status_reads_warmup_of_every_line_after_reset(self):
-        model = im.ImpulseModel()
-        self.assertEqual(model.read(0x0004), 0xF0)
-        model = trained_model(detect())
-        self.assertEqual(model.read(0x0004), 0xE0)
-        model.write(ENABLE, 0)
-        model.write(ENABLE, 1)
-        self.assertEqual(model.read(0x0004), 0xF0)
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = im.ImpulseModel(depth)
+                self.assertEqual(model.read(0x0004), 0xF0)
+                model = trained_model(detect(), depth)
+                self.assertEqual(model.read(0x0004), 0xE0)
+                model.write(ENABLE, 0)
+                model.write(ENABLE, 1)
+                self.assertEqual(model.read(0x0004), 0xF0)
 
     def test_bist_retires_every_stored_window(self):
         model = enabled_model(lines=(0, 1))
@@ -387,28 +513,30 @@ class TonesOffTest(unittest.TestCase):
         self.assertEqual([model.lines[line].counters["BURSTS"] for line in range(4)], [1] * 4)
 
     def test_bit_alone_keeps_floors_and_warmup(self):
-        model = enabled_model(detect())
-        line = model.lines[0]
-        stored, replica = quiet_window()
-        send_window(model, 0, 0, stored)
-        send_replica(model, 0, 0, replica[:16 * 10])
-        state = (dict(line.floors), dict(line.seeded), line.warmup)
-        self.assertEqual(state[2], 22)
-        for data in (3, 1, 0xFFFFFFFF, 0xFFFFFFFD):
-            model.write(ENABLE, data)
-            self.assertEqual((dict(line.floors), dict(line.seeded), line.warmup), state)
-            self.assertEqual(model.read(0x0004), 0xF0)
-        # with the warm-up over, a write of bit 1 alone leaves STATUS clear
-        for value in replica[16 * 10:16 * 40]:
-            model.replica_beat([(0, value, 0, 0)])
-        self.assertEqual(line.warmup, 0)
-        model.write(ENABLE, 3)
-        self.assertEqual(model.read(0x0004), 0xE0)
-        # bit 0 rising clears the floors, whatever bit 1 does
-        model.write(ENABLE, 2)
-        model.write(ENABLE, 3)
-        self.assertEqual(line.warmup, im.WARMUP_BLOCKS)
-        self.assertEqual(line.seeded, {1: False, 4: False, 8: False})
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = enabled_model(detect(), depth=depth)
+                line = model.lines[0]
+                stored, replica = quiet_window()
+                send_window(model, 0, 0, stored)
+                send_replica(model, 0, 0, replica[:16 * 10])
+                state = (dict(line.floors), dict(line.seeded), line.warmup)
+                self.assertEqual(state[2], 22)
+                for data in (3, 1, 0xFFFFFFFF, 0xFFFFFFFD):
+                    model.write(ENABLE, data)
+                    self.assertEqual((dict(line.floors), dict(line.seeded), line.warmup), state)
+                    self.assertEqual(model.read(0x0004), 0xF0)
+                # with the warm-up over, a write of bit 1 alone leaves STATUS clear
+                for value in replica[16 * 10:16 * 40]:
+                    model.replica_beat([(0, value, 0, 0)])
+                self.assertEqual(line.warmup, 0)
+                model.write(ENABLE, 3)
+                self.assertEqual(model.read(0x0004), 0xE0)
+                # bit 0 rising clears the floors, whatever bit 1 does
+                model.write(ENABLE, 2)
+                model.write(ENABLE, 3)
+                self.assertEqual(line.warmup, im.WARMUP_BLOCKS)
+                self.assertEqual(line.seeded, {1: False, 4: False, depth: False})
 
     def test_bit_set_while_line_disabled_still_applies(self):
         # the window was stored with the enable set and is still compared
