@@ -55,7 +55,7 @@ RTL_INCLUDES :=
 SIM_DEFINES :=
 else
 RTL_FILES ?= $(filter-out rtl/$(MAIN_DESIGN).v,$(MAIN_RTL_FILES)) rtl/h16/$(DERIVATIVE).v
-RTL_INCLUDES := rtl
+RTL_INCLUDES :=
 SIM_DEFINES := IMPULSE_DETECTOR_H16
 endif
 TB_DIR := $(SOURCE_PREFIX)tb
@@ -486,6 +486,13 @@ ci:
 ci-model:
 	python3 -m unittest discover -s model
 	python3 model/generate_cases.py --check
+	python3 scripts/derive_top.py --check
+
+# The derivative's top is the main top under its own name, depth and ID,
+# written by a script so that the two cannot drift apart
+.PHONY: derivative-top
+derivative-top:
+	python3 scripts/derive_top.py
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/signoff/ci$(CONFIG_SUFFIX)

@@ -1,19 +1,9 @@
 // Impulse-noise detector and erasure marker, four lines, top level
-//
-// The main configuration keeps 8 blocks of history. A derivative defines
-// IMPULSE_DETECTOR_TOP, IMPULSE_DETECTOR_DEPTH and IMPULSE_DETECTOR_IDENTIFIER
-// and then includes this file, so that its top has the same body and
-// instance names under its own name.
-`ifndef IMPULSE_DETECTOR_TOP
-`define IMPULSE_DETECTOR_TOP impulse_detector
-`define IMPULSE_DETECTOR_DEPTH 8
-`define IMPULSE_DETECTOR_IDENTIFIER 24'h494D_44
-`endif
-module `IMPULSE_DETECTOR_TOP #(
+module impulse_detector #(
     // block sums kept per line, the longest sliding window (8 to 16)
-    parameter HISTORY_DEPTH = `IMPULSE_DETECTOR_DEPTH,
+    parameter HISTORY_DEPTH = 8,
     // ID[31:8]; ID[7:0] is the revision from the tie cells
-    parameter [31:8] IDENTIFIER = `IMPULSE_DETECTOR_IDENTIFIER
+    parameter [31:8] IDENTIFIER = 24'h494D_44
 ) (
     // clocks and resets
     input  wire        clk,
