@@ -73,9 +73,21 @@ gives ``E16`` and ``F16`` in place of ``E8`` and ``F8`` and an ``ID`` of
 Every test in which the depth matters runs at both depths: the sums and the
 block at which the longest floor is seeded, the warm-up of 32 blocks, an
 impulse that ``FLAGGED`` counts once for each block of the longest sum, the
-hangover and guard at a window boundary, sums and floors at full scale, and
-``ID``. Three tests cover the burst that only ``E16`` flags (see Cases
-below): it is flagged at 16 blocks, not at 8, and in mid-window at neither.
+hangover and guard at a window boundary, sums and floors at full scale,
+``ID``, and a warm-up that ends before the longest sum first exists. Three
+tests cover the burst that only ``E16`` flags (see Cases below): it is
+flagged at 16 blocks, not at 8, and in mid-window at neither.
+
+Warm-up counts compared blocks across windows, so windows whose replicas are
+cut short can end it before the longest floor is seeded. In the test, each
+cut window gives one block fewer than the longest sum needs (7 blocks in
+each of four windows at 8 blocks, 15 in each of two at 16), and the warm-up
+ends at block 3 or block 1 of the next window. The floor is still zero
+there, so the first longest sum hits against a threshold of 0 at severity
+15, and it sets the floor although its block is flagged. The next block
+then sees a normal threshold. A copy of the model that seeded a floor only
+on a block that is neither flagged nor a hangover block failed this test at
+both depths, with every later block of the window flagged.
 
 At full scale a block holds ``2**27``, so ``E16`` reaches ``2**31`` and still
 fits its 32 bits. A seeded ``F16`` of ``2**31`` times the largest factor
@@ -83,6 +95,18 @@ fits its 32 bits. A seeded ``F16`` of ``2**31`` times the largest factor
 has 35 bits. The model keeps every value whole, and its test saturates a
 block after the warm-up whose thresholds need more than 32 bits. A model
 that cut either the product or the threshold to 32 bits failed that test.
+
+The floor update needs a 33-bit signed difference at 16 blocks. With
+``F16`` at 0 and ``E16`` at ``2**31``, ``E16 - F16`` is ``+2**31``, one more
+than a 32-bit signed value holds. A test at 16 blocks builds that state from
+a window without error, cut after block 15, and 16 full-scale blocks at the
+end of the warm-up. ``F16`` must become ``2**27``, ``T16`` is then
+``2**29``, and blocks 16 to 26 are flagged, the window at severity 1.
+Copies of the model that took the difference in 32 signed bits, or took bit
+31 of ``E16`` as a sign, left ``F16`` at 4,160,749,568 (``0xF8000000``) and
+failed the test. A copy that sign-extended both ``E16`` and ``F16`` failed
+it too, and also failed the full-scale test, whose floor is seeded at
+``2**31``.
 
 Case files
 ----------
@@ -395,10 +419,11 @@ The derivative's cases in ``tests/cases/h16`` are the nine cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the
-main configuration except for two additions, placed so that both power runs
+main configuration except for four additions, placed so that both power runs
 of one line and of no traffic keep their character. ``one_line`` and
 ``idle`` are unchanged, and in ``workload`` only sample values and two
-register writes are new, so its traffic and rate are kept.
+register writes are new, so its traffic and rate are kept. Lines 0 and 1 of
+``settings`` send the same messages as before lines 2 and 3 were added.
 
 Rising noise at a window start (``settings``, line 1, window 2). The error
 of line 1 rises over blocks 0 to 15 so that block ``k`` holds ``48 + 3k``
@@ -440,8 +465,63 @@ bits or the sums to 31 bits changed the expectations of this case. In window
 sums hit at severity 15 there, ``E16`` with ``2**31`` against 3,968 at block
 215, and blocks 219 to 230 are flagged by ``E16`` alone.
 
+Floor update with a difference of ``2**31`` (``settings``, line 2, windows 0
+and 1). Once the input of lines 0 and 1 is in, lines 2 and 3 follow at two
+samples a cycle, line 2 on lane 0 and line 3 on lane 1, and line 3 on both
+lanes once line 2 has ended. Both are enabled before traffic and keep
+``DETECT`` at its reset value (factor 4.0, shift 4, hangover 2, guard 1),
+and both have their class-table rows loaded. Window 0
+of line 2 has no error. Its replica starts 100 samples after the window and
+stops after block 15, and window 1's replica ``first``, which comes once
+1,500 samples of window 1 are in, cuts it. Window 0 closes with ``checked``
+low after 16 compared blocks, which seeded ``F1``, ``F4`` and ``F16`` at 0.
+Blocks 0 to 15 of window 1 are at full scale and the rest has no error.
+Block 15 is the 32nd compared block and still in the warm-up, so it is not
+flagged, and ``E16`` of ``2**31`` updates ``F16`` from 0 to ``2**27``
+(134,217,728). ``T16`` is then ``2**29`` (536,870,912) for blocks 16 to 29,
+since flagged and hangover blocks leave the floor alone. ``E16`` is
+``15 * 2**27`` at block 16 and falls by ``2**27`` a block, so it hits up to
+block 26 (severity 1 to block 22, then 0) and equals ``T16`` at block 27,
+where it does not hit. ``E1`` and ``E4`` hit nowhere (at block 16, ``E4`` is
+402,653,184 against 1,219,465,512). The window sends an interval from
+sample 240 (one guard block) and one for each of blocks 17 to 28, of which
+27 and 28 are hangover blocks, and a tone stream for severity 1.
+``FLAGGED`` of line 2 ends at 11 and ``LATE`` at 1.
+
+Warm-up that ends before the first ``E16`` (``settings``, line 3, windows 0
+to 2). Line 3 has a constant error, so every block holds 32. The replicas of
+windows 0 and 1 stop after block 14, and each is cut by the next replica
+``first`` in the same way as on line 2. Each window gives 15 compared blocks
+and no 16-block sum, so the warm-up ends at block 1 of window 2 (15 + 15 +
+2 = 32), with ``F1`` at 32, ``F4`` at 128 and ``F16`` still zero. The first
+``E16``, 512 at block 15, hits against a threshold of 0 at severity 15 and
+sets ``F16`` to 512 although the block is flagged. ``T16`` is then 2,048, so
+blocks 16 and 17 are hangover blocks and nothing else is flagged. The window
+sends intervals from sample 224 and for blocks 16 and 17, and its tone
+stream flags every tone. ``FLAGGED`` of line 3 ends at 1 and ``LATE`` at 2.
+The generator stops if window 1 of line 2 is not flagged from block 16 at
+severity 1, or if line 3 has any hit but that of block 15.
+
+Both stimuli were checked against faulty copies of the model in a scratch
+folder, from which the derivative's cases were written again with the
+generator's own check of these two lines turned off. Only the expected files
+of ``settings`` changed. With a 32-bit signed difference, or with bit 31 of
+``E16`` taken as a sign, line 2 flagged nothing, and the case had 78 erase
+and 1,024 tone messages instead of 91 and 1,280. With a floor seeded only on
+a block that is neither flagged nor a hangover block, line 3 flagged blocks
+15 to 511 (``FLAGGED`` 497, 584 erase messages). The derivative's bench, run
+on its RTL with these expected files, failed ``settings`` with 272 and 3
+errors. Against the nine cases as they were before lines 2 and 3 were added,
+neither fault changed any expected file. A difference with both operands
+sign-extended already changed ``workload``, whose ``F16`` is seeded at
+``2**31``.
+
 The schedule is the same as at 8 blocks, apart from the bench's one more
-write before traffic in ``workload``. The messages differ, mostly because an
+write before traffic in ``workload`` and lines 2 and 3 of ``settings``. The
+model takes 57,069 cycles for ``settings`` instead of 44,027, and in
+sign-off's bench the run grew from 64,564 to 96,074 cycles (0.8 s of
+simulation before, 1.1 and 1.2 s in two runs after), of which 18,468 are the
+writes before traffic that load the class-table rows of the two lines. The messages differ, mostly because an
 impulse stays in ``E16`` for 16 blocks. The windows of ``classtable`` keep
 their severities, so every severity from 0 to 15 is reached at 16 blocks too.
 
@@ -466,9 +546,9 @@ their severities, so every severity from 0 to 15 is reached at 16 blocks too.
      - 0
      - 0, 0, 0, 0
    * - ``settings``
-     - 70
-     - 768
-     - 48, 6, 0, 0
+     - 91
+     - 1,280
+     - 48, 6, 11, 1
    * - ``lag_limit``
      - 43
      - 512

@@ -176,6 +176,34 @@ def rising_start(stored, replica):
             replica[position] = clip16(stored[position] - error)
 
 
+# Warm-up over cut windows, on lines 2 and 3 of the derivative's settings
+# case. Line 2 seeds its floors at 0 on 16 blocks without error, and the
+# last block of its warm-up updates F16 = 0 with E16 = 2**31. Line 3 gives
+# 15 blocks in each of two windows, so its warm-up ends before any 16-block
+# sum exists. A cut replica is cut by the next window's replica first, which
+# comes once 1,500 samples of that window are in. Any later, and the input
+# would wait on the cut window's unread words until the stall timeout.
+CUT_REPLICA = 1500 - WINDOW
+
+
+def cut_warmup(rng):
+    wide, early = LinePlan(2), LinePlan(3)
+
+    stored, replica = noise_window(rng, constant=0)
+    wide.window(0, stored)
+    wide.replica_window(0, replica, 100, count=16 * im.BLOCK_SAMPLES)
+    stored, replica = noise_window(rng, constant=0)
+    full_scale(stored, replica, 0)
+    wide.window(1, stored)
+    wide.replica_window(1, replica, CUT_REPLICA)
+
+    for number, count in ((0, 15 * im.BLOCK_SAMPLES), (1, 15 * im.BLOCK_SAMPLES), (2, None)):
+        stored, replica = noise_window(rng, constant=-16)
+        early.window(number, stored)
+        early.replica_window(number, replica, 100 if number == 0 else CUT_REPLICA, count=count)
+    return [wide, early]
+
+
 # Streams
 
 def line_tokens(rng, counts, both_lanes=0.0):
@@ -412,7 +440,8 @@ def settings(folder, depth):
     # lower factor inside window 0; window 0 keeps the old one and block 0 of
     # window 1, at 3 times the floor, is flagged only with the new one. For
     # the derivative, the noise of line 1 rises over blocks 0 to 15 of window
-    # 2, which only the 16-block sum flags.
+    # 2, which only the 16-block sum flags, and lines 2 and 3 follow at two
+    # samples a cycle with their warm-up over cut windows.
     rng = random.Random(1604)
     lag = 1024
     plans = [LinePlan(0), LinePlan(1)]
@@ -437,13 +466,26 @@ def settings(folder, depth):
 
     order_in = line_tokens(rng, {plan.line: len(plan.input) for plan in plans}, 0.2)
     order_replica = line_tokens(rng, {plan.line: len(plan.replica) for plan in plans}, 0.2)
+    input_gaps = rate_gaps()
+    cut_lines = []
+    if depth == im.DERIVATIVE_DEPTH:
+        # lines 2 and 3 after the others, at two samples a cycle
+        rng_cut = random.Random(1611)
+        cut_lines = cut_warmup(rng_cut)
+        wide, early = cut_lines
+        input_gaps = rate_gaps(len(order_in) // 2)
+        order_in += [2, 3] * len(wide.input) + [3] * (len(early.input) - len(wide.input))
+        order_replica += replica_order(cut_lines, token_beats(order_in))
+        plans += cut_lines
     beats_in, beats_replica, where_in, _ = assemble(
-        plans, order_in, rate_gaps(), order_replica, lambda beat: 0)
+        plans, order_in, input_gaps, order_replica, lambda beat: 0)
 
     def at(plan, window, sample):
         return where_in[(plan.line, plan.windows[window]["start"] + sample)] + 1
 
     writes = class_table_writes(rng, [0, 1]) + enables([0, 1])
+    if cut_lines:
+        writes += class_table_writes(rng_cut, [2, 3]) + enables([2, 3])
     writes += [
         (at(line0, 1, 4000), ENABLE, 0),
         (at(line0, 2, 4000), ENABLE, 3),
@@ -459,6 +501,16 @@ def settings(folder, depth):
         onset = window_lists(model.erase[1])[2][0]
         if onset[:2] != (16 * 14, 32) or window_lists(shallow.erase[1])[2] != [(0, 0, 1, 1)]:
             raise ValueError("line 1: the rise of window 2 is not flagged by the 16-block sum alone")
+
+        # the floor updated from 0 towards 2**31 must flag block 16, and the
+        # first 16-block sum after the warm-up must be the only hit of line 3
+        wide, early = window_lists(model.erase[2]), window_lists(model.erase[3])
+        if ([len(window) for window in wide[:1] + early[:2]] != [1, 1, 1]
+                or wide[1][0][:2] != (16 * 15, 32) or model.lines[2].entries[1].severity != 1):
+            raise ValueError("line 2: window 1 is not flagged from block 16 at severity 1")
+        if (early[2][0][:2] != (16 * 14, 32) or model.lines[3].counters["FLAGGED"] != 1
+                or model.lines[3].entries[2].severity != 15):
+            raise ValueError("line 3: the first 16-block sum of window 2 is not the only hit")
     return model
 
 
@@ -752,6 +804,16 @@ def stall_order(folder, depth):
     return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
+def token_beats(order):
+    """Beat of each line's samples in a token order, as build_beats pairs them."""
+    counts = dict.fromkeys(order, 0)
+    where = {}
+    for position, line in enumerate(order):
+        where[(line, counts[line])] = position // 2
+        counts[line] += 1
+    return where
+
+
 def replica_order(plans, where_in):
     """Replica samples of all lines in the order of the input beats they wait for."""
     keyed = []
@@ -821,9 +883,9 @@ differs. The format and the cases are described in the verification document.
 
 The cases of ``impulse_detector_h16``, whose longest sum is 16 blocks, in the
 formats of the main configuration's cases one folder up. The generator and the
-check are the same, with the model at a history depth of 16. Two stimuli of
-the derivative's own are added to the ``workload`` and ``settings`` cases, as
-the verification document describes.
+check are the same, with the model at a history depth of 16. Stimuli of the
+derivative's own are added to the ``workload`` case (line 3) and to the
+``settings`` case (lines 1 to 3), as the verification document describes.
 """,
 }
 

@@ -309,6 +309,80 @@ class LongestSumTest(unittest.TestCase):
                 self.assertEqual(model.lines[0].counters["FLAGGED"], 0)
 
 
+class CutWarmupTest(unittest.TestCase):
+    """Warm-up over windows whose replicas are cut by the next replica first,
+    as on lines 2 and 3 of the derivative's settings case."""
+
+    def test_floor_update_with_a_difference_of_2_to_the_31(self):
+        # A window without error, cut after block 15, seeds every floor at 0.
+        # Blocks 0 to 15 of the next window are at full scale, so the last
+        # block of the warm-up updates F16 = 0 with E16 = 2**31. The floor
+        # must rise by 2**31 >> 4. A 32-bit signed difference, or one that
+        # takes bit 31 of E16 as a sign, leaves it at 0xF8000000 instead,
+        # and then no block of the window is flagged.
+        model = enabled_model(im.DETECT_RESET, depth=16)
+        line = model.lines[0]
+        window = im.WINDOW_SAMPLES
+        send_window(model, 0, 0, [0] * window)
+        send_replica(model, 0, 0, [0] * 16 * 16)
+        self.assertEqual(line.floors, {1: 0, 4: 0, 16: 0})
+        self.assertEqual(line.seeded, {1: True, 4: True, 16: True})
+
+        send_window(model, 0, 1, [0x8000] * 16 * 16 + [0] * (window - 16 * 16))
+        replica = [0x7FFF] * 16 * 16 + [0] * (window - 16 * 16)
+        send_replica(model, 0, 1, replica[:16 * 16])
+        self.assertEqual(model.erase[0], [(0, 0, 1, 0)])
+        self.assertEqual(line.warmup, 0)
+        self.assertEqual(sum(line.blocks), 1 << 31)
+        self.assertEqual(line.floors[16], 1 << 27)
+        self.assertEqual((line.floors[16] * 0x40) >> 4, 1 << 29)
+
+        # E16 drops by 2**27 a block from 15 * 2**27 at block 16, and at
+        # block 27 it equals the threshold and no longer hits
+        for value in replica[16 * 16:]:
+            model.replica_beat([(0, value, 0, 1)])
+        self.assertEqual(model.erase[0][1:], [(16 * 15, 32, 0, 1)]
+                         + [(16 * block, 16, 0, 1) for block in range(17, 29)] + [(0, 0, 1, 1)])
+        self.assertEqual(line.counters["FLAGGED"], 11)
+        self.assertEqual(line.entries[1].severity, 1)
+
+    def test_warmup_ends_before_the_first_longest_sum(self):
+        # Each cut window gives one block fewer than the longest sum needs,
+        # so the warm-up ends early in the next window (block 3 at 8 blocks,
+        # block 1 at 16) with the longest floor still clear. Its first sum
+        # then hits at severity 15 against a threshold of 0, and seeds the
+        # floor although the block is flagged.
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = enabled_model(im.DETECT_RESET, depth=depth)
+                line = model.lines[0]
+                stored, replica = quiet_window()
+                windows = (im.WARMUP_BLOCKS - 1) // (depth - 1)
+                for number in range(windows):
+                    send_window(model, 0, number % 4, stored)
+                    send_replica(model, 0, number % 4, replica[:16 * (depth - 1)])
+                number = windows % 4
+                remaining = im.WARMUP_BLOCKS - windows * (depth - 1)
+                self.assertEqual((windows, remaining), {8: (4, 4), 16: (2, 2)}[depth])
+                send_window(model, 0, number, stored)
+                send_replica(model, 0, number, replica[:16 * remaining])
+                self.assertEqual(line.warmup, 0)
+                self.assertEqual(line.seeded, {1: True, 4: True, depth: False})
+
+                for value in replica[16 * remaining:]:
+                    model.replica_beat([(0, value, 0, number)])
+                self.assertEqual(model.erase[0], [(0, 0, 1, 0)] * windows + [
+                    (16 * (depth - 2), 32, 0, 1),
+                    (16 * depth, 16, 0, 1),
+                    (16 * (depth + 1), 16, 0, 1),
+                    (0, 0, 1, 1),
+                ])
+                self.assertEqual(line.counters["FLAGGED"], 1)
+                self.assertEqual(line.entries[number].severity, 15)
+                self.assertEqual(line.floors, {1: 32, 4: 128, depth: 32 * depth})
+                self.assertEqual(model.tone[0], [(group, 0xFFFF) for group in range(256)])
+
+
 class WindowTest(unittest.TestCase):
     def test_enable_kept_from_window_start(self):
         model = enabled_model()
