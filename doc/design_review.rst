@@ -15,7 +15,12 @@ release 2.0's power plan (Power plan of release 2.0), by a reviewer who had
 only the requirements, the interface specification and that plan, and who
 worked the first sample after a long idle period, each reset with its clocks
 gated, scan and BIST with the gates closed, AXI accesses to gated units and
-the one-line run through it. Where the RTL already did what the finding asks,
+the one-line run through it. Findings R45 to R50 come from the same kind of
+review of the design plan's section on the derivative at 16 blocks, with only
+the requirements, the interface specification and that section, which worked
+full-scale errors for 16 blocks, the first 16 blocks after reset, training
+and a settings change, a burst that only the 16-block window sees across a
+window boundary, the counters, the erase latency and the one-line run. Where the RTL already did what the finding asks,
 the fix is the plan's statement of it. Serious findings break the function or a target. Minor ones are
 gaps that the first layout or bench run would have shown.
 
@@ -369,3 +374,65 @@ gaps that the first layout or bench run would have shown.
        and timed-out windows retire in the bench runs below, which pass on
        the gated RTL.
      - bench runs misplaced, lag_limit and idle
+   * - R45
+     - At 16 blocks ``E16`` and ``F16`` reach ``2**31``. A floor seeded at 0
+       by a window retired after block 15, followed by ``E16 = 2**31`` in
+       warm-up, needs a floor difference of ``+2**31``. A 32-bit signed
+       difference wraps ``F16`` to 4,160,749,568 in place of 134,217,728,
+       and the hit at the next block is lost. The plan said that nothing
+       widens.
+     - serious
+     - The plan states that sums and floors are unsigned and that the
+       difference is formed on 33 bits from zero-extended operands, as the
+       detector already does, and the interface specification notes the
+       range.
+     - derivative's bench run settings (line 2), model test of the
+       ``+2**31`` difference
+   * - R46
+     - Windows retired before block 15 let warm-up end before ``F16`` was
+       ever set. The specification did not say whether the first sum sets
+       the floor on a flagged block, so one reading flags every later block.
+       The main configuration has the same case with four windows retired
+       before block 7.
+     - serious
+     - The specification says that the first sum sets the floor whether or
+       not the block is flagged, and that until then the floor is zero, so
+       that sum hits with severity 15. The model and the RTL already did so.
+     - derivative's bench run settings (line 3), model test at both depths
+   * - R47
+     - A training write taken within a few cycles of a block's completion
+       could clear the floors before or after that block's decision and
+       floor update, and the specification gave neither.
+     - minor
+     - The specification (Settings switch points) leaves the outcome free
+       within 32 cycles of a block completion of the line, and a test keeps
+       that distance.
+     - the model refuses a case whose outcome changes when its writes move
+       32 cycles earlier or 96 later, for every case of both configurations
+   * - R48
+     - A write or read of ``FLAGGED``, ``WINDOWS`` or ``BURSTS`` near a
+       decision could see the count before or after it, and the
+       specification did not say when a counter counts. At 16 blocks one
+       loud block adds up to 16 to ``FLAGGED``.
+     - minor
+     - The specification (Registers) says that a counter counts between the
+       completion of what it counts and the message that reports it, and
+       that an access between the two may see either value.
+     - the model refuses a counter write during traffic, and the bench reads
+       the counters after the traffic
+   * - R49
+     - The plan argued that the one-line ratio cannot rise because the
+       one-line run grows less than the full load. It falls only while the
+       one-line growth stays below 0.39 times the full load's, and growth
+       common to all runs raises it (0.27 mW in every run reaches 40%).
+     - minor
+     - The plan states the condition and takes the figures from the
+       derivative's own routed design.
+     - ``make power-ratios`` and ``make power-ratios-held`` on the
+       derivative (run record of release 2.1)
+   * - R50
+     - The plan gave the history's clock as once every 32 cycles per line,
+       the peak rate. At the sustained rate a block takes 40 cycles.
+     - minor
+     - The plan gives both rates.
+     - the derivative's power runs

@@ -298,7 +298,8 @@ For each compared replica sample ``k`` of line ``l`` (all values integers):
    ``E4 = B[b-3] + ... + B[b]`` and ``E8 = B[b-7] + ... + B[b]`` (32 bits).
    Sums use only blocks of the current window, so ``E4`` exists from block 3
    and ``E8`` from block 7. The longest window is ``HISTORY_DEPTH`` blocks,
-   which the design allows from 8 to 16 and sets to 8.
+   which the design allows from 8 to 16 and sets to 8. The derivative
+   ``impulse_detector_h16`` sets 16 (see Derivative at 16 blocks).
 
 Each line keeps a floor ``F1``, ``F4`` and ``F8`` for each window length, 32
 bits unsigned, across windows. Reset and a write that sets ``ENABLE`` from 0
@@ -319,11 +320,16 @@ is a hangover block, and the counter is decreased by one. The counter is zero at
 the start of every window.
 
 After the decision each floor whose sum exists is updated. The first sum of a
-length after the floors were cleared sets the floor (``F_L = E_L``). Later,
-when the block is neither flagged nor a hangover block,
-``F_L = F_L + ((E_L - F_L) >>> shift)``, with the difference signed and the
-shift arithmetic (rounding towards minus infinity). Floors are not updated on
-flagged or hangover blocks.
+length after the floors were cleared sets the floor (``F_L = E_L``), whether
+or not the block is flagged. Later, when the block is neither flagged nor a
+hangover block, ``F_L = F_L + ((E_L - F_L) >>> shift)``, with the difference
+signed and the shift arithmetic (rounding towards minus infinity). Floors are
+not updated on flagged or hangover blocks.
+
+Until its first sum a floor is zero. Warm-up counts compared blocks, so when
+windows are retired before a length's first sum exists (before block 7 for
+``E8``), warm-up can end first. That sum then hits with severity 15, since
+its threshold is zero, and sets the floor as above.
 
 Erasure intervals
 ~~~~~~~~~~~~~~~~~
@@ -435,6 +441,10 @@ address return zero, writes to one are ignored, and both answer ``OKAY``.
      - row ``row`` (0 to 1,023) bits 31:0; ``+4`` gives bits 63:32
 
 The counters are 16 bits wide, stop at ``0xFFFF`` and are cleared by any write.
+A counter counts at an edge between the completion of what it counts (the
+replica sample that completes a flagged block, or a window's closing) and the
+message that reports it. A write or read of the counter taken between the two
+may see the count before or after it.
 Row ``256*l + g`` of the class table holds tones ``16*g`` to ``16*g+15`` of line
 ``l``, four bits a tone, with tone ``16*g`` in bits 3:0. Writes to the table
 use ``wstrb`` as a byte mask. The table is not reset, and must be loaded
@@ -489,6 +499,13 @@ write whose response has been sent is seen by every later switch point, and a
 write whose address has not yet been accepted by none. Between the two the
 outcome is free, so a test keeps writes at least 32 cycles away from a switch
 point of the line that they change.
+
+A write that sets bit 0 of ``ENABLE`` from 0 to 1 clears the line's floors and
+starts its warm-up at the edge at which the register file takes it. A block of
+that line whose completing replica sample is accepted within 32 cycles of that
+edge may be decided and may update the floors either before or after the
+clear, so a test keeps such writes at least 32 cycles away from the line's
+block completions.
 
 Bit 1 of ``ENABLE`` has an exact switch point instead: the edge that loads the
 window's closing message (see Tone flags), against the edge at which the
@@ -568,3 +585,40 @@ With ``scan_mode`` and ``scan_en`` high the tester drives ``clk`` and ``aclk``
 with one 25 MHz clock. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``.
 Every clock gate is open, the reset synchronizers are bypassed, and no memory
 is enabled while ``scan_en`` is high.
+
+Derivative at 16 blocks
+-----------------------
+
+``impulse_detector_h16`` is the same block with a history depth of 16 blocks,
+the depth that the block implementation specification plans. It has the same
+ports, pin positions, clocks, modes, port timing, registers and behaviour as
+``impulse_detector``, and everything above holds for it with these changes:
+
+=======================  ==========================  ===================================
+Item                     ``impulse_detector``        ``impulse_detector_h16``
+=======================  ==========================  ===================================
+``HISTORY_DEPTH``        8                           16
+longest window sum       ``E8``, from block 7        ``E16 = B[b-15] + ... + B[b]``,
+                                                     from block 15
+its largest value        8 x 2**27 = 2**30           16 x 2**27 = 2**31
+longest floor            ``F8``                      ``F16``
+``ID``                   ``0x494D4432`` ("IMD2")     ``0x494D4832`` ("IMH2")
+cell name in all views   ``impulse_detector``        ``impulse_detector_h16``
+=======================  ==========================  ===================================
+
+A square is at most ``(32768 * 32768) >> 7 = 2**23``, so a block's energy is
+at most ``2**27`` and ``E16`` at most ``2**31``, which still fits the 32-bit
+unsigned sums and floors. Note that the difference ``E16 - F16`` of the floor
+update then spans ``-2**31`` to ``+2**31`` and needs 33 bits. The threshold
+``T16 = (F16 * factor) >> 4`` can exceed 32 bits (up to ``2**31 * 255 / 16``),
+as ``T8`` can. The comparisons take it at its full value, so a sum never hits
+a threshold of ``2**32`` or more. A first sum ``E16`` exists only from block
+15, so the case above of warm-up ending before the first long sum needs
+windows retired before block 15.
+
+Software tells the two apart by ``ID[31:8]``, ``0x494D44`` or ``0x494D48``.
+Bits 7:0 are the revision in both, set by the same tie cells. With a longer
+window a single loud block keeps ``E16`` above its threshold for up to 16
+blocks, so ``FLAGGED`` can count up to twice as many blocks for the same
+burst, and the burst sends up to twice as many intervals. The latency bound,
+the rates and the register timing are those of the main configuration.

@@ -856,3 +856,108 @@ in the lower row and the tie-low cells above them, one bit a column in bit
 order, so that a metal fix moves a bit's wire to the cell right beside it.
 The block is set ``FIRM`` and ``dont_touch``, with the nets of the used cells,
 before the spares are legalized round it.
+
+Derivative at 16 blocks
+-----------------------
+
+The block implementation specification plans a history depth of 16 blocks,
+and the main configuration sets 8, the depth nearest the cell estimate. A
+chip that wants the longer window takes the derivative
+``impulse_detector_h16``, which sets ``HISTORY_DEPTH`` to 16 and drops into
+the main configuration's place: same outline, pins and pin order, power grid,
+clocks, modes and port budgets. Its limits are the main configuration's, and
+the interface specification (Derivative at 16 blocks) gives what software
+sees.
+
+What differs
+~~~~~~~~~~~~
+
+The top level takes the depth and ``ID[31:8]`` as parameters. The
+derivative's top ``rtl/h16/impulse_detector_h16.v`` is the main top under its
+own name with 16 and ``0x494D48`` as their defaults, written by ``make
+derivative-top`` and checked against the main top by ``make ci``. Both
+configurations therefore share every line of RTL and all instance names, so
+the flow, its settings and the floorplan find the same cells. Nothing but the
+energy unit depends on the depth:
+
+=========================  ========================  ===========================
+Item                       Main (8 blocks)           Derivative (16 blocks)
+=========================  ========================  ===========================
+history per line           8 x 28 bits               16 x 28 bits
+longest sum                ``E8``, at most 2**30     ``E16``, at most 2**31
+longest sum register       32 bits                   32 bits
+``ID``                     ``0x494D4432``            ``0x494D4832``
+cell name                  ``impulse_detector``      ``impulse_detector_h16``
+=========================  ========================  ===========================
+
+The long sum and the floors were already 32 bits wide and unsigned at 8
+blocks, since the plan sized them for 16. At 16 blocks a sum or floor
+reaches ``2**31``, which sets bit 31 for the first time. Three places must
+take that bit as a magnitude. The floor update forms ``E16 - F16`` on 33 bits
+from zero-extended operands, since the difference spans ``-2**31`` to
+``+2**31``, and shifts it arithmetically. The threshold product ``F16 *
+factor`` reaches 39 bits before the shift, and the detector forms it on 36
+bits after the shift and saturates it to 33, which is the same comparison as
+the full value, because no sum reaches ``2**32``. The comparators take the
+sums zero-extended to 33 bits. The erase latency therefore
+keeps its pipeline, and the longer history only delays when ``E16`` first
+exists (block 15 of each window). Warm-up lasts 32 compared blocks, so the
+16-block floor is seeded inside it, as the 8-block one is.
+
+Size
+~~~~
+
+Synthesis of both tops at ``94571c7`` by the same script, counted by ``make
+unit-size`` (flip-flops in brackets):
+
+====================  =================  =================  ==========
+Unit                  Main               Derivative         Change
+====================  =================  =================  ==========
+``u_detector``        15,289 (1,691)     15,198 (1,691)     -91
+``u_sample_in``       9,754 (2,332)      9,712 (2,332)      -42
+``u_delay_line``      6,843 (1,384)      6,876 (1,384)      +33
+``u_energy_unit``     6,445 (1,620)      7,486 (2,516)      +1,041
+``u_error_unit``      4,104 (261)        4,073 (261)        -31
+``u_registers``       3,290 (589)        3,232 (589)        -58
+``u_marker``          1,607 (334)        1,617 (334)        +10
+``u_replica_in``      1,048 (159)        1,063 (159)        +15
+bank rows (5)         3,744 (710)        3,761 (710)        +17
+others                1,548 (598)        1,549 (598)        +1
+standard cells        53,672 (9,678)     54,567 (10,574)    +895
+cell area             0.882 mm2          0.926 mm2          +0.044
+====================  =================  =================  ==========
+
+The energy unit gains the 896 history flip-flops and little else, and the
+other units move by synthesis noise. The derivative stays under the 60,000
+cells of the limits.
+
+Utilization on the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, macro places, channels and pin gap are the main
+configuration's, so the extra cells raise utilization. At the start the cells
+take 56.9% of the free L-shaped core (main 53.9%), and after detailed
+placement 60.4% (main 57.7%), both in the first layout of the derivative on
+the same flow. The floorplan check holds the derivative to a band of 50 to 62%
+in place of the main one's 50 to 58%. That first layout routed with no
+violation and 4 tracks of global-route overflow (main 2), setup +0.483 ns and
+hold +0.071 ns.
+
+Power
+~~~~~
+
+The history shifts once per closed block of its line, behind its own clock
+gate (``u_closed_gate``), so the new flip-flops are clocked once every 32
+cycles per line in the full-load power run (two samples a cycle), every 40
+at the sustained rate, and never at idle. From release 2.0's power
+runs (energy unit 0.919 mW at full load, 0.207 mW at one line, 0.015 mW idle,
+with 896 of its 1,620 flip-flops in the history), the estimate was about
++0.3 mW at full load, +0.08 mW at one line and +0.01 mW idle. That gives
+about 12.9, 5.0 and 1.37 mW of standard-cell power, 38.8% and 10.6%, and a
+sign-off figure near 21.3 mW against the 21.8 mW limit. The one-line ratio
+falls only while the one-line run grows by less than 0.39 times the full
+load's growth, and any growth common to all three runs (leakage, a different
+clock tree at the higher utilization) raises it: 0.27 mW more in every run
+would take the estimate to 40%. The estimate is therefore only a guide, and
+the figures that count are those measured on the derivative's own routed
+design, under Results below.
