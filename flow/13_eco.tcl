@@ -30,13 +30,38 @@ proc cell_state {} {
     return $state
 }
 
-if {$failing} {
-    puts "ECO: $failing scene checks fail"
+if {$failing || [llength $clock_rebuffer_sinks]} {
+    puts "ECO: $failing scene checks fail, [llength $clock_rebuffer_sinks] clock leaves to buffer"
     remove_fillers
     set before [cell_state]
 
     global_route -start_incremental
-    repair_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin
+
+    # Buffers at the centre of listed clock leaves
+    set index 0
+    foreach sink $clock_rebuffer_sinks {
+        set inst [[block] findInst $sink]
+        if {$inst eq "NULL"} { error "ECO: no register $sink" }
+        set net [[$inst findITerm CLK] getNet]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_rebuffer_cell \
+            -buffer_name clock_leaf_eco_$index -net_name clock_leaf_eco_$index \
+            -location [list [microns $x] [microns $y]]
+        puts [format "ECO: clock leaf %s buffered at (%.1f, %.1f) for %d sinks" [$net getName] \
+            [microns $x] [microns $y] [llength $xs]]
+        incr index
+    }
+
+    if {$failing} { repair_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin }
     detailed_placement -max_displacement $max_displacement
 
     # Wires of every net at a new, removed, resized or moved cell are

@@ -218,6 +218,17 @@ set route_top_layer TopMetal1
 # Timing ECO
 # Some setup in hand: repaired to zero, the rerouted design missed by 2 ps.
 set eco_setup_margin 0.05
+# Clock leaves that sign-off's extraction finds over the clock slew limit,
+# each named by one register on it. The ECO puts a buffer at the centre of
+# the leaf's sinks, so that the long wire from the leaf buffer ends at one
+# buffer input. In the derivative the tree builder left one leaf buffer beside
+# its parent, 257 um from its three sinks (174 ps at the typical corner
+# against 150 ps).
+set clock_rebuffer_sinks {}
+if {$design eq "impulse_detector_h16"} {
+    set clock_rebuffer_sinks {{u_sample_in.line_data[1].slot[3].slot_last$_DFF_PP0_}}
+}
+set clock_rebuffer_cell sg13g2_buf_8
 
 # Fill: plain fill cells, since decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
