@@ -391,6 +391,69 @@ Most of the farthest cells lie in the upper east arm, whose tiles of 203 x
 151 um are the largest, and along the edges of the memory rows. On run s7's
 final DEF, which has no spares, the check fails on every type.
 
+Derivative at 16 blocks
+-----------------------
+
+``impulse_detector_h16`` is the block at the planned history depth of 16
+blocks (*Interface of the impulse detector*, Derivative at 16 blocks), built
+from the same sources by ``make DESIGN=impulse_detector_h16``. It takes the
+place of ``impulse_detector`` on the chip without any change around it.
+
+What stays the same:
+
+- the outline, notch, pins, pin shapes and pin order, which ``make
+  DESIGN=impulse_detector_h16 check-outline`` holds to release 1.1's abstract
+  with only the cell name changed;
+- the clocks, modes, port budgets and both SDC files apart from the design
+  name, the power grid and its TopMetal1 straps, and the IR feed points;
+- the registers, the scan ports with eight chains, the BIST port and the
+  reset rules.
+
+What differs for the chip:
+
+- the cell name in every view (``impulse_detector_h16.gds``, ``.lef``,
+  ``.v``, ``.sdc``, ``_shift.sdc``, ``.spef``, ``_slow.lib``, ``_fast.lib``,
+  in ``build/impulse_detector_h16/views/``);
+- ``ID`` reads ``0x494D4832``, so software can tell the two apart;
+- the longest window is 16 blocks, and a burst may flag up to twice as many
+  blocks and send up to twice as many intervals;
+- the clock insertion delays and power figures, in the table below.
+
+The derivative's clock insertion delays at the mean register arrival
+(``13_eco`` clock report, run s13) are:
+
+======  ================  ================
+Clock   slow corner (ns)  fast corner (ns)
+======  ================  ================
+clk     1.874             0.822
+aclk    1.917             0.814
+======  ================  ================
+
+The macros' clock pins arrive at 1.625 ns (slow) and 0.715 ns (fast) on the
+mean. The chip's tree balances the two pins to these figures when it places
+the derivative. Its 896 more history flip-flops are all on the scan chains,
+which hold 10,574 flip-flops in eight chains of 1,321 or 1,322 flip-flops,
+with 44 lockup latches. The block's own IR drop at the same feed points is
+0.061% (run s13).
+
+The derivative's power runs on its extracted final layout (run s13, typical
+corner, random ignored inputs) and sign-off's workload figure beside the main
+configuration's:
+
+==================================  =====================  =====================
+Figure                              ``impulse_detector``   ``impulse_detector_h16``
+==================================  =====================  =====================
+sign-off workload power             20.955 mW              20.914 mW
+full load, standard cells           12.61 mW               12.61 mW
+one line, standard cells            4.93 mW (39.1%)        4.74 mW (37.6%)
+idle, standard cells                1.36 mW (10.8%)        1.21 mW (9.6%)
+one line and idle, inputs held      38.3% and 9.5%         36.5% and 8.0%
+macros at full load                 8.49 mW                8.49 mW
+==================================  =====================  =====================
+
+The derivative's energy unit takes 0.12 mW more at full load, and its clock
+tree came out 0.30 mW lighter, so the two configurations draw about the same.
+
 Release 2.0
 -----------
 
@@ -482,7 +545,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view from the final routed database into
-``build/impulse_detector/views/``.
+``build/impulse_detector/views/``, and ``make DESIGN=impulse_detector_h16
+views`` the derivative's, named after its cell, into
+``build/impulse_detector_h16/views/``.
 
 =================================  ==================================================
 File                               Contents

@@ -961,3 +961,33 @@ clock tree at the higher utilization) raises it: 0.27 mW more in every run
 would take the estimate to 40%. The estimate is therefore only a guide, and
 the figures that count are those measured on the derivative's own routed
 design, under Results below.
+
+Results
+~~~~~~~
+
+Run s13 built both configurations from a clean clone and signed both off.
+The derivative's figures beside the main configuration's:
+
+==================================  ================  ================
+Figure                              Main              Derivative
+==================================  ================  ================
+synthesized cells                   53,672            54,567
+placed cells, cell area             65,655, 1.162     67,482, 1.212
+                                    mm2               mm2
+utilization after placement         57.7%             60.4%
+setup, slow / hold, fast (ns)       +0.254 / +0.039   +0.332 / +0.065
+sign-off workload power             20.955 mW         20.914 mW
+full load / one line / idle (mW)    12.61 / 4.93 /    12.61 / 4.74 /
+                                    1.36              1.21
+one-line and idle ratios            39.1%, 10.8%      37.6%, 9.6%
+the same, inputs held               38.3%, 9.5%       36.5%, 8.0%
+clk tree buffers (trunk)            1,954 (61)        2,192 (72)
+==================================  ================  ================
+
+The energy unit takes 1.039 mW at full load against 0.919 mW, close to the
+estimate, but the tree builder gave the derivative's netlist a clock tree
+0.30 mW lighter at full load, with a trunk of 0.757 mW against 0.907 mW. The
+one-line ratio therefore fell to 37.6%. That gain is the tree builder's
+scatter, not a property of the derivative, and a later netlist can lose it
+again. One leaf of the derivative's tree needed a buffer from the ECO stage
+for its clock slew (see the run record of release 2.1).

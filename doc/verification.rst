@@ -869,6 +869,17 @@ says nothing of it. The new tests were instead run once against release 1.1's
 RTL, which has no ``tones_off``, and the runs settings, axi_reset and
 core_reset failed there.
 
+The derivative at 16 blocks draws over its own RTL, which differs from the
+main one only in the top's name and parameter defaults, and the draw came out
+the same. ``signoff run signoff/impulse_detector_h16.toml --only
+lock,design,bench,coverage,mutants`` caught 28 of 30 drawn and 20 of 20
+control mutants, survivors 4 and 10 as in the main configuration, with
+control mutants 99 and 108 set aside by rule and redrawn (run s13 repeats
+it). The first form of the derivative's top, which named itself through a
+define and included the main top, let every mutant survive, because the check
+renames the top by its module line and the bench then ran the unmutated copy.
+The top is now a plain module written by ``make derivative-top``.
+
 Netlist and power-up checks
 ---------------------------
 

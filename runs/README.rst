@@ -13,8 +13,11 @@ three power runs on it, and their slack is the layout tool's own at the end
 of the flow. The e runs developed
 release 1.2's metal fix on s9's final layout, and their slack is the layout
 tool's own; their cells are release 1.1's, and the fix adds, removes and
-resizes none. The records beside this file give the paths, the diagnosis
-and what followed.
+resizes none. The d runs built release 2.1's derivative, the v runs rebuilt
+the main configuration in a scratch folder to hold it to release 2.0 byte for
+byte, and m1 ran the mutation check alone; in the d runs slack is sign-off's
+where a sign-off ran, else the layout tool's. The records beside this file
+give the paths, the diagnosis and what followed.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +532,73 @@ and what followed.
      - 0 (0)
      - 53,672
      - 1.162
+   * - d1
+     - 032fcdc
+     - derivative, first layout to GDS and views, own checks, power runs (top in include form)
+     - +0.483 (tool)
+     - 0
+     - 0.071 (tool)
+     - 4
+     - 0 (router)
+     - 54,567
+     - 1.212
+   * - m1
+     - e890334, with the cases of 94ebdb7
+     - derivative, sign-off's coverage and mutants on the include form: 0 of 30, 0 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 54,567
+     - 
+   * - d2
+     - b5f76ef
+     - derivative, signoff run --record on d1's layout: clocks failed (3 pins at 174 ps)
+     - +0.332
+     - 0
+     - 0.065
+     - 4
+     - 0 (0)
+     - 54,567
+     - 1.212
+   * - v1
+     - 032fcdc
+     - main, synthesis to the routed DEF in a scratch folder, byte-equal to s12
+     - +0.254
+     - 0
+     - 0.039
+     - 2
+     - 0 (0)
+     - 53,672
+     - 1.162
+   * - d3
+     - f952d28
+     - derivative with the clock leaf buffered, signoff run --record, make drc-extra
+     - +0.332
+     - 0
+     - 0.065
+     - 4
+     - 0 (0)
+     - 54,567
+     - 1.212
+   * - v2
+     - f952d28
+     - main, as v1 after the ECO stage change, byte-equal to s12
+     - +0.254
+     - 0
+     - 0.039
+     - 2
+     - 0 (0)
+     - 53,672
+     - 1.162
+   * - s13
+     - c356fb1
+     - make -j2 signoff, clean checkout, both configurations, and signoff run --release on each
+     - +0.254 / +0.332
+     - 0
+     - 0.039 / 0.065
+     - 2 / 4
+     - 0 (0)
+     - 53,672 / 54,567
+     - 1.162 / 1.212
