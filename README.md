@@ -32,7 +32,7 @@ The routed layout of the derivative (run s13), on the same floorplan.
 `make signoff` from a clean clone of release 2.1's build commit `c356fb1`
 built both configurations and gave `SIGNOFF PASS` on each, goals included,
 with every own check passing on each (run s13), and `signoff run --release`
-on that build gave `SIGNOFF PASS` on each. The derivative's own record is
+on that build gave `SIGNOFF PASS` on each. The release's record is
 [runs/s13_release_2_1.rst](runs/s13_release_2_1.rst).
 
 Release 2.0 is an all-layer respin of release 1.2. Its sources carry release
