@@ -17,8 +17,7 @@ check_stage
 # The database goes out before extraction, which drops the router's patches.
 save_stage 11_drt
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $result_dir/11_drt.spef
-read_spef $result_dir/11_drt.spef
+write_corner_parasitics 11_drt
+read_corner_parasitics 11_drt
 report_clocks 11_drt
 report_scenes 11_drt

@@ -12,8 +12,7 @@ estimate_parasitics -placement
 check_stage
 save_stage 12_fill 1
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $result_dir/12_fill.spef
-read_spef $result_dir/12_fill.spef
+write_corner_parasitics 12_fill
+read_corner_parasitics 12_fill
 report_clocks 12_fill
 report_scenes 12_fill

@@ -1,12 +1,13 @@
 # Timing ECO on the routed design, and the final database
-# Nothing changes while every scene meets setup and hold on extracted wires.
+# Nothing changes while every scene meets setup and hold on extracted wires
+# and no register clock pin is over eco_clock_slew at the typical corner.
 
 source flow/lib.tcl
 source flow/scenes.tcl
 source flow/report_clocks.tcl
-load_scenes $result_dir/12_fill.odb 1
+load_scenes $result_dir/12_fill.odb 1 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $result_dir/12_fill.spef
+read_corner_parasitics 12_fill
 report_scenes 13_eco_before
 
 set failing 0
@@ -30,19 +31,25 @@ proc cell_state {} {
     return $state
 }
 
-if {$failing || [llength $clock_rebuffer_sinks]} {
-    puts "ECO: $failing scene checks fail, [llength $clock_rebuffer_sinks] clock leaves to buffer"
+# Leaves whose register clock pins sign-off would find near its limit at the
+# typical corner
+set typical_scene [lindex $mode_constraints 0]_[lindex $typical_views 0]
+lassign [clock_leaves_over $typical_scene $eco_clock_slew] worst_slew clock_leaves
+puts [format "ECO: worst register clock slew %.3f ns in %s, %d leaves over %.3f ns" \
+    $worst_slew $typical_scene [dict size $clock_leaves] $eco_clock_slew]
+
+if {$failing || [dict size $clock_leaves]} {
+    puts "ECO: $failing scene checks fail, [dict size $clock_leaves] clock leaves to buffer"
     remove_fillers
     set before [cell_state]
 
     global_route -start_incremental
 
-    # Buffers at the centre of listed clock leaves
+    # Buffers at the centre of those leaves
     set index 0
-    foreach sink $clock_rebuffer_sinks {
-        set inst [[block] findInst $sink]
-        if {$inst eq "NULL"} { error "ECO: no register $sink" }
-        set net [[$inst findITerm CLK] getNet]
+    dict for {name pins} $clock_leaves {
+        puts "ECO: clock leaf $name, slews at $typical_scene: [join $pins {, }]"
+        set net [[block] findNet $name]
         set xs {}
         set ys {}
         foreach iterm [$net getITerms] {
@@ -103,9 +110,11 @@ check_stage
 save_stage 13_eco 1
 save_stage final 1
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $result_dir/final.spef
-read_spef $result_dir/final.spef
+write_corner_parasitics final
+read_corner_parasitics final
 report_clocks 13_eco
 report_scenes 13_eco
+lassign [clock_leaves_over $typical_scene $eco_clock_slew] worst_slew clock_leaves
+puts [format "13_eco clocks: worst register clock slew %.3f ns in %s, %d leaves over %.3f ns" \
+    $worst_slew $typical_scene [dict size $clock_leaves] $eco_clock_slew]
 report_design_area

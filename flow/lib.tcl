@@ -35,8 +35,85 @@ proc read_constraints {} {
     set_dont_use $dont_use
 }
 
+# Width and rows of one table of the extraction rules, such as "Metal 2 OVER 1"
+proc rules_table {lines name} {
+    set at [lsearch -exact $lines $name]
+    if {$at < 0 || ![regexp {^DIST count ([0-9]+) width (\S+)$} [lindex $lines $at+1] -> count width]} {
+        error "$::extraction_rules: no table $name"
+    }
+    set rows [lmap line [lrange $lines $at+2 [expr {$at + 1 + $count}]] { regexp -all -inline {\S+} $line }]
+    return [list $width $rows]
+}
+
+# Wire values of the estimates, from the numbers that sign-off extracts with:
+# resistance per length from the rules' RESOVER tables, capacitance from their
+# OVER tables for a wire of minimum width with neighbours on both adjacent
+# tracks, scaled by corner, and via resistance from the technology LEF. The
+# platform's setRC.tcl is a fit to other designs, with vias at a tenth of the
+# LEF's 20 ohm. Extraction takes the via resistances set here, and the
+# router's settings, sourced last, have estimates follow the rules.
 proc set_wire_values {} {
-    source $::platform/setRC.tcl
+    global tech_lef extraction_rules corner_capacitance signal_layers clock_layers
+    set tech [ord::get_db_tech]
+
+    set cuts {}
+    set layer ""
+    set handle [open $tech_lef]
+    while {[gets $handle line] >= 0} {
+        regsub {#.*} $line "" line
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
+        if {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} { dict set cuts $layer $ohms }
+    }
+    close $handle
+
+    # The rules give ohm and fF per nm, which is kohm and pF per um.
+    set handle [open $extraction_rules]
+    set lines [lmap line [split [read $handle] "\n"] { string trim $line }]
+    close $handle
+    set wires {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set level [$layer getRoutingLevel]
+        set resistance [lindex [rules_table $lines "Metal $level RESOVER 0"] 1 0 3]
+        lassign [rules_table $lines "Metal $level OVER [expr {$level - 1}]"] width rows
+        set spacing [expr {[microns [$layer getPitch]] - $width}]
+        set side [expr {[lindex $rows 0 1] + [lindex $rows 0 2]}]
+        foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+            lassign $low d0 coupling fringe
+            set c0 [expr {$coupling + $fringe}]
+            lassign $high d1 coupling fringe
+            set c1 [expr {$coupling + $fringe}]
+            if {$spacing > $d0 && $spacing <= $d1} { set side [expr {$c0 + ($c1 - $c0) * ($spacing - $d0) / ($d1 - $d0)}] }
+            if {$spacing > $d1} { set side $c1 }
+        }
+        dict set wires [$layer getName] [list $resistance [expr {2 * $side}]]
+    }
+    set bottom [$tech findLayer [lindex [split $signal_layers -] 0]]
+    set signal [list [$bottom getName] [[$tech findRoutingLayer [expr {[$bottom getRoutingLevel] + 1}]] getName]]
+
+    # Nominal values, which the database keeps, then each scene's
+    set corners [list {} 1.0]
+    if {[info exists ::scene_corners]} {
+        dict for {scene corner} $::scene_corners { lappend corners [list -corner $scene] [dict get $corner_capacitance $corner] }
+    }
+    foreach {where factor} $corners {
+        dict for {layer values} $wires {
+            lassign $values resistance capacitance
+            set_layer_rc {*}$where -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+        dict for {via ohms} $cuts {
+            set cut [$tech findLayer $via]
+            if {$cut eq "NULL" || [$cut getType] ne "CUT"} continue
+            set below [$cut getLowerLayer]
+            if {$below eq "NULL" || [$below getType] ne "ROUTING"} continue
+            set_layer_rc {*}$where -via $via -resistance [expr {$ohms / 1000.0}]
+        }
+        set_wire_rc {*}$where -signal -layers $signal
+        set_wire_rc {*}$where -clock -layers [split $clock_layers -]
+    }
+
+    if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 }
 
 proc load_stage {database} {

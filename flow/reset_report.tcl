@@ -4,7 +4,7 @@ source flow/lib.tcl
 source flow/scenes.tcl
 source flow/reset_tree.tcl
 load_scenes $::env(RESET_DB) 1
-read_spef $::env(RESET_SPEF)
+read_corner_spef $::env(RESET_SPEF)
 
 # Late rising arrival at a pin over all launching edges, from report_arrival
 proc late_rise {pin scene} {

@@ -1,13 +1,24 @@
-# Timing scenes of the stages from the clock tree on: both modes at both corners
+# Timing scenes of the stages from the clock tree on: both modes at both
+# corners, and the typical corner where a stage asks for it
 
-proc read_scene_libraries {} {
-    global tech_lef cell_lef macro_lefs corner_views kit bank_master table_master
+# Corners and their views, with the typical corner where asked. The timer
+# takes the delays of the cells that the constraints name (the ports' drivers)
+# from the library read last, so the typical views go between the slow and
+# the fast ones, which leaves those two corners timed as without them.
+proc scene_views {typical} {
+    global corner_views typical_views
+    if {!$typical} { return $corner_views }
+    return [concat [lrange $corner_views 0 1] $typical_views [lrange $corner_views 2 end]]
+}
+
+proc read_scene_libraries {{typical 0}} {
+    global tech_lef cell_lef macro_lefs kit cell_liberty bank_master table_master
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs { read_lef $lef }
-    dict for {name views} $corner_views {
+    dict for {name views} [scene_views $typical] {
         lassign $views cells memories
-        read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        read_liberty $cell_liberty/sg13g2_stdcell_$cells.lib
         read_liberty $kit/sg13g2_sram/lib/${bank_master}_$memories.lib
         read_liberty $kit/sg13g2_sram/lib/${table_master}_$memories.lib
     }
@@ -26,28 +37,90 @@ proc read_mode_constraints {} {
     set_mode [lindex $mode_constraints 0]
 }
 
-proc define_scenes {} {
-    global mode_constraints corner_views bank_master table_master
+# The typical corner is timed in the functional mode alone.
+proc define_scenes {{typical 0}} {
+    global mode_constraints bank_master table_master
+    set ::scene_corners {}
     foreach {mode file} $mode_constraints {
-        dict for {name views} $corner_views {
+        dict for {name views} [scene_views $typical] {
+            if {$typical && $mode ne [lindex $mode_constraints 0] && [dict exists $::typical_views $name]} continue
             lassign $views cells memories
             define_scene ${mode}_$name -mode $mode \
                 -liberty [list sg13g2_stdcell_$cells ${bank_master}_$memories ${table_master}_$memories]
+            dict set ::scene_corners ${mode}_$name $name
         }
     }
     set_mode [lindex $mode_constraints 0]
 }
 
-proc load_scenes {database {tree_built 0}} {
+proc load_scenes {database {tree_built 0} {typical 0}} {
     set ::clock_tree_built $tree_built
-    read_scene_libraries
+    read_scene_libraries $typical
     read_db $database
     read_mode_constraints
-    define_scenes
+    define_scenes $typical
     set_wire_values
+}
 
-    # Settings of the router's own, from the file that the tools include names
-    if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+# Extracted parasitics of each corner, as sign-off makes them: one extraction
+# with the nominal rules, written as NAME.spef, and a copy for each corner
+# whose capacitance is scaled, NAME_CORNER.spef, which differs only in the
+# capacitance unit of its header.
+proc write_corner_parasitics {name} {
+    global result_dir extraction_rules corner_capacitance
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $result_dir/$name.spef
+    dict for {corner factor} $corner_capacitance {
+        if {$factor == 1.0} continue
+        set source [open $result_dir/$name.spef]
+        set copy [open $result_dir/${name}_$corner.spef w]
+        set scaled 0
+        while {!$scaled && [gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} $line -> unit prefix]} {
+                set line "*C_UNIT [format %.6g [expr {$unit * $factor}]] $prefix"
+                set scaled 1
+            }
+            puts $copy $line
+        }
+        if {!$scaled} { error "$name.spef has no *C_UNIT line" }
+        fcopy $source $copy
+        close $source
+        close $copy
+    }
+}
+
+proc read_corner_parasitics {name} {
+    read_corner_spef $::result_dir/$name.spef
+}
+
+# The same from a nominal file given by its path
+proc read_corner_spef {nominal} {
+    global corner_capacitance
+    set base [file rootname $nominal]
+    dict for {scene corner} $::scene_corners {
+        set file $nominal
+        if {[dict get $corner_capacitance $corner] != 1.0} { set file ${base}_$corner.spef }
+        read_spef -corner $scene $file
+    }
+}
+
+# Register clock pins over a slew bound in one scene, by the net that feeds
+# them, and the greatest slew of all. The memories' clock pins are left out,
+# as sign-off's clock check leaves them.
+proc clock_leaves_over {scene bound} {
+    set leaves {}
+    set worst 0
+    foreach pin [all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        sta::with_output_to_variable text { report_slews -scenes $scene -digits 6 $pin }
+        set slews [regexp -all -inline {[0-9]+\.[0-9]+} [lrange [split [string trim $text]] 1 end]]
+        if {![llength $slews]} { error "no slew at [get_full_name $pin] in $scene" }
+        set slew [tcl::mathfunc::max {*}$slews]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $bound} { dict lappend leaves [[$iterm getNet] getName] [format "%s %.3f" [get_full_name $pin] $slew] }
+    }
+    return [list $worst $leaves]
 }
 
 proc scene_names {} {

@@ -17,13 +17,25 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set bank_master RM_IHPSG13_1P_2048x64_c2_bm_bist
 set table_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set macro_lefs [list $platform/lef/$bank_master.lef $platform/lef/$table_master.lef]
+# The cells' Liberty is the platform's copy too, which sign-off times with.
+# With the kit's newer copy and the same parasitics the worst paths read
+# about 28 ps slower than at sign-off.
+set cell_liberty $platform/lib
 set liberty_files [list \
-    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+    $cell_liberty/sg13g2_stdcell_$corner.lib \
     $kit/sg13g2_sram/lib/${bank_master}_$corner.lib \
     $kit/sg13g2_sram/lib/${table_master}_$corner.lib]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_fill_* sg13g2_decap_*}
 set site CoreSite
+
+# Wire parasitics
+# Sign-off extracts with these rules and the technology LEF's via
+# resistances, and reads the rules as nominal: capacitance is scaled by the
+# factor of each corner, resistance is not. Estimates and extraction follow
+# the same numbers.
+set extraction_rules $platform/rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
 
 # Floorplan
 # Utilization is the standard-cell area after the scan swap over the L-shaped
@@ -211,23 +223,19 @@ set diode_cell sg13g2_antennanp
 set antenna_margin 30
 
 # Detailed route
-set extraction_rules $platform/rcx_patterns.rules
 set route_bottom_layer Metal2
 set route_top_layer TopMetal1
 
 # Timing ECO
 # Some setup in hand: repaired to zero, the rerouted design missed by 2 ps.
 set eco_setup_margin 0.05
-# Clock leaves that sign-off's extraction finds over the clock slew limit,
-# each named by one register on it. The ECO puts a buffer at the centre of
-# the leaf's sinks, so that the long wire from the leaf buffer ends at one
-# buffer input. In the derivative the tree builder left one leaf buffer beside
-# its parent, 257 um from its three sinks (174 ps at the typical corner
-# against 150 ps).
-set clock_rebuffer_sinks {}
-if {$design eq "impulse_detector_h16"} {
-    set clock_rebuffer_sinks {{u_sample_in.line_data[1].slot[3].slot_last$_DFF_PP0_}}
-}
+# A leaf with a register clock pin over eco_clock_slew (ns) at the typical
+# corner gets a buffer at the centre of its sinks, so that the long wire from
+# the leaf buffer ends at one buffer input. Sign-off's limit there is 150 ps.
+# The flow reads the worst pin 3 to 9 ps slower than sign-off does, from the
+# kit's newer Liberty and a few per cent more wire capacitance.
+set typical_views {typ {typ_1p20V_25C typ_1p20V_25C}}
+set eco_clock_slew 0.140
 set clock_rebuffer_cell sg13g2_buf_8
 
 # Fill: plain fill cells, since decap cells break the kit's rule M1.b

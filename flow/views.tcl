@@ -10,11 +10,13 @@ lassign [dict get $corner_views $corner] cells memories
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $cell_liberty/sg13g2_stdcell_$cells.lib
 read_liberty $kit/sg13g2_sram/lib/${bank_master}_$memories.lib
 read_liberty $kit/sg13g2_sram/lib/${table_master}_$memories.lib
 read_db $result_dir/final.odb
-read_spef $result_dir/final.spef
+set spef $result_dir/final.spef
+if {[dict get $corner_capacitance $corner] != 1.0} { set spef $result_dir/final_$corner.spef }
+read_spef $spef
 
 # The constraints without driving cells, since a driver on the clock port
 # would count into every arc of the model.

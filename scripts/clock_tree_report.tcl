@@ -11,7 +11,7 @@ set typical typ_1p20V_25C
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$typical.lib
+read_liberty $cell_liberty/sg13g2_stdcell_$typical.lib
 read_liberty $kit/sg13g2_sram/lib/${bank_master}_$typical.lib
 read_liberty $kit/sg13g2_sram/lib/${table_master}_$typical.lib
 if {![info exists ::env(CLOCK_DB)]} { error "set CLOCK_DB to the design's odb" }

@@ -6,7 +6,7 @@ set work $::env(VIEW_WORK)
 lassign [dict get $corner_views $corner] cells memories
 file mkdir $work
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $cell_liberty/sg13g2_stdcell_$cells.lib
 read_liberty $::env(VIEW_LIBERTY)
 set block [lindex [get_lib_cells -quiet */$design] 0]
 if {$block eq ""} { error "$::env(VIEW_LIBERTY) has no cell $design" }

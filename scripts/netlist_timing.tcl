@@ -8,7 +8,7 @@ set work $::env(VIEW_WORK)
 lassign [dict get $corner_views $corner] cells memories
 file mkdir $work
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $cell_liberty/sg13g2_stdcell_$cells.lib
 read_liberty $kit/sg13g2_sram/lib/${bank_master}_$memories.lib
 read_liberty $kit/sg13g2_sram/lib/${table_master}_$memories.lib
 read_verilog $views/$design.v
