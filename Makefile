@@ -256,9 +256,10 @@ doc/layout$(CONFIG_SUFFIX).png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/
 
 # Sign-off from a clean checkout: the layout to GDS and the views, then the
 # sign-off checks and every one of the project's own checks. Scan and power
-# take the final design, the floorplan check its placed one.
+# take the final design, the floorplan check its placed one. The parasitics
+# correlation comes last, since it reads sign-off's report.
 OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views \
-	reset-report spare-distance check-outline error-unit-check
+	reset-report spare-distance check-outline error-unit-check parasitics-correlation
 own_check_files = SCAN_NETLIST=$(1)/final.v \
 	POWER_NETLIST=$(1)/final.v POWER_DEF=$(1)/final.def POWER_SPEF=$(1)/final.spef
 OWN_CHECK_FILES := $(call own_check_files,$(RESULT_DIR))
@@ -613,6 +614,8 @@ POWER_SPEF ?=
 POWER_DIR := $(VERIFY_DIR)/power
 POWER_SCOPE := power_window.bench.dut
 POWER_LIMITS := idle=15 one_line=40
+# This release's own bars, reported beside the limits (power plan of release 2.2)
+POWER_MARGINS := idle=13 one_line=38
 POWER_RUNS := workload $(foreach limit,$(POWER_LIMITS),$(firstword $(subst =, ,$(limit))))
 POWER_BENCH := $(TB_DIR)/clock_gate_check.sv $(TB_DIR)/impulse_detector_tb.sv $(TB_DIR)/power_window.sv
 # The bench drives a new random value into every input field that the design
@@ -625,7 +628,8 @@ CASE_FILES = $(CASES_DIR)/$(1)/input.hex $(CASES_DIR)/$(1)/replica.hex $(CASES_D
 power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power) scripts/power_ratios.py scripts/power_units.py
 	python3 scripts/power_units.py $(POWER_DIR) $(POWER_RUNS) | tee $(POWER_DIR)/units.txt
 	python3 scripts/power_ratios.py $(POWER_DIR) --full workload \
-		$(foreach limit,$(POWER_LIMITS),--limit $(limit)) | tee $(POWER_DIR)/ratios.txt
+		$(foreach limit,$(POWER_LIMITS),--limit $(limit)) $(foreach margin,$(POWER_MARGINS),--margin $(margin)) \
+		| tee $(POWER_DIR)/ratios.txt
 
 .PHONY: power-ratios-held
 power-ratios-held:

@@ -32,12 +32,20 @@ def main():
     parser.add_argument("--full", default="workload", help="the full-load run")
     parser.add_argument("--limit", action="append", default=[], metavar="RUN=PERCENT",
                         help="largest share of full-load standard-cell power that a run may use")
+    parser.add_argument("--margin", action="append", default=[], metavar="RUN=PERCENT",
+                        help="the release's own bar for a run, reported beside the limit and never failed")
     args = parser.parse_args()
 
     limits = {}
     for item in args.limit:
         run, percent = item.split("=")
         limits[run] = float(percent)
+    margins = {}
+    for item in args.margin:
+        run, percent = item.split("=")
+        if run not in limits:
+            sys.exit(f"margin for {run}, which has no limit")
+        margins[run] = float(percent)
 
     runs = [args.full] + list(limits)
     power = {}
@@ -48,7 +56,8 @@ def main():
             failed.append(f"{run} has no activity on {100 * unannotated:.1f}% of the pins")
     cells = {run: power[run]["Total"] - power[run]["Macro"] - power[run].get("Pad", 0.0) for run in runs}
 
-    print(f"{'run':<10} {'total mW':>9} {'macros mW':>10} {'cells mW':>9} {'ratio':>7} {'limit':>6}")
+    print(f"{'run':<10} {'total mW':>9} {'macros mW':>10} {'cells mW':>9} {'ratio':>7} {'limit':>6}"
+          + (f" {'margin':>7}" if margins else ""))
     for run in runs:
         row = f"{run:<10} {power[run]['Total'] * 1e3:>9.3f} {power[run]['Macro'] * 1e3:>10.3f} {cells[run] * 1e3:>9.3f}"
         if run in limits:
@@ -56,6 +65,8 @@ def main():
             row += f" {ratio:>6.1f}% {limits[run]:>5.0f}%"
             if ratio > limits[run]:
                 failed.append(f"{run} {ratio:.1f}% over {limits[run]:.0f}%")
+            if run in margins:
+                row += f" {margins[run]:>5.1f}% {'met' if ratio <= margins[run] else 'MISSED'}"
         print(row)
 
     if failed:
