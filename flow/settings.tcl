@@ -188,11 +188,13 @@ set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
 # The cells' fanout limit of 8 holds on clock nets too. The leaves aim at a
 # slew of 0.18 ns, which sign-off reads as about 126 ps at the typical corner
 # against its limit of 150 ps; at the libraries' own aim of 104 ps the tree
-# took 0.5 mW more. A skew limit of 0.3 ns is what the tree builder finds
-# room for once its reserve for routing is counted, and balancing to 0.15 ns
-# cost buffers.
+# took 0.5 mW more. The skew limit of 0.6 ns spares the trunk most of the
+# delay chains that bring the ungated sinks to the gated registers' latency.
+# Sign-off holds port registers within 0.5 ns of their mean arrival, and
+# such a tree used 0.14 ns of that. At 0.3 ns the tree took 0.24 and 0.74 mW
+# more in the two configurations, and at 1.0 ns no less.
 set cts_cluster_size 8
-set cts_max_skew 0.3
+set cts_max_skew 0.6
 set cts_max_slew 0.18
 set control_buffer sg13g2_buf_8
 # Drivers on scan_en's nets longer than control_reach (um, half perimeter)
