@@ -562,7 +562,11 @@ module delay_line (
     // Fetch pointers and buffer bookkeeping, clocked a line at a time while
     // the line fetches, pops or receives. The pointers and slot tags change
     // only on a retarget or a grant, so they have a gate of their own, opened
-    // by a retarget or a request.
+    // by a retarget or a request. The line gate sits on the root clock and
+    // carries the line's fetch and slot gates, so an idle line's whole branch
+    // stops.
+    wire [3:0] line_clocks;
+
     genvar line_index;
     genvar slot_index;
     generate
@@ -605,14 +609,16 @@ module delay_line (
             end
 
             clock_gate line_gate (
-                .clk(unit_clock),
-                .enable(line_active[line_index]),
+                .clk(clk),
+                .enable(busy && line_active[line_index]),
                 .test_enable(scan_en),
                 .gated_clk(line_clock)
             );
 
+            assign line_clocks[line_index] = line_clock;
+
             clock_gate fetch_gate (
-                .clk(unit_clock),
+                .clk(line_clock),
                 .enable(retarget[line_index] || read_request[line_index]),
                 .test_enable(scan_en),
                 .gated_clk(fetch_clock)
@@ -714,7 +720,7 @@ module delay_line (
                 reg [63:0] word;
 
                 clock_gate slot_gate (
-                    .clk(unit_clock),
+                    .clk(line_clocks[line_index]),
                     .enable(slot_load),
                     .test_enable(scan_en),
                     .gated_clk(slot_clock)

@@ -474,7 +474,8 @@ module replica_in (
     // Window and sample position of each line, clocked only when the line
     // compares a sample, which keeps the stall off their data inputs. The
     // word part of the position and the window change at most every fourth
-    // sample, so they have a gate of their own.
+    // sample, so they have a gate of their own, below the line's gate. The
+    // line's gate is on the root clock so that an idle line's branch stops.
     genvar line_index;
     generate
         for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : line_state
@@ -485,14 +486,14 @@ module replica_in (
             reg  [1:0]  window;
 
             clock_gate advance_gate (
-                .clk(unit_clock),
-                .enable(advance[line_index]),
+                .clk(clk),
+                .enable(busy && advance[line_index]),
                 .test_enable(scan_en),
                 .gated_clk(line_clock)
             );
 
             clock_gate word_gate (
-                .clk(unit_clock),
+                .clk(line_clock),
                 .enable(advance[line_index]
                     && (new_index[line_index][12:2] != index_word || new_window[line_index] != window)),
                 .test_enable(scan_en),

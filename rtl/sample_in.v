@@ -96,11 +96,11 @@ module sample_in (
             input_valid <= sample_valid;
     end
 
-    // Unit clock, stopped while the whole front end is quiet. The busy bit is
-    // worked out a cycle ahead from every front-end unit's activity, and
-    // comes out of reset high so that the reset state settles.
+    // The busy bit is worked out a cycle ahead from every front-end unit's
+    // activity, and comes out of reset high so that the reset state settles.
+    // Each line's gates hang below a branch gate of their own (line_branch),
+    // opened while the front end is busy and the line has work.
     reg  busy;
-    wire unit_clock;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -108,13 +108,6 @@ module sample_in (
         else
             busy <= frontend_active != 4'd0;
     end
-
-    clock_gate unit_gate (
-        .clk(clk),
-        .enable(busy),
-        .test_enable(scan_en),
-        .gated_clk(unit_clock)
-    );
 
     // Port isolation. Every field is masked by its lane's valid, and the
     // window number also by first, so that an idle bus toggles nothing past
@@ -587,6 +580,7 @@ module sample_in (
     end
 
     // beats of each line in the port register
+    genvar line_index;
     reg [3:0] line_beat;
     reg [3:0] line_active;
 
@@ -597,6 +591,30 @@ module sample_in (
             line_active[line] = line_beat[line] || staged[line] || queue_count[line] != 3'd0 || functional_stop;
         end
     end
+
+    // Line branches. A branch's enable covers every gate below it. The line's
+    // activity covers the line, sample, window, stage and slot gates, and the
+    // write gate too, since a write request is up only with a queued word.
+    // The window table takes a wider test of registers and of the replica
+    // side instead of its own compare, which stays off the branch enable. A
+    // replica start or cut comes only with a first at the replica port, which
+    // start_pending already shows.
+    wire [3:0] branch_clock;
+    wire [3:0] table_held;
+
+    generate
+        for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : line_branch
+            wire table_moves = table_held[line_index] || done_valid[line_index] || timeout_retire[line_index]
+                || start_pending[4*line_index +: 4] != 4'd0;
+
+            clock_gate branch_gate (
+                .clk(clk),
+                .enable(busy && (line_active[line_index] || table_moves)),
+                .test_enable(scan_en),
+                .gated_clk(branch_clock[line_index])
+            );
+        end
+    endgenerate
 
     // Activity that may change a register of the unit at the next edge,
     // or a beat that reaches the port register there. The start and retire
@@ -693,8 +711,11 @@ module sample_in (
                 decision_started[BASE +: 4], retire_choice[table_index], retire_choice_started[table_index],
                 misplaced[table_index]};
 
+            assign table_held[table_index] = (retiring | retiring_started | waiting | (started ^ seen)
+                | ((seen & started) ^ late)) != 4'd0 || choice || choice_started || misplaced_count;
+
             clock_gate table_gate (
-                .clk(unit_clock),
+                .clk(branch_clock[table_index]),
                 .enable(following != present),
                 .test_enable(scan_en),
                 .gated_clk(table_clock)
@@ -768,7 +789,6 @@ module sample_in (
     // Line state, clocked a line at a time. The queue state follows every
     // cycle in which the line has a beat in the port register or words on
     // their way to the delay line, the rest only its own loads.
-    genvar line_index;
     genvar slot_index;
     genvar entry_slot;
     generate
@@ -795,7 +815,7 @@ module sample_in (
             wire        more_words = {1'b0, line_count} + {3'd0, line_staged} >= 4'd2;
 
             clock_gate line_gate (
-                .clk(unit_clock),
+                .clk(branch_clock[line_index]),
                 .enable(line_active[line_index]),
                 .test_enable(scan_en),
                 .gated_clk(line_clock)
@@ -824,7 +844,7 @@ module sample_in (
 
             // sample count, window and packing, moved only by a sample of the line
             clock_gate sample_gate (
-                .clk(unit_clock),
+                .clk(branch_clock[line_index]),
                 .enable(line_busy[line_index]),
                 .test_enable(scan_en),
                 .gated_clk(sample_clock[line_index])
@@ -855,7 +875,7 @@ module sample_in (
             wire        write_clock;
 
             clock_gate write_gate (
-                .clk(unit_clock),
+                .clk(branch_clock[line_index]),
                 .enable(line_waiting || functional_stop),
                 .test_enable(scan_en),
                 .gated_clk(write_clock)
@@ -894,7 +914,7 @@ module sample_in (
             wire        window_clock;
 
             clock_gate window_gate (
-                .clk(unit_clock),
+                .clk(branch_clock[line_index]),
                 .enable(create_early[line_index]),
                 .test_enable(scan_en),
                 .gated_clk(window_clock)
@@ -943,7 +963,7 @@ module sample_in (
             reg         stage_last;
 
             clock_gate stage_gate (
-                .clk(unit_clock),
+                .clk(branch_clock[line_index]),
                 .enable(push[line_index]),
                 .test_enable(scan_en),
                 .gated_clk(stage_clock[line_index])
@@ -973,7 +993,7 @@ module sample_in (
                 reg         slot_last;
 
                 clock_gate slot_gate (
-                    .clk(unit_clock),
+                    .clk(branch_clock[line_index]),
                     .enable(staged[line_index] && tail_slot[line_index] == slot_index),
                     .test_enable(scan_en),
                     .gated_clk(slot_clock)
