@@ -41,6 +41,7 @@ module energy_unit #(
     reg  [3:0] event_closed;
 
     wire [3:0] line_active;
+    wire [3:0] line_event;
 
     // unit clock
     wire unit_enable = (|square_valid) | (|retire_valid) | (|event_valid) | (|sum_valid) | (|window_start);
@@ -58,6 +59,18 @@ module energy_unit #(
     wire [23:0] value0 = square_value[23:0];
     wire [23:0] value1 = square_value[47:24];
 
+    // The stage valids and window starts are mostly low. Their gate opens
+    // while one of them is set, or when a line may raise one.
+    wire flag_enable = (|event_valid) | (|sum_valid) | (|window_start) | (|line_event);
+    wire flag_clk;
+
+    clock_gate u_flag_gate (
+        .clk         (unit_clk),
+        .enable      (flag_enable),
+        .test_enable (scan_en),
+        .gated_clk   (flag_clk)
+    );
+
     genvar line;
     generate
         for (line = 0; line < 4; line = line + 1) begin : g_line
@@ -67,7 +80,9 @@ module energy_unit #(
             wire hit1 = square_valid[1] & (square_line[3:2] == line);
             assign line_active[line] = hit0 | hit1 | retire_valid[line];
 
-            reg  [27:0] accumulator;
+            reg  [9:0]  accumulator_low;
+            reg  [27:10] accumulator_high;
+            wire [27:0] accumulator = {accumulator_high, accumulator_low};
             reg         window_open;
             reg  [2:0]  deferred;
             reg  [8:0]  event_block;
@@ -87,6 +102,9 @@ module energy_unit #(
             wire [27:0] block_total = base + addend0 + addend1;
             wire        window_end = block_close & (block_number == 9'd511);
             wire        start_now = (hit0 & (index0 == 13'd0)) | (hit1 & (index1 == 13'd0));
+
+            // a block closes, a window starts or the line retires one
+            assign line_event[line] = block_close | start_now | retire_valid[line];
 
             // window bookkeeping and closing order
             reg         open_next;
@@ -131,6 +149,18 @@ module energy_unit #(
             end
 
             // accumulator group
+            reg  [27:0] accumulator_next;
+
+            always @(*) begin
+                accumulator_next = accumulator;
+                if (drop_partial | (block_close & ~split))
+                    accumulator_next = 28'd0;
+                else if (split)
+                    accumulator_next = {4'd0, value1};
+                else if (hit0 | hit1)
+                    accumulator_next = block_total;
+            end
+
             wire accumulate_clk;
 
             clock_gate u_accumulate_gate (
@@ -140,20 +170,43 @@ module energy_unit #(
                 .gated_clk   (accumulate_clk)
             );
 
-            always @(posedge accumulate_clk) begin
-                if (drop_partial | (block_close & ~split))
-                    accumulator <= 28'd0;
-                else if (split)
-                    accumulator <= {4'd0, value1};
-                else if (hit0 | hit1)
-                    accumulator <= block_total;
+            // Bits 27:10 stay zero while the sum and both squares are below
+            // 256, since three such terms stay below 1024. Their gate opens
+            // otherwise, and once more to clear them. Both parts are reset
+            // because the enable reads them.
+            wire high_enable = line_active[line] & ((accumulator[27:8] != 20'd0) |
+                               (hit0 & (value0[23:8] != 16'd0)) | (hit1 & (value1[23:8] != 16'd0)));
+            wire accumulate_high_clk;
+
+            clock_gate u_accumulate_high_gate (
+                .clk         (unit_clk),
+                .enable      (high_enable),
+                .test_enable (scan_en),
+                .gated_clk   (accumulate_high_clk)
+            );
+
+            always @(posedge accumulate_clk or negedge rst_n) begin
+                if (!rst_n)
+                    accumulator_low <= 10'd0;
+                else
+                    accumulator_low <= accumulator_next[9:0];
             end
 
+            always @(posedge accumulate_high_clk or negedge rst_n) begin
+                if (!rst_n)
+                    accumulator_high <= 18'd0;
+                else
+                    accumulator_high <= accumulator_next[27:10];
+            end
+
+            // Event fields and window state change only on a line event. The
+            // event fields are read only after a block has closed, so loading
+            // them at a start or retirement as well is harmless.
             wire block_clk;
 
             clock_gate u_block_gate (
                 .clk         (unit_clk),
-                .enable      (block_close),
+                .enable      (line_event[line]),
                 .test_enable (scan_en),
                 .gated_clk   (block_clk)
             );
@@ -161,12 +214,10 @@ module energy_unit #(
             always @(posedge block_clk) begin
                 event_block <= block_number;
                 event_energy <= block_total;
+                event_closings <= closings_next;
             end
 
-            always @(posedge accumulate_clk)
-                event_closings <= closings_next;
-
-            always @(posedge accumulate_clk or negedge rst_n) begin
+            always @(posedge block_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     window_open <= 1'b0;
                     deferred <= 3'd0;
@@ -176,7 +227,7 @@ module energy_unit #(
                 end
             end
 
-            always @(posedge unit_clk or negedge rst_n) begin
+            always @(posedge flag_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     event_valid[line] <= 1'b0;
                     event_closed[line] <= 1'b0;
@@ -189,7 +240,9 @@ module energy_unit #(
             end
 
             // sliding sums group
-            reg  [27:0]           history [0:HISTORY_DEPTH-1];
+            reg  [7:0]            history_low [0:HISTORY_DEPTH-1];
+            reg  [27:8]           history_high [0:HISTORY_DEPTH-1];
+            wire [27:0]           history [0:HISTORY_DEPTH-1];
             reg  [27:0]           sum_one_line;
             reg  [29:0]           sum_four_line;
             reg  [LONG_WIDTH-1:0] sum_long_line;
@@ -206,7 +259,7 @@ module energy_unit #(
             wire closed_clk;
             wire closings_clk;
 
-            // the history and the sums load on every edge of their own gated clock
+            // the low history bits and the sums load on every edge of their own gated clock
             clock_gate u_closed_gate (
                 .clk         (unit_clk),
                 .enable      (event_closed[line]),
@@ -221,11 +274,49 @@ module energy_unit #(
                 .gated_clk   (closings_clk)
             );
 
+            // Block energies rarely reach 256, so the upper bits of the history
+            // shift only while a nonzero one is on its way through. The count
+            // starts at the depth, which flushes the unknown entries after a
+            // reset as the full shift did.
+            localparam LIVE_WIDTH = $clog2(HISTORY_DEPTH + 1);
+
+            reg  [LIVE_WIDTH-1:0] high_live;
+            wire                  energy_high = event_energy[27:8] != 20'd0;
+            wire                  history_high_clk;
+
+            clock_gate u_history_high_gate (
+                .clk         (unit_clk),
+                .enable      (event_closed[line] & (energy_high | (high_live != 0))),
+                .test_enable (scan_en),
+                .gated_clk   (history_high_clk)
+            );
+
+            always @(posedge closed_clk or negedge rst_n) begin
+                if (!rst_n)
+                    high_live <= HISTORY_DEPTH;
+                else if (energy_high)
+                    high_live <= HISTORY_DEPTH;
+                else if (high_live != 0)
+                    high_live <= high_live - 1'b1;
+            end
+
+            integer high_depth;
+            always @(posedge history_high_clk) begin
+                history_high[0] <= event_energy[27:8];
+                for (high_depth = 1; high_depth < HISTORY_DEPTH; high_depth = high_depth + 1)
+                    history_high[high_depth] <= history_high[high_depth-1];
+            end
+
+            genvar entry;
+            for (entry = 0; entry < HISTORY_DEPTH; entry = entry + 1) begin : g_entry
+                assign history[entry] = {history_high[entry], history_low[entry]};
+            end
+
             integer depth;
             always @(posedge closed_clk) begin
-                history[0] <= event_energy;
+                history_low[0] <= event_energy[7:0];
                 for (depth = 1; depth < HISTORY_DEPTH; depth = depth + 1)
-                    history[depth] <= history[depth-1];
+                    history_low[depth] <= history_low[depth-1];
                 sum_one_line <= event_energy;
                 sum_four_line <= four_base + {2'd0, event_energy} - {2'd0, leave_four};
                 sum_long_line <= long_base + {{(LONG_WIDTH-28){1'b0}}, event_energy} - {{(LONG_WIDTH-28){1'b0}}, leave_long};
@@ -245,7 +336,7 @@ module energy_unit #(
             always @(posedge closings_clk)
                 sum_closings_line <= event_closings;
 
-            always @(posedge unit_clk or negedge rst_n) begin
+            always @(posedge flag_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     sum_valid[line] <= 1'b0;
                     sum_closed[line] <= 1'b0;

@@ -66,8 +66,6 @@ module error_unit (
             wire        overflow = difference_full[16] != difference_full[15];
             wire [15:0] saturated = overflow ? {difference_full[16], {15{!difference_full[16]}}} : difference_full[15:0];
             wire        difference_clock;
-            reg  [1:0]  difference_line;
-            reg  [12:0] difference_index;
             reg  [15:0] difference;
 
             clock_gate difference_gate (
@@ -77,10 +75,44 @@ module error_unit (
                 .gated_clk(difference_clock)
             );
 
-            always @(posedge difference_clock) begin
-                difference_line <= pair_line[2*lane +: 2];
-                difference_index <= pair_index[13*lane +: 13];
+            always @(posedge difference_clock)
                 difference <= saturated;
+
+            // A pair's line and index are written once, into a ring of three
+            // slots, and read while the pair is in the square stage. The write
+            // slot steps with each pair and the read slot with each square, so
+            // the outputs change exactly when a square stage register would.
+            // No more than three pairs of a lane are in flight, so a slot is
+            // written again only at the edge where its square leaves.
+            reg  [2:0]  write_slot;
+            reg  [2:0]  read_slot;
+            wire [14:0] tag [0:2];
+            wire [14:0] square_tag = ({15{read_slot[0]}} & tag[0]) | ({15{read_slot[1]}} & tag[1]) |
+                                     ({15{read_slot[2]}} & tag[2]);
+
+            always @(posedge difference_clock or negedge rst_n) begin
+                if (!rst_n)
+                    write_slot <= 3'b001;
+                else
+                    write_slot <= {write_slot[1:0], write_slot[2]};
+            end
+
+            genvar entry;
+            for (entry = 0; entry < 3; entry = entry + 1) begin : tag_slot
+                wire       tag_clock;
+                reg [14:0] tag_value;
+
+                clock_gate tag_gate (
+                    .clk(unit_clock),
+                    .enable(pair_valid[lane] & write_slot[entry]),
+                    .test_enable(scan_en),
+                    .gated_clk(tag_clock)
+                );
+
+                always @(posedge tag_clock)
+                    tag_value <= {pair_line[2*lane +: 2], pair_index[13*lane +: 13]};
+
+                assign tag[entry] = tag_value;
             end
 
             // The magnitude is taken a stage later, in front of the products.
@@ -92,8 +124,6 @@ module error_unit (
             wire        large_error = magnitude[15:6] != 10'd0;
             wire        product_clock;
             wire        high_clock;
-            reg  [1:0]  product_line;
-            reg  [12:0] product_index;
             reg         product_large;
             reg  [14:0] high_high;
             reg  [15:0] high_low;
@@ -116,11 +146,8 @@ module error_unit (
                 .gated_clk(high_clock)
             );
 
-            always @(posedge product_clock) begin
-                product_line <= difference_line;
-                product_index <= difference_index;
+            always @(posedge product_clock)
                 low_low <= operand[7:0] * operand[7:0];
-            end
 
             // set at reset so that the first pair loads the high products
             always @(posedge product_clock or negedge rst_n) begin
@@ -141,8 +168,6 @@ module error_unit (
             /* verilator lint_on UNUSEDSIGNAL */
             wire        square_clock;
             wire        result_high_clock;
-            reg  [1:0]  result_line;
-            reg  [12:0] result_index;
             reg         result_large;
             reg  [4:0]  result_low;
             reg  [23:5] result_high;
@@ -162,10 +187,15 @@ module error_unit (
                 .gated_clk(result_high_clock)
             );
 
-            always @(posedge square_clock) begin
-                result_line <= product_line;
-                result_index <= product_index;
+            always @(posedge square_clock)
                 result_low <= square[11:7];
+
+            // one slot behind the first write, so the first square reads slot 0
+            always @(posedge square_clock or negedge rst_n) begin
+                if (!rst_n)
+                    read_slot <= 3'b100;
+                else
+                    read_slot <= {read_slot[1:0], read_slot[2]};
             end
 
             always @(posedge square_clock or negedge rst_n) begin
@@ -178,8 +208,8 @@ module error_unit (
             always @(posedge result_high_clock)
                 result_high <= square[30:12];
 
-            assign square_line[2*lane +: 2] = result_line;
-            assign square_index[13*lane +: 13] = result_index;
+            assign square_line[2*lane +: 2] = square_tag[14:13];
+            assign square_index[13*lane +: 13] = square_tag[12:0];
             assign square_value[24*lane +: 24] = {result_high, result_low};
         end
     endgenerate

@@ -7,7 +7,7 @@ module error_unit_tb;
   localparam int PAIRS = 200000;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic [1:0]  pair_valid = '0;
   logic [3:0]  pair_line = '0;
   logic [25:0] pair_index = '0;
@@ -53,7 +53,10 @@ module error_unit_tb;
   int checked = 0;
   int errors = 0;
 
+  // The reset falls after time zero, so that it reaches the registers whose
+  // gated clocks do not run during the reset.
   initial begin
+    #1 rst_n = 1'b0;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
     for (int pair = 0; pair < PAIRS; pair++) begin
