@@ -101,3 +101,9 @@ reason = "the registers are word-aligned and the interface ignores address bits 
 # ones, which alone take most of an hour on this die.
 [decks]
 extra_rules = false
+
+# Release 2.2's own bar on sign-off's workload power, 1.4 mW under the
+# locked goal of 21.8 mW (power plan of release 2.2)
+[[goal]]
+figure = "power_mw"
+max = 20.4
