@@ -226,3 +226,251 @@ and the unit gates runs in every cycle, at idle too. Stopping it would save
 about 0.8 mW at idle only, where the ratio has room, and would put the first
 sample after an idle period behind a gate enabled from the port, so we leave
 it running.
+
+Power plan of release 2.2
+=========================
+
+Release 2.2 respins both configurations for power. Sign-off's workload figure
+must come to at most 20.4 mW (release 2.1: 20.955 mW in the main
+configuration and 20.914 mW in the derivative, run s13), and both light runs
+must stay at least two points inside the specification's ratios: the one-line
+run at most 38.0% of the workload's standard-cell power and the idle run at
+most 13.0%, with random and with held ignored inputs. The 38.0% covers the
+tree builder's scatter, which moved the one-line ratio by about 1.5 points
+from one netlist to the next in release 2.0 (runs q0 to q11).
+
+Where the light runs spend
+--------------------------
+
+The main configuration was rebuilt on a new machine (run b0) and came out
+byte-equal to release 2.1 (run s13), so its power runs are release 2.1's.
+Standard-cell power in mW, typical corner, random ignored inputs:
+
+================  ========  =====  ========  ====================
+Class             workload  idle   one line  one line / workload
+================  ========  =====  ========  ====================
+clock tree        3.139     0.954  1.958     62%
+clock gates       0.359     0.045  0.235     65%
+flip-flops        5.234     0.168  1.511     29%
+combinational     3.846     0.193  1.222     32%
+spare cells       0.023     0     0.004
+standard cells    12.601    1.360  4.931     39.1%
+================  ========  =====  ========  ====================
+
+==================  ========  =====  ========  ====================
+Unit                workload  idle   one line  one line / workload
+==================  ========  =====  ========  ====================
+``u_sample_in``     3.487     0.055  1.161     33%
+``u_error_unit``    1.674     0.006  0.507     30%
+``u_delay_line``    1.578     0.014  0.663     42%
+``u_detector``      1.134     0.023  0.279     25%
+``u_energy_unit``   0.919     0.015  0.207     23%
+clock trunk         0.907     0.907  0.907     100%
+``u_replica_in``    0.707     0.030  0.267     38%
+bank wrappers       1.738     0.063  0.648     37%
+top level           0.183     0.075  0.096
+``u_bist_port``     0.103     0.102  0.103
+other units         0.168     0.070  0.092
+==================  ========  =====  ========  ====================
+
+The one-line run carries 0.4 samples a cycle, a quarter to a fifth of the
+workload's, so a part that follows the load would spend 20 to 25% of its
+workload power there. The flip-flops and the logic do about that, 29% and
+32%, and ``make register-activity`` on both runs finds no register group
+that is clocked in the one-line run for another line's samples: together the
+registers spend 0.48 mW less there than 38% of their workload power. The
+excess is in the clock tree, 1.958 mW against 1.19 mW at 38%.
+``make clock-tree-report`` with each run's cell powers shows where:
+
+- The trunk, the 61 buffers between the clock port and the first gates,
+  takes 0.907 mW in every run (21.4 mm of wire, 3.9 pF with the pins).
+  Sixteen of its buffers, at levels 8 to 10, exist only to delay the ungated
+  sinks (the memories' clock pins, the bank wrappers' request and read-done
+  flops, the BIST enable chain and the busy bits) to the latency of the
+  gated registers, 0.27 mW.
+- The unit gates of the sample input (45 buffers behind it, 0.349 mW), the
+  delay line (0.204 mW), the error unit (0.052 mW) and the replica input
+  (0.047 mW) are open in every cycle of both the workload and the one-line
+  run, since a stream that runs at all keeps each unit busy. Their subtrees
+  reach the line gates of all four lines, so three idle lines' branches
+  toggle in the one-line run. The detector's and energy unit's subtrees
+  follow the load (0.116 and 0.083 mW at workload, 0.035 and 0.025 mW in the
+  one-line run).
+- The delay line and the bank wrappers keep 37 to 42% of their workload
+  power, about their share of the ratio, so a cut there leaves the ratio
+  where it is.
+
+What the cut needs
+------------------
+
+Sign-off's workload figure is 8.505 mW of memories and 12.45 mW of standard
+cells, 0.15 mW below the bench's 12.60 mW. The memories are at their floor
+(release 2.0's plan), so the standard cells must lose at least
+20.955 - 20.4 = 0.56 mW, and we plan for 0.65 mW, which leaves the bench's
+workload at about 11.95 mW. The one-line run must then stay at most 38% of
+that:
+
+    one line <= 0.38 x 11.95 = 4.54 mW, a cut of at least 0.39 mW from 4.93.
+
+To leave room for the tree builder's scatter we aim at 36.5%, which needs
+4.36 mW, a cut of 0.57 mW. A cut of dW at workload and dL in the one-line run
+lowers the ratio only where dL / dW is above the ratio itself, 0.39: a cut
+of power that follows the load raises it, and a cut of power that runs in
+every cycle lowers it most. The idle run (1.36 mW) has room under 13% of
+11.95 mW (1.55 mW), so no cut is needed for it. The held runs start lower
+(38.3% and 9.5%) and move the same way.
+
+Candidates
+----------
+
+Each estimate is for the workload, idle and one-line runs in mW, from the
+figures above, before any change. The last column gives what was measured.
+
+==============================================  ===================  =====================================
+Candidate                                       Estimate W / I / L   Judged and measured
+==============================================  ===================  =====================================
+Error and energy unit gates: upper bits of the  -0.6 / 0 / -0.15     MEASURED_ERROR
+index pipelines and the block accumulator
+clocked only when they change, the history as
+a ring, every-cycle registers behind gates
+Line gates between the unit gates and the line  -0.05 / 0 / -0.3     MEASURED_LINE
+groups of the sample input, delay line and
+replica input
+Tree balanced without the sinks' insertion      -0.6 / -0.35 / -0.5  MEASURED_TRUNK
+delays (the trunk's delay chains)
+Memories' clock pins behind a gate opened by    -0.05 / -0.1 / -0.1  MEASURED_MEMORY
+an access
+Delay line and bank wrappers                    0.2 / 0 / 0.08       no cut: they keep their share of the
+                                                                     ratio
+Stopping the trunk at idle                      0 / -0.8 / 0         not taken: idle has room, and the
+                                                                     first sample after idle would wait
+                                                                     behind a gate
+==============================================  ===================  =====================================
+
+The memories' clock pins were also looked at: each is 3.8 fF, so a gate in
+front of them would save nothing that counts.
+
+Flow and tree
+-------------
+
+Release 2.1's flow extracted its parasitics with vias at a tenth of the
+technology LEF's resistance and read one nominal extraction at both corners,
+where sign-off takes the LEF's 20 ohm a via and scales capacitance by 1.12
+and 0.88. The flow now extracts as sign-off does, and its estimates before
+routing take the same numbers. On release
+2.1's RTL that alone gave a different tree (run f1): 12.09 mW at workload,
+1.17 mW idle and 4.60 mW in the one-line run, 38.0%.
+
+The tree builder balances every sink to the latency of the deepest gated
+register, so the trunk carries delay chains for the ungated sinks near the
+root. Its skew limit of 0.3 ns came from its reserve for routing, not from
+a need of the design. Sign-off holds the port registers within 0.5 ns of
+their mean arrival, and the memories and the gated registers need nothing
+tighter than the timing itself. With a limit of 0.6 ns the main
+configuration's trunk went from 84 to 47 buffers:
+
+==============================  =========  ==========  ==========
+Run (release 2.1 RTL)           skew (ns)  clock tree  one line
+                                           W (mW)      ratio
+==============================  =========  ==========  ==========
+f1, main                        0.3        2.910       38.0%
+t3, main                        0.6        2.674       37.6%
+t4, main                        1.0        2.918       38.2%
+f1, derivative                  0.3        3.335       38.9%
+t5, derivative                  0.6        2.592       37.8%
+==============================  =========  ==========  ==========
+
+Sign-off's clock check on t3 read a port skew of 0.14 ns at slow against
+its 0.5 ns, setup +0.844 ns and hold +0.042 ns. A limit of 1.0 ns gave no
+more, so the flow uses 0.6 ns. A tree without any latency matching (t1)
+took the trunk to 0.52 mW, but left 233 port registers over sign-off's
+window and raised the logic by 0.38 mW in hold buffers, so it was dropped.
+
+Line branches of the front end
+------------------------------
+
+In the one-line run three of the four lines carry nothing, yet the unit
+gates of the sample input, the delay line and the replica input open in
+every cycle of both the full and the light runs, and the tree below each of
+them reaches every line's gates. Each line's gates and registers now hang
+below a branch gate of their own on the root clock, which the tree builder
+places near the line's sinks, so an idle line's whole branch stops. Only the
+registers shared by all lines stay on the unit gate.
+
+A branch gate's enable is the unit's busy bit and the line's activity, which
+must cover the enable of every gate below it in the same cycle. The clock gate
+check holds that in every bench run. In the delay line and the replica input
+the line gate that was there already covers its neighbours, so it moves up to
+the root and the others hang below it, with no new gate. The sample input's
+line gate does not cover its window table, whose gate opens on a compare of
+the table's next state with its present one. Its branch gate takes a wider
+test from registers instead, which keeps that deep compare off the new enable.
+A replica start or cut of a window needs a first at the replica port, which
+the pending starts show already, and a write request is up only while a word
+is queued, so neither needs a term of its own.
+
+======================  =============  ==========================================  ==============================================
+Unit and gate           Parent         Registers it clocks                         Open in a cycle where
+======================  =============  ==========================================  ==============================================
+sample input, branch    root           through its gates, every register of the    the unit is busy and the line has a beat, a
+(one a line)                           line (line, sample, write, window, stage,   staged or queued word or a stop, or its table
+                                       slot and table gates)                       holds a retirement, a start not yet seen or a
+                                                                                   misplaced count, or the replica side ends a
+                                                                                   window of the line, times out on it or holds
+                                                                                   a first for it
+delay line, line        root (was the  a line's fetch flag, head, reserved count   the unit is busy and the line fetches, pops,
+                        unit gate)     and ready bits, and below it the fetch      receives or flushes
+                                       and slot gates
+replica input, advance  root (was the  a line's sample position, and below it the  the unit is busy and the line compares a
+                        unit gate)     word gate                                   sample
+======================  =============  ==========================================  ==============================================
+
+The sample input keeps no register on its unit clock, so its unit gate is
+gone and the busy bit feeds the four branch gates. The delay line keeps its
+tag, issue, want and wait gates and the read requests on the unit gate, and
+the replica input its state and skid gates. A branch gate sits on the root
+clock, so its enable has less of the cycle than a gate one level down. The
+deepest enable is the sample input's, whose replica-side terms come through
+the replica input's stall logic (about 22 levels from ``u_replica_in.fresh``).
+After the clock tree it met the gate's setup with 1.1 ns to spare at the slow
+corner (run l1).
+
+Error and energy units
+----------------------
+
+Register activity showed the error lanes carrying each pair's line and index
+through three stage registers that load on every pair, and the energy unit's
+accumulators and history loading upper bits that are almost always zero. The
+changes keep each value where it was written and clock the upper bits only
+while they can change.
+
+==============================  ============  ===========================================  ==============================================
+Unit and gate                   Parent        Registers it clocks                          Open in a cycle where
+==============================  ============  ===========================================  ==============================================
+error unit, tag slot (three a   unit gate     one slot of the lane's ring of line and      the lane's pair is valid and the write pointer
+lane)                                         index, 15 bits                               is at the slot
+energy unit, flag               unit gate     the event and sum valids, closed flags and   one of those flags is set, or a line closes a
+                                              window starts (formerly on the unit clock)   block, starts a window or retires one
+energy unit, accumulator high   unit gate     bits 27:10 of the line's block accumulator   the line is active and the accumulator's bits
+(one a line)                                                                               27:8 are not zero or a square of the line is
+                                                                                           256 or more
+energy unit, history high       unit gate     bits 27:8 of every history entry of the      a block closed and its energy is 256 or more,
+(one a line)                                  line                                         or a larger one is still in the history
+energy unit, block (enable      unit gate     the closing block's number and energy, and   a block closes, a window starts or the line
+widened)                                      now the window bookkeeping                   retires one (was a block close only)
+==============================  ============  ===========================================  ==============================================
+
+The error lanes write each pair's line and index once, into one of three
+slots, and the square stage reads the slot that its pair was written to, so
+the outputs change exactly when the old result registers did. The energy
+unit's accumulator is split at bit 10. Its upper part can change only once
+the running sum or one of the cycle's two squares reaches 256, since three
+terms below 256 stay below 1024. The history's upper bits
+stop shifting once the last large block has passed through, which a counter
+loaded with the depth at each large block tells. The counter also starts at
+the depth after reset, so the first blocks flush the unknown entries as the
+full shift did. The accumulators, the slot pointers and the counter have a
+reset, about 140 flops, because the new enables read them.
+
+A ring for the whole history was rejected: its two read multiplexers a line
+(8 to 1 or 16 to 1 on 28 bits) would not fit the utilization bands.
