@@ -264,13 +264,15 @@ own_check_files = SCAN_NETLIST=$(1)/final.v \
 	POWER_NETLIST=$(1)/final.v POWER_DEF=$(1)/final.def POWER_SPEF=$(1)/final.spef
 OWN_CHECK_FILES := $(call own_check_files,$(RESULT_DIR))
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(DESIGN)
+# --record or --release for a release's runs
+SIGNOFF_ARGS ?=
 .PHONY: signoff-one $(addprefix signoff-,$(DESIGNS))
 signoff: $(addprefix signoff-,$(DESIGNS))
 	@echo "Sign-off of every configuration passed: $(DESIGNS)"
 $(addprefix signoff-,$(DESIGNS)):
 	$(MAKE) --no-print-directory signoff-one DESIGN=$(@:signoff-%=%)
 signoff-one: $(RESULT_DIR)/final.gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_OUT); verdict=$$?; \
 	failed=; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check $(OWN_CHECK_FILES) || failed="$$failed $$check"; \
