@@ -20,7 +20,14 @@ review of the design plan's section on the derivative at 16 blocks, with only
 the requirements, the interface specification and that section, which worked
 full-scale errors for 16 blocks, the first 16 blocks after reset, training
 and a settings change, a burst that only the 16-block window sees across a
-window boundary, the counters, the erase latency and the one-line run. Where the RTL already did what the finding asks,
+window boundary, the counters, the erase latency and the one-line run. Findings R51 to R58
+come from the same kind of review of the power plan of release 2.2, with only
+the requirements, the interface specification, the design plan and that plan,
+which worked each new gate's enable at a block's completion, at settings and
+training writes, after each reset and in scan, the read capture and erase
+decision paths at slow with derates, the tree's new skew limit against the
+ungated sinks and the port window, the ratios' arithmetic, hold on the banks'
+write data and the energy unit's split history at both depths. Where the RTL already did what the finding asks,
 the fix is the plan's statement of it. Serious findings break the function or a target. Minor ones are
 gaps that the first layout or bench run would have shown.
 
@@ -436,3 +443,81 @@ gaps that the first layout or bench run would have shown.
      - minor
      - The plan gives both rates.
      - the derivative's power runs
+   * - R51
+     - The sample input's branch gates listed no term for BIST entry. At
+       entry every stored window retires and every line waits for its next
+       ``first``; with the stream quiet and the branch shut, a window left
+       waiting would be compared after BIST against overwritten banks.
+     - serious
+     - The branch enable's line activity holds the functional stop, which
+       rises with the BIST enable chain, and the busy bit follows it a cycle
+       ahead, so the branch opens for the retirement. The plan now says so.
+     - the clock gate check in the bench's BIST run, where every child
+       gate's enable must imply its branch's in the same cycle; the locked
+       bench's BIST run
+   * - R52
+     - The accumulator's upper gate seemed to open only on a square of the
+       line, so a retirement that clears the accumulator mid-block would
+       leave its upper bits for the next window's first block.
+     - serious
+     - The line's activity that opens it counts a retirement of the line as
+       well as a square, so the clear reaches the upper bits whenever they
+       are not zero. The plan now says so.
+     - the locked bench's runs with timeouts, late and cut windows and BIST,
+       which pass in both configurations; no run was checked to retire a
+       block whose sum had reached 1,024, so that case stays open
+   * - R53
+     - A skew limit of 0.6 ns does not by itself keep the port registers
+       within sign-off's 0.5 ns of their mean arrival: the farthest group
+       could sit 0.6 ns from the rest, and the ungated port registers lose
+       the delay chains that matched them.
+     - serious
+     - The plan states that the limit stands only while sign-off's port
+       window holds on the layout, and that the limit returns to 0.3 ns
+       where it does not. The layouts of release 2.2 use 0.18 ns of the
+       window at slow in the main configuration.
+     - sign-off's clock check (port skew at each corner) on every layout
+   * - R54
+     - The plan gave the one-line target in mW at one assumed workload
+       figure, which lets a set of cuts pass it at 38.3%. Cuts that follow
+       the load raise the ratio, and the error and energy gates alone would
+       take release 2.1 to 39.8%.
+     - serious
+     - The plan states the targets as ratios, with the one-line cut that a
+       workload cut dW needs, (L0 - r W0) + r dW, and lands the error and
+       energy gates only with the line branches.
+     - ``make power-ratios`` and ``make power-ratios-held`` on each
+       configuration's final layout, against 38% and 13%
+   * - R55
+     - The candidates' estimates disagreed with the plan's own tables: the
+       tree row exceeded the trunk's delay chains, the memory gate row was
+       a thousand times its pins' power, and the error and energy row
+       exceeded what those flops can save.
+     - minor
+     - The rows are derived again from the tables, and each gives what the
+       runs measured.
+     - the power runs and register activity of runs f1, t3 and l3
+   * - R56
+     - The error lanes' slot select adds a multiplexer after the result
+       registers, on the way to the block accumulate of edge 4, whose slack
+       was 0.254 ns in release 2.1.
+     - minor
+     - None needed: the routed layouts time the path with the extracted
+       wires, 5% derates and the new tree.
+     - sign-off's setup check at slow (+0.682 ns in the main configuration,
+       run l3)
+   * - R57
+     - The history counter's width was not stated; a counter of log2 of
+       the depth would load zero at depth 8 or 16.
+     - minor
+     - The counter has the width of log2 of the depth plus one, 4 bits at 8
+       blocks and 5 at 16, and the plan says so.
+     - the locked bench in both configurations (cases workload and h16
+       settings, with large blocks followed by small ones)
+   * - R58
+     - With the delay chains gone the reset synchronizers and the BIST
+       chain may launch up to 0.6 ns earlier, and the plan gave no removal
+       figure at fast.
+     - minor
+     - The run record gives recovery and removal at both corners.
+     - ``make reset-report`` on each final layout

@@ -562,6 +562,17 @@ clock tree for a leaf slew of 0.18 ns and a skew limit of 0.3 ns. The power
 plan of release 2.0 gives the measured breakdown, the candidates and every
 new gate.
 
+Release 2.2 gives each line of the sample input, the delay line and the
+replica input a branch gate of its own on the root clock, so that an idle
+line's part of the tree stops, and clocks the error and energy units' upper
+bits and stage copies only when they can change. The tree is built to a skew
+limit of 0.6 ns, which spares the trunk the delay chains that matched the
+ungated sinks to the gated registers. The layout flow estimates and extracts
+with the numbers that sign-off extracts with (the extraction rules, the
+technology LEF's via resistances, capacitance scaled by corner) and times
+with the cells' Liberty that sign-off reads. The power plan of release 2.2
+gives the breakdown, the candidates and the new gates.
+
 Floorplan
 ---------
 

@@ -306,49 +306,50 @@ What the cut needs
 Sign-off's workload figure is 8.505 mW of memories and 12.45 mW of standard
 cells, 0.15 mW below the bench's 12.60 mW. The memories are at their floor
 (release 2.0's plan), so the standard cells must lose at least
-20.955 - 20.4 = 0.56 mW, and we plan for 0.65 mW, which leaves the bench's
-workload at about 11.95 mW. The one-line run must then stay at most 38% of
-that:
+20.955 - 20.4 = 0.56 mW at workload.
 
-    one line <= 0.38 x 11.95 = 4.54 mW, a cut of at least 0.39 mW from 4.93.
+The ratio bars are ratios, so the cut in the one-line run depends on the cut
+at workload. With W0 = 12.60 mW and L0 = 4.93 mW, a workload cut dW keeps the
+one-line run at most r of the workload only if the one-line run loses at
+least
 
-To leave room for the tree builder's scatter we aim at 36.5%, which needs
-4.36 mW, a cut of 0.57 mW. A cut of dW at workload and dL in the one-line run
-lowers the ratio only where dL / dW is above the ratio itself, 0.39: a cut
-of power that follows the load raises it, and a cut of power that runs in
-every cycle lowers it most. The idle run (1.36 mW) has room under 13% of
-11.95 mW (1.55 mW), so no cut is needed for it. The held runs start lower
-(38.3% and 9.5%) and move the same way.
+    dL = (L0 - r x W0) + r x dW,
+
+which is 0.14 + 0.38 dW at the 38% bar and 0.33 + 0.365 dW at 36.5%, where we
+aim to leave room for the tree builder's scatter. A cut lowers the ratio
+only where dL / dW is above the ratio itself, 0.39. A cut of power that
+follows the load raises it, and a cut of power that runs in every cycle
+lowers it most. The error and energy gates alone (dL / dW about 0.25) would
+take release 2.1 to 39.8%, so they land only with the line branches. The
+idle run (1.36 mW) has room under 13% of any workload above 10.5 mW. The held
+runs start lower (38.3% and 9.5%) and move the same way.
 
 Candidates
 ----------
 
 Each estimate is for the workload, idle and one-line runs in mW, from the
-figures above, before any change. The last column gives what was measured.
+tables above, before any change. Power that runs in every cycle is cut
+equally in all three runs. The last column gives what the runs measured, each
+against the run before it with the same RTL or the same flow.
 
-==============================================  ===================  =====================================
-Candidate                                       Estimate W / I / L   Judged and measured
-==============================================  ===================  =====================================
-Error and energy unit gates: upper bits of the  -0.6 / 0 / -0.15     MEASURED_ERROR
-index pipelines and the block accumulator
-clocked only when they change, the history as
-a ring, every-cycle registers behind gates
-Line gates between the unit gates and the line  -0.05 / 0 / -0.3     MEASURED_LINE
-groups of the sample input, delay line and
-replica input
-Tree balanced without the sinks' insertion      -0.6 / -0.35 / -0.5  MEASURED_TRUNK
-delays (the trunk's delay chains)
-Memories' clock pins behind a gate opened by    -0.05 / -0.1 / -0.1  MEASURED_MEMORY
-an access
-Delay line and bank wrappers                    0.2 / 0 / 0.08       no cut: they keep their share of the
-                                                                     ratio
-Stopping the trunk at idle                      0 / -0.8 / 0         not taken: idle has room, and the
-                                                                     first sample after idle would wait
-                                                                     behind a gate
-==============================================  ===================  =====================================
-
-The memories' clock pins were also looked at: each is 3.8 fF, so a gate in
-front of them would save nothing that counts.
+=============================================  ======================  ==============================================
+Candidate                                      Estimate W / I / L      Measured W / I / L and judgement
+=============================================  ======================  ==============================================
+Flow with sign-off's parasitics (below)        none planned            b0 to f1: -0.51 / -0.19 / -0.33, a different
+                                                                       tree; kept for its own sake
+Tree skew limit 0.6 ns, the trunk's delay      -0.27 / -0.27 / -0.27   f1 to t3: -0.31 / -0.06 / -0.16 (main), f1 to
+chains gone (below)                            at most                 t5: -0.74 / -0.22 / -0.41 (derivative); taken
+Tree without latency matching                  -0.4 / -0.4 / -0.4      b0 to t1: -0.32 / -0.38 / -0.50, but 233 port
+                                                                       registers outside sign-off's window; dropped
+Line branches of the front end (below)         -0.27 / 0 / -0.44       l1, after the tree: -0.30 / -0.07 / -0.46;
+                                                                       taken
+Error and energy unit gates (below)            -0.4 / 0 / -0.05        e1, the two units: -0.23 / 0 / -0.02; taken
+                                                                       with the line branches
+Memories' clock pins behind a gate             0.003 / 0.003 / 0.003   not taken: six pins of 3.8 fF
+Delay line and bank wrappers                   none                    no cut found that leaves more than their share
+Stopping the trunk at idle                     0 / -0.7 / 0            not taken: idle has room, and the first sample
+                                                                       after idle would wait behind a gate
+=============================================  ======================  ==============================================
 
 Flow and tree
 -------------
@@ -386,6 +387,12 @@ more, so the flow uses 0.6 ns. A tree without any latency matching (t1)
 took the trunk to 0.52 mW, but left 233 port registers over sign-off's
 window and raised the logic by 0.38 mW in hold buffers, so it was dropped.
 
+The limit of 0.6 ns does not by itself keep the port registers inside that
+window, since the farthest group could sit 0.6 ns from the rest. It stands
+only while sign-off's clock check finds the port registers inside the window
+on the layout, as it does in every layout of this release, and the limit
+goes back to 0.3 ns on a layout where it does not.
+
 Line branches of the front end
 ------------------------------
 
@@ -413,9 +420,9 @@ is queued, so neither needs a term of its own.
 Unit and gate           Parent         Registers it clocks                         Open in a cycle where
 ======================  =============  ==========================================  ==============================================
 sample input, branch    root           through its gates, every register of the    the unit is busy and the line has a beat, a
-(one a line)                           line (line, sample, write, window, stage,   staged or queued word or a stop, or its table
-                                       slot and table gates)                       holds a retirement, a start not yet seen or a
-                                                                                   misplaced count, or the replica side ends a
+(one a line)                           line (line, sample, write, window, stage,   staged or queued word or the BIST stop, or its
+                                       slot and table gates)                       table holds a retirement, a start not yet seen
+                                                                                   or a misplaced count, or the replica side ends a
                                                                                    window of the line, times out on it or holds
                                                                                    a first for it
 delay line, line        root (was the  a line's fetch flag, head, reserved count   the unit is busy and the line fetches, pops,
@@ -428,7 +435,10 @@ replica input, advance  root (was the  a line's sample position, and below it th
 The sample input keeps no register on its unit clock, so its unit gate is
 gone and the busy bit feeds the four branch gates. The delay line keeps its
 tag, issue, want and wait gates and the read requests on the unit gate, and
-the replica input its state and skid gates. A branch gate sits on the root
+the replica input its state and skid gates. The BIST stop is part of every
+line's activity, and the busy bit follows it a cycle ahead, so at BIST entry
+each branch opens for the retirement of its stored windows and for the wait
+for the next ``first``. A branch gate sits on the root
 clock, so its enable has less of the cycle than a gate one level down. The
 deepest enable is the sample input's, whose replica-side terms come through
 the replica input's stall logic (about 22 levels from ``u_replica_in.fresh``).
@@ -451,9 +461,9 @@ error unit, tag slot (three a   unit gate     one slot of the lane's ring of lin
 lane)                                         index, 15 bits                               is at the slot
 energy unit, flag               unit gate     the event and sum valids, closed flags and   one of those flags is set, or a line closes a
                                               window starts (formerly on the unit clock)   block, starts a window or retires one
-energy unit, accumulator high   unit gate     bits 27:10 of the line's block accumulator   the line is active and the accumulator's bits
-(one a line)                                                                               27:8 are not zero or a square of the line is
-                                                                                           256 or more
+energy unit, accumulator high   unit gate     bits 27:10 of the line's block accumulator   the line has a square or a retirement and the
+(one a line)                                                                               accumulator's bits 27:8 are not zero or a
+                                                                                           square of the line is 256 or more
 energy unit, history high       unit gate     bits 27:8 of every history entry of the      a block closed and its energy is 256 or more,
 (one a line)                                  line                                         or a larger one is still in the history
 energy unit, block (enable      unit gate     the closing block's number and energy, and   a block closes, a window starts or the line
@@ -469,7 +479,10 @@ terms below 256 stay below 1024. The history's upper bits
 stop shifting once the last large block has passed through, which a counter
 loaded with the depth at each large block tells. The counter also starts at
 the depth after reset, so the first blocks flush the unknown entries as the
-full shift did. The accumulators, the slot pointers and the counter have a
+full shift did. It must hold the depth itself, so it is one bit wider than
+log2 of the depth (4 bits at 8 blocks, 5 at 16). A retirement opens the
+accumulator's upper gate like a square does, so a window that is cut
+mid-block clears the upper bits too. The accumulators, the slot pointers and the counter have a
 reset, about 140 flops, because the new enables read them.
 
 A ring for the whole history was rejected: its two read multiplexers a line
