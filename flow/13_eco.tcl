@@ -18,6 +18,14 @@ foreach name [scene_names] {
     }
 }
 
+# Capacitance, slew and fanout limits of the Liberty on the extracted wires.
+# Estimates before routing miss the long staircase routes that detailed
+# routing makes, so a memory output pin or a register's long net can end
+# over its limit here.
+set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+puts "ECO: $electrical pins over their capacitance, slew or fanout limit"
+
 proc cell_state {} {
     set state {}
     foreach inst [[block] getInsts] {
@@ -38,8 +46,8 @@ lassign [clock_leaves_over $typical_scene $eco_clock_slew] worst_slew clock_leav
 puts [format "ECO: worst register clock slew %.3f ns in %s, %d leaves over %.3f ns" \
     $worst_slew $typical_scene [dict size $clock_leaves] $eco_clock_slew]
 
-if {$failing || [dict size $clock_leaves]} {
-    puts "ECO: $failing scene checks fail, [dict size $clock_leaves] clock leaves to buffer"
+if {$failing || $electrical || [dict size $clock_leaves]} {
+    puts "ECO: $failing scene checks fail, $electrical electrical limits missed, [dict size $clock_leaves] clock leaves to buffer"
     remove_fillers
     set before [cell_state]
 
@@ -68,6 +76,7 @@ if {$failing || [dict size $clock_leaves]} {
         incr index
     }
 
+    if {$electrical} { repair_design }
     if {$failing} { repair_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin }
     detailed_placement -max_displacement $max_displacement
 
@@ -114,6 +123,7 @@ write_corner_parasitics final
 read_corner_parasitics final
 report_clocks 13_eco
 report_scenes 13_eco
+puts "13_eco electrical: [sta::max_capacitance_violation_count] capacitance, [sta::max_slew_violation_count] slew, [sta::max_fanout_violation_count] fanout"
 lassign [clock_leaves_over $typical_scene $eco_clock_slew] worst_slew clock_leaves
 puts [format "13_eco clocks: worst register clock slew %.3f ns in %s, %d leaves over %.3f ns" \
     $worst_slew $typical_scene [dict size $clock_leaves] $eco_clock_slew]
