@@ -259,7 +259,7 @@ doc/layout$(CONFIG_SUFFIX).png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/
 # take the final design, the floorplan check its placed one. The parasitics
 # correlation comes last, since it reads sign-off's report.
 OWN_CHECKS := scan-sim xcheck clock-gate-check power-ratios power-ratios-held check-floorplan check-power-sources check-views \
-	reset-report spare-distance check-outline error-unit-check parasitics-correlation
+	reset-report spare-distance check-outline error-unit-check energy-unit-check parasitics-correlation
 own_check_files = SCAN_NETLIST=$(1)/final.v \
 	POWER_NETLIST=$(1)/final.v POWER_DEF=$(1)/final.def POWER_SPEF=$(1)/final.spef
 OWN_CHECK_FILES := $(call own_check_files,$(RESULT_DIR))
@@ -467,7 +467,7 @@ endif
 # equivalence of the placed netlist and the early sign-off on the placed DEF
 # and the same for the derivative, whose clock gate check runs in make signoff
 CI_DERIVATIVE_STEPS := $(addsuffix -h16,ci-bench place equiv early)
-CI_STEPS := ci-model ci-bench clock-gate-check error-unit-check place equiv early check-floorplan check-power-sources \
+CI_STEPS := ci-model ci-bench clock-gate-check error-unit-check energy-unit-check place equiv early check-floorplan check-power-sources \
 	$(CI_DERIVATIVE_STEPS)
 CI_DIR := $(BUILD_DIR)/ci
 .PHONY: ci ci-model ci-bench $(CI_DERIVATIVE_STEPS)
@@ -597,6 +597,35 @@ error-unit-check: $(RTL_FILES) $(TB_DIR)/error_unit_tb.sv
 		> $(ERROR_UNIT_DIR)/files.f
 	$(call simulate,error_unit_tb,$(ERROR_UNIT_DIR)/files.f,) 2>&1 | tee $(ERROR_UNIT_DIR)/run.log
 	grep -q '^BENCH PASS' $(ERROR_UNIT_DIR)/run.log
+
+# The energy unit against release 2.1's, cycle for cycle at both depths. The
+# reference is that release's source under a name of its own, written by make
+# energy-unit-reference from git and committed, so that a shallow clone can
+# run the check.
+ENERGY_UNIT_DIR := $(VERIFY_DIR)/energy_unit
+ENERGY_UNIT_RELEASE := 4c58db2
+ENERGY_UNIT_REFERENCE := $(TB_DIR)/energy_unit_reference.v
+ENERGY_UNIT_DEPTHS := 8 16
+ENERGY_UNIT_RUNS := $(addprefix energy-unit-check-,$(ENERGY_UNIT_DEPTHS))
+.PHONY: energy-unit-check energy-unit-reference $(ENERGY_UNIT_RUNS)
+energy-unit-check: $(ENERGY_UNIT_RUNS)
+$(ENERGY_UNIT_RUNS): SIM_DEFINES = ENERGY_HISTORY_DEPTH=$(@:energy-unit-check-%=%)
+$(ENERGY_UNIT_RUNS): energy-unit-check-%: $(ENERGY_UNIT_DIR)/files.f
+	$(call simulate,energy_unit_compare_tb,$<,) 2>&1 | tee $(ENERGY_UNIT_DIR)/run_$*.log
+	grep -q '^BENCH PASS' $(ENERGY_UNIT_DIR)/run_$*.log
+
+$(ENERGY_UNIT_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	grep -q '^module energy_unit_reference #' $(ENERGY_UNIT_REFERENCE)
+	printf '%s\n' $(SIM_MODELS) $(filter %/clock_gate.v %/energy_unit.v,$(RTL_FILES)) $(ENERGY_UNIT_REFERENCE) \
+		$(TB_DIR)/energy_unit_compare_tb.sv > $@
+
+energy-unit-reference:
+	git show $(ENERGY_UNIT_RELEASE):rtl/energy_unit.v \
+		| sed -e '1i // Energy unit of release 2.1, written by make energy-unit-reference from its source; the reference of the energy unit bench' \
+		-e 's/^module energy_unit #/module energy_unit_reference #/' > $(ENERGY_UNIT_REFERENCE).new
+	grep -q '^module energy_unit_reference #' $(ENERGY_UNIT_REFERENCE).new
+	mv $(ENERGY_UNIT_REFERENCE).new $(ENERGY_UNIT_REFERENCE)
 
 # Unknown control outputs and macro modes after power-up and reset, on the RTL
 XCHECK_DIR := $(VERIFY_DIR)/xcheck
