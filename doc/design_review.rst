@@ -463,9 +463,13 @@ gaps that the first layout or bench run would have shown.
      - The line's activity that opens it counts a retirement of the line as
        well as a square, so the clear reaches the upper bits whenever they
        are not zero. The plan now says so.
-     - the locked bench's runs with timeouts, late and cut windows and BIST,
-       which pass in both configurations; no run was checked to retire a
-       block whose sum had reached 1,024, so that case stays open
+     - ``make energy-unit-check``, which runs the energy unit beside
+       release 2.1's cycle for cycle at both depths, with 25 started and 272
+       waiting retirements of blocks whose sum had reached 1,024 (no
+       mismatch). With the retirement term taken out of the enable the
+       check still passes: a retired line's next square is its window's
+       sample 0, which never reads the stale upper bits, so that mutant does
+       not change the function
    * - R53
      - A skew limit of 0.6 ns does not by itself keep the port registers
        within sign-off's 0.5 ns of their mean arrival: the farthest group

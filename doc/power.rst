@@ -482,7 +482,9 @@ the depth after reset, so the first blocks flush the unknown entries as the
 full shift did. It must hold the depth itself, so it is one bit wider than
 log2 of the depth (4 bits at 8 blocks, 5 at 16). A retirement opens the
 accumulator's upper gate like a square does, so a window that is cut
-mid-block clears the upper bits too. The accumulators, the slot pointers and the counter have a
+mid-block clears the upper bits too. ``make energy-unit-check`` runs the unit
+beside release 2.1's, cycle for cycle at both depths, on random squares with
+bursts of large ones, split blocks, window ends, retirements and resets. The accumulators, the slot pointers and the counter have a
 reset, about 140 flops, because the new enables read them.
 
 A ring for the whole history was rejected: its two read multiplexers a line
