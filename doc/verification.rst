@@ -1036,7 +1036,9 @@ wires from placement or reads ``POWER_SPEF`` when it is given, and reports
 power with the activity. Standard-cell power is the total less the macros'.
 ``scripts/power_ratios.py`` divides the idle and one-line figures by full
 load, and fails when a ratio is over its limit or when more than 5% of the
-pins have no activity. The timer also writes every cell's power into
+pins have no activity. It also prints each ratio against the release's own
+bar (``POWER_MARGINS``, 13% and 38% in release 2.2) as met or missed, which
+never fails the check. The timer also writes every cell's power into
 ``RUN.cells``, and ``scripts/power_units.py`` sums it by class (clock tree,
 clock gates, sequential, combinational) and by unit into ``units.txt``. A
 clock buffer counts with the unit of the clock gate at the root of its
@@ -1175,6 +1177,41 @@ three edges later against the saturated difference squared and shifted by
 seven. It passes on release 2.0's and release 1.2's RTL (239,838 squares), and
 a copy whose upper result gate forgot the last large error failed 91,618 of
 them. It is one of ``make signoff``'s own checks and a step of ``make ci``.
+
+Energy unit
+~~~~~~~~~~~
+
+Release 2.2 clocks the energy unit's upper accumulator bits and upper history
+bits only while they can change, and moves its window bookkeeping and flags
+behind gates of their own. ``tb/energy_unit_compare_tb.sv`` runs the unit
+beside release 2.1's (``tb/energy_unit_reference.v``, written from that
+release's source by ``make energy-unit-reference``) on the same stimulus and
+compares every output bit in every cycle after the first reset, at 8 and 16
+blocks (``make energy-unit-check``). The squares are mostly below 256, with
+bursts of large and full-scale ones. Both lanes carry one line or two, blocks
+split between the lanes, windows start and end, lines retire with and
+without a square in the cycle, and the reset falls six times, five of them
+during traffic. The bench counts each of these corners and fails when one
+of them never happens. Each depth takes 800,037 cycles, 8,000,250 output
+compares and about 7 seconds. A copy whose upper history gate forgot a large
+block failed at cycle 900. A copy whose upper accumulator gate forgot
+retirements still passes, because a retired line's next square is its
+window's sample 0, which never reads the stale bits. It is one of ``make
+signoff``'s own checks and a step of ``make ci``.
+
+Parasitics against sign-off's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow extracts as sign-off does, and ``make
+parasitics-correlation`` shows how close the two stay on the final layout.
+It times the functional mode at slow and fast on the flow's own SPEF files
+and the worst register clock-pin slew at the typical corner, prints them
+beside sign-off's figures from its report, and compares the two extractions
+net by net at each corner (total and median ratio of resistance and
+capacitance, and the ten nets whose resistance differs most, with their
+layers and vias). It builds nothing and runs after sign-off in ``make
+signoff``. A missing or truncated SPEF, a report without a figure or a
+loaded net without parasitics stops it.
 
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
