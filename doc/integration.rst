@@ -40,18 +40,18 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``13_eco`` clock report, run s12) they are:
+(``13_eco`` clock report, run s14) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     1.874             0.793
-aclk    1.838             0.782
+clk     2.039             0.904
+aclk    1.964             0.812
 ======  ================  ================
 
 The chip's clock tree must balance the two pins to these delays, as it would
-two sinks of those depths. The macros' clock pins arrive at 1.688 ns (slow)
-and 0.734 ns (fast) on the mean.
+two sinks of those depths. The macros' clock pins arrive at 1.448 ns (slow)
+and 0.678 ns (fast) on the mean.
 
 There is no asynchronous clock and no data synchronizer in the block.
 
@@ -176,7 +176,7 @@ class driver and outputs drive up to 20 fF. Every input field that the block
 ignores passes a port buffer and then an AND gate at its pin that masks it
 with its valid, so an idle bus toggles nothing further inside.
 
-The main arcs of the timing models (run s12, ``make view-arcs``) are below.
+The main arcs of the timing models (run s14, ``make view-arcs``) are below.
 Setup and hold are the worst over each interface's inputs, and clock to output
 is the range over the outputs.
 
@@ -192,75 +192,75 @@ is the range over the outputs.
    * - setup
      - ``sample_*`` inputs
      - ``clk``
-     - 3.581
-     - 1.399
+     - 2.980
+     - 0.887
      - ``sample_valid[1]``
    * - setup
      - ``replica_*`` inputs
      - ``clk``
-     - 0.833
-     - 0.273
+     - 1.150
+     - 0.315
      - ``replica_valid[0]``
    * - setup
      - ``axi_*`` inputs
      - ``aclk``
-     - 0.474
-     - 0.180
-     - ``axi_bready``
+     - 0.047
+     - -0.029
+     - ``axi_rready``
    * - setup
      - ``bist_*`` inputs
      - ``clk``
-     - 1.000
-     - 0.358
+     - 0.601
+     - 0.102
      - ``bist_men``
    * - hold
      - ``sample_*`` inputs
      - ``clk``
-     - 1.020
-     - 0.486
-     - ``sample_data[3]``
+     - 1.347
+     - 0.661
+     - ``sample_line[2]``
    * - hold
      - ``replica_*`` inputs
      - ``clk``
-     - 1.146
-     - 0.524
-     - ``replica_data[17]``
+     - 1.496
+     - 0.672
+     - ``replica_line[0]``
    * - hold
      - ``axi_*`` inputs
      - ``aclk``
-     - 1.313
-     - 0.573
-     - ``axi_wdata[22]``
+     - 1.493
+     - 0.620
+     - ``axi_araddr[7]``
    * - hold
      - ``bist_*`` inputs
      - ``clk``
-     - 1.120
-     - 0.516
-     - ``bist_bm[1]``
+     - 1.377
+     - 0.698
+     - ``bist_bm[17]``
    * - clock to output
      - ``mark_*``
      - ``clk``
-     - 2.392 to 3.811
-     - 0.992 to 1.566
-     - ``mark_tone_group[0]``
+     - 2.610 to 3.484
+     - 1.133 to 1.425
+     - ``mark_tone_flags[14]``
    * - clock to output
      - ``sample_ready``
      - ``clk``
-     - 3.162 to 3.373
-     - 1.340 to 1.441
+     - 3.616 to 3.760
+     - 1.517 to 1.563
      - ``sample_ready``
    * - clock to output
      - ``replica_ready``
      - ``clk``
-     - 2.362 to 2.424
-     - 1.020 to 1.055
+     - 2.738 to 2.777
+     - 1.151 to 1.167
      - ``replica_ready``
    * - clock to output
      - ``axi_*`` outputs
      - ``aclk``
-     - 2.565 to 3.144
-     - 1.076 to 1.329
-     - ``axi_arready``
+     - 3.038 to 3.331
+     - 1.252 to 1.362
+     - ``axi_rdata[22]``
 
 Power
 -----
@@ -288,7 +288,7 @@ Power figures
 -------------
 
 The table gives the bench's three power runs on the extracted final layout of
-run s12 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
+run s14 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
 new random value on every input field that the block ignores in every cycle.
 The clock tree column holds the clock buffers and clock gates, which are part
 of the standard cells. ``make power-ratios`` writes these figures and
@@ -306,34 +306,35 @@ of the standard cells. ``make power-ratios`` writes these figures and
      - of full load
    * - workload (full load)
      - 687,806 to 883,620
-     - 21.10
+     - 19.90
      - 8.49
-     - 12.61
-     - 3.50
+     - 11.41
+     - 2.83
      -
    * - one_line
      - 371,130 to 568,981
-     - 7.81
+     - 6.99
      - 2.88
-     - 4.93
-     - 2.19
-     - 39.1% (limit 40%)
+     - 4.11
+     - 1.52
+     - 36.0% (limit 40%)
    * - idle
      - 371,911 to 598,351
-     - 1.65
+     - 1.55
      - 0.29
-     - 1.36
-     - 1.00
-     - 10.8% (limit 15%)
+     - 1.26
+     - 0.90
+     - 11.0% (limit 15%)
 
 With the ignored fields held instead (a source that keeps its bus), the same
-layout gives 12.41 mW of standard cells at full load, 38.3% for one line and
+layout gives 11.21 mW of standard cells at full load, 35.1% for one line and
 9.5% at idle. The ratios therefore assume nothing of the sources. The idle
-floor is mostly the ungated clock trunk (0.91 mW), which runs from ``clk`` to
-30 clock gates, the reset synchronizers, the BIST enable chain, the units'
-busy bits and the twelve macro clock pins, and the macros' own clock power
-(0.29 mW). Sign-off's power check gives 20.95 mW for the workload run (run
-s12), against 23.30 mW in release 1.1 and 1.2. Figures by unit are kept with
+floor is mostly the ungated clock trunk (0.82 mW), which runs from ``clk`` to
+46 clock gates (the unit gates and, from release 2.2, the front end's line
+branches), the reset synchronizers, the BIST enable chain, the units' busy
+bits and the twelve macro clock pins, and the macros' own clock power (0.29
+mW). Sign-off's power check gives 19.97 mW for the workload run (run s14),
+against 20.95 mW in releases 2.0 and 2.1 and 23.30 mW in release 1.1 and 1.2. Figures by unit are kept with
 the run records.
 
 Revision
@@ -420,39 +421,69 @@ What differs for the chip:
 - the clock insertion delays and power figures, in the table below.
 
 The derivative's clock insertion delays at the mean register arrival
-(``13_eco`` clock report, run s13) are:
+(``13_eco`` clock report, run s14) are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     1.874             0.822
-aclk    1.917             0.814
+clk     2.202             0.974
+aclk    2.070             0.853
 ======  ================  ================
 
-The macros' clock pins arrive at 1.625 ns (slow) and 0.715 ns (fast) on the
+The macros' clock pins arrive at 1.653 ns (slow) and 0.758 ns (fast) on the
 mean. The chip's tree balances the two pins to these figures when it places
-the derivative. Its 896 more history flip-flops are all on the scan chains,
-which hold 10,574 flip-flops in eight chains of 1,321 or 1,322 flip-flops,
-with 44 lockup latches. The block's own IR drop at the same feed points is
-0.061% (run s13).
+the derivative. Its 900 more history flip-flops are all on the scan chains,
+which hold 10,606 flip-flops in eight chains of 1,325 or 1,326 flip-flops,
+with 24 lockup latches. The block's own IR drop at the same feed points is
+0.051% (run s14).
 
-The derivative's power runs on its extracted final layout (run s13, typical
+The derivative's power runs on its extracted final layout (run s14, typical
 corner, random ignored inputs) and sign-off's workload figure beside the main
 configuration's:
 
 ==================================  =====================  =====================
 Figure                              ``impulse_detector``   ``impulse_detector_h16``
 ==================================  =====================  =====================
-sign-off workload power             20.955 mW              20.914 mW
-full load, standard cells           12.61 mW               12.61 mW
-one line, standard cells            4.93 mW (39.1%)        4.74 mW (37.6%)
-idle, standard cells                1.36 mW (10.8%)        1.21 mW (9.6%)
-one line and idle, inputs held      38.3% and 9.5%         36.5% and 8.0%
+sign-off workload power             19.972 mW              20.060 mW
+full load, standard cells           11.41 mW               11.53 mW
+one line, standard cells            4.11 mW (36.0%)        4.04 mW (35.1%)
+idle, standard cells                1.26 mW (11.0%)        1.21 mW (10.5%)
+one line and idle, inputs held      35.1% and 9.5%         33.8% and 9.0%
 macros at full load                 8.49 mW                8.49 mW
 ==================================  =====================  =====================
 
-The derivative's energy unit takes 0.12 mW more at full load, and its clock
-tree came out 0.30 mW lighter, so the two configurations draw about the same.
+The derivative's energy unit takes 0.08 mW more at full load, and the two
+configurations draw about the same.
+
+Release 2.2
+-----------
+
+Release 2.2 is an all-layer respin of both configurations for power (Power
+plan of release 2.2). For the chip:
+
+- The function, ``ID`` (``0x494D4432`` and ``0x494D4832``), registers,
+  ports, pin shapes, pin order, outline, power grid, feed points, clocks,
+  modes and port budgets are release 2.1's. ``make check-outline`` holds
+  both abstracts to release 1.1's.
+- Every hand-off view is new. Sign-off's workload power falls from 20.955 to
+  19.972 mW (main) and from 20.914 to 20.060 mW (derivative), and the light
+  runs' ratios to 36.0% and 11.0% (main) and 35.1% and 10.5% (derivative).
+- The clock trees are built to a skew limit of 0.6 ns, so the mean register
+  arrival is later and the macros' clock pins earlier than in release 2.1:
+  ``clk`` 2.039 ns at slow in place of 1.874 ns (derivative 2.202 ns), and
+  the macros 1.448 ns in place of 1.688 ns. The chip's tree must balance to
+  the new figures above.
+- The models' arcs moved with the tree. Against release 2.1, the
+  ``sample_*`` inputs need 0.60 ns less setup and the ``replica_*`` inputs
+  0.32 ns more, the AXI inputs' setup went from 0.474 to 0.047 ns, hold at
+  every input rose by 0.2 to 0.35 ns at slow, and clock to output grew by
+  0.2 to 0.4 ns (``sample_ready`` 3.76 ns at slow). Every arc stays inside
+  the port budgets of the interface specification, which sign-off checks.
+  The derivative's ``axi_*`` inputs show a setup of -0.204 ns at slow: their
+  data may arrive up to 0.204 ns after the ``aclk`` edge at the pin, because
+  the registers' clock arrives that much later than the pin's.
+- The block's own IR drop at the same feed points is 0.048% (main) and
+  0.051% (derivative).
 
 Release 2.0
 -----------

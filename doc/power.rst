@@ -489,3 +489,32 @@ reset, about 140 flops, because the new enables read them.
 
 A ring for the whole history was rejected: its two read multiplexers a line
 (8 to 1 or 16 to 1 on 28 bits) would not fit the utilization bands.
+
+Result
+------
+
+Release 2.2 (runs c2 and s14, the same layouts) reads 19.972 mW at sign-off
+in the main configuration and 20.060 mW in the derivative, against 20.955
+and 20.914 mW in release 2.1 and this release's goal of 20.4 mW. The
+memories are unchanged at 8.51 mW. Standard-cell power of the bench's runs,
+in mW:
+
+====================  ======================  ======================  ======================
+Run                   release 2.1, main       release 2.2, main       release 2.2, derivative
+====================  ======================  ======================  ======================
+workload              12.601                  11.412                  11.528
+idle                  1.360 (10.8%)           1.258 (11.0%)           1.212 (10.5%)
+one line              4.931 (39.1%)           4.111 (36.0%)           4.035 (35.1%)
+held: idle, one line  9.5%, 38.3%             9.5%, 35.1%             9.0%, 33.8%
+====================  ======================  ======================  ======================
+
+The clock tree fell from 3.14 to 2.47 mW at workload and from 1.96 to 1.34
+mW in the one-line run, which is where the ratio was won. The line branches
+took the sample input's tree in the one-line run from 0.445 to 0.124 mW and
+the delay line's from 0.255 to 0.119 mW. The error and energy units fell
+from 2.59 to 2.02 mW at workload, of which their flip-flops 0.38 mW. The
+trunk gained the twelve gates that now hang on the root, 83 buffers and 0.82
+mW against 47 and 0.68 mW in run t3, so the skew limit's saving is partly
+spent there. The idle ratio rose slightly in the main configuration because
+the idle run lost less than the workload. Every ratio is inside this
+release's bars of 13% and 38% with random and with held inputs.

@@ -880,6 +880,14 @@ define and included the main top, let every mutant survive, because the check
 renames the top by its module line and the bench then ran the unmutated copy.
 The top is now a plain module written by ``make derivative-top``.
 
+Release 2.2's RTL gives a new draw. Sign-off's run in c2 and s14 caught 28 of
+30 drawn and 20 of 20 control mutants in each configuration, with survivors 4
+(``four_valid`` never reset) and 10 (a clock gate's test enable inverted) as
+before and control mutants 99 and 108 set aside. No drawn mutant changes a
+new gate's enable; the clock gate check and the energy unit check carry
+those. Line coverage is 97.9% and 98.0%, branch coverage 96.5% and
+96.6%.
+
 Netlist and power-up checks
 ---------------------------
 

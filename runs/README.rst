@@ -16,7 +16,13 @@ tool's own; their cells are release 1.1's, and the fix adds, removes and
 resizes none. The d runs built release 2.1's derivative, the v runs rebuilt
 the main configuration in a scratch folder to hold it to release 2.0 byte for
 byte, and m1 ran the mutation check alone; in the d runs slack is sign-off's
-where a sign-off ran, else the layout tool's. The records beside this file
+where a sign-off ran, else the layout tool's. For release 2.2, b0 rebuilt
+release 2.1 on a new machine, f1 and t0 to t5 tried the flow's parasitics
+and the tree settings on release 2.1's RTL, l1 and e1 measured the RTL
+changes, l3 built both configurations with all of them, and c1 and c2 ran
+``make signoff`` with ``--record``; their slack is the layout tool's unless a
+sign-off ran, and where a row holds two figures the first is the main
+configuration's. The records beside this file
 give the paths, the diagnosis and what followed.
 
 .. list-table::
@@ -602,3 +608,93 @@ give the paths, the diagnosis and what followed.
      - 0 (0)
      - 53,672 / 54,567
      - 1.162 / 1.212
+   * - b0
+     - 4c58db2
+     - release 2.1 rebuilt by make -j2 signoff on a new machine, both configurations, equal to s13
+     - +0.254 / +0.332
+     - 0
+     - 0.039 / 0.065
+     - 2 / 4
+     - 0 (0)
+     - 53,672 / 54,567
+     - 1.162 / 1.212
+   * - f1
+     - 32fc5c8
+     - release 2.1's RTL, flow with sign-off's parasitics and Liberty, both configurations, three power runs; signoff run --only slack,clocks on the main one
+     - +0.412 (main, sign-off) / +0.550 (derivative, tool)
+     - 0
+     - 0.055 (sign-off) / 0.068 (tool)
+     - 
+     - 
+     - 53,672 / 54,567
+     - 
+   * - t0 to t5
+     - 32fc5c8 with tree options
+     - tree settings on release 2.1's RTL, final layout and three power runs at four threads: t0 as b0, t1 no latency matching (sign-off clock check failed: port skew), t2 delay cells offered, t3 skew 0.6, t4 skew 1.0, t5 skew 0.6 on the derivative
+     - +0.553 to +1.055 (tool)
+     - 0
+     - 0.034 to 0.082 (tool)
+     - 
+     - 
+     - 
+     - 
+   * - l1
+     - a8182a5
+     - line branches, placed design through the clock tree, three power runs
+     - +0.673 (tool, after the tree)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - e1
+     - ca9c420 on 4c58db2's flow
+     - error and energy gates to the routed design, three power runs
+     - +0.562 (tool)
+     - 0
+     - 
+     - 
+     - 
+     - 53,984 / 55,046
+     - 
+   * - l3
+     - ca9c420
+     - both configurations with all changes, skew 0.6, both power run sets; signoff run --only slack,clocks,power,goals on the main one
+     - +0.682 (main, sign-off)
+     - 0
+     - 0.056 (main, sign-off)
+     - 2 / 14
+     - 
+     - 54,322 / 55,040
+     - 
+   * - c1
+     - e15ec9a
+     - make -j2 signoff SIGNOFF_ARGS=--record, both configurations: electrical failed (capacitance at a memory output and two register nets)
+     - +0.683 / +0.761
+     - 0
+     - 0.056 / 0.056
+     - 2 / 14
+     - 0 (0)
+     - 54,322 / 55,040
+     - 
+   * - c2
+     - 3b5891c
+     - as c1 with the ECO stage's electrical repair: SIGNOFF PASS for both, every own check passing, runs/signoff.csv written
+     - +0.683 / +0.761
+     - 0
+     - 0.057 / 0.056
+     - 2 / 14
+     - 0 (0)
+     - 54,322 / 55,040
+     - 1.150 / 1.212
+   * - s14
+     - 3ff4b1a
+     - make -j2 signoff, clean checkout, both configurations; signoff run --release and make drc-extra on each
+     - +0.683 / +0.761
+     - 0
+     - 0.057 / 0.056
+     - 2 / 14
+     - 0 (0)
+     - 54,322 / 55,040
+     - 1.150 / 1.212
