@@ -42,18 +42,30 @@ proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # Outline
 # The west half holds two banks on each long edge with the channel between.
-# The east half holds bank 4 and the class table on the south edge, with the
-# notch above them.
+# Bank 4 stands on the south edge east of the pin gap. With table_place
+# "south" the class table stands beside it and the two set the core's width;
+# with "east_end" the table stands on end at the east end of the south edge,
+# and the notch and the west half set the width.
 set half_width [expr {2 * $bank_width + $macro_spacing}]
-set core_width [snap [expr {2 * $half_width + $pin_gap}] $site_width]
-set core_height [snap [expr {2 * $bank_height + $channel_west}] $row_height]
-# The notch was sized at RTL freeze, to give the cells 53% of the free core at
-# the start, and is fixed since, so that the chip keeps the block's outline.
-# The class table stays on the south edge below it.
 lassign $notch_size notch_width notch_height
+switch $table_place {
+    south    { set core_width [snap [expr {2 * $half_width + $pin_gap}] $site_width] }
+    east_end { set core_width [snap [expr {$half_width + $notch_clearance + $notch_width}] $site_width] }
+    default  { error "table_place is south or east_end, not $table_place" }
+}
+set core_height [snap [expr {2 * $bank_height + $channel_west}] $row_height]
+# The notch was sized at RTL freeze and keeps its size, so that the chip keeps
+# the transform engine's place. Its west edge stays clear of the west half.
 set channel_east [expr {$core_height - $notch_height - $bank_height}]
 if {$channel_east < $least_channel_east} { error "the fixed notch leaves [format %.1f $channel_east] um above bank 4" }
-if {abs($notch_width - [snap [expr {$core_width / 2}] $site_width]) > 1e-6} { error "the fixed notch no longer spans the east half" }
+set clearance [expr {$core_width - $notch_width - $half_width}]
+if {$clearance < $notch_clearance - 1e-6} { error "the notch comes within [format %.1f $clearance] um of the west half" }
+set east_room [expr {$core_width - $half_width - $pin_gap - $bank_width - $macro_spacing}]
+set table_room [expr {$table_place eq "south" ? $table_width : $table_height}]
+if {$east_room < $table_room - 1e-6} { error "bank 4 and the class table don't fit east of the pin gap" }
+if {$table_place eq "east_end" && $core_height - $notch_height - $table_width < $least_channel_east} {
+    error "the class table on end comes within $least_channel_east um of the notch"
+}
 set start_utilization [expr {$area / ($core_width * $core_height - $macro_area - $notch_width * $notch_height)}]
 puts [format "Floorplan: the cells take %.1f%% of the free core at the start" [expr {100 * $start_utilization}]]
 lassign $utilization_band least most
@@ -85,11 +97,14 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Macros
-# R0 puts a macro's pins on its south edge, MX on its north edge and R90 on
-# its west edge.
+# R0 puts a macro's pins on its south edge, MX on its north edge and R270 on
+# its west edge (R90 would put them on its east edge). The place is the
+# lower left corner of the turned macro.
 proc place {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation [units $x] [units $y]
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * [units $x] - [$box xMin]}] [expr {2 * [units $y] - [$box yMin]}]
     $inst setPlacementStatus FIRM
 }
 set north [expr {$y1 - $bank_height}]
@@ -100,13 +115,24 @@ place [lindex $bank_list 2] $x0 $y0 MX
 place [lindex $bank_list 3] $second $y0 MX
 set east [expr {$x0 + $half_width + $pin_gap}]
 place [lindex $bank_list 4] $east $y0 MX
-place $table [expr {$east + $bank_width + $macro_spacing}] $y0 MX
+# On end (R270) the table's pins face west, towards the marker.
+if {$table_place eq "south"} {
+    place $table [expr {$east + $bank_width + $macro_spacing}] $y0 MX
+} else {
+    place $table [expr {$x1 - $table_height}] $y0 R270
+}
+foreach inst [macros] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [units $x0] - 1 || [$box xMax] > [units $x1] + 1 || [$box yMin] < [units $y0] - 1 || [$box yMax] > [units $y1] + 1} {
+        error "[$inst getName] lies outside the core"
+    }
+}
 
 # Keep-outs on every side, set apart for the pin side
 proc keepout {inst} {
     global keepout_blind keepout_pins
     set box [$inst getBBox]
-    set pins [dict get {R0 south MX north R90 west} [$inst getOrient]]
+    set pins [dict get {R0 south MX north R270 west R90 east} [$inst getOrient]]
     foreach side {west east south north} {
         set depth [units [expr {$side eq $pins ? $keepout_pins : $keepout_blind}]]
         set xl [$box xMin]; set yl [$box yMin]; set xh [$box xMax]; set yh [$box yMax]

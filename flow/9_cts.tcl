@@ -75,7 +75,10 @@ foreach port [get_ports [list $scan_in_port* $scan_out_port*]] {
 }
 
 # Trees of both clocks, with the gated branches and the memories' clock pins
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew
+set cluster_options {}
+if {$cts_cluster_diameter ne ""} { set cluster_options [list -sink_clustering_max_diameter $cts_cluster_diameter] }
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_slew $cts_max_slew \
+    {*}$cluster_options
 
 # Spare flops are sinks of the tree now, and kept from repairs as the rest of
 # their groups

@@ -64,8 +64,15 @@ foreach {index orient} {0 R0 1 R0 2 MX 3 MX 4 MX} {
     verdict [expr {[$inst getOrient] eq $orient}] "bank $index is $orient ([$inst getOrient])"
 }
 set table_orient [$table getOrient]
-verdict [expr {$table_orient eq "MX" || ($table_orient eq "R90" && [[$table getBBox] xMax] == $x1)}] \
-    "class table is MX on the south edge or R90 at the east end ($table_orient)"
+# The settings give each configuration its table place: MX on the south edge
+# beside bank 4, or on end (R270, pins west) at the east end of the south edge.
+set table_box [$table getBBox]
+if {$table_place eq "south"} {
+    verdict [expr {$table_orient eq "MX" && [$table_box yMin] == $y0}] "class table MX on the south edge ($table_orient)"
+} else {
+    verdict [expr {$table_orient eq "R270" && [$table_box xMax] == $x1 && [$table_box yMin] == $y0}] \
+        "class table R270 at the east end of the south edge ($table_orient)"
+}
 set west [expr {($x0 + $notch_x) / 2}]
 foreach index {0 1} { verdict [expr {[[[dict get $banks $index] getBBox] yMax] == $y1 && [[[dict get $banks $index] getBBox] xMax] <= $notch_x}] "bank $index on the north edge of the west half" }
 foreach index {2 3 4} { verdict [expr {[[[dict get $banks $index] getBBox] yMin] == $y0}] "bank $index on the south edge" }
@@ -73,12 +80,12 @@ set channel [um [expr {[[[dict get $banks 0] getBBox] yMin] - [[[dict get $banks
 verdict [expr {abs($channel - $channel_west) < 30}] [format "west channel %.0f um" $channel]
 set gap [um [expr {[[[dict get $banks 4] getBBox] xMin] - [[[dict get $banks 3] getBBox] xMax]}]]
 verdict [expr {abs($gap - $pin_gap) < 30}] [format "pin gap %.0f um" $gap]
-if {$table_orient eq "MX"} {
-    set above [um [expr {$notch_y - [[[dict get $banks 4] getBBox] yMax]}]]
-    verdict [expr {$above >= $least_channel_east}] [format "channel above bank 4 %.0f um" $above]
-}
+set above [um [expr {$notch_y - max([[[dict get $banks 4] getBBox] yMax], [$table_box yMax])}]]
+verdict [expr {$above >= $least_channel_east}] [format "channel above bank 4 and the class table %.0f um" $above]
+set clear [um [expr {$notch_x - max([[[dict get $banks 0] getBBox] xMax], [[[dict get $banks 1] getBBox] xMax])}]]
+verdict [expr {$clear >= $notch_clearance - 0.01}] [format "notch %.0f um clear of the west half (at least %.0f)" $clear $notch_clearance]
 
-set pins_side {R0 south MX north R90 west}
+set pins_side {R0 south MX north R270 west R90 east}
 set intruders 0
 foreach inst $macros {
     set box [$inst getBBox]
