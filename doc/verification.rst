@@ -1225,8 +1225,10 @@ Supply feed points
 ~~~~~~~~~~~~~~~~~~
 
 Sign-off's IR-drop analysis reads its feed points from
-``signoff/power_sources.toml``, which ``scripts/power_sources.py`` writes from
-the power grid's DEF (``make power-sources``): one point on every TopMetal1
+``signoff/power_sources.toml`` (``power_sources_h16.toml`` for the
+derivative, whose outline and grid differ from release 3.0 on), which
+``scripts/power_sources.py`` writes from each configuration's power grid DEF
+(``make power-sources``): one point on every TopMetal1
 strap where the chip's TopMetal2 straps are taken to cross it (integration
 guide, section Power). ``make check-power-sources`` writes the file again in
 memory from ``4_pdn.def`` and fails when the committed file differs, so a

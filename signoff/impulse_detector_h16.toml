@@ -1,5 +1,5 @@
 # Sign-off configuration of the derivative at 16 blocks of history, laid out as the main configuration
-include = ["signoff/impulse_detector_h16.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/impulse_detector_h16.limits.toml", "signoff/power_sources_h16.toml"]
 design = "design_h16.json"
 patience = 3
 
