@@ -506,6 +506,24 @@ doc/layout_placed$(CONFIG_SUFFIX).png: $(RESULT_DIR)/8_dpl.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULT_DIR)/8_dpl.def PICTURE_PNG=$@ \
 		openroad -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
 
+# Routing demand of the floorplan: the first global route's gcell usage by
+# layer as pictures, and the routed wires across each channel
+CONGESTION_DIR := $(RESULT_DIR)/congestion
+MACRO_LEFS := $(wordlist 3,4,$(LAYOUT_LEFS))
+.PHONY: congestion-map channel-demand
+congestion-map: $(RESULT_DIR)/9_cts.odb scripts/congestion_map.tcl scripts/congestion_picture.py
+	@mkdir -p $(CONGESTION_DIR) $(LOG_DIR)
+	CONGESTION_ODB=$< CONGESTION_DIR=$(CONGESTION_DIR) $(PNR_RUN) scripts/congestion_map.tcl 2>&1 | tee $(LOG_DIR)/congestion_map.log
+	python3 scripts/congestion_picture.py $(CONGESTION_DIR)/congestion.csv $(RESULT_DIR)/9_cts.def $(MACRO_LEFS) \
+		--out $(CONGESTION_DIR) | tee $(CONGESTION_DIR)/summary.txt
+channel-demand: $(RESULT_DIR)/final.def scripts/channel_demand.py
+	python3 scripts/channel_demand.py $< $(MACRO_LEFS) --csv $(RESULT_DIR)/channel_demand.csv
+
+# Cells and area of each unit by part of the core, from the final netlist and DEF
+.PHONY: unit-places
+unit-places: $(RESULT_DIR)/final.def scripts/unit_places.py scripts/unit_size.py
+	python3 scripts/unit_places.py $(RESULT_DIR)/final.v $< --liberty $(STDCELL_LIB)
+
 # Floorplan and scan targets held against the placed design. The ECO keeps
 # the release's placement and grid, which [frozen] holds it to, so PLACED_DIR
 # is the release's folder at both levels.
@@ -514,8 +532,10 @@ CHECK_DEF ?= $(PLACED_DIR)/8_dpl.def
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_LIMITS=signoff/$(DESIGN).limits.toml openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-# Outline, pins and pin order of the abstract LEF held to release 1.1's
-LEF_BEFORE ?= tests/fixtures/release_1_1.lef
+# Outline, pins and pin order of the abstract LEF held to the reference
+# release's: release 3.0's for the main configuration, whose outline changed
+# there, and release 1.1's for the derivative
+LEF_BEFORE ?= tests/fixtures/$(if $(DERIVED),release_1_1,release_3_0).lef
 .PHONY: check-outline
 check-outline: $(VIEW_DIR)/$(DESIGN).lef $(LEF_BEFORE) scripts/compare_lef.py
 	python3 scripts/compare_lef.py --macro $(DESIGN) $(LEF_BEFORE) $(VIEW_DIR)/$(DESIGN).lef
@@ -544,12 +564,11 @@ unit-size: $(UNIT_NETLISTS) scripts/unit_size.py
 # (power-sources) and held against it (check-power-sources). At the ECO level
 # the ECO's final DEF must give the release's feed points, and its supply
 # nets must be the release's final ones shape for shape: [frozen] holds only
-# the top layers, and the grid has rails and straps below them too. The
-# derivative shares the main configuration's file, generated from its grid,
-# and its own grid must give the same points.
-POWER_SOURCES := signoff/power_sources.toml
+# the top layers, and the grid has rails and straps below them too. Each
+# configuration has its own file, since their outlines and grids differ.
+POWER_SOURCES := signoff/power_sources$(CONFIG_SUFFIX).toml
 SOURCES_DEF := $(if $(ECO_MODE),$(RESULT_DIR)/final.def,$(RESULT_DIR)/4_pdn.def)
-SOURCES_NAME := $(if $(ECO_MODE),$(BASE_RESULT_DIR)/4_pdn.def,$(if $(DERIVED),$(BUILD_DIR)/$(MAIN_DESIGN)/4_pdn.def))
+SOURCES_NAME := $(if $(ECO_MODE),$(BASE_RESULT_DIR)/4_pdn.def)
 GRID_START := $(if $(ECO_MODE),$(BASE_RESULT_DIR)/final.def)
 supply_nets = sed -n '/^SPECIALNETS /,/^END SPECIALNETS/p' $(1)
 .PHONY: power-sources check-power-sources

@@ -109,7 +109,24 @@ def measure(instances, outputs, library, macro_patterns):
             macros[master][0] += 1
         else:
             raise InputError(f"cell {master} (instance {name}) is not in the Liberty and not a macro")
+    shares = unit_shares(instances, outputs, library)
 
+    cells = defaultdict(float)
+    flops = defaultdict(int)
+    area = defaultdict(float)
+    for index, (master, name, _) in enumerate(instances):
+        if master not in library:
+            continue
+        for unit, part in shares[index].items():
+            cells[unit] += part
+            area[unit] += part * library[master]["area"]
+        if library[master]["flop"]:
+            flops[next(iter(shares[index]))] += 1
+    return cells, flops, area, len(standard), dict(macros)
+
+
+def unit_shares(instances, outputs, library):
+    """Each instance's parts of the units, by index."""
     # Loads of every net, macro pins included
     loads = defaultdict(list)
     for index, (master, name, nets) in enumerate(instances):
@@ -161,19 +178,7 @@ def measure(instances, outputs, library, macro_patterns):
                         total[unit] += part
                     count += 1 if shares.get(load) else 0
             shares[index] = {unit: part / count for unit, part in total.items()} if count else {TOP: 1.0}
-
-    cells = defaultdict(float)
-    flops = defaultdict(int)
-    area = defaultdict(float)
-    for index, (master, name, _) in enumerate(instances):
-        if master not in library:
-            continue
-        for unit, part in shares[index].items():
-            cells[unit] += part
-            area[unit] += part * library[master]["area"]
-        if library[master]["flop"]:
-            flops[next(iter(shares[index]))] += 1
-    return cells, flops, area, len(standard), dict(macros)
+    return shares
 
 
 def whole_counts(fractions, total):
