@@ -646,6 +646,23 @@ energy-unit-reference:
 	grep -q '^module energy_unit_reference #' $(ENERGY_UNIT_REFERENCE).new
 	mv $(ENERGY_UNIT_REFERENCE).new $(ENERGY_UNIT_REFERENCE)
 
+# Directed cases from the review of release 3.0's plan, on the top-level
+# testbench with the RTL. storm fails: a long run of misplaced firsts on two
+# lines loses closing messages (design review R66), and the failure stays
+# listed until the RTL is fixed, so these runs are not among the own checks.
+REVIEW_CASES := storm same_beat later_beat later_pause same_beat_quiet later_beat_quiet later_pause_quiet last_served
+REVIEW_DIR := $(VERIFY_DIR)/review
+REVIEW_RUNS := $(addprefix review-case-,$(REVIEW_CASES))
+.PHONY: review-cases $(REVIEW_RUNS)
+review-cases:
+	@failed=; for name in $(REVIEW_CASES); do $(MAKE) --no-print-directory review-case-$$name || failed="$$failed $$name"; done; \
+	test -z "$$failed" && echo "Review cases passed" || { echo "Review cases failed:$$failed"; false; }
+$(REVIEW_RUNS): review-case-%: $(RTL_FILES) $(TB_DIR)/impulse_detector_tb.sv
+	@mkdir -p $(REVIEW_DIR)
+	printf '%s\n' $(SIM_MODELS) $(RTL_FILES) $(TB_DIR)/impulse_detector_tb.sv > $(REVIEW_DIR)/files.f
+	$(call simulate,impulse_detector_tb,$(REVIEW_DIR)/files.f,+cases=tests/cases/review +test=$*) 2>&1 | tee $(REVIEW_DIR)/$*.log
+	grep -q '^BENCH PASS' $(REVIEW_DIR)/$*.log
+
 # Unknown control outputs and macro modes after power-up and reset, on the RTL
 XCHECK_DIR := $(VERIFY_DIR)/xcheck
 xcheck: $(RTL_FILES) $(TB_DIR)/reset_xcheck_tb.sv
