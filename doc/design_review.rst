@@ -27,7 +27,14 @@ which worked each new gate's enable at a block's completion, at settings and
 training writes, after each reset and in scan, the read capture and erase
 decision paths at slow with derates, the tree's new skew limit against the
 ungated sinks and the port window, the ratios' arithmetic, hold on the banks'
-write data and the energy unit's split history at both depths. Where the RTL already did what the finding asks,
+write data and the energy unit's split history at both depths. Findings R59
+to R68 come from the same kind of review of the design plan's section Outline
+of release 3.0, with only the requirements, the interface specification and
+the design plan, which worked the pin counts against the new edges, each
+channel's tracks against its buses, the read capture and erase decision paths
+at slow with derates, the clock trunk, the straps over the table on end and
+IR, spares, reset trees and chains on the new rows, hold on the banks' write
+data, the detector's shared datapaths and the derivative. Where the RTL already did what the finding asks,
 the fix is the plan's statement of it. Serious findings break the function or a target. Minor ones are
 gaps that the first layout or bench run would have shown.
 
@@ -525,3 +532,116 @@ gaps that the first layout or bench run would have shown.
      - minor
      - The run record gives recovery and removal at both corners.
      - ``make reset-report`` on each final layout
+   * - R59
+     - The plan moved the main configuration's outline after RTL freeze but
+       gave neither its starting utilization nor its band. The frozen
+       netlist's cells take 63.3% of the new free core at the start and
+       67.2% after placement, which the floorplan check's band of 50 to 58%
+       would fail.
+     - serious
+     - The plan gives the start (63.3%), the placed figure and the main
+       configuration's band of 60 to 70% (``utilization_band`` by
+       configuration). The locked bound on the die, 5,305,200 um2, is a
+       maximum that the new outline meets.
+     - ``make check-floorplan`` on each configuration (67.2% in run o7)
+   * - R60
+     - At the west channel's worst cut 423 wires ran on Metal5 in release
+       2.2, and a TopMetal1 strap's via stacks take about 15% of a gcell
+       column's tracks, so the 543 tracks of a 228 um channel leave about
+       461 there. The plan took the outline while run o6 still ended 11
+       tracks over in such a column.
+     - serious
+     - The plan states the overflow that is left and where it sits, and
+       ``grt_overflow`` in the pending list carries it with the attempts
+       made. Detailed routing must still end with no violation.
+     - The flow's global route log (run o7: 17 tracks over on 15 edges),
+       the router's violation count and sign-off's DRC
+   * - R61
+     - A band 20 um deep in front of a 784 um pin edge holds 15,690 um2,
+       less than a whole wrapper with its share of the delay line's logic
+       (about 20,000 um2), and the band alone does not keep a capture
+       register near its own pin along the edge.
+     - minor
+     - Only the 64 capture registers and their clock gate go in the band,
+       about 4,100 um2. The plan gives the measured places along the edge.
+     - Sign-off's timing check on the capture paths at both corners, and
+       the places in run o7 (``bank4``'s captures between x 1,892 and
+       2,576 um)
+   * - R62
+     - The plan spoke of room for a row beside the notch. Such a row, 10 um
+       wide between ``bank1``'s keep-out and the notch, would be cut off
+       from every strap, so cells there would have no supply.
+     - minor
+     - The strip is narrower than the 21 um that the floorplan needs for a
+       row, so it gets none, and the plan now says that it carries wires
+       only.
+     - ``make check-floorplan`` and sign-off's grid check (no cell above the
+       notch's lower edge beside it in run o7)
+   * - R63
+     - In the upper east arm, now 1,724 um long, tiles of 215 x 151 um
+       give a farthest point of 183 um, and with the groups' spread of
+       27 um the plan's bound of 210 um no longer follows from the tiles.
+     - minor
+     - The measured distance is the gate. The spares stage now builds 62
+       groups in five blocks, the farthest tile point is 186 um and every
+       group cell ends within 33.6 um of its tile's centre. The record gives
+       the block table.
+     - ``make spare-distance`` on the final DEF (192.4 um in run o7)
+   * - R64
+     - The plan and the interface specification said that the derivative
+       drops into the main configuration's place with the same outline and
+       pin positions, which release 3.0 ends: the notch's inner corner moves
+       by 105.12 um west and 34.02 um south.
+     - serious
+     - The plan, the interface specification and the integration notes say
+       that the derivative keeps release 2.2's outline and pins, shares only
+       the pin edges, order and grid, and is no longer a drop-in. Each
+       configuration's pin positions are in the integration notes.
+     - ``make check-outline`` on each configuration against its own
+       reference abstract
+   * - R65
+     - A reader of the plan would take the new area goal of 5,039,800 um2
+       for the derivative too, whose die is 5,305,102 um2.
+     - minor
+     - The goal stands in the main configuration's sign-off file alone, and
+       the plan says so. The derivative keeps its own limits.
+     - The derivative's sign-off (goals check) in run s15
+   * - R66
+     - A misplaced ``first`` on every sample of lines 0 and 1 retires two
+       stored windows a cycle, each with a closing message, while the mark
+       port sends one message a cycle and ``sample_ready`` does not fall.
+       The marker counts a line's waiting closings in three bits, which
+       wrap: in case ``storm`` 199 windows were retired on each line and 103
+       closings sent, 96 never arrived and ``LATE`` read 0x67 for 0xC7.
+       Lines 2 and 3 kept their decisions within 10 edges.
+     - serious
+     - Open. The RTL must bound the waiting closings, for example by
+       lowering ``sample_ready`` while a line's count is near full, and the
+       interface specification must give the rule. Release 3.0 changes no
+       RTL, so the case stays a listed miss.
+     - ``make review-case-storm`` (fails on release 3.0's RTL)
+   * - R67
+     - ``DETECT`` is copied at a replica's ``first``, while the shared job
+       pipeline selects a line's settings at every stage, so block 511's
+       floor update or block 0's thresholds could take the other window's
+       shift or factor when the next ``first`` comes in the same beat or
+       1,000 cycles later.
+     - minor
+     - None needed. The shift is switched only at the new window's block 0
+       decision, block 511's job runs before that, and a late ``first``
+       raises a recompute of the line's thresholds with the new factor. The
+       plan's pipeline section now names the switch point.
+     - ``make review-case-same_beat``, ``-later_beat``, ``-later_pause`` and
+       their ``_quiet`` forms against the reference model (all pass)
+   * - R68
+     - The plan's rule that a line's new thresholds are ready eight cycles
+       after its block closes did not say how long a job may wait for its
+       grant when four lines close blocks within two cycles.
+     - minor
+     - The grant is round robin over the four lines and serves a line's
+       requests at once, so a job waits at most three cycles and writes its
+       thresholds four edges after the grant, by edge 13, one edge before
+       the line's next decision at two samples a cycle. The plan states the
+       deadline and the wait.
+     - ``make review-case-last_served`` (passes; the three-cycle wait itself
+       rests on the RTL's grant, which no run produced)

@@ -591,8 +591,10 @@ Derivative at 16 blocks
 
 ``impulse_detector_h16`` is the same block with a history depth of 16 blocks,
 the depth that the block implementation specification plans. It has the same
-ports, pin positions, clocks, modes, port timing, registers and behaviour as
-``impulse_detector``, and everything above holds for it with these changes:
+ports, pin edges and pin order, clocks, modes, port timing, registers and
+behaviour as ``impulse_detector``, and everything above holds for it with these
+changes. From release 3.0 on the two have different outlines and pin positions,
+which the integration notes give.
 
 =======================  ==========================  ===================================
 Item                     ``impulse_detector``        ``impulse_detector_h16``

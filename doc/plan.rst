@@ -419,12 +419,19 @@ The two lanes can close blocks of two lines in one cycle, and all four lines
 within two cycles. The next block of any of them is then at least eight cycles
 away, and the port sends one message a cycle, so the fourth decision leaves
 at edge 10. A closing message of a retired window in the same queue can add
-one edge, which gives edge 11 and three edges of margin.
+one edge, which gives edge 11 and three edges of margin. Note that a long run
+of misplaced ``first`` samples on two lines retires two windows a cycle,
+faster than the port sends their closing messages, and the marker then loses
+closings (design review R66, open).
 
 The floor update, the threshold multiply and the severity run after the
 decision and stay off this path. New thresholds must be ready eight cycles
 after a block closes, even when all four lines close blocks together, so
-there is one multiplier per window length, shared by the lines. A block
+there is one multiplier per window length, shared by the lines. The job
+grant is round robin over the lines and serves all of a line's requests at
+once, so a job waits at most three cycles and its thresholds are written four
+edges after the grant, by edge 13, one edge before that line's next decision
+at two samples a cycle. A block
 boundary can fall between lane 0 and lane 1 of one line. The accumulator then
 closes block ``k`` with lane 0's square and opens block ``k+1`` with lane 1's.
 
@@ -436,7 +443,10 @@ setting has one switch point. The enable is read at the window's sample 0 on
 the sample stream and kept in the start table, and the replica of a window
 that was not stored is dropped. ``DETECT`` is copied at the replica's
 ``first`` and holds for that whole window, including the thresholds of its
-block 0. After reset, and after a write that sets ``ENABLE`` from 0 to 1, a
+block 0. The detector switches a line's floor shift only at the new window's
+block 0 decision, so the old window's block 511 still updates with its own
+shift, and a ``first`` that comes after block 511 raises a recompute of the
+line's thresholds with the new factor. After reset, and after a write that sets ``ENABLE`` from 0 to 1, a
 warm-up seeds the floors and declares no burst.
 
 Clocks, resets and modes
@@ -577,16 +587,20 @@ Floorplan
 ---------
 
 The outline is L-shaped with the transform engine in a notch at the
-north-east quarter. Utilization here is the cell area of the scan-inserted
-netlist over the core area that the macros leave free, measured by our own
-script on the L-shaped core. The floorplan check divides the placed cells'
-area, fill and decap aside, by the L-shaped core polygon less the macros'
-outlines, and the keep-outs count as free. On the placed design of the clean
-build behind run s4 that is 1,045,056 um2 over 4,619,686 - 2,722,114 =
-1,897,571 um2, or 55.1%, where the bounding box less the macros would give
-42.2%. The figures below are planned from a cell estimate, before snapping to
-rows and sites, and will be replaced from the first synthesis, whose run
-record gives the measured area. The outline is fixed at RTL freeze.
+north-east quarter. This section gives the outline of releases 1.0 to 2.2,
+which the derivative keeps. Release 3.0 narrows the main configuration's
+outline (see Outline of release 3.0).
+
+Utilization here is the cell area of the scan-inserted netlist over the core
+area that the macros leave free, measured by our own script on the L-shaped
+core. The floorplan check divides the placed cells' area, fill and decap
+aside, by the L-shaped core polygon less the macros' outlines, and the keep-
+outs count as free. On the placed design of the clean build behind run s4 that
+is 1,045,056 um2 over 4,619,686 - 2,722,114 = 1,897,571 um2, or 55.1%, where
+the bounding box less the macros would give 42.2%. The figures below are
+planned from a cell estimate, before snapping to rows and sites, and will be
+replaced from the first synthesis, whose run record gives the measured area.
+The outline is fixed at RTL freeze.
 
 ======================  ========================  ==========================================
 Item                    Planned figure            Derivation
@@ -693,6 +707,241 @@ macros                  2.7221 mm2
 free L-shaped core      1.8976 mm2, the L-shaped core less the macros
 utilization             56.6% of the free L-shaped core after detailed placement (run s9; 55.7% in s6)
 ======================  ==========================================
+
+Outline of release 3.0
+----------------------
+
+The chip carries two instances of the block and wants area back from each.
+Release 3.0 puts the main configuration on an outline whose bounding box is
+at most 5,039,800 um2, 5.0% under release 2.2's 5,305,102 um2, which
+sign-off holds as a goal on ``die_area_um2`` in the main configuration's
+file. The notch keeps its size (1,714.08 x 336.42 um) at the north-east
+corner, every interface keeps its edge and its pin order, and the function,
+clocks, modes and the power grid's layers, widths and pitches stay as they
+were. The derivative ``impulse_detector_h16`` keeps release 2.2's outline,
+pins and grid, with its own limits and no area goal, so from this release on
+it no longer drops into the main configuration's place on the chip.
+
+Where the free core goes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.2 (run s14) the six macros take 2.722 mm2 of the 4.620 mm2
+L-shaped core, and all the area that can come back lies in three channels.
+The placed cells take 1.095 mm2 after detailed placement, 57.7% of the free
+core, and 1.150 mm2 once the tree and repairs are in.
+
+=====================================  ===============  ====================
+Channel (release 2.2)                  Size (um)        Area (mm2)
+=====================================  ===============  ====================
+west channel, between the bank rows    1,589 x 262      0.416
+south pin gap, ``bank3`` to ``bank4``  250 x 1,516      0.379, 0.084 of it beside the notch
+east channel, above ``bank4`` and the  1,589 x 553      0.878
+class table, below the notch
+=====================================  ===============  ====================
+
+``make unit-places`` (``scripts/unit_places.py``) splits the final
+netlist's cells over the units as ``make unit-size`` does and reads their
+places from the final DEF. The east arm holds the detector, energy unit,
+register file and marker. The sample input and the bank wrappers fill the
+west channel. Note that ``bank4``'s wrapper, whose capture registers should
+sit at ``bank4``'s pins, has more than half of its area in the west arm.
+
+==================  ======  ============  ======  ======  ======  ==================================
+Unit (s14)          Cells   Area (um2)    West    Gap     East    80% of the area within (um)
+==================  ======  ============  ======  ======  ======  ==================================
+``u_detector``      16,876  246,439       0%      0%      100%    x 2,622 to 3,304, y 469 to 900
+``u_sample_in``     11,718  235,934       72%     28%     0%      x 210 to 1,701, y 510 to 1,051
+``u_energy_unit``   7,600   160,273       0%      0%      100%    x 2,699 to 3,376, y 877 to 1,149
+``u_delay_line``    7,713   147,125       7%      33%     60%     x 1,632 to 2,128, y 699 to 1,134
+``u_registers``     3,673   67,368        0%      4%      96%     x 2,246 to 2,903, y 382 to 919
+``u_error_unit``    4,264   54,896        1%      3%      97%     x 1,956 to 2,506, y 934 to 1,164
+``u_marker``        1,816   34,629        0%      0%      100%    x 2,463 to 2,772, y 510 to 983
+``u_bist_port``     1,290   24,855        0%      89%     11%     x 1,704 to 1,873, y 34 to 669
+``class_table``     1,001   21,756        0%      6%      94%     x 2,659 to 3,310, y 359 to 461
+``u_replica_in``    1,285   20,940        2%      44%     54%     x 1,760 to 2,207, y 983 to 1,179
+``bank0`` to 3      4,979   80,248        77%     20%     2%      the west channel
+``bank4``           1,288   19,888        53%     14%     34%     x 361 to 2,201, y 650 to 790
+others              2,410   36,280                                the pin gap and the east arm
+==================  ======  ============  ======  ======  ======  ==================================
+
+Routing demand
+~~~~~~~~~~~~~~
+
+Each memory has 352 signal pins on its pin edge: data in, bit mask and data
+out of 64 bits each, the address and four controls, and the BIST port's own
+data in, mask, address and controls. The wrapper registers the address and
+write data and captures the read data, so about 140 nets a bank leave the
+wrapper towards the delay line in the middle of the block, and the BIST
+port's 143 nets are shared by banks 0 to 3. At the east end of the west
+channel that makes about 700 nets along the channel, before the sample
+input's own wiring.
+
+``make channel-demand`` (``scripts/channel_demand.py``) counts the routed
+wires that cross a line across each channel, on each layer, beside the
+tracks that the line offers (Metal3 and Metal5 at 0.42 um, Metal2 and
+Metal4 at 0.48 um, TopMetal1 at 2.28 um). In s14:
+
+=============================  ====================  ====================  ==================
+Cut (s14)                      Metal3 or Metal2      Metal5 or Metal4      Nets by class
+=============================  ====================  ====================  ==================
+west channel, bank 1/3 column  368 of 624 (59%)      423 of 624 (68%)      113 memory, 631 logic
+west channel, east end         391 of 624 (63%)      391 of 624 (63%)      58 memory, 686 logic
+pin gap, at the mouth          265 of 520 (51%)      341 of 520 (66%)      42 memory, 553 logic
+pin gap, near the pins         131 of 520 (25%)      256 of 520 (49%)      15 port, 359 logic
+east channel, west end         533 of 1,342 (40%)    443 of 1,342 (33%)
+east channel, bank 4 middle    306 of 1,342 (23%)    197 of 1,342 (15%)
+=============================  ====================  ====================  ==================
+
+``make congestion-map`` reruns the flow's first global route on the clock
+tree's database and draws each layer's gcell usage (pictures in
+``doc/congestion``, 50% and below in blue, green to red up to 100%, white
+over capacity, grey over a macro). In s14 the west channel runs at 80 to
+100% on Metal3 and Metal5 along its whole length, and the pin gap at 80 to
+100% on Metal4 above ``bank3``'s corner. The east channel stays mostly under
+half. The flow's own global route of s14 ended 2 tracks over on 2 gcell
+edges, the tightest above ``bank4``'s north edge at (2,333, 605) um, and
+the derivative 14 over at (1,829, 706) um, where the gap meets the
+horizontal channel.
+
+So the west channel is about as narrow as its buses allow, while the east
+channel is half empty and the height of the west arm sets it.
+
+Candidates
+~~~~~~~~~~
+
+Every candidate below keeps the notch, the interfaces' edges and the six
+macros. Utilization is the placed cells of s14 (1.095 mm2) over the free
+L-shaped core.
+
+===========================================  =============  ======  ========================================
+Candidate                                    Die (mm2)      Util.   Judged by
+===========================================  =============  ======  ========================================
+release 2.2                                  5.305          57.7%
+west channel 260 to 183 um, height only      5.031          67.3%   435 tracks a layer against about 790
+                                                                    wires at the channel's worst cut (91%)
+pin gap 250 to 230 um, west channel 191 um   5.028          67.2%   453 tracks a layer (87%), and 342 pins
+                                                                    in 170 um leave 0.50 um a pin
+class table on end at the east end, notch    5.030          67.2%   543 tracks a layer (73%), pins and gap
+20 um from the west half, channel 228 um                            unchanged (chosen)
+same with the notch 30 um clear, 225 um      5.032          67.3%   run o2: 8 tracks over in the channel
+no keep-outs between banks of a row          -0.029         -1.7%   the banks' abutment rules are not
+(20 um of width)                                                    known here, so not taken
+``bank4`` on end, pins into the gap          5.030          67.2%   puts 352 more pins into the gap, whose
+                                                                    Metal4 already runs at 66% (not taken)
+20 fewer spare groups                        0              -0.3%   69 groups at 243 um2; the 210 um bound
+                                                                    sets the tiles, so not taken
+detector shares one datapath for the three   0              not     see below
+window lengths                                              known
+===========================================  =============  ======  ========================================
+
+A narrower core needs the class table off the south edge. The notch is
+1,714 um wide and the west half 1,589 um, so with ``bank0`` and ``bank1`` on
+the north edge the core cannot be narrower than 3,303 um plus the room that
+the replica pins need beside the notch. Release 2.2's core is 3,428 um wide
+because ``bank4`` and the class table stand side by side east of the pin
+gap. Stood on end (R270) at the east end of the south edge, the table is
+336 um wide, and the east arm then holds ``bank4``, a pocket of 363 um and
+the table. The table's pins face west into the pocket, towards the marker.
+The width that comes back, 105 um, is spent on a west channel of 228 um,
+which keeps the channel's buses at 73% of its tracks. The table's Metal4
+supply bars then run east-west, parallel to the macro grid's Metal5 straps,
+so the block's TopMetal1 straps join them by via stacks instead.
+
+The detector was the largest unit, at 15,551 cells, 1,691 flip-flops and
+0.208 mm2 in release 2.2's synthesis. Its floor updates, thresholds and
+severities already run in one shared job pipeline with one datapath per
+window length. Putting the three window lengths on one datapath would take
+three issue slots a block where one is taken now, and a line at the peak
+rate closes a block every 8 cycles, so the pipeline's promise that a line's
+new thresholds are ready before its next block is decided would need a new
+proof. The gain would be two of the three datapaths, which we have not
+synthesized on their own. The unit's logic outside its registers is about
+0.12 mm2 in all. The outline meets its bar without it, so release 3.0
+changes no RTL, and the sharing stays a candidate for a later release.
+
+Derivation
+~~~~~~~~~~
+
+======================  ===============================  ==========================================
+Item                    Release 3.0                      Derivation
+======================  ===============================  ==========================================
+half of the west arm    1,588.96 um                      2 x 784.48 + 20 um between the banks
+notch clearance         20 um                            wires only: narrower than the 21 um that a
+                                                         row needs, the strip beside the notch gets
+                                                         no rows, and its 41 tracks a vertical layer
+                                                         take the replica pins' wires south
+core width              3,323.04 um                      1,588.96 + 20 + 1,714.08
+die width               3,343.20 um                      core plus 10.08 um margins
+largest die height      1,507.5 um                       5,039,800 um2 over the die width
+core height             1,481.76 um (392 rows)           the largest height less 22.68 um of
+                                                         margins, on the 3.78 um row grid
+west channel            228.36 um                        1,481.76 - 2 x 626.70
+west channel tracks     543 a layer                      228.36 um at 0.42 um, Metal3 and Metal5
+east channel            518.64 um above ``bank4``,       1,481.76 - 336.42 - 626.70, and less the
+                        361 um above the table           table's 784.48 um
+pin gap                 250 um                           unchanged: 342 pins in 190 um, 0.556 um
+                                                         a pin on Metal2 and Metal4 (0.48 needed)
+pocket                  363.14 um                        between ``bank4`` and the table on end
+die                     3,343.20 x 1,504.44 um,          5.2% under release 2.2, 2.22:1
+                        5,029,646 um2
+free L-shaped core      1.6252 mm2                       4.3473 mm2 of core less 2.7221 mm2 of
+                                                         macros
+utilization             63.3% at the start, 67.2%        the floorplan check holds the main
+                        after detailed placement         configuration to 60 to 70%, the derivative
+                                                         to 50 to 62%; the placer sees 68.0% with
+                                                         the keep-outs and bands taken out
+======================  ===============================  ==========================================
+
+Pins keep their edges, order and layers. The 45 sample pins spread over the
+west channel's 188 um (4.18 um a pin), the 54 mark pins over the 315 um
+between the table's top and the notch (5.94 um a pin), and the 342 south pins
+keep their places in the pin gap. The 45 replica pins keep their spacing from
+the notch's inner corner, which moves to (1,629.12, 1,168.02) um.
+
+On the routed layout of run o7 the cuts read as below, and the congestion
+maps in ``doc/congestion`` show the west channel at 80 to 100% on Metal3 and
+Metal5 as before, the gap at 80 to 100% on Metal4, and the pocket and the
+east channel mostly under half.
+
+=============================  ====================  ====================
+Cut (o7)                       Metal3 or Metal2      Metal5 or Metal4
+=============================  ====================  ====================
+west channel, bank 1/3 column  342 of 543 (63%)      380 of 543 (70%)
+west channel, east end         381 of 543 (70%)      365 of 543 (67%)
+pin gap, at the mouth          332 of 520 (64%)      401 of 520 (77%)
+east channel, west end         506 of 1,261 (40%)    469 of 1,261 (37%)
+pocket, half the table up      196 of 756 (26%)      330 of 756 (44%)
+=============================  ====================  ====================
+
+Two more settings come with the outline, each from a failure on the way
+(run records ``o1`` to ``o7``):
+
+- Each memory's 64 capture registers and their clock gate are placed in a
+  20 um band in front of its pin edge, past the keep-out, about 4,100 um2
+  in 15,690 um2. The read data arrives 9.5 ns after the clock at the slow
+  corner, and in run o4 the placer drew ``bank2``'s capture registers 900 um
+  away, which left 0.057 ns of setup. In run o7 every capture register ends
+  within 30 um of its memory's edge (``bank4``'s between x 1,892 and
+  2,576 um). Banding the wrappers' input registers too (run o5) crowded the
+  gap's mouth, 41 tracks over.
+- The tree builder groups no sinks more than 150 um apart on one leaf. In
+  run o2 it put sample input registers 700 um apart on one leaf, with slews
+  of 0.19 ns at the typical corner against sign-off's 0.15 ns.
+
+The power grid stays as it was. The TopMetal1 straps' via stacks down to the
+rails take about 15% of the tracks across their gcell column, and the
+overflow left sits in such columns. Straps at twice the pitch (run o6) took
+the overflow from 41 to 11 tracks and setup from +0.613 to +0.967 ns, but
+they change the grid that the chip joins, and sign-off of that layout read
+20.531 mW of workload power against the 20.4 mW bar (run w1). Run o7, with
+release 2.2's grid and bands of capture registers alone, ends its global
+route 17 tracks over on 15 gcell edges, mostly on Metal4 in the strap
+columns of the gap below its mouth, routes with no violation, and reads
+19.905 mW (run p7). The overflow stays in the pending list.
+
+The derivative keeps release 2.2's settings for all of these, and the
+release's scripts build its layout byte for byte as in release 2.2 (run c3
+against s14's final DEF).
 
 Power grid
 ----------
@@ -874,11 +1123,14 @@ Derivative at 16 blocks
 The block implementation specification plans a history depth of 16 blocks,
 and the main configuration sets 8, the depth nearest the cell estimate. A
 chip that wants the longer window takes the derivative
-``impulse_detector_h16``, which sets ``HISTORY_DEPTH`` to 16 and drops into
-the main configuration's place: same outline, pins and pin order, power grid,
-clocks, modes and port budgets. Its limits are the main configuration's, and
-the interface specification (Derivative at 16 blocks) gives what software
-sees.
+``impulse_detector_h16``, which sets ``HISTORY_DEPTH`` to 16. Up to
+release 2.2 it dropped into the main configuration's place: same outline,
+pins and pin order, power grid, clocks, modes and port budgets. Release 3.0
+narrows the main configuration's outline and keeps the derivative on release
+2.2's, so the two now share pin edges, pin order, grid, clocks, modes and
+port budgets but not the outline or the pin positions (Outline of release
+3.0). Its limits are its own, equal to release 2.2's, and the interface
+specification (Derivative at 16 blocks) gives what software sees.
 
 What differs
 ~~~~~~~~~~~~

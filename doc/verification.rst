@@ -1221,6 +1221,19 @@ layers and vias). It builds nothing and runs after sign-off in ``make
 signoff``. A missing or truncated SPEF, a report without a figure or a
 loaded net without parasitics stops it.
 
+Review cases
+~~~~~~~~~~~~
+
+``make review-cases`` runs eight directed cases from the review of release
+3.0's plan (``tests/cases/review``, written from the reference model by
+``generate_review_cases.py`` there) on the top-level testbench with the RTL.
+Seven pass and show that a window's ``DETECT`` settings and the shared job
+pipeline's deadline hold at window boundaries and under four lines closing
+blocks together (design review R67 and R68). ``storm``, a long run of
+misplaced ``first`` samples on two lines, fails on release 3.0's RTL: 96 of
+199 closing messages a line never arrive and ``LATE`` undercounts (R66). It is
+a listed miss, so the cases are not among the own checks of ``make signoff``.
+
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
 
