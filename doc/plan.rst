@@ -888,7 +888,7 @@ free L-shaped core      1.6252 mm2                       4.3473 mm2 of core less
                                                          macros
 utilization             63.3% at the start, 67.2%        the floorplan check holds the main
                         after detailed placement         configuration to 60 to 70%, the derivative
-                                                         to 50 to 62%; the placer sees 68.0% with
+                                                         to 50 to 62%; the placer sees 70.5% with
                                                          the keep-outs and bands taken out
 ======================  ===============================  ==========================================
 
