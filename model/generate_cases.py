@@ -906,6 +906,9 @@ def compare_trees(left, right):
     for base, _, names in os.walk(right):
         for name in names:
             relative = os.path.relpath(os.path.join(base, name), right)
+            # The review cases have a generator of their own.
+            if relative.split(os.sep)[0] == "review":
+                continue
             if not os.path.exists(os.path.join(left, relative)):
                 differences.append(f"extra {relative}")
     return differences
