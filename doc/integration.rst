@@ -12,14 +12,18 @@ provide and what it gets.
 Outline
 -------
 
-Coordinates are in um from the die's lower-left corner. The die is
-3,448.32 x 1,538.46 um less a notch of 1,714.08 x 336.42 um at the north-east
-corner, 4.7285 mm2 against 5.3051 mm2 for the bounding box. The die polygon
-runs (0, 0), (3,448.32, 0), (3,448.32, 1,202.04), (1,734.24, 1,202.04),
-(1,734.24, 1,538.46), (0, 1,538.46). The core lies 10.08 um inside the west
-and east edges and 11.34 um inside the south and north edges, with the notch's
-inner corner at (1,724.16, 1,190.70). The notch is fixed, so a later change
-of the cells keeps this outline.
+Coordinates are in um from the die's lower-left corner. From release 3.0 the
+main configuration's die is 3,343.20 x 1,504.44 um less a notch of
+1,714.08 x 336.42 um at the north-east corner, 4.4530 mm2 against 5.0296 mm2
+for the bounding box. The die polygon runs (0, 0), (3,343.20, 0),
+(3,343.20, 1,168.02), (1,629.12, 1,168.02), (1,629.12, 1,504.44),
+(0, 1,504.44). The core lies 10.08 um inside the west and east edges and
+11.34 um inside the south and north edges, with the notch's inner corner at
+(1,619.04, 1,156.68). The derivative keeps release 2.2's die of
+3,448.32 x 1,538.46 um with the same notch, its polygon running (0, 0),
+(3,448.32, 0), (3,448.32, 1,202.04), (1,734.24, 1,202.04),
+(1,734.24, 1,538.46), (0, 1,538.46). The notch keeps its size in both, so
+the transform engine fits either.
 
 Clocks
 ------
@@ -40,18 +44,18 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``13_eco`` clock report, run s14) they are:
+(``13_eco`` clock report, run s15) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     2.039             0.904
-aclk    1.964             0.812
+clk     1.989             0.839
+aclk    1.989             0.791
 ======  ================  ================
 
 The chip's clock tree must balance the two pins to these delays, as it would
-two sinks of those depths. The macros' clock pins arrive at 1.448 ns (slow)
-and 0.678 ns (fast) on the mean.
+two sinks of those depths. The macros' clock pins arrive at 1.408 ns (slow)
+and 0.605 ns (fast) on the mean.
 
 There is no asynchronous clock and no data synchronizer in the block.
 
@@ -141,9 +145,9 @@ Port           Width   Use
 In functional mode both controls are low. In shift mode both are high, and
 ``scan_in`` and ``scan_out`` have 10 ns budgets against the 25 MHz shift
 clock. The eight chains are stitched by location after placement. In the
-final netlist (run s12) the chains hold 1,209 or 1,210 flip-flops, 9,678 in
-all, and 40 lockup latches (``sg13g2_dllrq_1``) sit where a chain passes from
-one clock tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
+main configuration's final netlist (run s15) the chains hold 1,213 or 1,214
+flip-flops, 9,706 in all, and 46 lockup latches (``sg13g2_dllrq_1``) sit where
+a chain passes from one clock tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
 functional mode. ``make scan-sim`` shifts a pseudo-random sequence through
 every chain of the routed netlist.
 
@@ -151,7 +155,23 @@ Pins
 ----
 
 The pin edges follow the data flow. The layers below are planned and are set
-by the floorplan script.
+by the floorplan script. Release 3.0 gives the main configuration's pins on
+each edge (run s15, pin centres in um); the derivative keeps release 2.2's.
+
+==================================  ============================  ============================
+Edge, pins                          main configuration            derivative
+==================================  ============================  ============================
+west, 45 ``sample_*``, Metal3       x = 0, y 660.24 to 844.20,    x = 0, y 660.66 to 877.80,
+                                    4.18 apart                    4.94 apart
+east, 54 ``mark_*``, Metal3         x = 3,343.20, y 819.00 to     x = 3,448.32, y 662.76 to
+                                    1,133.58, 5.94 apart          1,165.92, 9.49 apart
+notch, vertical inner edge, 22      x = 1,628.41, y 1,188.60 to   x = 1,733.53, y 1,222.62 to
+``replica_*``, Metal3               1,210.02                      1,244.04
+notch, horizontal inner edge, 23    y = 1,167.31, x 1,649.76 to   y = 1,201.33, x 1,754.88 to
+``replica_*``, Metal2 and Metal4    1,671.36                      1,776.48
+south, 342, Metal2 and Metal4       y = 0, x 1,629.12 to          the same
+                                    1,818.72, unchanged
+==================================  ============================  ============================
 
 ==================================  ===========================  =====  =====================
 Ports                               Edge                         Pins   Layers
@@ -176,7 +196,7 @@ class driver and outputs drive up to 20 fF. Every input field that the block
 ignores passes a port buffer and then an AND gate at its pin that masks it
 with its valid, so an idle bus toggles nothing further inside.
 
-The main arcs of the timing models (run s14, ``make view-arcs``) are below.
+The main arcs of the timing models (run s15, ``make view-arcs``) are below.
 Setup and hold are the worst over each interface's inputs, and clock to output
 is the range over the outputs.
 
@@ -192,75 +212,75 @@ is the range over the outputs.
    * - setup
      - ``sample_*`` inputs
      - ``clk``
-     - 2.980
-     - 0.887
-     - ``sample_valid[1]``
+     - 2.769
+     - 0.944
+     - ``sample_valid[0]``
    * - setup
      - ``replica_*`` inputs
      - ``clk``
-     - 1.150
-     - 0.315
+     - 2.293
+     - 0.708
      - ``replica_valid[0]``
    * - setup
      - ``axi_*`` inputs
      - ``aclk``
-     - 0.047
-     - -0.029
+     - 0.748
+     - 0.211
      - ``axi_rready``
    * - setup
      - ``bist_*`` inputs
      - ``clk``
-     - 0.601
-     - 0.102
+     - 0.383
+     - 0.051
      - ``bist_men``
    * - hold
      - ``sample_*`` inputs
      - ``clk``
-     - 1.347
-     - 0.661
-     - ``sample_line[2]``
+     - 1.139
+     - 0.529
+     - ``sample_data[3]``
    * - hold
      - ``replica_*`` inputs
      - ``clk``
-     - 1.496
-     - 0.672
-     - ``replica_line[0]``
+     - 1.409
+     - 0.632
+     - ``replica_data[30]``
    * - hold
      - ``axi_*`` inputs
      - ``aclk``
-     - 1.493
-     - 0.620
-     - ``axi_araddr[7]``
+     - 1.499
+     - 0.567
+     - ``axi_awaddr[7]``
    * - hold
      - ``bist_*`` inputs
      - ``clk``
-     - 1.377
-     - 0.698
-     - ``bist_bm[17]``
+     - 1.454
+     - 0.637
+     - ``bist_bm[59]``
    * - clock to output
      - ``mark_*``
      - ``clk``
-     - 2.610 to 3.484
-     - 1.133 to 1.425
-     - ``mark_tone_flags[14]``
+     - 2.866 to 3.904
+     - 1.139 to 1.499
+     - ``mark_tone_group[0]``
    * - clock to output
      - ``sample_ready``
      - ``clk``
-     - 3.616 to 3.760
-     - 1.517 to 1.563
+     - 4.427 to 4.714
+     - 1.855 to 1.961
      - ``sample_ready``
    * - clock to output
      - ``replica_ready``
      - ``clk``
-     - 2.738 to 2.777
-     - 1.151 to 1.167
+     - 2.882 to 2.889
+     - 1.188 to 1.194
      - ``replica_ready``
    * - clock to output
      - ``axi_*`` outputs
      - ``aclk``
-     - 3.038 to 3.331
-     - 1.252 to 1.362
-     - ``axi_rdata[22]``
+     - 3.135 to 3.510
+     - 1.268 to 1.401
+     - ``axi_rdata[25]``
 
 Power
 -----
@@ -275,20 +295,22 @@ Static IR drop is limited to 3% per rail at the block's level. The block's
 analysis feeds each rail only where the chip's straps are taken to cross its
 TopMetal1 pins: one strap of each net every 200 um, ``VDD`` at
 y = 100 + 200k um and ``VSS`` at y = 200 + 200k um, with one feed point on
-every TopMetal1 strap at each crossing (607 points). A chip grid at this
+every TopMetal1 strap at each crossing (542 points in the main configuration,
+607 in the derivative). A chip grid at this
 pitch or finer, with a TopVia2 array at every crossing, gives the block the
 drop that its sign-off measured; a coarser grid needs a new analysis. The
 drop in the chip's grid down to the crossings adds to the block's, so the
 chip's own share is the limit less the block's measured drop. The feed points
 are written by ``make power-sources`` from the power grid and held against it
 by ``make check-power-sources``. The block's own drop at these points is
-0.047% on ``VDD`` and 0.056% on ``VSS`` (run s12).
+0.060% in the main configuration (run s15) and 0.051% in the derivative (run
+s14).
 
 Power figures
 -------------
 
-The table gives the bench's three power runs on the extracted final layout of
-run s14 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
+The table gives the bench's three power runs on the main configuration's
+extracted final layout of run s15 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
 new random value on every input field that the block ignores in every cycle.
 The clock tree column holds the clock buffers and clock gates, which are part
 of the standard cells. ``make power-ratios`` writes these figures and
@@ -306,35 +328,36 @@ of the standard cells. ``make power-ratios`` writes these figures and
      - of full load
    * - workload (full load)
      - 687,806 to 883,620
-     - 19.90
+     - 20.00
      - 8.49
-     - 11.41
-     - 2.83
+     - 11.51
+     - 2.76
      -
    * - one_line
      - 371,130 to 568,981
-     - 6.99
+     - 7.06
      - 2.88
-     - 4.11
-     - 1.52
-     - 36.0% (limit 40%)
+     - 4.18
+     - 1.48
+     - 36.3% (limit 40%)
    * - idle
      - 371,911 to 598,351
-     - 1.55
+     - 1.56
      - 0.29
-     - 1.26
-     - 0.90
+     - 1.27
+     - 0.89
      - 11.0% (limit 15%)
 
 With the ignored fields held instead (a source that keeps its bus), the same
-layout gives 11.21 mW of standard cells at full load, 35.1% for one line and
-9.5% at idle. The ratios therefore assume nothing of the sources. The idle
-floor is mostly the ungated clock trunk (0.82 mW), which runs from ``clk`` to
+layout gives 11.41 mW of standard cells at full load, 34.9% for one line and
+9.4% at idle. The ratios therefore assume nothing of the sources. The idle
+floor is mostly the ungated clock trunk (0.81 mW), which runs from ``clk`` to
 46 clock gates (the unit gates and, from release 2.2, the front end's line
 branches), the reset synchronizers, the BIST enable chain, the units' busy
 bits and the twelve macro clock pins, and the macros' own clock power (0.29
-mW). Sign-off's power check gives 19.97 mW for the workload run (run s14),
-against 20.95 mW in releases 2.0 and 2.1 and 23.30 mW in release 1.1 and 1.2. Figures by unit are kept with
+mW). Sign-off's power check gives 19.91 mW for the workload run (run s15),
+against 19.97 mW in release 2.2, 20.95 mW in releases 2.0 and 2.1 and 23.30 mW
+in release 1.1 and 1.2. Figures by unit are kept with
 the run records.
 
 Revision
@@ -358,7 +381,8 @@ the revision block is placed there in release 2.0 too).
 Spare cells
 -----------
 
-The block carries 69 groups of spare cells for fixes in metal alone, named
+The main configuration carries 62 groups of spare cells for fixes in metal
+alone, and the derivative 69 (release 2.2's rows), named
 ``spare_<group>_<cell>``. Each group holds 14 unused gates and one flop with
 their inputs tied and outputs open, spread over the rows at one group a tile
 of at most 220 x 160 um (design plan, section Spare cells). The cells are
@@ -366,30 +390,32 @@ fixed in place and kept from repairs. The spare flops sit on gated branches of
 the ``clk`` tree, so they add no power at idle.
 
 The table gives, for each type of the group, the largest distance along the
-wires from any logic cell to the nearest spare of that type, measured by
-``make spare-distance`` on the final DEF of run s12.
+wires from any logic cell to the nearest spare of that type in the main
+configuration, measured by ``make spare-distance`` on the final DEF of run s15.
 Fill, antenna diodes, spares and macros are not logic. The check fails over
 210 um.
 
 ===================  ======  ============  ========================
 Type                 Spares  Largest (um)  Farthest logic cell (um)
 ===================  ======  ============  ========================
-``sg13g2_inv_1``     138     179.2         (2,645, 505)
-``sg13g2_inv_4``     69      187.0         (3,042, 1,189)
-``sg13g2_nand2_1``   138     173.6         (1,611, 1,034)
-``sg13g2_nand2_2``   69      184.7         (2,020, 1,189)
-``sg13g2_nor2_1``    138     173.6         (2,645, 505)
-``sg13g2_nor2_2``    69      181.0         (2,840, 361)
-``sg13g2_a21oi_1``   69      182.1         (2,020, 1,189)
-``sg13g2_o21ai_1``   69      180.4         (2,645, 361)
-``sg13g2_mux2_1``    69      184.2         (3,025, 1,189)
-``sg13g2_xor2_1``    69      181.1         (3,437, 1,041)
-``sg13g2_buf_4``     69      179.7         (3,037, 361)
-``sg13g2_sdfrbp_1``  69      178.6         (2,820, 1,185)
+``sg13g2_inv_1``     124     189.2         (1,610, 1,155)
+``sg13g2_inv_4``     62      189.1         (2,250, 1,155)
+``sg13g2_nand2_1``   124     181.8         (1,610, 1,155)
+``sg13g2_nand2_2``   62      189.2         (1,828, 1,155)
+``sg13g2_nor2_1``    124     187.6         (1,610, 1,155)
+``sg13g2_nor2_2``    62      187.6         (2,348, 652)
+``sg13g2_a21oi_1``   62      190.0         (1,610, 1,155)
+``sg13g2_o21ai_1``   62      186.8         (2,143, 652)
+``sg13g2_mux2_1``    62      187.3         (1,819, 1,155)
+``sg13g2_xor2_1``    62      187.1         (2,121, 652)
+``sg13g2_buf_4``     62      192.4         (1,279, 652)
+``sg13g2_sdfrbp_1``  62      187.9         (3,332, 1,004)
 ===================  ======  ============  ========================
 
-Most of the farthest cells lie in the upper east arm, whose tiles of 203 x
-151 um are the largest, and along the edges of the memory rows. On run s7's
+Most of the farthest cells lie along the notch's lower edge, in the upper
+east arm, whose tiles of 215 x 151 um are the largest, and along the edges
+of the memory rows. The derivative's largest distance is 185.4 um (run
+s14). On run s7's
 final DEF, which has no spares, the check fails on every type.
 
 Derivative at 16 blocks
@@ -397,16 +423,22 @@ Derivative at 16 blocks
 
 ``impulse_detector_h16`` is the block at the planned history depth of 16
 blocks (*Interface of the impulse detector*, Derivative at 16 blocks), built
-from the same sources by ``make DESIGN=impulse_detector_h16``. It takes the
-place of ``impulse_detector`` on the chip without any change around it.
+from the same sources by ``make DESIGN=impulse_detector_h16``. Up to release
+2.2 it took the place of ``impulse_detector`` on the chip without any change
+around it. From release 3.0 the main configuration has a smaller outline and
+the derivative keeps release 2.2's, so a chip that changes from one to the
+other must move the transform engine and the nets to the replica, sample and
+mark pins (Outline, Pins).
 
 What stays the same:
 
-- the outline, notch, pins, pin shapes and pin order, which ``make
-  DESIGN=impulse_detector_h16 check-outline`` holds to release 1.1's abstract
-  with only the cell name changed;
+- the pins' edges, shapes and order along each edge, and for the derivative
+  release 1.1's outline, which ``make DESIGN=impulse_detector_h16
+  check-outline`` holds with only the cell name changed;
 - the clocks, modes, port budgets and both SDC files apart from the design
-  name, the power grid and its TopMetal1 straps, and the IR feed points;
+  name, and the power grid's layers, widths and pitches (the straps and feed
+  points follow each outline: 607 feed points in the derivative, 542 in the
+  main configuration);
 - the registers, the scan ports with eight chains, the BIST port and the
   reset rules.
 
@@ -437,23 +469,61 @@ which hold 10,606 flip-flops in eight chains of 1,325 or 1,326 flip-flops,
 with 24 lockup latches. The block's own IR drop at the same feed points is
 0.051% (run s14).
 
-The derivative's power runs on its extracted final layout (run s14, typical
-corner, random ignored inputs) and sign-off's workload figure beside the main
-configuration's:
+The derivative's power runs on its extracted final layout (run s14, which
+release 3.0 rebuilds byte for byte; typical corner, random ignored inputs) and
+sign-off's workload figure beside the main configuration's (run s15):
 
 ==================================  =====================  =====================
 Figure                              ``impulse_detector``   ``impulse_detector_h16``
 ==================================  =====================  =====================
-sign-off workload power             19.972 mW              20.060 mW
-full load, standard cells           11.41 mW               11.53 mW
-one line, standard cells            4.11 mW (36.0%)        4.04 mW (35.1%)
-idle, standard cells                1.26 mW (11.0%)        1.21 mW (10.5%)
-one line and idle, inputs held      35.1% and 9.5%         33.8% and 9.0%
+sign-off workload power             19.905 mW              20.060 mW
+full load, standard cells           11.51 mW               11.53 mW
+one line, standard cells            4.18 mW (36.3%)        4.04 mW (35.1%)
+idle, standard cells                1.27 mW (11.0%)        1.21 mW (10.5%)
+one line and idle, inputs held      34.9% and 9.4%         33.8% and 9.0%
 macros at full load                 8.49 mW                8.49 mW
 ==================================  =====================  =====================
 
 The derivative's energy unit takes 0.08 mW more at full load, and the two
 configurations draw about the same.
+
+Release 3.0
+-----------
+
+Release 3.0 gives back area for the chip's next floorplan (design plan,
+Outline of release 3.0). What changes for the chip:
+
+- The main configuration's outline. The die is 3,343.20 x 1,504.44 um with
+  the same 1,714.08 x 336.42 um notch at the north-east corner (bounding box
+  5.0296 mm2, 5.2% under release 2.2's 5.3051 mm2; L-shaped 4.4530 mm2), and
+  the core 3,323.04 x 1,481.76 um less the notch (4.3473 mm2). The polygon is
+  in Outline above, the pins' places by edge in Pins. The abstract LEF
+  (``build/impulse_detector/views/impulse_detector.lef``) is new, and ``make
+  check-outline`` now holds later builds to it.
+- Inside, the class table stands on end at the east end of the south edge and
+  the channel between the bank rows is 228 um. The supply straps keep their
+  layer, width and pitch, and their places follow the outline (542 feed
+  points at the assumed chip grid, 0.060% of drop).
+- Every hand-off view of the main configuration is new. The clock insertion
+  delays are 1.989 ns (``clk``) and 1.989 ns (``aclk``) at slow, 0.839 and
+  0.791 ns at fast, and the macros' clock pins 1.408 ns, against 2.039,
+  1.964 and 1.448 ns in release 2.2. Against release 2.2's arcs, the
+  ``replica_*`` inputs need 1.14 ns more setup at slow, the AXI inputs
+  0.70 ns more and the ``sample_*`` inputs 0.21 ns less, and
+  ``sample_ready`` leaves up to 4.71 ns after ``clk`` at slow, 0.95 ns later.
+  Every arc stays inside the port budgets of the interface specification,
+  which sign-off checks.
+- Sign-off's workload power is 19.905 mW (19.972 mW in release 2.2), and the
+  light runs' ratios 36.3% and 11.0%.
+
+What stays the same: the function, ``ID`` (``0x494D4432`` and
+``0x494D4832``), the registers, the pin names, their edges and their order
+along each edge, the power grid's layers, widths and pitches, the clocks,
+modes and port budgets, and every view of the derivative, whose layout
+release 3.0 rebuilds byte for byte from release 2.2's. The derivative no
+longer shares the main configuration's outline and pin positions, so the two
+are not interchangeable on the chip without moving the transform engine and
+the nets to the moved pins.
 
 Release 2.2
 -----------

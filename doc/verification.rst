@@ -1221,6 +1221,23 @@ layers and vias). It builds nothing and runs after sign-off in ``make
 signoff``. A missing or truncated SPEF, a report without a figure or a
 loaded net without parasitics stops it.
 
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-outline`` holds the abstract LEF to a reference release's:
+release 3.0's for the main configuration, whose outline changed there, and
+release 1.1's for the derivative (``tests/fixtures``). It compares the size,
+the outline, each pin's shapes and the pins' order along each edge, the
+notch's two inner edges counted as edges of their own. With ``--order`` it
+holds only the pins, their edges and their order, which is how release 3.0's
+abstract was held to release 2.2's (run w1); two swapped sample pins fail it.
+``make check-floorplan`` holds each configuration to its own settings: the
+class table's place (MX on the south edge or R270 at the east end), the
+channels, the notch's clearance from the west half, the utilization band and
+the pins' edges. Run on the main configuration's placed design with the
+derivative's settings, it failed on the table's place, the west channel and
+the band.
+
 Review cases
 ~~~~~~~~~~~~
 

@@ -22,7 +22,10 @@ and the tree settings on release 2.1's RTL, l1 and e1 measured the RTL
 changes, l3 built both configurations with all of them, and c1 and c2 ran
 ``make signoff`` with ``--record``; their slack is the layout tool's unless a
 sign-off ran, and where a row holds two figures the first is the main
-configuration's. The records beside this file
+configuration's. For release 3.0, o1 to o7 tried the main configuration's
+smaller outline one change a run, w1 and p7 ran sign-off on o6 and o7, and
+c3 ran ``make signoff`` with ``--record``; the o runs' slack is the layout
+tool's and their overflow the first global route's. The records beside this file
 give the paths, the diagnosis and what followed.
 
 .. list-table::
@@ -698,3 +701,113 @@ give the paths, the diagnosis and what followed.
      - 0 (0)
      - 54,322 / 55,040
      - 1.150 / 1.212
+   * - o1
+     - 3ff4b1a
+     - global route, main configuration, class table on end as R90 (pins east)
+     - +0.326
+     - 0
+     - not routed
+     - 16
+     - not run
+     - 54,322
+     -
+   * - o2
+     - 3ff4b1a
+     - final design, class table R270, notch 30 um clear, west channel 224.6 um
+     - +0.705
+     - 0
+     - -0.014
+     - 8
+     - 0
+     - 54,322
+     -
+   * - o3
+     - 3ff4b1a
+     - final design, o2 with leaves at most 150 um wide
+     - +0.690
+     - 0
+     - 0.056
+     - 10
+     - 0
+     - 54,322
+     - 1.150
+   * - o4
+     - 3ff4b1a
+     - final design, notch 20 um clear, west channel 228.36 um
+     - +0.057
+     - 0
+     - 0.061
+     - 6
+     - 0
+     - 54,322
+     -
+   * - o5
+     - 3ff4b1a
+     - final design, o4 with every wrapper register banded at its memory
+     - +0.613
+     - 0
+     - 0.050
+     - 41
+     - 0
+     - 54,322
+     - 1.160
+   * - o6
+     - 3ff4b1a
+     - final design, o5 with TopMetal1 straps at 151.2 um
+     - +0.967
+     - 0
+     - 0.056
+     - 11
+     - 0
+     - 54,322
+     - 1.152
+   * - w1
+     - 3ff4b1a
+     - make signoff-impulse_detector on o6 in a scratch copy: goals (power_mw 20.531) and record failed
+     - +1.069
+     - 0
+     - 0.048
+     - 11
+     - 0 (0)
+     - 54,322
+     - 1.152
+   * - o7
+     - 3ff4b1a
+     - final design, release 2.2's straps, bands of capture registers only
+     - +1.164
+     - 0
+     - 0.048
+     - 17
+     - 0
+     - 54,322
+     - 1.138
+   * - p7
+     - 3ff4b1a
+     - signoff run --only power on o7: power_mw 19.905
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - c3
+     - 3ff4b1a
+     - make signoff-impulse_detector and -impulse_detector_h16 with --record at the final sources
+     - +1.310 / +0.761
+     - 0
+     - 0.048 / 0.056
+     - 17 / 14
+     - 0 (0)
+     - 54,322 / 55,040
+     - 1.138 / 1.212
+   * - s15
+     - 29c5bde
+     - make -j2 signoff, clean checkout, both configurations; signoff run --release and make drc-extra on each
+     - +1.310 / +0.761
+     - 0
+     - 0.048 / 0.056
+     - 17 / 14
+     - 0 (0)
+     - 54,322 / 55,040
+     - 1.138 / 1.212
