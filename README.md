@@ -55,7 +55,9 @@ release 2.2's floorplan.
 built both configurations and gave `SIGNOFF PASS` on each, goals included,
 with every own check passing on each (run s15), `signoff run --release` on
 that build gave `SIGNOFF PASS` on each, and `make drc-extra` passed on both
-layouts. The release's record is
+layouts. The CI entry (`.ci/run`) on a clean clone of commit `97a2b1c`, which
+differs from the final commit in documents only, with an empty home folder
+passed 14 steps of 14 in 16.4 minutes. The release's record is
 [runs/s15_release_3_0.rst](runs/s15_release_3_0.rst).
 
 Release 2.0 is an all-layer respin of release 1.2. Its sources carry release
