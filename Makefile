@@ -471,6 +471,9 @@ CI_DERIVATIVE_STEPS := $(addsuffix -h16,ci-bench place equiv early)
 CI_STEPS := ci-model ci-bench clock-gate-check error-unit-check energy-unit-check place equiv early check-floorplan check-power-sources \
 	$(CI_DERIVATIVE_STEPS)
 CI_DIR := $(BUILD_DIR)/ci
+# The clock gate check's runs are independent simulations: three at a time
+# took its step from 400 s to 143 s on a clean clone (run ci32)
+CI_GATE_CHECK_JOBS := 3
 .PHONY: ci ci-model ci-bench $(CI_DERIVATIVE_STEPS)
 $(CI_DERIVATIVE_STEPS):
 	$(MAKE) --no-print-directory $(@:%-h16=%) DESIGN=$(DERIVATIVE)
@@ -478,8 +481,9 @@ $(CI_DERIVATIVE_STEPS):
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+		start=$$(date +%s); jobs=1; \
+		if [ $$step = clock-gate-check ]; then jobs=$(CI_GATE_CHECK_JOBS); fi; \
+		if $(MAKE) --no-print-directory -j$$jobs $$step > $(CI_DIR)/$$step.log 2>&1; then \
 			passed=$$((passed + 1)); echo "pass $$step ($$(( $$(date +%s) - start )) s)"; \
 		else \
 			failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(CI_DIR)/$$step.log; \
