@@ -781,10 +781,11 @@ $(GATE_CHECK_DIR)/%.log: $(GATE_CHECK_DIR)/files.f $(RTL_FILES) $(POWER_BENCH)
 FORCE:
 
 # Parasitics of the final layout against sign-off's: the flow's slacks in the
-# functional mode and its worst clock-pin slew at the typical corner beside
-# sign-off's report, and at each corner the nets whose resistance differs most
-# between the two extractions, with their layers and vias. The target reads
-# the layout and sign-off's run as they are and builds neither.
+# functional mode and its worst clock-pin slew at the typical corner, on its
+# own extraction and on sign-off's, beside sign-off's report, and at each
+# corner the nets whose resistance differs most between the two extractions,
+# with their layers and vias. The target reads the layout and sign-off's run
+# as they are and builds neither.
 CORRELATION_DIR := $(RESULT_DIR)/correlation
 # $(call correlation_corner,CORNER,FLOW SPEF,SIGN-OFF SPEF)
 correlation_corner = --corner $(1)=$(RESULT_DIR)/$(2),$(SIGNOFF_OUT)/parasitics/$(3)
@@ -793,7 +794,12 @@ parasitics-correlation: scripts/parasitics_correlation.tcl scripts/parasitics_co
 	@mkdir -p $(CORRELATION_DIR) $(LOG_DIR)
 	CORRELATION_FIGURES=$(CORRELATION_DIR)/flow_figures.txt $(PNR_RUN) scripts/parasitics_correlation.tcl \
 		> $(LOG_DIR)/parasitics_correlation.log 2>&1 || (tail $(LOG_DIR)/parasitics_correlation.log; false)
+	CORRELATION_FIGURES=$(CORRELATION_DIR)/flow_figures_signoff_rc.txt \
+		CORRELATION_SPEF="$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(firstword $(subst _, ,$(corner)))=$(SIGNOFF_OUT)/parasitics/$(corner).spef)" \
+		$(PNR_RUN) scripts/parasitics_correlation.tcl > $(LOG_DIR)/parasitics_correlation_signoff_rc.log 2>&1 \
+		|| (tail $(LOG_DIR)/parasitics_correlation_signoff_rc.log; false)
 	python3 scripts/parasitics_correlation.py --figures $(CORRELATION_DIR)/flow_figures.txt \
+		--figures-signoff-rc $(CORRELATION_DIR)/flow_figures_signoff_rc.txt \
 		--report $(SIGNOFF_OUT)/report.json --def $(RESULT_DIR)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 		$(call correlation_corner,slow,final_slow.spef,slow_1p08V_125C.spef) \
 		$(call correlation_corner,typ,final.spef,typ_1p20V_25C.spef) \

@@ -196,9 +196,27 @@ def figure(figures, names, source):
     raise ReadError(f"{source}: no figure {' or '.join(names)}")
 
 
+def read_figures(path):
+    figures = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                name, value = line.split()
+                figures[name] = float(value)
+    except OSError as error:
+        raise ReadError(f"{path}: {error.strerror}")
+    except ValueError:
+        raise ReadError(f"{path}: cannot read the flow's figures")
+    if not figures:
+        raise ReadError(f"{path}: no figures")
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", required=True, help="flow's figures from parasitics_correlation.tcl")
+    parser.add_argument("--figures-signoff-rc", required=True,
+                        help="the same figures from the flow's timer on sign-off's parasitics")
     parser.add_argument("--report", required=True, help="sign-off's report.json")
     parser.add_argument("--corner", action="append", required=True, metavar="NAME=FLOW.spef,SIGNOFF.spef")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the nets' layers and vias")
@@ -207,16 +225,8 @@ def main():
     parser.add_argument("--top", type=int, default=10)
     args = parser.parse_args()
 
-    flow = {}
-    try:
-        with open(args.figures) as handle:
-            for line in handle:
-                name, value = line.split()
-                flow[name] = float(value)
-    except OSError as error:
-        raise ReadError(f"{args.figures}: {error.strerror}")
-    except ValueError:
-        raise ReadError(f"{args.figures}: cannot read the flow's figures")
+    flow = read_figures(args.figures)
+    flow_signoff_rc = read_figures(args.figures_signoff_rc)
     try:
         with open(args.report) as handle:
             report = json.load(handle)
@@ -243,14 +253,18 @@ def main():
         for side in ("setup", "hold"):
             names = [f"{side}_slack_{args.mode}_{libraries[corner]}_ns", f"{side}_slack_{args.mode}_{corner}_ns"]
             rows.append((f"{side} slack, {corner} (ns)", figure(flow, [f"{side}_{corner}"], args.figures),
+                         figure(flow_signoff_rc, [f"{side}_{corner}"], args.figures_signoff_rc),
                          figure(signoff, names, args.report)))
     rows.append(("clock-pin slew, typical (ps)", figure(flow, ["clock_slew_typ"], args.figures),
+                 figure(flow_signoff_rc, ["clock_slew_typ"], args.figures_signoff_rc),
                  figure(signoff, ["clock_slew_ps"], args.report)))
 
-    print(f"Timing in mode {args.mode}: the flow's scenes on its own extraction, and sign-off's report")
-    print(f"{'figure':<30} {'flow':>9} {'sign-off':>9} {'flow - sign-off':>16}")
-    for name, ours, theirs in rows:
-        print(f"{name:<30} {ours:9.3f} {theirs:9.3f} {ours - theirs:16.3f}")
+    print(f"Timing in mode {args.mode}: the flow's scenes on its own extraction (flow), the flow's scenes on")
+    print("sign-off's extraction (flow, s-o RC), and sign-off's report. The first difference is the")
+    print("extraction's and the timer's together, the second the timer's alone.")
+    print(f"{'figure':<30} {'flow':>9} {'flow, s-o RC':>13} {'sign-off':>9} {'flow - s-o':>11} {'(s-o RC) - s-o':>15}")
+    for name, ours, ours_rc, theirs in rows:
+        print(f"{name:<30} {ours:9.3f} {ours_rc:13.3f} {theirs:9.3f} {ours - theirs:11.3f} {ours_rc - theirs:15.3f}")
 
     vias = read_cut_layers(args.lef)
     tops = {}

@@ -1,4 +1,7 @@
-# Flow's timing figures of a final layout on its own corner parasitics
+# Flow's timing figures of a final layout on its own corner parasitics, or,
+# with CORRELATION_SPEF set to CORNER=FILE pairs, on another extraction's
+# files (sign-off's), so that a slack difference can be split between the
+# extraction and the timer
 
 source flow/lib.tcl
 source flow/scenes.tcl
@@ -6,7 +9,21 @@ set figures_file $::env(CORRELATION_FIGURES)
 file delete $figures_file
 
 load_scenes $result_dir/final.odb 1 1
-read_corner_parasitics final
+if {[info exists ::env(CORRELATION_SPEF)] && $::env(CORRELATION_SPEF) ne ""} {
+    set given {}
+    foreach pair $::env(CORRELATION_SPEF) {
+        if {![regexp {^(\w+)=(.+)$} $pair -> corner file]} { error "CORRELATION_SPEF: $pair is not CORNER=FILE" }
+        dict set given $corner $file
+    }
+    dict for {scene corner} $::scene_corners {
+        if {![dict exists $given $corner]} { error "CORRELATION_SPEF gives no file for corner $corner" }
+        set file [dict get $given $corner]
+        if {![file readable $file]} { error "CORRELATION_SPEF: cannot read $file" }
+        read_spef -corner $scene $file
+    }
+} else {
+    read_corner_parasitics final
+}
 
 # Every net with a load must have parasitics. Spare cells' outputs drive
 # nothing and have none.
