@@ -472,7 +472,7 @@ CI_STEPS := ci-model ci-bench clock-gate-check error-unit-check energy-unit-chec
 	$(CI_DERIVATIVE_STEPS)
 CI_DIR := $(BUILD_DIR)/ci
 # The clock gate check's runs are independent simulations: three at a time
-# took its step from 400 s to 143 s on a clean clone (run ci32)
+# took its step from 400 s to 143 s on a clean clone (run k1)
 CI_GATE_CHECK_JOBS := 3
 .PHONY: ci ci-model ci-bench $(CI_DERIVATIVE_STEPS)
 $(CI_DERIVATIVE_STEPS):

@@ -25,7 +25,10 @@ sign-off ran, and where a row holds two figures the first is the main
 configuration's. For release 3.0, o1 to o7 tried the main configuration's
 smaller outline one change a run, w1 and p7 ran sign-off on o6 and o7, and
 c3 ran ``make signoff`` with ``--record``; the o runs' slack is the layout
-tool's and their overflow the first global route's. The records beside this file
+tool's and their overflow the first global route's. After release 3.0's
+build, k1 and k2 ran the CI entry on clean clones, x1 ran the extended
+parasitics correlation on s15's layouts, and s16 ran ``make signoff`` again
+from a clean clone of the commit that extended it. The records beside this file
 give the paths, the diagnosis and what followed.
 
 .. list-table::
@@ -804,6 +807,46 @@ give the paths, the diagnosis and what followed.
    * - s15
      - 29c5bde
      - make -j2 signoff, clean checkout, both configurations; signoff run --release and make drc-extra on each
+     - +1.310 / +0.761
+     - 0
+     - 0.048 / 0.056
+     - 17 / 14
+     - 0 (0)
+     - 54,322 / 55,040
+     - 1.138 / 1.212
+   * - k1
+     - a5bf452
+     - CI entry (.ci/run) on a clean clone, empty home folder: 14 of 14 steps in 19.0 minutes; then the clock gate check alone at three simulations at a time, 143 s against 400 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - k2
+     - 2057186
+     - CI entry on a clean clone, empty home folder, with the clock gate check at three simulations at a time: 14 of 14 steps in 13.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - x1
+     - 9b36a3c
+     - make parasitics-correlation on s15's build, both configurations: the flow's timer on sign-off's extraction reads setup +1.310 / +0.751 ns at slow
+     - +1.310 / +0.761
+     - 0
+     - 0.048 / 0.056
+     -
+     -
+     - 54,322 / 55,040
+     - 1.138 / 1.212
+   * - s16
+     - 9b36a3c
+     - make -j2 signoff, clean checkout, both configurations: SIGNOFF PASS on each, every own check passed, 58.9 minutes; synthesized netlists, final DEF, SPEF and abstract LEF byte-equal to s15's
      - +1.310 / +0.761
      - 0
      - 0.048 / 0.056

@@ -206,8 +206,33 @@ capacitance, flow over sign-off        1.031 (median 1.074)
 =====================================  ======================  ======================
 
 The flow now reads setup 0.146 ns worse than sign-off at slow, where it read
-0.035 ns better in release 2.2. We did not look for the path-level cause; the
-flow errs on the safe side.
+0.035 ns better in release 2.2. The flow errs on the safe side.
+
+Run x1 split that difference. ``make parasitics-correlation`` now also times
+the layout with the flow's timer on sign-off's own SPEF files; on s15's
+layouts it printed (s16 printed the same):
+
+=====================================  =======  ============  ========
+Figure, main / derivative              flow     flow, s-o RC  sign-off
+=====================================  =======  ============  ========
+setup, slow (ns), main                 +1.164   +1.310        +1.310
+setup, fast (ns), main                 +4.053   +4.030        +4.057
+hold, fast (ns), main                  +0.048   +0.049        +0.048
+setup, slow (ns), derivative           +0.793   +0.751        +0.761
+setup, fast (ns), derivative           +4.023   +4.024        +4.126
+hold, fast (ns), derivative            +0.060   +0.056        +0.056
+=====================================  =======  ============  ========
+
+On sign-off's parasitics the flow's timer is within 1 ps of sign-off at slow
+in the main configuration, so the 0.146 ns there is the extraction's. The
+worst path at slow is the detector's 46-stage carry chain into
+``u_detector.product_high[0][34]``. Read off the two slow SPEF files, the
+46 nets of that path carry 255.9 fF in the flow's extraction against 240.1
+fF in sign-off's, 6.6% more (median by net 9.2%), where all nets together
+carry 3.1% more (a one-off reading of s16's files, not a project script). The timer's own difference is
+11 ps at slow in the derivative and up to 0.10 ns of setup at fast, where
+the slack is over 4 ns; it was not looked into further. Hold at fast agrees
+to 1 ps in both.
 
 Sign-off and own checks
 -----------------------
@@ -243,6 +268,28 @@ stopped at the cases check, which counted the review cases as stale files of
 the main generator; the check now leaves them to their own generator (commit
 ``97a2b1c``), and the CI result on the final commit is given in the README.
 
+After the build
+---------------
+
+The first CI run of the submitted release stopped with write errors (no
+space left on the device) in its flow step: the machine's disk held earlier
+runs' build folders, and the checks then had under 1 GB. Those folders were
+deleted. Run k1, the CI entry on a clean clone of ``a5bf452``, then passed
+14 of 14 steps in 19.0 minutes, near the 20-minute aim, of which the clock
+gate check's twelve simulations took 400 s one after another and 143 s three
+at a time. The CI entry now runs them three at a time and reports the free
+space under ``build/``, stopping at once below 3 GB; asked for more than the
+disk had, it stopped as meant. Run k2 on ``2057186``: 14 of 14 in 13.8
+minutes; the CI steps wrote about 1.5 GB.
+
+Run s16, ``make -j2 signoff`` from a clean clone of ``9b36a3c`` (the
+extended correlation report included), took 58.9 minutes: ``SIGNOFF PASS``
+for both configurations, 29 checks each with goals and record (20 of 20),
+and every own check passed on each. Its synthesized netlists, final DEF and
+SPEF files and abstract LEF are byte-equal to s15's.
+
 Not run or not checked: DRC density and the macros' insides, as before; the
 three-cycle job wait of R68 rests on reading the RTL; the flow's setup is
-0.146 ns more pessimistic than sign-off's and its cause was not looked for.
+0.146 ns more pessimistic than sign-off's, which run x1 puts in the
+extraction (above); the timer's own difference of up to 0.10 ns of setup at
+fast in the derivative was not looked into.
