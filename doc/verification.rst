@@ -1213,13 +1213,17 @@ Parasitics against sign-off's
 The layout flow extracts as sign-off does, and ``make
 parasitics-correlation`` shows how close the two stay on the final layout.
 It times the functional mode at slow and fast on the flow's own SPEF files
-and the worst register clock-pin slew at the typical corner, prints them
-beside sign-off's figures from its report, and compares the two extractions
+and the worst register clock-pin slew at the typical corner, then the same
+figures with the flow's timer on sign-off's SPEF files, prints both beside
+sign-off's figures from its report, so that a difference splits into the
+extraction's part and the timer's, and compares the two extractions
 net by net at each corner (total and median ratio of resistance and
 capacitance, and the ten nets whose resistance differs most, with their
 layers and vias). It builds nothing and runs after sign-off in ``make
-signoff``. A missing or truncated SPEF, a report without a figure or a
-loaded net without parasitics stops it.
+signoff``. A missing or truncated SPEF, a report without a figure, a
+corner without a sign-off SPEF or a loaded net without parasitics stops it
+(a corner left out of the sign-off files and a missing figures file were
+each seen to stop it).
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
