@@ -26,7 +26,7 @@ configuration's. For release 3.0, o1 to o7 tried the main configuration's
 smaller outline one change a run, w1 and p7 ran sign-off on o6 and o7, and
 c3 ran ``make signoff`` with ``--record``; the o runs' slack is the layout
 tool's and their overflow the first global route's. After release 3.0's
-build, k1 and k2 ran the CI entry on clean clones, x1 ran the extended
+build, k1 to k3 ran the CI entry on clean clones, x1 ran the extended
 parasitics correlation on s15's layouts, and s16 ran ``make signoff`` again
 from a clean clone of the commit that extended it. The records beside this file
 give the paths, the diagnosis and what followed.
@@ -854,3 +854,13 @@ give the paths, the diagnosis and what followed.
      - 0 (0)
      - 54,322 / 55,040
      - 1.138 / 1.212
+   * - k3
+     - 292e2d7
+     - CI entry on a clean clone, empty home folder: 14 of 14 steps in 13.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     -

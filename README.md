@@ -55,9 +55,14 @@ release 2.2's floorplan.
 built both configurations and gave `SIGNOFF PASS` on each, goals included,
 with every own check passing on each (run s15), `signoff run --release` on
 that build gave `SIGNOFF PASS` on each, and `make drc-extra` passed on both
-layouts. The CI entry (`.ci/run`) on a clean clone of commit `97a2b1c`, which
-differs from the final commit in documents only, with an empty home folder
-passed 14 steps of 14 in 16.4 minutes. The release's record is
+layouts. After it, the CI step runs the clock gate check's simulations three
+at a time and the correlation report also times the layout on sign-off's
+parasitics; `make -j2 signoff` from a clean clone of `9b36a3c`, which holds
+both, gave `SIGNOFF PASS` on each configuration with every own check, with
+netlists, DEF, SPEF and LEF byte-equal to s15's (run s16). The CI entry
+(`.ci/run`) on a clean clone of commit `292e2d7`, which differs from the
+final commit in documents only, with an empty home folder passed 14 steps of
+14 in 13.8 minutes (run k3). The release's record is
 [runs/s15_release_3_0.rst](runs/s15_release_3_0.rst).
 
 Release 2.0 is an all-layer respin of release 1.2. Its sources carry release
@@ -174,7 +179,7 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 | `make DESIGN=impulse_detector_h16 TARGET` | any target on this page for the derivative at 16 blocks of history: its own top, cases, bench define, result folder `build/impulse_detector_h16/` and check folders (`build/verify_h16/`), with the main configuration's flow and settings |
 | `make derivative-top` | writes the derivative's top `rtl/h16/impulse_detector_h16.v` from the main top (`make ci` checks that it is current) |
 | `make scan-sim`, `make xcheck`, `make clock-gate-check`, `make error-unit-check`, `make energy-unit-check`, `make power-ratios`, `make power-ratios-held`, `make check-floorplan`, `make check-power-sources`, `make spare-distance`, `make check-outline` | the project's own checks: scan shift through all eight chains, unknown outputs after reset in four states, gated clocks quiet while their enable and `scan_en` are low and pulsing while their enable is high, the error unit against its arithmetic, the energy unit against release 2.1's cycle for cycle at both depths, the two power ratios with random ignored inputs and with them held (with the power by class and unit, and each ratio against this release's bars of 13% and 38%), the floorplan and scan targets, the supply feed points against the power grid, the largest distance from a logic cell to a spare cell of each type, and the abstract LEF's outline, pins and pin order along each edge against release 3.0's (the derivative: release 1.1's) |
-| `make parasitics-correlation` | after sign-off, the flow's slacks and worst clock slew on its own extraction beside sign-off's, and both extractions compared net by net at each corner (part of `make signoff`) |
+| `make parasitics-correlation` | after sign-off, the flow's slacks and worst clock slew on its own extraction and on sign-off's beside sign-off's figures, and both extractions compared net by net at each corner (part of `make signoff`) |
 | `make register-activity`, `make clock-tree-report` | where a power run's power goes (give it the run's `POWER_NETLIST`, `POWER_DEF` and `POWER_SPEF`): each register's clock edges against its data changes, and the clock trees by level, gate and trunk |
 | `make reset-report` | each reset tree of the final design, held against its listing from placement and the cells' limits: registers, depth, release against each register's clock, recovery and removal slack at both corners (`RESET_BEFORE=FOLDER` adds an earlier build's column) |
 | `make drc-extra` | sign-off's DRC with the kit's extra rules, which the configuration leaves out at this size (about an hour) |
@@ -192,11 +197,13 @@ Every stage keeps its database in `build/impulse_detector/` (a fix's in
 changes. The derivative's stages keep theirs in `build/impulse_detector_h16/`.
 From a clean checkout, `make -j2 signoff` took 48 minutes on eight threads a
 configuration (run s15, both configurations side by side, nothing else
-running), of which about five are synthesis and the layout flow, about 26
-the sign-off command and the rest the own checks. Sign-off takes about 8 GB a
-configuration: in run s14, with `make drc-extra` for both configurations
-beside it, the main configuration's sign-off run was killed for lack of
-memory.
+running; 59 minutes in run s16), of which about five are synthesis and the
+layout flow, about 26 the sign-off command and the rest the own checks.
+Sign-off takes about 8 GB of memory a configuration: in run s14, with `make
+drc-extra` for both configurations beside it, the main configuration's
+sign-off run was killed for lack of memory. On disk, `make -j2 signoff`
+leaves 9.4 GB under `build/` (run s16) and `make ci` about 1.5 GB (run k2);
+the CI entry stops at once with less than 3 GB free there.
 
 ## Repository
 
@@ -241,9 +248,13 @@ Release 3.0:
   was not built or measured (design plan, Outline of release 3.0).
 - The derivative keeps release 2.2's outline and pin positions, so it no
   longer drops into the main configuration's place on the chip.
-- The layout flow now reads setup 0.146 ns worse than sign-off at slow in the
-  main configuration (0.035 ns better in release 2.2); the cause was not
-  looked for. Its capacitance stays 3% above sign-off's.
+- The layout flow reads setup 0.146 ns worse than sign-off at slow in the
+  main configuration (0.035 ns better in release 2.2). Run x1 puts it in the
+  extraction: on sign-off's parasitics the flow's timer reads sign-off's
+  slack to 1 ps, and the worst path's 46 short nets carry 6.6% more
+  capacitance in the flow's extraction (3.1% over all nets). The flow is not
+  recalibrated. The timer itself still reads up to 0.10 ns less setup slack
+  at fast in the derivative (slack over 4 ns), not looked into.
 
 Still open from release 2.2, both configurations:
 
