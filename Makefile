@@ -537,10 +537,9 @@ CHECK_DEF ?= $(PLACED_DIR)/8_dpl.def
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) CHECK_LIMITS=signoff/$(DESIGN).limits.toml openroad -exit scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
 
-# Outline, pins and pin order of the abstract LEF held to the reference
-# release's: release 3.0's for the main configuration, whose outline changed
-# there, and release 1.1's for the derivative
-LEF_BEFORE ?= tests/fixtures/$(if $(DERIVED),release_1_1,release_3_0).lef
+# Outline, pins and pin order of the abstract LEF held to release 1.1's, the
+# outline fixed at RTL freeze, in both configurations
+LEF_BEFORE ?= tests/fixtures/release_1_1.lef
 .PHONY: check-outline
 check-outline: $(VIEW_DIR)/$(DESIGN).lef $(LEF_BEFORE) scripts/compare_lef.py
 	python3 scripts/compare_lef.py --macro $(DESIGN) $(LEF_BEFORE) $(VIEW_DIR)/$(DESIGN).lef

@@ -43,25 +43,19 @@ set corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
 # The core's notch is fixed, width by height in um, and its west edge keeps
 # at least notch_clearance from the west half's banks, so that the replica
 # pins on its inner edge have room to turn south.
-# The main configuration takes release 3.0's outline (design plan, "Outline of
-# release 3.0"): the class table stands on end at the east end of the south
-# edge with its pins towards the marker, the core is as narrow as the notch
-# and the west half allow, and the west channel is sized from the bank buses
-# that run along it.
+# Both configurations take the outline fixed at RTL freeze: the class table
+# on the south edge beside bank 4 and the notch over the east half. The main
+# configuration starts at about 53% of the free core, and the derivative's
+# 896 more history flip-flops take it to about 61%. The floorplan also
+# builds release 3.0's narrower outline (table_place east_end, with the
+# capture bands and the leaf span below), which this release does not use.
 set notch_size {1714.08 336.42}
 set notch_clearance 20.0
-set table_place east_end
-set channel_west 228.3
+set table_place south
+set channel_west 260.0
 set pin_gap 250.0
-set utilization_band {0.60 0.70}
-# The derivative keeps release 2.2's outline: the class table on the south
-# edge beside bank 4, the notch over the east half, and its 896 more history
-# flip-flops at about 61% of the free core.
-if {$design eq "impulse_detector_h16"} {
-    set table_place south
-    set channel_west 260.0
-    set utilization_band {0.50 0.62}
-}
+set utilization_band {0.50 0.58}
+if {$design eq "impulse_detector_h16"} { set utilization_band {0.50 0.62} }
 set keepout_blind 10.0
 set keepout_pins 10.0
 # Soft blockage at the mouth of the south pin gap: reach past the gap's sides
@@ -129,11 +123,10 @@ set scan_band 40.0
 set place_density 0.62
 set place_seed 1
 # Depth (um) of the band in front of each memory's pin edge, past its
-# keep-out, and the wrapper's cells that it holds: the capture registers.
-# The derivative keeps release 2.2's placement without bands.
-set wrapper_reach 20.0
+# keep-out, and the wrapper's cells that it holds (capture registers), empty
+# for none. Release 3.0's narrow outline needed 20.
+set wrapper_reach ""
 set wrapper_cells capture*
-if {$design eq "impulse_detector_h16"} { set wrapper_reach "" }
 
 # Spare cells
 # A group stands at the centre of each tile, the tiles being at most
@@ -214,12 +207,9 @@ set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
 # such a tree used 0.14 ns of that. At 0.3 ns the tree took 0.24 and 0.74 mW
 # more in the two configurations, and at 1.0 ns no less.
 set cts_cluster_size 8
-# Largest span of a leaf's sinks (um). In release 3.0's narrower west channel
-# the sample input's slot registers of one line spread along the channel and
-# into the pin gap, and without a bound the tree grouped sinks 700 um apart on
-# one leaf (slews of 0.19 ns at the typical corner).
-set cts_cluster_diameter 150
-if {$design eq "impulse_detector_h16"} { set cts_cluster_diameter "" }
+# Largest span of a leaf's sinks (um), empty for none. Release 3.0's narrow
+# west channel needed 150.
+set cts_cluster_diameter ""
 set cts_max_skew 0.6
 set cts_max_slew 0.18
 set control_buffer sg13g2_buf_8

@@ -108,8 +108,3 @@ extra_rules = false
 figure = "power_mw"
 max = 20.4
 
-# Release 3.0's area bar: the die's bounding box 5.0% under release 2.2's
-# 5,305,102 um2 (design plan, "Outline of release 3.0")
-[[goal]]
-figure = "die_area_um2"
-max = 5039800
