@@ -73,8 +73,13 @@ again.
 
 The core reset is announced before it is applied. Two ``clk`` edges after
 ``rst_n`` falls, the AXI side stops taking transfers, and the core reset is
-applied four edges later. ``rst_n`` must therefore stay low for at least six
-``clk`` edges. ``aresetn`` must stay low for at least two ``aclk`` edges.
+applied four edges later. ``rst_n`` must stay low for at least seven ``clk``
+edges, so that the synchronizer sees it low at five at least, since the first
+and the last edge can be lost at an asynchronous pin. Seen low at four edges,
+the core reset would be applied at the same edge at which the release clears
+it, and the core reset tree would get a pulse as short as a race. Seen low at
+three or fewer, the AXI side answers ``SLVERR`` but the core is not reset at
+all. ``aresetn`` must stay low for at least two ``aclk`` edges.
 
 At power-up the macros are in functional mode within eight ``clk`` cycles of
 the clock starting, whatever state the BIST registers come up in, and
@@ -113,7 +118,8 @@ Cycle           Event
 ==============  ===============================================================
 ``n``           ``bist_en`` rises
 ``n+2``         ``sample_ready`` and ``replica_ready`` low, every stored window
-                retired, tone streams stopped
+                retired, no new memory access
+``n+3``         tone streams stopped, no tone message from this cycle on
 ``n+6``         memories in BIST mode, ``STATUS`` bit 0 set
 ``n+8``         earliest first request
 ``m``, ``m+4``  read request, its data on ``bist_dout``
@@ -122,6 +128,7 @@ Cycle           Event
 ``x+6``         memories leave BIST mode
 ``x+8``         functional operation resumes, each line waits for its next
                 ``first``
+``x+9``         ``sample_ready`` and ``replica_ready`` high
 ==============  ===============================================================
 
 ``bist_sel`` picks the memory (0 to 4 for ``bank0`` to ``bank4``, 5 for the

@@ -112,7 +112,7 @@ valid registers, because a valid must fall at the edge after its handshake.
      - out
      - 1
      - clk
-     - the window was compared in full with its replica
+     - low only on the closing message of a retired window
    * - ``mark_tone_valid``
      - out
      - 1
@@ -188,8 +188,8 @@ Windows and the delay line
 Each line sends windows of 8,192 samples, numbered 0 to 8,191. Sample 0 carries
 ``first`` and the window number, which counts windows of the line modulo 4. Both
 streams carry the same windows. The replica of a window carries the same window
-number and is sent after the window, starting at most 2,048 samples of that
-line after the window's last sample.
+number and starts at most 2,048 samples of that line after the window's last
+sample. It may start earlier (see Replica side).
 
 When both lanes are valid in one cycle, lane 0 comes before lane 1. Both lanes
 may carry the same line, and then lane 1 holds the next sample of that line.
@@ -198,6 +198,9 @@ Each line has a ring of 2,560 words of four samples in the delay line. The
 samples of a stored window are packed into consecutive words in arrival order,
 with sample ``4j`` in bits 15:0 of the window's word ``j``. A window starts on a
 new word, the one after the last word of the line's previous stored window.
+After reset a line's first stored window starts at word 0. BIST keeps the
+position, so the line's first stored window after BIST starts on the first
+word that its input had not completed.
 Word ``p`` of line ``l`` is held in bank ``(p + l) mod 5`` at row
 ``512*l + p div 5``. A window whose samples are not stored uses no words.
 
@@ -256,6 +259,8 @@ section), and when BIST starts. A retired window sends no further intervals.
 Its list is closed by a message with ``last`` high, ``checked`` low, and
 ``start`` and ``length`` zero, and its ``LATE`` counter counts it. Any
 replica samples of it that come later are dropped up to the next ``first``.
+At BIST the outcome for replica samples accepted up to the edge that begins
+cycle ``n+2`` is free (see BIST).
 
 Every window's closing message comes after all other messages of that window
 and after the closing message of the line's previous window. A late window
@@ -303,7 +308,8 @@ For each compared replica sample ``k`` of line ``l`` (all values integers):
 
 Each line keeps a floor ``F1``, ``F4`` and ``F8`` for each window length, 32
 bits unsigned, across windows. Reset and a write that sets ``ENABLE`` from 0
-to 1 clear the floors and start the line's warm-up.
+to 1 clear the floors and start the line's warm-up. BIST keeps the floors, the
+warm-up and the settings.
 
 For each length ``L`` whose sum exists at block ``b``:
 
@@ -343,8 +349,8 @@ samples. For example, with a guard of 4 a burst at block 2 sends
 ``start = 0, length = 48``, and at block 20 ``start = 256, length = 80``.
 
 The message of block 511 has ``last`` high. If block 511 sends no interval, it
-is a message with ``start`` and ``length`` zero. All messages of a compared
-window have ``checked`` high.
+is a message with ``start`` and ``length`` zero. Every interval has
+``checked`` high, and only the closing message of a retired window has it low.
 
 Each erasure decision is at the ``mark_erase_*`` outputs at most 14 edges
 after the edge that accepts the replica sample completing its block. Messages
@@ -359,7 +365,9 @@ severity of its hits. After its closing message the marker reads the line's 256
 class-table rows in order and sends one ``mark_tone_*`` message a row, in
 consecutive cycles: group ``g``, with flag ``i`` set when the class of tone
 ``16*g + i`` is at or below the severity. Streams of different lines follow
-each other in the order of their windows' closing messages. A line whose stream
+each other in the order of their windows' closing messages. The first message
+of a stream leaves at most 16 cycles after the later of its window's closing
+message and the last message of the stream before it. A line whose stream
 has not started when its next request comes keeps the first request and drops
 the second. A stream that BIST interrupts is not resumed.
 
@@ -385,6 +393,7 @@ Registers
 The AXI4-Lite port reaches the registers in the lower 8 KB and the class table
 in the upper 8 KB. Address bits 1:0 are ignored. Reads of an unused register
 address return zero, writes to one are ignored, and both answer ``OKAY``.
+Writes to ``ID`` and ``STATUS`` are ignored and answer ``OKAY`` as well.
 
 .. list-table::
    :header-rows: 1
@@ -443,12 +452,13 @@ address return zero, writes to one are ignored, and both answer ``OKAY``.
 The counters are 16 bits wide, stop at ``0xFFFF`` and are cleared by any write.
 A counter counts at an edge between the completion of what it counts (the
 replica sample that completes a flagged block, or a window's closing) and the
-message that reports it. A write or read of the counter taken between the two
-may see the count before or after it.
+edge after the message that reports it. A write or read of the counter taken
+between the two may see the count before or after it. ``MISPLACED`` counts at
+the second edge after the edge that accepts the sample.
 Row ``256*l + g`` of the class table holds tones ``16*g`` to ``16*g+15`` of line
-``l``, four bits a tone, with tone ``16*g`` in bits 3:0. Writes to the table
-use ``wstrb`` as a byte mask. The table is not reset, and must be loaded
-before a line is enabled and again after every BIST run.
+``l``, four bits a tone, with tone ``16*g`` in bits 3:0. Writes to ``DETECT``
+and to the table use ``wstrb`` as a byte mask. The table is not reset, and
+must be loaded before a line is enabled and again after every BIST run.
 
 Identifier and revision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,12 +503,14 @@ Settings switch points
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Bit 0 of ``ENABLE`` is read at each window's sample 0 on the sample stream
-and is kept with the window. ``DETECT`` is copied at the replica's ``first``
-and holds for that whole window, including the thresholds of its block 0. A
-write whose response has been sent is seen by every later switch point, and a
-write whose address has not yet been accepted by none. Between the two the
-outcome is free, so a test keeps writes at least 32 cycles away from a switch
-point of the line that they change.
+and is kept with the window. ``DETECT`` is copied at the fifth edge after the
+edge that accepts the replica's ``first``, later by as many edges as the
+``first`` is held (see Write back-pressure), and holds for that whole window,
+including the thresholds of its block 0. A write whose response has been sent
+is seen by every later switch point, and a write whose address has not yet
+been accepted by none. Between the two the outcome is free, so a test keeps
+writes at least 32 cycles away from a switch point of the line that they
+change.
 
 A write that sets bit 0 of ``ENABLE`` from 0 to 1 clears the line's floors and
 starts its warm-up at the edge at which the register file takes it. A block of
@@ -520,8 +532,9 @@ in either order or together, and then answers on the B channel. A read is
 accepted on AR and answered on R. When a read and a complete write wait at the
 same time the write goes first. Accesses to the class table wait while the
 marker reads the table, since the marker comes first, so an access can wait for
-up to four tone streams (1,024 cycles). While the memories are in BIST mode, a
-class-table access answers ``SLVERR`` at once and has no effect.
+up to four tone streams (1,024 cycles). From cycle ``n+2`` until cycle ``x+8``
+of a BIST run (see BIST) a class-table access that has not reached the table
+answers ``SLVERR`` at once and has no effect.
 
 Resets
 ------
@@ -531,25 +544,31 @@ each domain enters and leaves reset at its own clock edges. In scan mode the
 synchronizers are bypassed.
 
 Core reset alone. Two edges after ``rst_n`` falls the core's reset request is
-raised. From then on the registers accept no new AXI request, and an AXI
-transfer already accepted, including a write whose address came before and
-whose data came after, completes with ``SLVERR`` and has no effect on the
-registers. A class-table write that reached the memory before the request
-stays written, since the table is not reset. The AXI
-ready outputs fall at the next ``aclk`` edge. Four edges after the request the
-core reset is applied. It clears all core state: the delay line's pointers and
+raised. From then on the registers accept no new AXI request, and every AXI
+transfer not yet answered when the request is raised, including a write whose
+address came before and whose data came after, completes with ``SLVERR``. A
+write that the registers took before the request has had its effect, which
+the core reset then clears. A class-table write that reached the memory before
+the request stays written, since the table is not reset. The AXI ready outputs
+fall at the next ``aclk`` edge. Four edges after the request the core reset is
+applied. It clears all core state: the delay line's pointers and
 buffers, accumulators, history, floors, detector and marker state, settings and
 counters, but not the memories' contents. While it lasts ``sample_ready``,
 ``replica_ready`` and the AXI ready outputs are low and no mark is sent. When
 ``rst_n`` rises the core leaves reset two edges later, and every line waits for
-its next ``first`` on both streams. The AXI ready outputs rise again within
-four ``aclk`` cycles of the release.
+its next ``first`` on both streams. The AXI ready outputs stay low until
+their valid is offered, and once the core has left reset an offered request is
+accepted within four ``aclk`` cycles.
 
 AXI reset alone. ``axi_slave`` returns to idle and drops any transfer in
 progress without answering it. The core keeps running with its settings. A
-request already handed to the registers is finished there, and its answer is
-dropped. After release the slave raises no ready until the core side is idle,
-so the first transfer after a release gets its own answer.
+transfer whose handshake (a write's later one) completed before ``aresetn``
+fell is finished by the registers, and its answer is dropped. One whose
+handshake completes at the second ``aclk`` edge after the fall or later is
+dropped with no effect. At the first edge after the fall either can happen,
+since the pin is asynchronous. After release the slave raises no ready until
+the core side is idle, so the first transfer after a release gets its own
+answer.
 
 BIST
 ----
@@ -559,18 +578,21 @@ which ``bist_en`` rises.
 
 - From cycle ``n+2`` on, ``sample_ready`` and ``replica_ready`` are low, no
   new memory access starts, and every stored window is retired (each line
-  closes its open lists). Tone streams stop, and queued tone streams that have
-  not started are dropped.
+  closes its open lists). Tone streams stop from cycle ``n+3``, and queued
+  tone streams that have not started are dropped. A window whose closing
+  message is on the ``mark_erase_*`` outputs in any cycle from ``n+2`` to
+  ``x+8`` asks for no tone stream.
 - The memories enter BIST mode in cycle ``n+6``, and ``STATUS`` bit 0 is set.
 - The controller presents its first request in cycle ``n+8`` or later. A
   request is one cycle with ``bist_men`` high and ``bist_wen`` or ``bist_ren``
   high, with ``bist_sel``, ``bist_addr``, ``bist_din`` and ``bist_bm``.
-  ``bist_bm`` masks the written bits.
+  A bit is written where ``bist_bm`` is 1.
 - A read presented in cycle ``m`` has its data on ``bist_dout`` in cycle
   ``m+4``, where it stays until the next read's data replaces it.
 - The controller lowers ``bist_en`` no earlier than the cycle after its last
   request. Cycle ``x`` is the cycle in which it falls. The memories leave BIST
-  mode in cycle ``x+6``, and functional operation resumes in cycle ``x+8``.
+  mode in cycle ``x+6``, and functional operation resumes in cycle ``x+8``,
+  with ``sample_ready`` and ``replica_ready`` high from cycle ``x+9``.
   Every line then waits for its next ``first``, and the class table must be
   loaded again.
 

@@ -441,9 +441,12 @@ Settings switch points
 The two streams reach a window's start up to 10,240 samples apart, so every
 setting has one switch point. The enable is read at the window's sample 0 on
 the sample stream and kept in the start table, and the replica of a window
-that was not stored is dropped. ``DETECT`` is copied at the replica's
-``first`` and holds for that whole window, including the thresholds of its
-block 0. The detector switches a line's floor shift only at the new window's
+that was not stored is dropped. ``DETECT`` is copied at the fifth edge after
+the edge that accepts the replica's ``first``, later by as many edges as the
+``first`` is held (*Interface of the impulse detector*, Write back-pressure),
+and holds for that whole window, including the thresholds of its block 0. The
+detector takes the copy at the energy unit's window start, which comes with
+the window's first square. The floor shift switches only at the new window's
 block 0 decision, so the old window's block 511 still updates with its own
 shift, and a ``first`` that comes after block 511 raises a recompute of the
 line's thresholds with the new factor. After reset, and after a write that sets ``ENABLE`` from 0 to 1, a
