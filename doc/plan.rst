@@ -590,9 +590,10 @@ Floorplan
 ---------
 
 The outline is L-shaped with the transform engine in a notch at the
-north-east quarter. This section gives the outline of releases 1.0 to 2.2,
-which the derivative keeps. Release 3.0 narrows the main configuration's
-outline (see Outline of release 3.0).
+north-east quarter. This section gives the outline fixed at RTL freeze,
+which both configurations use. The narrower outline that release 3.0 gave
+the main configuration is described in Outline of release 3.0, and is not
+used, since the outline is fixed at RTL freeze.
 
 Utilization here is the cell area of the scan-inserted netlist over the core
 area that the macros leave free, measured by our own script on the L-shaped
@@ -713,6 +714,15 @@ utilization             56.6% of the free L-shaped core after detailed placement
 
 Outline of release 3.0
 ----------------------
+
+This outline moved the main configuration off the outline fixed at RTL
+freeze, which the requirements keep for every later release. The locked
+limits hold ``die_area_um2`` from below at the fixed outline's bounding
+box, so the main configuration uses the fixed outline again. The
+floorplan scripts still build the narrower outline (``table_place east_end``
+with the capture bands and the leaf span bound in ``flow/settings.tcl``, as
+set at commit ``29c5bde``), and the study below stays as the area plan for a
+chip that reopens the outline.
 
 The chip carries two instances of the block and wants area back from each.
 Release 3.0 puts the main configuration on an outline whose bounding box is
