@@ -66,7 +66,8 @@
       "+test=stall_order",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=floor_step"
     ]
   },
   "spec": "doc/interface.rst",

@@ -323,8 +323,39 @@ After the decision each floor whose sum exists is updated. The first sum of a
 length after the floors were cleared sets the floor (``F_L = E_L``), whether
 or not the block is flagged. Later, when the block is neither flagged nor a
 hangover block, ``F_L = F_L + ((E_L - F_L) >>> shift)``, with the difference
-signed and the shift arithmetic (rounding towards minus infinity). Floors are
-not updated on flagged or hangover blocks.
+signed and the shift arithmetic (rounding towards minus infinity). Flagged and
+hangover blocks leave the floors alone, so that a burst does not raise them,
+unless they belong to a long run.
+
+A run is a line's flagged and hangover blocks in a row, counted over window
+boundaries. A block that is neither flagged nor a hangover block ends it, and
+so do reset and a write that sets ``ENABLE`` from 0 to 1. The 128th block of a
+run and every later one update the floors by the rule above, as if they were
+neither flagged nor hangover blocks. Without this a floor that is zero, or
+that has fallen behind a steady rise of the noise, has every block flagged,
+and no block is ever left to correct it.
+
+The limit of 128 blocks (2,048 samples, a quarter of a window) is the same at
+both depths. A burst of ``n`` blocks is flagged for at most ``n + L - 1``
+blocks, since the longest sum still holds it ``L - 1`` blocks after its end,
+and up to 15 hangover blocks follow. A burst as long as the longest sum thus
+makes a run of at most 30 blocks at a depth of 8 and 46 at 16, and any burst
+of up to ``128 - L - hangover`` blocks leaves the floors as they were: 118
+blocks at 8 and 110 at 16 with the reset ``DETECT``, and 105 and 97 with a
+hangover of 15. A rise of the noise that lasts longer is taken as the new
+level.
+
+For example, take the reset ``DETECT`` (shift 4, factor 4.0, hangover 2) on a
+line whose blocks hold 1,248 (an error of 100), so that ``F1`` is 1,248. At a
+window start the error steps to 1,000, and every block then holds 124,992.
+Blocks 0 to 126 are flagged and leave the floors alone. Blocks 127 to 131 are
+flagged and update them, which takes ``F1`` to 35,375, so block 132 sees a
+threshold of 141,500 and is a hangover block, as is block 133. ``F4`` and
+``F8`` follow in the same proportion, and from block 134 on the line is quiet.
+A line whose floors were seeded at 0 and whose blocks then hold 1,248 is
+flagged over the same blocks, with ``F1`` at 78, 151, 219, 283 and 343 after
+blocks 127 to 131. Both lines flag 132 blocks of that window and none of the
+next.
 
 Until its first sum a floor is zero. Warm-up counts compared blocks, so when
 windows are retired before a length's first sum exists (before block 7 for

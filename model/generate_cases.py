@@ -804,6 +804,45 @@ def stall_order(folder, depth):
     return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
+# Line 0 is trained on an error of 100 (blocks of 1,248) and carries a burst
+# at an error of 1,000 (blocks of 124,992) over blocks 100 to 209 of window
+# 0, a run of 119 flagged and hangover blocks at 8 blocks and 127 at 16, so
+# the block at five times the floor that follows is flagged. From window 1
+# on its error stays at 1,000. Line 1 has no error in window 0, so its
+# floors are seeded at 0, and an error of 100 from window 1 on.
+STEP_ERRORS = {0: (100, 1000, 1000), 1: (0, 100, 100)}
+STEP_BURST = range(100, 210)
+STEP_PROBE = 300
+
+
+def floor_step(folder, depth):
+    rng = random.Random(1612)
+    plans = [LinePlan(0), LinePlan(1)]
+    for plan in plans:
+        for number, error in enumerate(STEP_ERRORS[plan.line]):
+            stored, replica = noise_window(rng, constant=error)
+            if plan.line == 0 and number == 0:
+                for index in range(16 * STEP_BURST.start, 16 * STEP_BURST.stop):
+                    replica[index] = clip16(stored[index] - STEP_ERRORS[0][1])
+                quiet = im.BLOCK_SAMPLES * ((error * error) >> 7)
+                set_block_energy(stored, replica, STEP_PROBE, 5 * quiet, error)
+            plan.window(number, stored)
+            plan.replica_window(number, replica, 100)
+    order = [0, 1] * (len(STEP_ERRORS[0]) * WINDOW)
+    beats_in, beats_replica, _, _ = assemble(plans, order, lambda beat: 0, order, lambda beat: 0)
+    writes = class_table_writes(rng, [0, 1]) + enables([0, 1])
+    model = write_case(folder, depth, beats_in, beats_replica, writes)
+
+    # the floors must catch up within window 1 and stay put for the burst
+    for line in (0, 1):
+        windows = window_lists(model.erase[line])
+        if windows[2] != [(0, 0, 1, 1)] or windows[1][-2][0] > 16 * (im.FLOOR_RUN + 16):
+            raise ValueError(f"line {line}: the floors do not follow the new level in window 1")
+    if (16 * (STEP_PROBE - 1), 32, 0, 1) not in window_lists(model.erase[0])[0]:
+        raise ValueError("line 0: the burst of window 0 moved the floors")
+    return model
+
+
 def token_beats(order):
     """Beat of each line's samples in a token order, as build_beats pairs them."""
     counts = dict.fromkeys(order, 0)
@@ -839,6 +878,7 @@ CASE_BUILDERS = {
     "misplaced": misplaced,
     "classtable": classtable,
     "stall_order": stall_order,
+    "floor_step": floor_step,
 }
 
 

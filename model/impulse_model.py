@@ -13,6 +13,7 @@ WINDOW_WORDS = WINDOW_SAMPLES // 4
 LINES = 4
 HISTORY_DEPTH = 8
 WARMUP_BLOCKS = 32
+FLOOR_RUN = 128
 STALL_TIMEOUT = 256
 PREFETCH_WORDS = 4
 TONE_ROWS = 256
@@ -120,6 +121,7 @@ class Line:
         self.seeded = {length: False for length in self.lengths}
         self.warmup = WARMUP_BLOCKS
         self.hangover = 0
+        self.run = 0
         self.blocks = []
         self.accumulator = 0
         self.previous_kind = None
@@ -207,6 +209,7 @@ class ImpulseModel:
                 line.floors = {length: 0 for length in line.lengths}
                 line.seeded = {length: False for length in line.lengths}
                 line.warmup = WARMUP_BLOCKS
+                line.run = 0
             changed = (line.enable ^ data & 1) | (line.tones_off ^ data >> 1 & 1) << 1
             if changed:
                 self.enable_changes.append((self.cycle, line.index, changed))
@@ -521,11 +524,16 @@ class ImpulseModel:
         else:
             kind = None
 
+        # A run of flagged and hangover blocks that reaches FLOOR_RUN is taken
+        # as a new noise level, and its floors follow it from then on.
+        line.run = 0 if kind is None else min(line.run + 1, FLOOR_RUN)
+        follow = kind is None or line.run == FLOOR_RUN
+
         for length, energy in sums.items():
             if not line.seeded[length]:
                 line.floors[length] = energy
                 line.seeded[length] = True
-            elif kind is None:
+            elif follow:
                 floor = line.floors[length]
                 line.floors[length] = floor + ((energy - floor) >> settings["shift"])
         if line.warmup:

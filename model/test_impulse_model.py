@@ -309,6 +309,101 @@ class LongestSumTest(unittest.TestCase):
                 self.assertEqual(model.lines[0].counters["FLAGGED"], 0)
 
 
+
+def loud_replica(replica, blocks, error=160):
+    # e = 160 gives 200 a sample and 3,200 a block, a hundred times the quiet 32
+    replica = list(replica)
+    for block in blocks:
+        replica[16 * block:16 * block + 16] = [-error & 0xFFFF] * 16
+    return replica
+
+
+class LongRunTest(unittest.TestCase):
+    """Floors on runs of flagged and hangover blocks, on a line trained at 32
+    a block with factor 4.0 and shift 4."""
+
+    def test_step_is_followed_from_the_128th_block(self):
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = trained_model(detect(hangover=2, guard=1), depth)
+                line = model.lines[0]
+                stored, replica = quiet_window()
+                replica = loud_replica(replica, range(im.WINDOW_BLOCKS))
+                send_window(model, 0, 1, stored)
+                send_replica(model, 0, 1, replica[:16 * 127])
+                self.assertEqual(line.run, 127)
+                self.assertEqual(line.floors, {1: 32, 4: 128, depth: 32 * depth})
+                for value in replica[16 * 127:16 * 128]:
+                    model.replica_beat([(0, value, 0, 1)])
+                self.assertEqual(line.floors[1], 32 + ((3200 - 32) >> 4))
+
+                # five updates lift T1 over 3,200, and two hangover blocks follow
+                for value in replica[16 * 128:]:
+                    model.replica_beat([(0, value, 0, 1)])
+                self.assertEqual(model.erase[0][1:], [(16 * block, 16, 0, 1) for block in range(134)]
+                                 + [(0, 0, 1, 1)])
+                self.assertEqual(line.counters["FLAGGED"], 132)
+                self.assertEqual(line.run, 0)
+
+    def test_run_spans_a_window_boundary(self):
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                model = trained_model(detect(hangover=2, guard=1), depth)
+                stored, replica = quiet_window()
+                send_window(model, 0, 1, stored)
+                send_replica(model, 0, 1, loud_replica(replica, range(448, 512)))
+                model.cycle = 100000
+                send_window(model, 0, 2, stored)
+                send_replica(model, 0, 2, loud_replica(replica, range(im.WINDOW_BLOCKS)))
+                windows = cases.window_lists(model.erase[0])
+                self.assertEqual(len(windows[1]), 64)
+                self.assertEqual(windows[2], [(16 * block, 16, 0, 1) for block in range(70)]
+                                 + [(0, 0, 1, 1)])
+                self.assertEqual(model.lines[0].counters["FLAGGED"], 64 + 68)
+
+    def test_burst_shorter_than_the_limit_keeps_the_floors(self):
+        # n + depth - 1 flagged and the hangover blocks make the run
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                blocks = im.FLOOR_RUN - depth - 2
+                model = trained_model(detect(hangover=2, guard=1), depth)
+                stored, replica = quiet_window()
+                send_window(model, 0, 1, stored)
+                send_replica(model, 0, 1, loud_replica(replica, range(100, 100 + blocks)))
+                self.assertEqual(model.lines[0].floors, {1: 32, 4: 128, depth: 32 * depth})
+                self.assertEqual(model.lines[0].counters["FLAGGED"], blocks + depth - 1)
+
+    def test_burst_reaching_the_limit_moves_the_longest_floor(self):
+        # The 128th block of the run, block 227, is the last one whose
+        # longest sum holds the burst, and only that sum is still loud there.
+        # The quiet blocks after it take the floor down again.
+        for depth in DEPTHS:
+            with self.subTest(depth=depth):
+                blocks = im.FLOOR_RUN + 1 - depth
+                model = trained_model(detect(hangover=0), depth)
+                stored, replica = quiet_window()
+                send_window(model, 0, 1, stored)
+                replica = loud_replica(replica, range(100, 100 + blocks))
+                send_replica(model, 0, 1, replica[:16 * 227])
+                self.assertEqual(model.lines[0].floors, {1: 32, 4: 128, depth: 32 * depth})
+                for value in replica[16 * 227:16 * 228]:
+                    model.replica_beat([(0, value, 0, 1)])
+                self.assertEqual(model.lines[0].floors,
+                                 {1: 32, 4: 128, depth: 32 * depth + ((3200 - 32) >> 4)})
+                self.assertEqual(model.lines[0].counters["FLAGGED"], im.FLOOR_RUN)
+
+    def test_enable_ends_the_run(self):
+        model = trained_model(detect())
+        line = model.lines[0]
+        stored, replica = quiet_window()
+        send_window(model, 0, 1, stored)
+        send_replica(model, 0, 1, loud_replica(replica, range(20))[:16 * 20])
+        self.assertEqual(line.run, 20)
+        model.write(ENABLE, 0)
+        self.assertEqual(line.run, 20)
+        model.write(ENABLE, 1)
+        self.assertEqual(line.run, 0)
+
 class CutWarmupTest(unittest.TestCase):
     """Warm-up over windows whose replicas are cut by the next replica first,
     as on lines 2 and 3 of the derivative's settings case."""

@@ -54,7 +54,8 @@ def window_samples(values, number, first=True):
 
 
 # Misplaced first on every sample of lines 0 and 1, two closing messages a
-# cycle, while lines 2 and 3 are compared and flag every block from 41 on.
+# cycle, while lines 2 and 3 are compared and flag every block from 41 to
+# 172, well past the storm, until their floors have followed the loud level.
 def storm(folder, depth):
     rng = random.Random(6601)
     quiet, loud = 32, 1248
