@@ -87,6 +87,7 @@ module detector (
     wire [7:0]  copy_factor [0:3];
     wire [3:0]  decision_flag;
     wire [3:0]  decision_hangover;
+    wire [3:0]  decision_follow;
     wire [3:0]  decision_burst;
     wire [2:0]  decision_hits [0:3];
 
@@ -197,7 +198,8 @@ module detector (
     wire [31:0] stage1_energy_four = {2'd0, sum_four[30*stage1_line +: 30]};
     wire [31:0] stage1_energy_long = sum_long[32*stage1_line +: 32];
     wire [3:0]  stage1_shift = window_shift[stage1_line];
-    wire        stage1_quiet = ~decision_flag[stage1_line] & ~decision_hangover[stage1_line];
+    wire        stage1_follow = (~decision_flag[stage1_line] & ~decision_hangover[stage1_line])
+                              | decision_follow[stage1_line];
 
     // the leaked floor lies between the old floor and the sum, so 32 bits hold it
     function [31:0] leak;
@@ -213,9 +215,9 @@ module detector (
     wire [31:0] floor_next_one  = seeded_one[stage1_line]  ? floor_one[stage1_line]  + leak(stage1_diff_one, stage1_shift)  : stage1_energy_one;
     wire [31:0] floor_next_four = seeded_four[stage1_line] ? floor_four[stage1_line] + leak(stage1_diff_four, stage1_shift) : stage1_energy_four;
     wire [31:0] floor_next_long = seeded_long[stage1_line] ? floor_long[stage1_line] + leak(stage1_diff_long, stage1_shift) : stage1_energy_long;
-    wire        write_one  = stage1_valid & stage1_update & (stage1_quiet | ~seeded_one[stage1_line]);
-    wire        write_four = stage1_valid & stage1_update & stage1_four_valid & (stage1_quiet | ~seeded_four[stage1_line]);
-    wire        write_long = stage1_valid & stage1_update & stage1_long_valid & (stage1_quiet | ~seeded_long[stage1_line]);
+    wire        write_one  = stage1_valid & stage1_update & (stage1_follow | ~seeded_one[stage1_line]);
+    wire        write_four = stage1_valid & stage1_update & stage1_four_valid & (stage1_follow | ~seeded_four[stage1_line]);
+    wire        write_long = stage1_valid & stage1_update & stage1_long_valid & (stage1_follow | ~seeded_long[stage1_line]);
 
     // severity: the largest power whose scaled threshold the sum still exceeds
     // lies at or one below the distance between the leading ones of sum and threshold
@@ -385,11 +387,13 @@ module detector (
             // decision state
             reg  [5:0]  warmup_count;
             reg  [3:0]  hangover_count;
+            reg  [6:0]  run_count;
             reg         previous_active;
             reg         window_flagged;
             reg  [8:0]  decision_block;
             reg         decision_flag_line;
             reg         decision_hangover_line;
+            reg         decision_follow_line;
             reg         decision_onset;
             reg  [2:0]  decision_hits_line;
             reg         decision_burst_line;
@@ -440,6 +444,11 @@ module detector (
             wire        hangover_block = ~flag & (hangover_left != 4'd0);
             wire        onset = flag & (first_block | ~previous_active);
 
+            // flagged and hangover blocks in a row before this one, held at 127,
+            // so the 128th and later blocks of a run update the floors
+            wire        run_block = flag | hangover_block;
+            wire        run_full = (run_count == 7'd127);
+
             always @(posedge decision_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     copy_shift <= 4'd4;
@@ -451,11 +460,13 @@ module detector (
                     window_guard <= 4'd1;
                     warmup_count <= 6'd0;
                     hangover_count <= 4'd0;
+                    run_count <= 7'd0;
                     previous_active <= 1'b0;
                     window_flagged <= 1'b0;
                     decision_block <= 9'd0;
                     decision_flag_line <= 1'b0;
                     decision_hangover_line <= 1'b0;
+                    decision_follow_line <= 1'b0;
                     decision_onset <= 1'b0;
                     decision_hits_line <= 3'd0;
                     decision_burst_line <= 1'b0;
@@ -478,6 +489,11 @@ module detector (
                     else if (sum_closed[line] & warmup)
                         warmup_count <= warmup_count + 6'd1;
 
+                    if (floor_clear[line])
+                        run_count <= 7'd0;
+                    else if (sum_closed[line])
+                        run_count <= run_block ? run_count + {6'd0, ~run_full} : 7'd0;
+
                     if (sum_closed[line]) begin
                         if (flag)
                             hangover_count <= hangover_setting;
@@ -490,6 +506,7 @@ module detector (
                         decision_block <= block;
                         decision_flag_line <= flag;
                         decision_hangover_line <= hangover_block;
+                        decision_follow_line <= run_block & run_full;
                         decision_onset <= onset;
                         decision_hits_line <= hits;
                         decision_burst_line <= (window_flagged & ~first_block) | flag;
@@ -663,6 +680,7 @@ module detector (
             assign copy_factor[line] = copy_factor_line;
             assign decision_flag[line] = decision_flag_line;
             assign decision_hangover[line] = decision_hangover_line;
+            assign decision_follow[line] = decision_follow_line;
             assign decision_burst[line] = decision_burst_line;
             assign decision_hits[line] = decision_hits_line;
 
