@@ -64,6 +64,10 @@
       "+test=misplaced",
       "+test=classtable",
       "+test=stall_order",
+      "+test=replica_catch_up",
+      "+test=replica_retire_beat",
+      "+test=silent_line",
+      "+test=replica_first_same_edge",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bist"

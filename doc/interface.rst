@@ -240,7 +240,16 @@ A sender never starts a window with the number of one of the line's windows
 that is still waiting or running. The outcome of that is not defined.
 
 A replica may start before its window's last sample has arrived. Its samples
-then wait for the words that they need, with ``replica_ready`` low.
+then wait for the words that they need, with ``replica_ready`` low, and the
+wait is bounded (see Write back-pressure). A replica ``first`` may also be
+accepted at the same edge as its window's sample 0 on the sample stream, with
+or without ``first`` there, and it then starts that window.
+
+The two lanes of a replica beat go on independently. A lane that has to wait
+holds only the later samples of its own line, so a sample of another line in
+the same beat or in the beat accepted after it is paired without waiting.
+Only a replica ``first`` ever waits after it has been accepted, and with it
+at most samples 1 to 3 of its own window.
 
 Late and retired windows
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,8 +260,9 @@ contiguous windows that is sample 2,048 of the next stored window. A replica
 ``first`` accepted at the same edge counts as in time.
 
 A window is retired when it is late, when a misplaced ``first`` shortens it,
-when a replica ``first`` cuts its replica short, when its replica stalls (next
-section), and when BIST starts. A retired window sends no further intervals.
+when a replica ``first`` cuts its replica short, when its replica stalls or
+waits too long for the window's samples (next section), and when BIST
+starts. A retired window sends no further intervals.
 Its list is closed by a message with ``last`` high, ``checked`` low, and
 ``start`` and ``length`` zero, and its ``LATE`` counter counts it. Any
 replica samples of it that come later are dropped up to the next ``first``.
@@ -276,13 +286,45 @@ Reads of the delay line are prefetched up to four words ahead of each line's
 replica. A refill is requested when the replica starts using a word, and the
 word is in the line's buffer four edges after the bank grants it. Refills of a
 running replica come first on a bank, then the first words of the next stored
-window of each line, then writes. ``replica_ready`` falls only when a line
-could run out of prefetched words, while a replica waits for its window's
-samples, in reset and in BIST, and for a cycle when a replica ``first`` is
-held. A replica ``first`` waits one cycle when the input accepts, in the same
-cycle, a sample of that line that opens a ring word, carries ``first`` or
-skips a stored window, because both sides would change the line's table of
-stored windows at the same edge.
+window of each line, then writes.
+
+``replica_ready`` is a register, so it cannot see the beat that is offered in
+the same cycle, and one more beat can be accepted after the condition that
+lowers it arises. The ready therefore falls ahead of time, at the edge after any of the
+following is seen:
+
+- a running replica, or one that starts in that cycle, could run short of
+  words. The words still needed are those of every sample of its line that
+  the block holds, of a beat that the present ready may accept and of a
+  further beat with two samples of the line, and each must be in the
+  buffer or on its way there within two edges. A replica that waits for its
+  window's samples keeps the ready low this way.
+- a lane waits, or the block holds a second beat behind the first,
+- reset and BIST.
+
+In a stream of two samples a cycle on one line whose window is stored well
+ahead, the buffer always covers the next two beats, so the ready stays high.
+A replica that runs a few words behind its window's input lowers the ready
+for every line, since the next beat may carry any line.
+
+If one line's running replica keeps the ready low for 256 cycles in a row, the
+replica is retired as a stalled one is: its window closes with ``checked``
+low, ``LATE`` counts it, and the later replica samples of the window are
+dropped up to the next ``first``. The other lines' replicas then go on. The
+ready falls a few samples before the replica reaches the last whole word
+that the input has sent, so when the input stops, a block that ends within
+the last eight samples of that word and the ones before it may or may not
+be decided before the retirement. A test keeps such a line's input either moving, with a word at
+least every 150 cycles, or stopped for good.
+
+A replica ``first`` waits one cycle when the input accepts, in the same cycle,
+a sample of that line that opens a ring word, carries ``first`` or skips a
+stored window, because both sides would change the line's table of stored
+windows at the same edge. This holds whether or not its window is stored
+yet, so a ``first`` accepted at the same edge as its window's sample 0 starts
+that window a cycle later. A ``first`` also waits while its window is being
+chosen over skipped or retired windows of its line and until the window's
+first words are in the buffer. While a ``first`` waits the ready is low.
 
 Detection
 ---------

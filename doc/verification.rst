@@ -35,20 +35,32 @@ severity and counters are those of a clear bit. Only bit 0 rising clears the
 floors and starts the warm-up, and ``ENABLE`` reads back bits 1:0. Only the
 order of tone streams within a line is modelled.
 
-Cycles matter to the model in three places. A stored window turns late when the
+Cycles matter to the model in five places. A stored window turns late when the
 input accepts the sample that opens its first word again, and a replica
 ``first`` accepted in the same cycle is in time. A write into a word of the
 running replica that is not yet in its prefetch buffer waits, so the input is
 held. The model takes the buffer as full (the word of the next replica sample
 and the three after it) and compares against its own copy of those words.
 After 256 cycles of waiting with no replica sample of that line, dropped ones
-included, the running replica is retired. The
+included, the running replica is retired. A replica beat waits while one of
+its samples has no stored sample yet, and once the stream has waited 256
+cycles on one line, that line's running replica is retired and the beat is
+taken, its sample dropped. A replica ``first`` whose window is not stored yet
+waits for the input beat of the same cycle when that beat opens a ring word
+of its line or carries ``first``, so a window started by that beat is started
+by the ``first`` too. The
 design's write buffers and prefetch shift these points by a few cycles that the
 model does not see, so the model refuses a case (``AmbiguousCase``) where the
 outcome could depend on them:
 
 - a replica sample of a stalled line arrives between 156 and 256 cycles into
   the stall, or within 100 cycles after the timeout,
+- a replica beat that waits for a sample is taken 156 cycles or more into
+  its wait, the input writes a word 156 cycles or more after the previous one
+  while the line's replica is within 64 samples of it, or the supply timeout
+  retires a replica while the end of a block lies within the last 8 samples
+  before the last whole word that the input has sent (the design's ready
+  falls a few samples ahead),
 - a register write that changes ``ENABLE`` or ``DETECT`` lies within 32 cycles
   of a switch point of its line (window start or replica ``first``, and for a
   write that changes ``tones_off`` the closing message of a window with
@@ -353,6 +365,34 @@ Cases
        are in, so window 1 is skipped and closes before any message of
        window 2. Line 3 repeats line 0's stall 4,000 samples later, and its
        window 2 is still open when the case ends.
+   * - ``replica_catch_up``
+     - All four lines at two samples a cycle, one window each, every block
+       after the warm-up flagged (``DETECT`` ``0x00004``) and ``tones_off``
+       set, so every block's message is timed. Line 0's replica starts after
+       its window's first word and offers each sample as soon as the input has
+       accepted the word that holds it. Lines 1 to 3 follow at lags of 0, 500
+       and 1,000 samples. A design that accepts a replica sample before its
+       word can be read sends line 0's messages late.
+   * - ``replica_retire_beat``
+     - Line 1's replica runs with every block flagged while line 0's replica
+       ``first`` has to wait. At block 40 the ``first`` of window 1 shares the
+       beat that completes the block, skipping window 0. At block 59 the
+       ``first`` of window 2 comes a beat before the completing sample and
+       cuts window 1's replica, whose words fill the buffer. Line 1's
+       messages must keep the latency bound while line 0 waits.
+   * - ``silent_line``
+     - Line 0 stops after sample 999 of its window, and its replica, 100
+       samples behind, offers sample 1,000 ahead of the replicas of lines 1
+       to 3. The replica waits until the 256-cycle supply timeout retires
+       line 0's window (``LATE`` 1, 30 blocks flagged before), and the other
+       lines' windows are then compared in full.
+   * - ``replica_first_same_edge``
+     - Line 0 alone on both lanes, three windows with every block after the
+       warm-up flagged. The replica ``first`` of window 1 is accepted at the
+       edge that accepts window 1's sample 0, which carries ``first``, and that
+       of window 2 with window 2's sample 0, which follows sample 8,191
+       without it. Each replica runs 100 cycles behind its input, and all
+       three windows are compared in full.
 
 The cycle counts of the model's schedule, without the register writes before
 traffic, are below. The bench adds the class-table load (512 writes a line).
@@ -411,11 +451,31 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 220
      - 1,792
      - 2.1 MB
+   * - ``replica_catch_up``
+     - 28,672
+     - 1,920
+     - 0
+     - 0.8 MB
+   * - ``replica_retire_beat``
+     - 15,962
+     - 482
+     - 0
+     - 0.4 MB
+   * - ``silent_line``
+     - 25,331
+     - 1,471
+     - 0
+     - 0.6 MB
+   * - ``replica_first_same_edge``
+     - 12,626
+     - 1,504
+     - 0
+     - 0.6 MB
 
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the nine cases above with
+The derivative's cases in ``tests/cases/h16`` are the thirteen cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the
@@ -569,6 +629,22 @@ their severities, so every severity from 0 to 15 is reached at 16 blocks too.
      - 329
      - 1,792
      - 76, 78, 86, 36
+   * - ``replica_catch_up``
+     - 1,920
+     - 0
+     - 480, 480, 480, 480
+   * - ``replica_retire_beat``
+     - 482
+     - 0
+     - 0, 480, 0, 0
+   * - ``silent_line``
+     - 1,471
+     - 0
+     - 30, 480, 480, 480
+   * - ``replica_first_same_edge``
+     - 1,504
+     - 0
+     - 1,504, 0, 0, 0
 
 Tone flags off
 --------------

@@ -804,6 +804,162 @@ def stall_order(folder, depth):
     return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
+# Replica timing. Each case flags every compared block after the warm-up
+# (factor 0), so the latency of every block's message is measured, and sets
+# tones_off, so no class table is needed.
+
+EVERY_BLOCK = 0x00004
+TONES_OFF = 3
+
+
+def detect_every_block(lines):
+    return [(0, DETECT + 0x40 * line, EVERY_BLOCK) for line in lines]
+
+
+def replica_catch_up(folder, depth):
+    # All four lines at two samples a cycle. Line 0's replica follows its
+    # input word by word, each replica sample offered once the input has
+    # accepted the word that holds it. Lines 1 to 3 send their replicas 0 to
+    # 1,000 samples after their windows.
+    rng = random.Random(1621)
+    plans = [LinePlan(line) for line in range(4)]
+    for plan, lag in zip(plans, (None, 0, 500, 1000)):
+        stored, replica = noise_window(rng, constant=-16)
+        plan.window(0, stored)
+        if lag is None:
+            for index, value in enumerate(replica):
+                required = min(4 * (index // 4) + 3, WINDOW - 1)
+                mark = ("guard", ()) if index == 0 else None
+                plan.replica.append((value, int(index == 0), 0, required, mark))
+        else:
+            plan.replica_window(0, replica, lag)
+    order_in = [line for _ in range(WINDOW) for line in range(4)]
+    beats_in, beats_replica, _, _ = assemble(plans, order_in, lambda beat: 0, None, lambda beat: 0)
+    writes = enables(range(4), value=TONES_OFF) + detect_every_block(range(4))
+    return write_case(folder, depth, beats_in, beats_replica, writes)
+
+
+def lane_beats(entries):
+    """Beats from (after, lanes) pairs, lanes as (line, value, first, number)."""
+    return [im.Beat(after, 0, [(line, value & 0xFFFF, first, number) for line, value, first, number in lanes])
+            for after, lanes in entries]
+
+
+def replica_retire_beat(folder, depth):
+    # Line 1's replica runs with every block flagged while line 0's replica
+    # first waits at the port. At block 40 the first shares the beat with the
+    # sample that completes the block, skips window 0 and starts window 1. At
+    # block 59 it comes a beat before that sample, cuts window 1's replica
+    # and starts window 2, whose first words are not in the buffer yet.
+    rng = random.Random(1622)
+    stored1, replica1 = noise_window(rng, constant=-16)
+    windows = [noise_window(rng, constant=-16) for _ in range(3)]
+    line0 = [(value, int(index == 0), number)
+             for number, (stored, _) in enumerate(windows) for index, value in enumerate(stored)]
+    del line0[2 * WINDOW + 100:]
+
+    input_entries = [(0, [(1, stored1[index], int(index == 0), 0), (1, stored1[index + 1], 0, 0)])
+                     for index in range(0, WINDOW, 2)]
+    where0 = {}
+    for index in range(0, len(line0), 2):
+        where0[index] = where0[index + 1] = len(input_entries)
+        input_entries.append((0, [(0, *line0[index]), (0, *line0[index + 1])]))
+
+    def sample(index, first=0, number=0):
+        return (1, replica1[index], first, number)
+
+    def window_sample(number, index):
+        return (0, windows[number][1][index], int(index == 0), number)
+
+    # line 1's replica 200 samples behind its input
+    replica_entries = [(min(index // 2 + 100, WINDOW // 2 - 1) + 1, [sample(index, int(index == 0)), sample(index + 1)])
+                       for index in range(0, 654, 2)]
+    replica_entries.append((0, [sample(654)]))
+    # block 40: the first in the same beat as the completing sample
+    replica_entries.append((where0[WINDOW + 1000] + 1, [sample(655), window_sample(1, 0)]))
+    replica_entries += [(0, [sample(655 + index), window_sample(1, index)]) for index in range(1, 16)]
+    replica_entries += [(0, [sample(index), sample(index + 1)]) for index in range(671, 957, 2)]
+    replica_entries.append((0, [sample(957)]))
+    # block 59: the first a beat ahead of the completing sample
+    replica_entries.append((where0[2 * WINDOW + 99] + 1, [sample(958), window_sample(2, 0)]))
+    replica_entries += [(0, [sample(958 + index), window_sample(2, index)]) for index in range(1, 16)]
+    replica_entries += [(0, [sample(index), sample(index + 1)]) for index in range(974, WINDOW, 2)]
+
+    beats_in = lane_beats(input_entries)
+    beats_replica = lane_beats(replica_entries)
+    writes = enables([0, 1], value=TONES_OFF) + detect_every_block([1])
+    model = write_case(folder, depth, beats_in, beats_replica, writes)
+    closings = [message for message in model.erase[0] if message[2]]
+    if closings != [(0, 0, 1, 0), (0, 0, 1, 0)] or model.lines[0].replica is not model.lines[0].entries[2]:
+        raise ValueError("line 0: window 0 is not skipped, window 1 not cut or window 2 not running")
+    return model
+
+
+def silent_line(folder, depth):
+    # Line 0 stops after sample 999 of its window, and its replica, 100
+    # samples behind, offers sample 1,000 ahead of the replicas of lines 1 to 3. The replica waits
+    # for words that never come until the supply time-out retires window 0.
+    rng = random.Random(1623)
+    plans = [LinePlan(line) for line in range(4)]
+    for plan in plans:
+        stored, replica = noise_window(rng, constant=-16)
+        if plan.line == 0:
+            plan.window(0, stored[:1000])
+            for index, value in enumerate(replica[:1001]):
+                plan.replica.append((value, int(index == 0), 0, min(index + 100, 999), None))
+        else:
+            plan.window(0, stored)
+            plan.replica_window(0, replica, 100)
+    order_in = [0] * 1000 + [line for _ in range(WINDOW) for line in (1, 2, 3)]
+    order_replica = [0] * 1001 + [line for _ in range(WINDOW) for line in (1, 2, 3)]
+    beats_in, beats_replica, _, _ = assemble(plans, order_in, lambda beat: 0, order_replica, lambda beat: 0)
+    writes = enables(range(4), value=TONES_OFF) + detect_every_block(range(4))
+    model = write_case(folder, depth, beats_in, beats_replica, writes)
+    if [message for message in model.erase[0] if message[2]] != [(0, 0, 1, 0)]:
+        raise ValueError("line 0: window 0 does not close by the supply time-out")
+    return model
+
+
+def replica_first_same_edge(folder, depth):
+    # Line 0 alone on both lanes. Window 0 is compared in full. The replica
+    # first of window 1 is accepted at the edge that accepts window 1's
+    # sample 0, which carries first, and that of window 2 at the edge that
+    # accepts window 2's sample 0, which follows sample 8,191 without first.
+    # Each replica runs 100 cycles behind its input.
+    rng = random.Random(1624)
+    plan = LinePlan(0)
+    contents = []
+    for number in range(3):
+        stored, replica = noise_window(rng, constant=-16)
+        plan.window(number, stored, first=number < 2)
+        contents.append(replica)
+    for number, replica in enumerate(contents):
+        start = plan.windows[number]["start"]
+        for index, value in enumerate(replica):
+            if index == 0 and number:
+                required, mark = start, ("pin", "exact")
+            elif index == 1 and number:
+                required, mark = start + 1, None
+            else:
+                required, mark = min(index + 200, WINDOW - 1) + start, None
+            plan.replica.append((value, int(index == 0), number, required, mark))
+    order = [0] * len(plan.input)
+    beats_in, beats_replica, where_in, where_replica = assemble(
+        [plan], order, lambda beat: 0, order, lambda beat: 0)
+
+    # Each window starts once the previous replica has ended.
+    for number in (1, 2):
+        start = plan.windows[number]["start"]
+        opening = beats_in[where_in[(0, start)]]
+        opening.after = max(opening.after, where_replica[(0, start - 1)] + 1)
+        opening.gap = 20
+    writes = enables([0], value=TONES_OFF) + detect_every_block([0])
+    model = write_case(folder, depth, beats_in, beats_replica, writes)
+    if [message[3] for message in model.erase[0] if message[2]] != [1, 1, 1]:
+        raise ValueError("line 0: a window is not compared in full")
+    return model
+
+
 def token_beats(order):
     """Beat of each line's samples in a token order, as build_beats pairs them."""
     counts = dict.fromkeys(order, 0)
@@ -839,6 +995,10 @@ CASE_BUILDERS = {
     "misplaced": misplaced,
     "classtable": classtable,
     "stall_order": stall_order,
+    "replica_catch_up": replica_catch_up,
+    "replica_retire_beat": replica_retire_beat,
+    "silent_line": silent_line,
+    "replica_first_same_edge": replica_first_same_edge,
 }
 
 

@@ -14,6 +14,7 @@ LINES = 4
 HISTORY_DEPTH = 8
 WARMUP_BLOCKS = 32
 STALL_TIMEOUT = 256
+SUPPLY_TIMEOUT = 256
 PREFETCH_WORDS = 4
 TONE_ROWS = 256
 COUNTER_MAX = 0xFFFF
@@ -27,6 +28,10 @@ DERIVATIVE_IDENTIFIER = 0x494D48
 
 # Margins that keep a case clear of timing the model does not see
 STALL_MARGIN = 100
+# a replica this close to its window's input may hold the ready low
+SUPPLY_NEAR = 64
+# samples before a replica's last readable word that the ready may leave out
+SUPPLY_AHEAD = 8
 WRITE_SPAN = 64
 SWITCH_MARGIN = 32
 TONE_SPAN = 4 * TONE_ROWS + 64
@@ -129,6 +134,10 @@ class Line:
         self.stall_start = None
         self.timeout_cycle = None
         self.timeout_window = None
+
+        # supply watch: the replica waiting for its window's input
+        self.supply_start = None
+        self.word_cycle = None
 
     def count(self, name, amount=1):
         self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)
@@ -361,6 +370,8 @@ class ImpulseModel:
                 self.open_word(line, word, current)
             self.store(line, word * 4 + current.count % 4, data, current)
         current.count += 1
+        if current.stored and current.count % 4 == 0:
+            self.word_written(line, current)
         if current.count == WINDOW_SAMPLES:
             current.complete = True
             if current.stored:
@@ -412,6 +423,10 @@ class ImpulseModel:
     # replica stream
 
     def replica_ready(self, lanes):
+        return self.replica_blocking_line(lanes) is None
+
+    def replica_blocking_line(self, lanes):
+        """Line whose replica sample in the beat has no stored sample yet."""
         plans = {}
         for line_index, _, first, number in lanes:
             line = self.lines[line_index]
@@ -427,12 +442,36 @@ class ImpulseModel:
                     window = candidate
             if window is not None:
                 if window.count <= k:
-                    return False
+                    return line_index
                 k += 1
                 if k >= WINDOW_SAMPLES:
                     window, k = None, 0
             plans[line_index] = (window, k)
-        return True
+        return None
+
+    def replica_hazard(self, replica_lanes, sample_lanes):
+        """Lines whose replica first waits for the input beat of the same
+        cycle: its window is not startable yet, and the input beat carries
+        a sample of the line that opens a ring word or carries first."""
+        lines = set()
+        for line_index, _, first, number in replica_lanes:
+            if not first:
+                continue
+            line = self.lines[line_index]
+            candidate = line.entries[number]
+            if (candidate is not None and candidate.stored and not candidate.closed
+                    and candidate.state == "waiting"):
+                continue
+            count = None if line.current is None else line.current.count
+            for sample_line, _, sample_first, _ in sample_lanes:
+                if sample_line != line_index:
+                    continue
+                if not line.input_synced and not sample_first:
+                    continue
+                if sample_first or count is None or count % 4 == 0 or count >= WINDOW_SAMPLES:
+                    lines.add(line_index)
+                count = 1 if sample_first or count is None or count >= WINDOW_SAMPLES else count + 1
+        return lines
 
     def replica_beat(self, lanes, cycle=None):
         if cycle is not None:
@@ -581,6 +620,44 @@ class ImpulseModel:
                 raise AmbiguousCase(f"line {line_index}: stall of {waited} cycles")
         line.stall_start = None
 
+    def word_written(self, line, window):
+        # A replica near its window's input waits for whole words, so a long
+        # gap between words can time it out in the design even where the
+        # model's beat waits for less.
+        previous = line.word_cycle
+        line.word_cycle = self.cycle
+        if line.replica is not window or previous is None:
+            return
+        previous = max(previous, window.replica_cycle)
+        if (window.count - line.replica_k <= SUPPLY_NEAR
+                and self.cycle - previous >= SUPPLY_TIMEOUT - STALL_MARGIN):
+            raise AmbiguousCase(f"line {line.index}: replica waits {self.cycle - previous} cycles for a word")
+
+    def supply_wait(self, line_index, cycle):
+        """The replica stream has waited since cycle for a sample of this
+        line that its input has not sent."""
+        line = self.lines[line_index]
+        if line.supply_start is None:
+            line.supply_start = cycle
+        if cycle - line.supply_start < SUPPLY_TIMEOUT or line.replica is None:
+            return False
+        window = line.replica
+        written = window.count // 4 * 4
+        for end in range(BLOCK_SAMPLES, line.replica_k + 1, BLOCK_SAMPLES):
+            if end > written - SUPPLY_AHEAD:
+                raise AmbiguousCase(f"line {line.index}: supply timeout next to the end of block "
+                                    f"{end // BLOCK_SAMPLES - 1}")
+        line.supply_start = None
+        self.cycle = cycle
+        self.retire(line, window)
+        return True
+
+    def supply_resolved(self, line_index, cycle):
+        line = self.lines[line_index]
+        if line.supply_start is not None and cycle - line.supply_start >= SUPPLY_TIMEOUT - STALL_MARGIN:
+            raise AmbiguousCase(f"line {line_index}: replica waited {cycle - line.supply_start} cycles")
+        line.supply_start = None
+
     def bist(self, cycle=None):
         if cycle is not None:
             self.cycle = cycle
@@ -709,12 +786,17 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
 
         take_replica = take_sample = False
         blocked_line = None
+        short_line = None
         for _ in range(2):
             if not take_replica:
                 due = replicas.due(samples, cycle, take_sample)
                 if due is not None and due <= cycle:
                     beat = replicas.beats[len(replicas.accepted)]
-                    take_replica = model.replica_ready(beat.lanes)
+                    short_line = model.replica_blocking_line(beat.lanes)
+                    take_replica = short_line is None
+                    if short_line is not None and model.supply_wait(short_line, cycle):
+                        short_line = None
+                        take_replica = model.replica_ready(beat.lanes)
             if not take_sample:
                 due = samples.due(replicas, cycle, take_replica)
                 if due is not None and due <= cycle:
@@ -722,10 +804,20 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
                     blocked_line = model.blocking_line(beat.lanes)
                     take_sample = blocked_line is None
 
+        # A replica first whose window the input beat of this cycle creates
+        # waits for that beat.
+        hazard = set()
+        if take_replica and take_sample:
+            hazard = model.replica_hazard(replicas.beats[len(replicas.accepted)].lanes,
+                                          samples.beats[len(samples.accepted)].lanes)
         if take_replica:
             beat = replicas.beats[len(replicas.accepted)]
             replicas.accepted.append(cycle)
-            model.replica_beat(beat.lanes, cycle)
+            for line in model.lines:
+                if line.supply_start is not None:
+                    model.supply_resolved(line.index, cycle)
+            if not hazard:
+                model.replica_beat(beat.lanes, cycle)
         if take_sample:
             beat = samples.beats[len(samples.accepted)]
             samples.accepted.append(cycle)
@@ -737,10 +829,12 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
             stalled_line = blocked_line
             if model.stall(blocked_line, cycle):
                 stalled_line = None
+        if hazard:
+            model.replica_beat(replicas.beats[len(replicas.accepted) - 1].lanes, cycle)
 
         if take_sample or take_replica:
             idle = 0
-        if take_sample or take_replica or blocked_line is not None:
+        if take_sample or take_replica or blocked_line is not None or short_line is not None:
             idle += 0 if take_sample or take_replica else 1
             if idle > 200000:
                 raise ModelError(f"input held from cycle {cycle - idle}")

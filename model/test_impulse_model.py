@@ -699,6 +699,73 @@ class ScheduleTest(unittest.TestCase):
             im.run_case(beats_in, beats_replica, [(0, ENABLE, 1)])
 
 
+class ReplicaScheduleTest(unittest.TestCase):
+    def same_edge_case(self, first_on_input):
+        # W0 compared in full, then W1's sample 0 and its replica first taken
+        # in one cycle; W1 starts with first, or after sample 8,191 without
+        beats_in = (single_lane(0, [1000] * 8192, 0)
+                    + single_lane(0, [1000] * 8192, 1, first_at=(0,) if first_on_input else ()))
+        beats_replica = single_lane(0, [1000] * 8192, 0, after=8192)
+        window1 = single_lane(0, [1000] * 8192, 1, after=8193)
+        for index, beat in enumerate(window1[1:], 1):
+            beat.after = 8193 + index
+        beats_in[8192].after = 8192
+        beats_in[8192].gap = 2
+        model = im.run_case(beats_in, beats_replica + window1, [(0, ENABLE, 1)])
+        self.assertEqual(model.replicas_accepted[8192], model.samples_accepted[8192])
+        return model
+
+    def test_replica_first_with_its_window_sample_0_starts_it(self):
+        for first_on_input in (True, False):
+            model = self.same_edge_case(first_on_input)
+            self.assertEqual(model.erase[0], [(0, 0, 1, 1), (0, 0, 1, 1)])
+            self.assertEqual(model.lines[0].counters["WINDOWS"], 2)
+
+    def silent_case(self, resume_gap=None):
+        # line 0 stops after sample 999, or resumes resume_gap cycles later,
+        # its replica offers sample 1,000, and line 1's replica comes behind
+        # it on the stream
+        beats_in = single_lane(0, [1000] * 1000, 0)
+        if resume_gap is not None:
+            tail = single_lane(0, [1000] * 7192, 0, first_at=())
+            tail[0].gap = resume_gap
+            beats_in += tail
+        lines_in = len(beats_in)
+        beats_in += single_lane(1, [1000] * 8192, 0)
+        beats_replica = single_lane(0, [1000] * 1001, 0) + single_lane(1, [1000] * 8192, 0)
+        for index in range(1001):
+            beats_replica[index].after = min(index, 999) + 1
+        beats_replica[1001].after = lines_in + 8192
+        writes = [(0, ENABLE, 1), (0, ENABLE + 0x40, 1)]
+        return im.run_case(beats_in, beats_replica, writes)
+
+    def test_silent_line_times_out_and_frees_the_stream(self):
+        model = self.silent_case()
+        self.assertEqual(model.erase[0], [(0, 0, 1, 0)])
+        self.assertEqual(model.erase[1], [(0, 0, 1, 1)])
+        self.assertEqual(model.lines[0].counters["LATE"], 1)
+        waited = model.replicas_accepted[1000] - model.replicas_accepted[999]
+        self.assertTrue(im.SUPPLY_TIMEOUT <= waited < im.SUPPLY_TIMEOUT + 8)
+
+    def test_input_resuming_near_the_supply_timeout_is_ambiguous(self):
+        with self.assertRaises(im.AmbiguousCase):
+            self.silent_case(resume_gap=im.SUPPLY_TIMEOUT - 50)
+
+    def test_input_resuming_well_before_the_supply_timeout(self):
+        model = self.silent_case(resume_gap=20)
+        self.assertEqual(model.erase[0], [])
+        self.assertEqual(model.lines[0].replica_k, 1001)
+        self.assertEqual(model.erase[1], [(0, 0, 1, 1)])
+
+    def test_supply_timeout_next_to_a_block_end_is_ambiguous(self):
+        # the input stops at sample 997, so block 61 ends at the last whole
+        # word that it has sent
+        beats_in = single_lane(0, [1000] * 998, 0)
+        beats_replica = single_lane(0, [1000] * 999, 0, after=998)
+        with self.assertRaises(im.AmbiguousCase):
+            im.run_case(beats_in, beats_replica, [(0, ENABLE, 1)])
+
+
 class TonesOffScheduleTest(unittest.TestCase):
     # A trained window 0 on line 0 with a burst in block 100, its replica
     # after the window, and idle input beats that let a write be placed
