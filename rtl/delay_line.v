@@ -37,6 +37,7 @@ module delay_line (
     output reg  [3:0]   next_ready,
     output reg  [255:0] head_word,
     output reg  [255:0] next_word,
+    output reg  [11:0]  soon_words,
     output wire [3:0]   timeout_retire,
     output reg  [4:0]   bank_request,
     output reg  [4:0]   bank_write,
@@ -749,6 +750,28 @@ module delay_line (
             end
             head_ready[line] = reserved[line] != 3'd0 && slot_ready[line][buffer_head[line]];
             next_ready[line] = reserved[line] > 3'd1 && slot_ready[line][(buffer_head[line] + 2'd1) & 2'd3];
+        end
+    end
+
+    // Words at the head of each buffer that can be read two edges from now:
+    // ready, or landing at the next edge or the one after it
+    always @(*) begin : supply_view
+        integer   line;
+        integer   step;
+        reg [3:0] soon;
+        reg       unbroken;
+        reg [2:0] count;
+        for (line = 0; line < 4; line = line + 1) begin
+            soon = (slot_ready[line] | arrival_slots[4*line +: 4] | arrival_next[4*line +: 4])
+                & {4{!flush[line]}};
+            unbroken = 1'b1;
+            count = 3'd0;
+            for (step = 0; step < 4; step = step + 1) begin
+                unbroken = unbroken && step[2:0] < reserved[line] && soon[(buffer_head[line] + step[1:0]) & 2'd3];
+                if (unbroken)
+                    count = count + 3'd1;
+            end
+            soon_words[3*line +: 3] = count;
         end
     end
 

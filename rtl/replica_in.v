@@ -1,8 +1,9 @@
 // Replica input: window tracking and pairing with the delayed samples.
 // Each line follows the replica of one stored window at a time and pairs every
-// replica sample with the word at the head of the line's prefetch buffer. A beat
-// whose words have not arrived waits in a one-beat skid register while the ready
-// falls, so the ready can stay a plain register.
+// replica sample with the word at the head of the line's prefetch buffer. The
+// ready is a plain register that falls ahead of any beat whose words might not
+// be readable when it pairs. The one beat that can still come in behind a
+// waiting first is held in a skid register, and its lanes of other lines go past.
 module replica_in (
     input  wire         clk,
     input  wire         rst_n,
@@ -26,6 +27,7 @@ module replica_in (
     input  wire [3:0]   next_ready,
     input  wire [255:0] head_word,
     input  wire [255:0] next_word,
+    input  wire [11:0]  soon_words,
     output reg  [15:0]  start_pending,
     output reg  [3:0]   start_valid,
     output reg  [7:0]   start_window,
@@ -42,6 +44,7 @@ module replica_in (
     output reg  [25:0]  pair_index,
     output reg  [31:0]  pair_replica,
     output reg  [31:0]  pair_delayed,
+    output wire [3:0]   wait_retire,
     input  wire [3:0]   frontend_active,
     output reg          active
 );
@@ -151,7 +154,12 @@ module replica_in (
     reg  [3:0]  skid_line;
     reg  [1:0]  skid_first;
     reg  [3:0]  skid_window;
-    reg         lane0_done;
+
+    // lanes already paired: of the head beat, and of a later beat in the
+    // port that went past a held head
+    reg  [1:0]  head_done;
+    reg  [1:0]  port_done;
+    reg         head_waited;
 
     // line state
     wire [12:0] sample_index [0:3];
@@ -169,14 +177,37 @@ module replica_in (
 
     wire        port_occupied = (fresh && fresh_ready) || port_held;
     wire        head_occupied = skid_full || port_occupied;
+    wire        second_occupied = skid_full && port_occupied;
     wire [1:0]  head_lanes  = skid_full ? skid_lanes  : port_lanes;
     wire [31:0] head_data   = skid_full ? skid_data   : port_data;
     wire [3:0]  head_line   = skid_full ? skid_line   : port_line;
     wire [1:0]  head_first  = skid_full ? skid_first  : port_first;
     wire [3:0]  head_window = skid_full ? skid_window : port_window;
+    wire [1:0]  head_open   = head_lanes & ~head_done & {2{head_occupied}};
+    wire [1:0]  second_open = port_lanes & ~port_done & {2{second_occupied}};
 
-    reg         stall;
-    reg         split;
+    // A lane of the later beat may go past a head that waits when no open
+    // lane of the head carries its line, which keeps each line in order.
+    reg  [3:0]  head_busy;
+    reg  [1:0]  eligible;
+
+    always @(*) begin : bypass_view
+        integer line;
+        for (line = 0; line < 4; line = line + 1)
+            head_busy[line] = (head_open[0] && head_line[1:0] == line[1:0])
+                || (head_open[1] && head_line[3:2] == line[1:0]);
+        eligible[0] = second_open[0] && !head_busy[port_line[1:0]];
+        eligible[1] = second_open[1] && !head_busy[port_line[3:2]];
+    end
+
+    wire        bypass = head_waited && second_occupied && eligible != 2'b00;
+    wire [1:0]  view_lanes  = bypass ? eligible    : head_open;
+    wire [31:0] view_data   = bypass ? port_data   : head_data;
+    wire [3:0]  view_line   = bypass ? port_line   : head_line;
+    wire [1:0]  view_first  = bypass ? port_first  : head_first;
+    wire [3:0]  view_window = bypass ? port_window : head_window;
+
+    reg  [1:0]  go;
     reg         consume;
     reg  [3:0]  run_next;
 
@@ -223,7 +254,8 @@ module replica_in (
 
     // Pairing, lane 0 before lane 1. Each lane looks up its line's state
     // once, and lane 1 takes lane 0's outcome only when both carry the same
-    // line, so the stall is a shallow function of registered views.
+    // line. A lane that must wait holds only itself and a following lane of
+    // its line, so another line's sample in the beat goes on.
     reg        active0;
     reg        active1;
     reg        follows;
@@ -247,6 +279,7 @@ module replica_in (
         reg [1:0]  window1;
         reg        first0;
         reg        first1;
+        reg        split;
         reg        live0;
         reg        live1;
         reg        startable0;
@@ -264,17 +297,19 @@ module replica_in (
         reg        mismatch1;
         reg        blocked0;
         reg        blocked1;
+        reg        hold0;
+        reg        hold1;
 
-        line0 = head_line[1:0];
-        line1 = head_line[3:2];
-        window0 = head_window[1:0];
-        window1 = head_window[3:2];
-        first0 = head_first[0];
-        first1 = head_first[1];
+        line0 = view_line[1:0];
+        line1 = view_line[3:2];
+        window0 = view_window[1:0];
+        window1 = view_window[3:2];
+        first0 = view_first[0];
+        first1 = view_first[1];
 
-        split = head_occupied && head_lanes == 2'b11 && line0 == line1 && first1 && !lane0_done && !functional_stop;
-        active0 = head_occupied && head_lanes[0] && !lane0_done && !functional_stop;
-        active1 = head_occupied && head_lanes[1] && !split && !functional_stop;
+        split = view_lanes == 2'b11 && line0 == line1 && first1;
+        active0 = view_lanes[0] && !functional_stop;
+        active1 = view_lanes[1] && !split && !functional_stop;
         follows = active0 && active1 && line0 == line1;
 
         // lane 0
@@ -288,7 +323,7 @@ module replica_in (
         run0 = first0 ? startable0 : live0 && !at_last[line0];
         advance_index0 = first0 ? 13'd1 : index_plus1[line0];
         mismatch0 = !stream_valid[line0] || stream_window[2*line0 +: 2] != window0;
-        blocked0 = mismatch0 || retire_pending[line0] || retire_now[4*line0 +: 4] != 4'd0 || start_hazard[line0];
+        blocked0 = mismatch0 || retire_pending[line0] || retire_now[4*line0 +: 4] != 4'd0;
 
         // lane 1, after lane 0 when both carry the same line
         live1 = follows ? run0 : live[line1];
@@ -310,15 +345,20 @@ module replica_in (
         run1 = first1 ? startable1 : live1 && !last1;
         uses_next1 = follows && pop0;
         mismatch1 = !stream_valid[line1] || stream_window[2*line1 +: 2] != window1;
-        blocked1 = mismatch1 || retire_pending[line1] || retire_now[4*line1 +: 4] != 4'd0 || start_hazard[line1];
+        blocked1 = mismatch1 || retire_pending[line1] || retire_now[4*line1 +: 4] != 4'd0;
 
-        stall = (compare0 && !head_ready[line0])
+        // Every first waits while its line's input may change the start
+        // table at this edge, also one whose window that input is creating.
+        hold0 = (compare0 && !head_ready[line0])
+            || (active0 && first0 && start_hazard[line0])
+            || (start0 && blocked0);
+        hold1 = (follows && hold0)
             || (compare1 && (uses_next1 ? !next_ready[line1] : !head_ready[line1]))
-            || (start0 && blocked0)
+            || (active1 && first1 && start_hazard[line1])
             || (start1 && blocked1);
-        consume = head_occupied && !stall && !split;
+        go = {active1 && !hold1, active0 && !hold0};
 
-        // a waiting beat changes nothing but the fetch requests
+        // a waiting lane changes nothing but the fetch requests
         fetch_request = 4'd0;
         fetch_window = 8'd0;
         start_valid = 4'd0;
@@ -336,36 +376,35 @@ module replica_in (
                 fetch_request[line] = 1'b1;
                 fetch_window[2*line +: 2] = window1;
             end
-            if (!stall) begin
-                start_valid[line] = (start0 && line0 == line[1:0]) || (start1 && line1 == line[1:0]);
-                cut_valid[line] = (cut0 && line0 == line[1:0]) || (cut1 && line1 == line[1:0]);
-                done_valid[line] = (done0 && line0 == line[1:0]) || (done1 && line1 == line[1:0]);
-                pop[line] = (pop0 && line0 == line[1:0]) || (pop1 && line1 == line[1:0]);
-                advance[line] = (compare0 && line0 == line[1:0]) || (compare1 && line1 == line[1:0]);
-            end
+            start_valid[line] = (go[0] && start0 && line0 == line[1:0]) || (go[1] && start1 && line1 == line[1:0]);
+            cut_valid[line] = (go[0] && cut0 && line0 == line[1:0]) || (go[1] && cut1 && line1 == line[1:0]);
+            done_valid[line] = (go[0] && done0 && line0 == line[1:0]) || (go[1] && done1 && line1 == line[1:0]);
+            pop[line] = (go[0] && pop0 && line0 == line[1:0]) || (go[1] && pop1 && line1 == line[1:0]);
+            advance[line] = (go[0] && compare0 && line0 == line[1:0]) || (go[1] && compare1 && line1 == line[1:0]);
             start_window[2*line +: 2] = (start1 && line1 == line[1:0]) ? window1 : window0;
 
-            // running state after the beat
-            if (active1 && line1 == line[1:0])
+            // running state after the lanes that go
+            if (go[1] && line1 == line[1:0])
                 run_next[line] = run1;
-            else if (active0 && line0 == line[1:0])
+            else if (go[0] && line0 == line[1:0])
                 run_next[line] = run0;
             else
                 run_next[line] = live[line];
 
-            new_index[line] = (compare1 && line1 == line[1:0]) ? advance_index1 : advance_index0;
-            if (start1 && line1 == line[1:0])
+            new_index[line] = (go[1] && compare1 && line1 == line[1:0]) ? advance_index1 : advance_index0;
+            if (go[1] && start1 && line1 == line[1:0])
                 new_window[line] = window1;
-            else if (start0 && line0 == line[1:0])
+            else if (go[0] && start0 && line0 == line[1:0])
                 new_window[line] = window0;
             else
                 new_window[line] = running_window[2*line +: 2];
         end
-        pair_valid = stall ? 2'b00 : {compare1, compare0};
+        pair_valid = {go[1] && compare1, go[0] && compare0};
+        consume = head_occupied && !bypass && !functional_stop && (head_open & ~go) == 2'b00;
     end
 
     // Pair data, selected by registered positions only: the error lanes
-    // load it only with a valid pair, so it needs none of the stall logic.
+    // load it only with a valid pair, so it needs none of the hold logic.
     always @(*) begin : pair_data
         integer    line;
         reg [15:0] current [0:3];
@@ -378,60 +417,148 @@ module replica_in (
         begin
             for (line = 0; line < 4; line = line + 1)
                 current[line] = head_word_of[line][16*sample_index[line][1:0] +: 16];
-            line0 = head_line[1:0];
-            line1 = head_line[3:2];
+            line0 = view_line[1:0];
+            line1 = view_line[3:2];
             word0 = head_word_of[line0];
-            index0 = head_first[0] ? 13'd0 : sample_index[line0];
-            delayed0 = head_first[0] ? word0[15:0] : current[line0];
+            index0 = view_first[0] ? 13'd0 : sample_index[line0];
+            delayed0 = view_first[0] ? word0[15:0] : current[line0];
             position1 = index0[1:0] + 2'd1;
 
-            pair_line = head_line;
-            pair_replica = head_data;
+            pair_line = view_line;
+            pair_replica = view_data;
             pair_index[12:0] = index0;
             pair_delayed[15:0] = delayed0;
-            if (head_lanes[0] && !lane0_done && line1 == line0) begin
+            if (view_lanes[0] && line1 == line0) begin
                 pair_index[25:13] = index0 + 13'd1;
                 if (index0[1:0] == 2'd3)
                     pair_delayed[31:16] = next_word_of[line0][15:0];
                 else
                     pair_delayed[31:16] = word0[16*position1 +: 16];
             end else begin
-                pair_index[25:13] = head_first[1] ? 13'd0 : sample_index[line1];
-                pair_delayed[31:16] = head_first[1] ? head_word_of[line1][15:0] : current[line1];
+                pair_index[25:13] = view_first[1] ? 13'd0 : sample_index[line1];
+                pair_delayed[31:16] = view_first[1] ? head_word_of[line1][15:0] : current[line1];
             end
         end
     end
 
-    // Activity that may change a register of the unit at the next edge: a
-    // beat at the port or in the head, a stop, or a running window that was
-    // retired.
-    always @(*) begin
-        active = replica_valid[0] || head_occupied || functional_stop || functional_stop_next
-            || (running & ~live) != 4'd0;
+    // Supply of each line's replica. The ready falls ahead of a beat whose
+    // words might not be readable when it pairs, one cycle after its
+    // acceptance: every lane still in the unit, a beat that the present
+    // ready may take, and two more samples of the line. A first in the later
+    // beat counts as short, since its window's words are not yet known.
+    reg  [3:0] short;
+    wire [3:0] wait_counting;
+    wire       wait_any = wait_counting != 4'd0;
+
+    always @(*) begin : supply
+        integer    line;
+        integer    lane;
+        reg [13:0] position;
+        reg [10:0] word_base;
+        reg        tracked;
+        reg        unknown;
+        reg [13:0] last;
+        reg [11:0] span;
+        for (line = 0; line < 4; line = line + 1) begin
+            position = {1'b0, sample_index[line]};
+            word_base = sample_index[line][12:2];
+            tracked = live[line];
+            unknown = 1'b0;
+            for (lane = 0; lane < 2; lane = lane + 1)
+                if (head_open[lane] && head_line[2*lane +: 2] == line[1:0]) begin
+                    if (head_first[lane]) begin
+                        tracked = startable_entry[{line[1:0], head_window[2*lane +: 2]}];
+                        position = 14'd1;
+                        word_base = 11'd0;
+                    end else begin
+                        position = position + 14'd1;
+                    end
+                end
+            for (lane = 0; lane < 2; lane = lane + 1)
+                if (second_open[lane] && port_line[2*lane +: 2] == line[1:0]) begin
+                    if (port_first[lane])
+                        unknown = 1'b1;
+                    else
+                        position = position + 14'd1;
+                end
+            last = position + (replica_ready ? 14'd3 : 14'd1);
+            if (last > {1'b0, LAST_INDEX})
+                last = {1'b0, LAST_INDEX};
+            span = last[13:2] - {1'b0, word_base};
+            short[line] = (tracked && position <= {1'b0, LAST_INDEX} && span >= {9'd0, soon_words[3*line +: 3]})
+                || unknown;
+        end
     end
 
-    // port, skid and line state
+    // Activity that may change a register of the unit at the next edge: a
+    // beat at the port or in the head, a stop, a running window that was
+    // retired, or a line that waits for its words.
+    always @(*) begin
+        active = replica_valid[0] || head_occupied || functional_stop || functional_stop_next
+            || (running & ~live) != 4'd0 || short != 4'd0 || wait_retire != 4'd0;
+    end
+
     // The ready stays on the free clock, because the stop that lowers it
-    // is known only a cycle ahead, too late for the busy bit.
+    // is known only a cycle ahead, too late for the busy bit. It falls while
+    // a lane waits, while the head and skid could fill, and while a line
+    // could run short of words.
     wire [1:0] ready_level = {1'b0, skid_full} + {1'b0, port_occupied} - {1'b0, consume} + {1'b0, replica_ready};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             replica_ready <= 1'b0;
         else
-            replica_ready <= !functional_stop_next && !functional_stop && ready_level <= 2'd1;
+            replica_ready <= !functional_stop_next && !functional_stop && !(head_occupied && !consume)
+                && ready_level <= 2'd1 && short == 4'd0;
     end
+
+    // Supply time-out. A line that has held the ready low for 256 cycles in
+    // a row has its running replica retired, so that a line whose input has
+    // stopped does not hold the other lines' replicas.
+    wire wait_clock;
+
+    clock_gate wait_gate (
+        .clk(unit_clock),
+        .enable(short != 4'd0 || wait_retire != 4'd0 || wait_any),
+        .test_enable(scan_en),
+        .gated_clk(wait_clock)
+    );
+
+    genvar wait_index;
+    generate
+        for (wait_index = 0; wait_index < 4; wait_index = wait_index + 1) begin : supply_wait
+            reg [7:0] count;
+            reg       timeout;
+
+            always @(posedge wait_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    count <= 8'd0;
+                    timeout <= 1'b0;
+                end else begin
+                    timeout <= short[wait_index] && live[wait_index] && !functional_stop
+                        && count == 8'd255;
+                    if (short[wait_index] && live[wait_index] && !functional_stop)
+                        count <= count + 8'd1;
+                    else
+                        count <= 8'd0;
+                end
+            end
+
+            assign wait_counting[wait_index] = count != 8'd0;
+            assign wait_retire[wait_index] = timeout;
+        end
+    endgenerate
 
     // The skid bits and the running bits change only on a stop, a beat that
     // waits or leaves the skid, and a window that starts, ends or is retired,
     // so they are clocked only then.
-    wire [3:0] running_next = functional_stop ? 4'd0 : stall ? live : run_next;
+    wire [3:0] running_next = functional_stop ? 4'd0 : run_next;
     wire       state_clock;
 
     clock_gate state_gate (
         .clk(unit_clock),
-        .enable(functional_stop || skid_full || lane0_done || (head_occupied && !consume)
-            || running_next != running),
+        .enable(functional_stop || skid_full || head_done != 2'b00 || port_done != 2'b00 || head_waited
+            || (head_occupied && !consume) || running_next != running),
         .test_enable(scan_en),
         .gated_clk(state_clock)
     );
@@ -440,31 +567,39 @@ module replica_in (
         if (!rst_n) begin
             port_held <= 1'b0;
             skid_full <= 1'b0;
-            lane0_done <= 1'b0;
+            head_done <= 2'b00;
+            port_done <= 2'b00;
+            head_waited <= 1'b0;
             running <= 4'd0;
         end else begin
+            head_waited <= !functional_stop && head_occupied && !consume;
             if (functional_stop) begin
                 port_held <= 1'b0;
                 skid_full <= 1'b0;
-                lane0_done <= 1'b0;
+                head_done <= 2'b00;
+                port_done <= 2'b00;
             end else if (skid_full) begin
                 if (consume) begin
                     skid_full <= port_occupied;
                     port_held <= 1'b0;
-                    lane0_done <= 1'b0;
+                    head_done <= port_done;
+                    port_done <= 2'b00;
                 end else begin
                     port_held <= port_occupied;
-                    if (split && !stall)
-                        lane0_done <= 1'b1;
+                    if (bypass)
+                        port_done <= port_done | go;
+                    else
+                        head_done <= head_done | go;
                 end
             end else begin
                 port_held <= 1'b0;
-                if (port_occupied && !consume)
+                port_done <= 2'b00;
+                if (port_occupied && !consume) begin
                     skid_full <= 1'b1;
-                if (consume)
-                    lane0_done <= 1'b0;
-                else if (split && !stall)
-                    lane0_done <= 1'b1;
+                    head_done <= head_done | go;
+                end else begin
+                    head_done <= 2'b00;
+                end
             end
 
             running <= running_next;

@@ -346,12 +346,18 @@ module impulse_detector_h16 #(
     wire [3:0]   next_ready;
     wire [255:0] head_word;
     wire [255:0] next_word;
+    wire [11:0]  soon_words;
     wire [3:0]   timeout_retire;
+    wire [3:0]   write_timeout;
+    wire [3:0]   wait_retire;
     wire         sample_active;
     wire         replica_active;
     wire         delay_active;
     wire         error_active;
     wire [3:0]   frontend_active = {error_active, delay_active, replica_active, sample_active};
+
+    // running replicas retired by either time-out
+    assign timeout_retire = write_timeout | wait_retire;
 
     sample_in u_sample_in (
         .clk                  (clk),
@@ -418,6 +424,7 @@ module impulse_detector_h16 #(
         .next_ready           (next_ready),
         .head_word            (head_word),
         .next_word            (next_word),
+        .soon_words           (soon_words),
         .start_pending        (start_pending),
         .start_valid          (start_valid),
         .start_window         (start_window),
@@ -434,6 +441,7 @@ module impulse_detector_h16 #(
         .pair_index           (pair_index),
         .pair_replica         (pair_replica),
         .pair_delayed         (pair_delayed),
+        .wait_retire          (wait_retire),
         .frontend_active      (frontend_active),
         .active               (replica_active)
     );
@@ -467,7 +475,8 @@ module impulse_detector_h16 #(
         .next_ready       (next_ready),
         .head_word        (head_word),
         .next_word        (next_word),
-        .timeout_retire   (timeout_retire),
+        .soon_words       (soon_words),
+        .timeout_retire   (write_timeout),
         .bank_request     (bank_request),
         .bank_write       (bank_write),
         .bank_address     (bank_address),
