@@ -64,6 +64,8 @@
       "+test=misplaced",
       "+test=classtable",
       "+test=stall_order",
+      "+test=tones_off_severity",
+      "+test=misplaced_pair",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bist"

@@ -212,7 +212,9 @@ After reset, and after BIST, a line ignores its samples until one with
   samples), it is a misplaced ``first``. The line's ``MISPLACED`` counter
   counts it, whether or not the shortened window is stored, and a stored
   shortened window is retired (see below). Its last partial
-  word is written with zeros in the missing samples.
+  word is written with zeros in the missing samples. When both lanes of a
+  beat carry a misplaced ``first`` of the same line, the counter counts
+  both.
 - After sample 8,191 the next sample starts the next window even without
   ``first``. Its window number is the previous one plus 1, modulo 4.
 
@@ -358,10 +360,12 @@ a severity, the largest
 severity of its hits. After its closing message the marker reads the line's 256
 class-table rows in order and sends one ``mark_tone_*`` message a row, in
 consecutive cycles: group ``g``, with flag ``i`` set when the class of tone
-``16*g + i`` is at or below the severity. Streams of different lines follow
-each other in the order of their windows' closing messages. A line whose stream
-has not started when its next request comes keeps the first request and drops
-the second. A stream that BIST interrupts is not resumed.
+``16*g + i`` is at or below that window's severity. Streams of different lines
+follow each other in the order of their windows' closing messages. A line whose
+stream has not started when its next request comes keeps the first request and
+drops the second. A window that sends no stream, because its request was
+dropped or because of ``tones_off`` (below), has no effect on the line's later
+streams. A stream that BIST interrupts is not resumed.
 
 Bit 1 of a line's ``ENABLE`` (``tones_off``) turns the line's tone streams
 off. A window whose closing message leaves while the bit is set sends no
@@ -441,6 +445,8 @@ address return zero, writes to one are ignored, and both answer ``OKAY``.
      - row ``row`` (0 to 1,023) bits 31:0; ``+4`` gives bits 63:32
 
 The counters are 16 bits wide, stop at ``0xFFFF`` and are cleared by any write.
+``MISPLACED`` can count two in one beat (see Input side), and then stops at
+``0xFFFF`` as well, so ``0xFFFE`` plus two reads ``0xFFFF``.
 A counter counts at an edge between the completion of what it counts (the
 replica sample that completes a flagged block, or a window's closing) and the
 message that reports it. A write or read of the counter taken between the two

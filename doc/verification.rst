@@ -353,6 +353,25 @@ Cases
        are in, so window 1 is skipped and closes before any message of
        window 2. Line 3 repeats line 0's stall 4,000 samples later, and its
        window 2 is still open when the case ends.
+   * - ``tones_off_severity``
+     - Line 0 alone on both lanes of both streams with factor 4.0, shift 4,
+       no hangover or guard, and a constant error of 300, so that a quiet
+       block holds 11,248. Window 1 closes with ``tones_off`` set, and its
+       block 100, saturated, is flagged at severity 11. The input of window 2
+       waits for window 1's replica to end, and ``tones_off`` is cleared 200
+       beats later. Block 100 of window 2, at an error of 700, is flagged at
+       severity 0, and its stream must flag only the tones of class 0.
+       Release 3.0's RTL sent that stream with window 1's severity of 11.
+   * - ``misplaced_pair``
+     - Lines 1 and 2, not enabled, get beats whose two lanes both carry a
+       ``first`` of the line, so each beat brings two misplaced flags. Line 1
+       has 100 such beats and ends at 200. Line 2 has 32,769, which take
+       ``MISPLACED`` to ``0xFFFE`` and then past it, and a last beat of one,
+       and must read ``0xFFFF``. Line 0 is enabled and gets such a pair in
+       four of its windows, each retiring the window that it cuts and the
+       one-sample window started on lane 0. Line 3 gets a ``first`` on lane 1
+       beside a sample of line 0 in two beats, and only the second is
+       misplaced.
 
 The cycle counts of the model's schedule, without the register writes before
 traffic, are below. The bench adds the class-table load (512 writes a line).
@@ -411,11 +430,21 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 220
      - 1,792
      - 2.1 MB
+   * - ``tones_off_severity``
+     - 17,509
+     - 12
+     - 256
+     - 0.6 MB
+   * - ``misplaced_pair``
+     - 33,172
+     - 11
+     - 0
+     - 0.8 MB
 
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the nine cases above with
+The derivative's cases in ``tests/cases/h16`` are the eleven cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the

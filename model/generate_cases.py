@@ -804,6 +804,91 @@ def stall_order(folder, depth):
     return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
+def tones_off_severity(folder, depth):
+    # Line 0 alone on both lanes of both streams, with factor 4.0, shift 4,
+    # no hangover and no guard, so that the floors settle on the constant
+    # error of 300 (11,248 a block). Window 1 closes with tones_off set, and
+    # block 100 of it, saturated, is flagged at severity 11. The input of
+    # window 2 waits for window 1's replica to end, and the write that clears
+    # tones_off follows 200 beats later. Block 100 of window 2, at an error
+    # of 700, is flagged at severity 0, and its stream must use that.
+    rng = random.Random(1612)
+    plan = LinePlan(0)
+    for number in range(3):
+        stored, replica = noise_window(rng, constant=300)
+        for index in range(16 * 100, 16 * 101):
+            if number == 1:
+                stored[index], replica[index] = 32767, -32768
+            elif number == 2:
+                replica[index] = clip16(stored[index] - 700)
+        plan.window(number, stored)
+        plan.replica_window(number, replica, 64, paced=False)
+    order_in = [0] * len(plan.input)
+    order_replica = [0] * len(plan.replica)
+    beats_in, beats_replica, where_in, where_replica = assemble(
+        [plan], order_in, lambda beat: 0, order_replica, lambda beat: 0)
+
+    hold = where_in[(0, plan.windows[2]["start"] + 6000)]
+    beats_in[hold].after = where_replica[(0, 2 * WINDOW - 1)] + 1
+    writes = class_table_writes(rng, [0]) + [(0, DETECT, 0x00404), (0, ENABLE, 3), (hold + 201, ENABLE, 1)]
+    model = write_case(folder, depth, beats_in, beats_replica, writes)
+
+    levels = [model.lines[0].entries[number].severity for number in range(3)]
+    if levels != [0, 11, 0] or [window.flagged for window in model.lines[0].entries[:3]] != [False, True, True]:
+        raise ValueError(f"line 0: window severities {levels}, not a quiet window, 11 and 0")
+    if len(model.tone[0]) != 256:
+        raise ValueError("line 0: window 2 sends no stream")
+    return model
+
+
+def misplaced_pair(folder, depth):
+    # Lines 1 and 2 are not enabled. After a sample with first, each of
+    # their beats carries a first on both lanes, so both are misplaced.
+    # Line 1 has 100 such beats. Line 2 has 32,767 of them, which bring
+    # MISPLACED to 0xFFFE, and then two more and a beat of one, which must
+    # leave it at 0xFFFF. Line 0 is enabled and gets a pair in four of its
+    # windows, each retiring the window it cuts and the one-sample window
+    # that lane 0 starts, and the first of each next window is misplaced
+    # too. Line 3 gets a first on lane 1 beside a sample of line 0 in two
+    # beats, and only the second is misplaced.
+    rng = random.Random(1613)
+
+    def sample():
+        return rng.randrange(-2000, 2000) & 0xFFFF
+
+    def pairs(line, count, number):
+        beats = []
+        for _ in range(count):
+            beats.append(im.Beat(0, 0, [(line, sample(), 1, number), (line, sample(), 1, (number + 1) % 4)]))
+            number = (number + 2) % 4
+        return beats, number
+
+    beats_in = []
+    for line, count in ((1, 100), (2, 32767 + 2)):
+        beats_in.append(im.Beat(0, 0, [(line, sample(), 1, 0)]))
+        beats, number = pairs(line, count, 1)
+        beats_in += beats
+    beats_in.append(im.Beat(0, 0, [(2, sample(), 1, number)]))
+
+    number = 0
+    for window in range(4):
+        beats_in.append(im.Beat(0, 8, [(0, sample(), 1, number)]))
+        beats_in += [im.Beat(0, 0, [(0, sample(), 0, number), (0, sample(), 0, number)])
+                     for _ in range(50 + 3 * window)]
+        beats, number = pairs(0, 1, (number + 1) % 4)
+        beats_in += beats
+        beats_in += [im.Beat(0, 0, [(0, sample(), 0, 0)]) for _ in range(10)]
+    beats_in.append(im.Beat(0, 0, [(0, sample(), 0, 0), (3, sample(), 1, 2)]))
+    beats_in.append(im.Beat(0, 0, [(0, sample(), 0, 0), (3, sample(), 1, 3)]))
+
+    writes = enables([0])
+    model = write_case(folder, depth, beats_in, [], writes)
+    counts = [line.counters["MISPLACED"] for line in model.lines]
+    if counts != [11, 200, 0xFFFF, 1]:
+        raise ValueError(f"MISPLACED of the lines reads {counts}")
+    return model
+
+
 def token_beats(order):
     """Beat of each line's samples in a token order, as build_beats pairs them."""
     counts = dict.fromkeys(order, 0)
@@ -839,6 +924,8 @@ CASE_BUILDERS = {
     "misplaced": misplaced,
     "classtable": classtable,
     "stall_order": stall_order,
+    "tones_off_severity": tones_off_severity,
+    "misplaced_pair": misplaced_pair,
 }
 
 

@@ -494,6 +494,23 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(model.lines[0].counters["LATE"], 0)
         self.assertEqual(model.erase[0], [])
 
+    def test_two_misplaced_firsts_in_one_beat(self):
+        # line 1 is not enabled, and lane 1 holds the sample after lane 0's
+        model = enabled_model(lines=())
+        line = model.lines[1]
+        model.sample_beat([(1, 3, 1, 0)])
+        for beat in range(100):
+            model.sample_beat([(1, 3, 1, (2 * beat + 1) % 4), (1, 3, 1, (2 * beat + 2) % 4)])
+        self.assertEqual(line.counters["MISPLACED"], 200)
+        line.counters["MISPLACED"] = 0xFFFD
+        for expected in (0xFFFF, 0xFFFF):
+            model.sample_beat([(1, 3, 1, 1), (1, 3, 1, 2)])
+            self.assertEqual(line.counters["MISPLACED"], expected)
+        line.counters["MISPLACED"] = 0xFFFE
+        model.sample_beat([(1, 3, 1, 3), (1, 3, 1, 0)])
+        self.assertEqual(line.counters["MISPLACED"], 0xFFFF)
+        self.assertEqual(model.erase, [[]] * 4)
+
     def test_id_reads_identifier_and_revision(self):
         # revision 0x32 in both builds, identifier 0x494D48 in the derivative
         builds = ((im.ImpulseModel(), 0x494D4432),
@@ -575,6 +592,23 @@ class TonesOffTest(unittest.TestCase):
         self.flagged_window(model, number=2)
         self.assertEqual(len(model.tone[0]), 256)
         self.assertEqual(model.lines[0].counters["BURSTS"], 2)
+
+    def test_later_stream_takes_its_own_severity(self):
+        # class of tone t is t mod 16, so a stream of severity q flags tones 0 to q of each group
+        model = trained_model(detect())
+        for row in range(256):
+            model.write(0x2000 + 8 * row, 0x76543210)
+            model.write(0x2004 + 8 * row, 0xFEDCBA98)
+        model.write(ENABLE, 3)
+        stored, replica = quiet_window()
+        send_window(model, 0, 1, stored)
+        send_replica(model, 0, 1, with_bursts(replica, [100], error=2000))
+        model.write(ENABLE, 1)
+        send_window(model, 0, 2, stored)
+        send_replica(model, 0, 2, with_bursts(replica, [100]))
+        levels = [model.lines[0].entries[number].severity for number in (1, 2)]
+        self.assertEqual(levels, [7, 1])
+        self.assertEqual(model.tone[0], [(group, 0x0003) for group in range(256)])
 
     def test_bit_of_one_line_leaves_the_others(self):
         model = enabled_model(lines=(0, 1, 2, 3))
