@@ -81,6 +81,8 @@ module marker (
     // tone stream state
     reg  [3:0] tone_pending;
     reg  [3:0] severity_known;
+    reg  [3:0] severity_early;
+    reg  [3:0] severity_unwanted;
     reg  [1:0] order_line [0:3];
     reg  [2:0] order_count;
     reg        stream_active;
@@ -266,16 +268,23 @@ module marker (
     wire       stream_done = stream_active & (stream_group == 8'd255);
     wire [1:0] order_last = order_count[1:0] - 2'd1;
 
+    // A window's severity may come before or after its closing message is
+    // picked. When the window asks for no stream (tones_off, or a request of
+    // its line still waiting), an early severity is withdrawn at the pick and
+    // a later one is dropped, so that it never reaches the line's next stream.
+    wire [3:0] burst_closing = picked_burst_end ? pick : 4'd0;
+    wire [3:0] declined = burst_closing & ~({3'd0, request_tone} << pick_line);
+    wire [3:0] severity_take = severity_valid & ~severity_unwanted & ~(tone_pending & severity_known) & ~declined;
+
     genvar severity_index;
     generate
         for (severity_index = 0; severity_index < 4; severity_index = severity_index + 1) begin : g_severity
             reg [3:0] severity_kept;
-            wire      keep_first = tone_pending[severity_index] & severity_known[severity_index];
 
             always @(posedge unit_clk or negedge rst_n) begin
                 if (!rst_n)
                     severity_kept <= 4'd0;
-                else if (severity_valid[severity_index] & ~keep_first)
+                else if (severity_take[severity_index])
                     severity_kept <= severity_value[4*severity_index +: 4];
             end
 
@@ -288,16 +297,25 @@ module marker (
         if (!rst_n) begin
             tone_pending <= 4'd0;
             severity_known <= 4'd0;
+            severity_early <= 4'd0;
+            severity_unwanted <= 4'd0;
             order_count <= 3'd0;
             for (slot = 0; slot < 4; slot = slot + 1)
                 order_line[slot] <= 2'd0;
         end else if (functional_stop) begin
             tone_pending <= 4'd0;
             severity_known <= 4'd0;
+            severity_early <= 4'd0;
+            severity_unwanted <= 4'd0;
             order_count <= 3'd0;
         end else begin
-            severity_known <= (severity_known | (severity_valid & ~(tone_pending & severity_known)))
+            severity_known <= (severity_known | severity_take)
+                            & ~(declined & ~tone_pending)
                             & ~({3'd0, stream_start} << order_head);
+            severity_early <= (severity_early | (severity_valid & ~severity_unwanted & ~(tone_pending & ~severity_known)))
+                            & ~burst_closing;
+            severity_unwanted <= (severity_unwanted & ~severity_valid)
+                               | (declined & ~severity_early & ~severity_valid);
             tone_pending <= (tone_pending | ({3'd0, request_tone} << pick_line))
                           & ~({3'd0, stream_start} << order_head);
 
