@@ -37,7 +37,7 @@ module registers #(
     input  wire [3:0]   count_bursts,
     input  wire [3:0]   count_flagged,
     input  wire [3:0]   count_late,
-    input  wire [3:0]   count_misplaced,
+    input  wire [7:0]   count_misplaced,
     input  wire [3:0]   warmup_active,
 
     // class table through the marker
@@ -219,8 +219,13 @@ module registers #(
             reg  [15:0] counter [0:4];
             integer     kind;
 
+            // one misplaced bit a lane, so a beat can count two
+            wire [1:0]  misplaced_lanes = count_misplaced[2 * index +: 2];
+            wire [1:0]  misplaced_amount = {&misplaced_lanes, ^misplaced_lanes};
+            wire [16:0] misplaced_sum = {1'b0, counter[4]} + {15'd0, misplaced_amount};
+
             assign selected  = register_write & line_space & (line == index);
-            assign increment = {count_misplaced[index], count_late[index], count_flagged[index],
+            assign increment = {|misplaced_lanes, count_late[index], count_flagged[index],
                                 count_bursts[index], count_windows[index]};
             assign clear[0]  = selected & (offset == OFFSET_WINDOWS);
             assign clear[1]  = selected & (offset == OFFSET_BURSTS);
@@ -241,12 +246,17 @@ module registers #(
                         counter[kind] <= 16'd0;
                     end
                 end else begin
-                    for (kind = 0; kind < 5; kind = kind + 1) begin
+                    for (kind = 0; kind < 4; kind = kind + 1) begin
                         if (clear[kind]) begin
                             counter[kind] <= 16'd0;
                         end else if (increment[kind] && counter[kind] != 16'hFFFF) begin
                             counter[kind] <= counter[kind] + 16'd1;
                         end
+                    end
+                    if (clear[4]) begin
+                        counter[4] <= 16'd0;
+                    end else if (increment[4]) begin
+                        counter[4] <= misplaced_sum[16] ? 16'hFFFF : misplaced_sum[15:0];
                     end
                 end
             end

@@ -41,7 +41,7 @@ module sample_in (
     output reg  [3:0]   start_hazard,
     output wire [3:0]   retire_valid,
     output wire [3:0]   retire_started,
-    output wire [3:0]   count_misplaced,
+    output wire [7:0]   count_misplaced,
     input  wire [3:0]   frontend_active,
     output reg          active
 );
@@ -239,7 +239,7 @@ module sample_in (
     reg  [63:0] push_data     [0:3];
     reg  [1:0]  push_window   [0:3];
     reg         push_last     [0:3];
-    reg  [3:0]  misplaced;
+    reg  [7:0]  misplaced;
     reg  [3:0]  line_busy;
     reg  [15:0] create;
     reg  [15:0] create_stored;
@@ -349,7 +349,7 @@ module sample_in (
         create_later = 4'd0;
         retire_decision = 16'd0;
         decision_started = 16'd0;
-        misplaced = 4'd0;
+        misplaced = 8'd0;
         line_busy = 4'd0;
         for (entry = 0; entry < 16; entry = entry + 1)
             create_start[entry] = 12'd0;
@@ -384,7 +384,7 @@ module sample_in (
                     // Misplaced first closes the shortened window. Entries are
                     // written through constant indices, as everywhere in the front end.
                     if (beat_first[line][lane] && next_synced[line] && !at_zero) begin
-                        misplaced[line] = 1'b1;
+                        misplaced[2*line + lane] = 1'b1;
                         if (next_stored[line]) begin
                             for (entry = 0; entry < 4; entry = entry + 1) begin
                                 if (entry[1:0] == next_window[line] && stored_copy[entry]) begin
@@ -622,7 +622,7 @@ module sample_in (
     always @(*) begin
         active = sample_valid != 2'b00 || input_valid != 2'b00 || line_active != 4'd0
             || functional_stop_next
-            || retire_now != 16'd0 || pending != 16'd0 || retire_valid != 4'd0 || count_misplaced != 4'd0
+            || retire_now != 16'd0 || pending != 16'd0 || retire_valid != 4'd0 || count_misplaced != 8'd0
             || timeout_retire != 4'd0
             || (table_started ^ started_seen) != 16'd0 || ((started_seen & table_started) ^ started_late) != 16'd0;
     end
@@ -677,7 +677,7 @@ module sample_in (
     end
 
     // Window table and retirements, clocked a line at a time. A line's clock
-    // runs only in a cycle where one of its 43 bits changes, which a compare
+    // runs only in a cycle where one of its 44 bits changes, which a compare
     // of its next state with the present one tells.
     wire [15:0] pending_next = (pending & ~retire_clear) | retire_set;
     wire [15:0] pending_started_next = (pending_started & ~retire_set) | (retire_set & retire_set_started);
@@ -700,19 +700,19 @@ module sample_in (
             reg  [3:0] retiring_started;
             reg        choice;
             reg        choice_started;
-            reg        misplaced_count;
+            reg  [1:0] misplaced_count;
             wire       table_clock;
 
-            wire [42:0] present = {stored, started, opened, closed, waiting, waiting_started, seen, late,
+            wire [43:0] present = {stored, started, opened, closed, waiting, waiting_started, seen, late,
                 retiring, retiring_started, choice, choice_started, misplaced_count};
-            wire [42:0] following = {stored_next[BASE +: 4], started_next[BASE +: 4], opened_next[BASE +: 4],
+            wire [43:0] following = {stored_next[BASE +: 4], started_next[BASE +: 4], opened_next[BASE +: 4],
                 closed_next[BASE +: 4], pending_next[BASE +: 4], pending_started_next[BASE +: 4],
                 table_started[BASE +: 4], started_late_next[BASE +: 4], retire_decision[BASE +: 4],
                 decision_started[BASE +: 4], retire_choice[table_index], retire_choice_started[table_index],
-                misplaced[table_index]};
+                misplaced[2*table_index +: 2]};
 
             assign table_held[table_index] = (retiring | retiring_started | waiting | (started ^ seen)
-                | ((seen & started) ^ late)) != 4'd0 || choice || choice_started || misplaced_count;
+                | ((seen & started) ^ late)) != 4'd0 || choice || choice_started || misplaced_count != 2'd0;
 
             clock_gate table_gate (
                 .clk(branch_clock[table_index]),
@@ -735,7 +735,7 @@ module sample_in (
                     retiring_started <= 4'd0;
                     choice <= 1'b0;
                     choice_started <= 1'b0;
-                    misplaced_count <= 1'b0;
+                    misplaced_count <= 2'd0;
                 end else begin
                     {stored, started, opened, closed, waiting, waiting_started, seen, late,
                         retiring, retiring_started, choice, choice_started, misplaced_count} <= following;
@@ -754,7 +754,7 @@ module sample_in (
             assign retire_now_started[BASE +: 4] = retiring_started;
             assign retire_valid[table_index] = choice;
             assign retire_started[table_index] = choice_started;
-            assign count_misplaced[table_index] = misplaced_count;
+            assign count_misplaced[2*table_index +: 2] = misplaced_count;
         end
     endgenerate
 

@@ -307,7 +307,7 @@ module impulse_detector_h16 #(
     wire [47:0]  square_value;
     wire [3:0]   retire_valid;
     wire [3:0]   retire_started;
-    wire [3:0]   count_misplaced;
+    wire [7:0]   count_misplaced;
 
     // sample input, delay line, replica input and error lanes
     wire [3:0]   write_valid;
