@@ -68,6 +68,8 @@
       "+test=replica_retire_beat",
       "+test=silent_line",
       "+test=replica_first_same_edge",
+      "+test=tones_off_severity",
+      "+test=misplaced_pair",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bist",
