@@ -64,6 +64,8 @@
       "+test=misplaced",
       "+test=classtable",
       "+test=stall_order",
+      "+test=closing_storm",
+      "+test=closing_storm_one_line",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bist"

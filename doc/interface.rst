@@ -262,6 +262,52 @@ and after the closing message of the line's previous window. A late window
 that is retired while the previous window's decisions are still in the
 pipeline therefore closes after that window.
 
+Closing back-pressure
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``mark_erase_*`` port sends one message a cycle, but a run of short
+windows can retire two windows in every beat, each with a closing message. So
+that no closing message is lost, each line counts its open windows: stored
+windows that have started and whose closing message has not yet been sent. A
+window counts from the edge after the one that accepts its sample 0 and stops
+counting at the edge after the one that loads its closing message onto the
+outputs.
+
+``sample_ready`` is low after every edge after which a line has 6 or more open
+windows, and high again after the first edge after which every line has fewer
+than 6, unless another rule holds it. With full windows and replicas within
+their lag a line has at most four open windows (one being written, one
+waiting for its replica, one being compared and one whose closing message is
+on its way), so the rule holds the input only while windows are retired
+faster than the port sends their closing messages.
+
+A beat's windows are counted at the edge after the one that accepts it, and
+``sample_ready`` falls one edge later, so one more beat is accepted after the
+beat that takes a count from 5 or less to 6 or more. Each lane can start a
+window, so at two samples a cycle the counts can reach these values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - lines with a window start in every lane
+     - open windows of one line
+     - open windows of all lines
+   * - one line, on both lanes
+     - 9
+     - 9
+   * - two lines, one lane each
+     - 7
+     - 14
+   * - four lines
+     - 7
+     - 24
+
+A line therefore never has more than 9 closing messages waiting, and the
+port never more than 24. In a storm on one line the input then starts windows
+at the port's rate of one a cycle, and the messages of the other lines still
+leave in turn with theirs.
+
 Write back-pressure
 ~~~~~~~~~~~~~~~~~~~
 

@@ -61,6 +61,13 @@ outcome could depend on them:
 - a window number is reused while its window still waits for its replica or
   is being compared.
 
+The model also holds the input while a line has six open windows (interface
+specification, Closing back-pressure). It takes every mark message to leave
+nine cycles after its block or retirement, one a cycle, which is close to the
+design's timing but not exact. A case that reaches the limit therefore keeps
+every outcome independent of when the input is held: the storming lines get
+no replica, and the other lines' windows are stored in full before the storm.
+
 ``HISTORY_DEPTH`` and the identifier in ``ID[31:8]`` are constructor
 arguments. They default to the main configuration's 8 blocks and
 ``0x494D44``, so the longest sum is ``E8``. The derivative
@@ -353,6 +360,18 @@ Cases
        are in, so window 1 is skipped and closes before any message of
        window 2. Line 3 repeats line 0's stall 4,000 samples later, and its
        window 2 is still open when the case ends.
+   * - ``closing_storm``
+     - Lines 2 and 3 on one lane each, 400 beats back to back, every sample
+       with ``first``. Each one-sample window is retired by the next, two
+       closing messages a beat, and 399 close on each line with ``LATE`` and
+       ``MISPLACED`` at 399.
+   * - ``closing_storm_one_line``
+     - Lines 0 to 2 each store a window and are compared two samples a beat in
+       turn, with a factor of 0, so every block after the warm-up sends an
+       interval, and tone streams off. From block 50 of the replicas line 3
+       alone takes the input with 3,000 one-sample windows, so its 2,999
+       closing messages and the other lines' intervals together need more
+       than one message a cycle.
 
 The cycle counts of the model's schedule, without the register writes before
 traffic, are below. The bench adds the class-table load (512 writes a line).
@@ -411,11 +430,21 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 220
      - 1,792
      - 2.1 MB
+   * - ``closing_storm``
+     - 877
+     - 798
+     - 0
+     - 48 kB
+   * - ``closing_storm_one_line``
+     - 24,575
+     - 4,439
+     - 0
+     - 0.7 MB
 
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the nine cases above with
+The derivative's cases in ``tests/cases/h16`` are the eleven cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the

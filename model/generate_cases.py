@@ -804,6 +804,57 @@ def stall_order(folder, depth):
     return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
+# One-sample windows on lines 2 and 3, one line a lane, in 400 beats back to
+# back. Each first retires the line's previous window, so two closing
+# messages a beat are due while the port sends one a cycle.
+def closing_storm(folder, depth):
+    rng = random.Random(6602)
+    beats_in = []
+    for index in range(400):
+        lanes = [(line, rng.randrange(-2000, 2000) & 0xFFFF, 1, index % 4) for line in (2, 3)]
+        beats_in.append(im.Beat(0, 0, lanes))
+    beats_replica = [im.Beat(0, 0, [])]
+    return write_case(folder, depth, beats_in, beats_replica, enables((2, 3)))
+
+
+# Lines 0 to 2 store one window each and are compared with a factor of 0, so
+# every block after the warm-up sends an interval. Once the replicas are past
+# the warm-up, line 3 alone takes the input with 3,000 one-sample windows.
+# Tone streams are off, so no class table is needed.
+STORM_DETECT = 0x00004
+
+
+def closing_storm_one_line(folder, depth):
+    rng = random.Random(6603)
+    stored = {}
+    replica = {}
+    for line in range(3):
+        stored[line], replica[line] = noise_window(rng, constant=-16)
+
+    order = [line for _ in range(WINDOW) for line in range(3)]
+    samples = {line: [(value, int(index == 0), 0) for index, value in enumerate(stored[line])]
+               for line in range(3)}
+    beats_in, _ = build_beats(order, samples, lambda beat: 0)
+    window_beats = len(beats_in)
+
+    # the replicas two samples a beat, the lines in turn
+    order = [line for index in range(0, WINDOW, 2) for line in range(3) for _ in range(2)]
+    samples = {line: [(value, int(index == 0), 0) for index, value in enumerate(replica[line])]
+               for line in range(3)}
+    beats_replica, _ = build_beats(order, samples, lambda beat: 0)
+    beats_replica[0].after = window_beats
+
+    # the storm starts at block 50 of the replicas
+    storm_after = 3 * 50 * im.BLOCK_SAMPLES // 2 + 1
+    for index in range(3000):
+        lane = (3, rng.randrange(-2000, 2000) & 0xFFFF, 1, index % 4)
+        beats_in.append(im.Beat(storm_after if index == 0 else 0, 0, [lane]))
+
+    writes = enables(range(3), value=3) + enables((3,))
+    writes += [(0, DETECT + 0x40 * line, STORM_DETECT) for line in range(3)]
+    return write_case(folder, depth, beats_in, beats_replica, writes)
+
+
 def token_beats(order):
     """Beat of each line's samples in a token order, as build_beats pairs them."""
     counts = dict.fromkeys(order, 0)
@@ -839,6 +890,8 @@ CASE_BUILDERS = {
     "misplaced": misplaced,
     "classtable": classtable,
     "stall_order": stall_order,
+    "closing_storm": closing_storm,
+    "closing_storm_one_line": closing_storm_one_line,
 }
 
 

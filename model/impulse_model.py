@@ -16,6 +16,7 @@ WARMUP_BLOCKS = 32
 STALL_TIMEOUT = 256
 PREFETCH_WORDS = 4
 TONE_ROWS = 256
+OPEN_LIMIT = 6
 COUNTER_MAX = 0xFFFF
 DETECT_RESET = 0x12404
 IDENTIFIER = 0x494D44
@@ -30,6 +31,8 @@ STALL_MARGIN = 100
 WRITE_SPAN = 64
 SWITCH_MARGIN = 32
 TONE_SPAN = 4 * TONE_ROWS + 64
+# Edges from a block's last replica sample or a retirement to its message
+MARK_DELAY = 9
 
 COUNTER_NAMES = ("WINDOWS", "BURSTS", "FLAGGED", "LATE", "MISPLACED")
 COUNTER_OFFSETS = {0x10: "WINDOWS", 0x14: "BURSTS", 0x18: "FLAGGED",
@@ -108,6 +111,8 @@ class Line:
         self.sequence = 0
         self.entries = [None] * 4
         self.open_windows = deque()
+        self.started = 0
+        self.closings_sent = deque()
 
         # replica side
         self.replica = None
@@ -182,6 +187,7 @@ class ImpulseModel:
         self.cycle = 0
         self.events = [[] for _ in range(LINES)]
         self.enable_changes = []
+        self.port_free = 0
 
     def note(self, line, kind):
         self.events[line.index].append((self.cycle, kind))
@@ -240,10 +246,17 @@ class ImpulseModel:
 
     # messages
 
+    def port_slot(self):
+        # The mark port sends one message a cycle, a few edges after its event.
+        slot = max(self.cycle + MARK_DELAY, self.port_free)
+        self.port_free = slot + 1
+        return slot
+
     def send_erase(self, line, window, start, length):
         if line.open_windows[0] is not window:
             raise ModelError(f"line {line.index}: interval of a window behind an open one")
         self.erase[line.index].append((start, length, 0, 1))
+        self.port_slot()
 
     def close(self, line, window, message):
         # A window closes only after every earlier window of its line has closed.
@@ -255,6 +268,7 @@ class ImpulseModel:
 
     def finish_close(self, line, window):
         self.erase[line.index].append(window.closing)
+        line.closings_sent.append(self.port_slot())
         if not window.closing[3]:
             line.count("LATE")
             return
@@ -297,7 +311,17 @@ class ImpulseModel:
     # sample stream
 
     def sample_ready(self, lanes):
-        return self.blocking_line(lanes) is None
+        return not self.closings_held(self.cycle) and self.blocking_line(lanes) is None
+
+    def open_windows(self, line, cycle):
+        """Stored windows of the line started and not yet closed at the port."""
+        while line.closings_sent and line.closings_sent[0] < cycle:
+            line.closings_sent.popleft()
+            line.started -= 1
+        return line.started
+
+    def closings_held(self, cycle):
+        return any(self.open_windows(line, cycle) >= OPEN_LIMIT for line in self.lines)
 
     def blocking_line(self, lanes):
         states = {}
@@ -383,6 +407,7 @@ class ImpulseModel:
         self.note(line, "window")
         line.current = window
         if stored:
+            line.started += 1
             old = line.entries[number]
             if old is not None and not old.closed:
                 raise AmbiguousCase(
@@ -709,6 +734,7 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
 
         take_replica = take_sample = False
         blocked_line = None
+        held = False
         for _ in range(2):
             if not take_replica:
                 due = replicas.due(samples, cycle, take_sample)
@@ -719,8 +745,11 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
                 due = samples.due(replicas, cycle, take_replica)
                 if due is not None and due <= cycle:
                     beat = samples.beats[len(samples.accepted)]
-                    blocked_line = model.blocking_line(beat.lanes)
-                    take_sample = blocked_line is None
+                    # too many closing messages may wait: the input is held, not stalled
+                    held = model.closings_held(cycle)
+                    if not held:
+                        blocked_line = model.blocking_line(beat.lanes)
+                        take_sample = blocked_line is None
 
         if take_replica:
             beat = replicas.beats[len(replicas.accepted)]
@@ -740,7 +769,7 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
 
         if take_sample or take_replica:
             idle = 0
-        if take_sample or take_replica or blocked_line is not None:
+        if take_sample or take_replica or blocked_line is not None or held:
             idle += 0 if take_sample or take_replica else 1
             if idle > 200000:
                 raise ModelError(f"input held from cycle {cycle - idle}")

@@ -698,6 +698,19 @@ class ScheduleTest(unittest.TestCase):
         with self.assertRaises(im.AmbiguousCase):
             im.run_case(beats_in, beats_replica, [(0, ENABLE, 1)])
 
+    def test_storm_of_short_windows_is_held_to_the_port(self):
+        # both lanes of every beat start a window of line 0, so each beat
+        # retires two windows while the port sends one message a cycle
+        beats_in = [im.Beat(0, 0, [(0, 0, 1, 2 * index % 4), (0, 0, 1, (2 * index + 1) % 4)])
+                    for index in range(100)]
+        model = im.run_case(beats_in, [], [(0, ENABLE, 1)])
+        self.assertEqual(model.erase[0], [(0, 0, 1, 0)] * 199)
+        self.assertEqual(model.lines[0].counters["LATE"], 199)
+        self.assertEqual(model.lines[0].counters["MISPLACED"], 199)
+        self.assertGreater(model.samples_accepted[-1], 190)
+        # the last window stays open
+        self.assertEqual(model.open_windows(model.lines[0], model.port_free + 1), 1)
+
 
 class TonesOffScheduleTest(unittest.TestCase):
     # A trained window 0 on line 0 with a burst in block 100, its replica
