@@ -66,6 +66,7 @@
       "+test=stall_order",
       "+test=closing_storm",
       "+test=closing_storm_one_line",
+      "+test=closing_storm_waiting",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bist"

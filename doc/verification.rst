@@ -372,6 +372,12 @@ Cases
        alone takes the input with 3,000 one-sample windows, so its 2,999
        closing messages and the other lines' intervals together need more
        than one message a cycle.
+   * - ``closing_storm_waiting``
+     - Line 0 stores a full window and then takes the input with 200
+       one-sample windows numbered 1, 2 and 3 in turn. The full window's
+       replica starts after the fifth of them, so their retirements wait
+       behind it while window number 1 is used again, and every later one
+       closes after the full window's ``last`` message.
 
 The cycle counts of the model's schedule, without the register writes before
 traffic, are below. The bench adds the class-table load (512 writes a line).
@@ -440,11 +446,16 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 4,439
      - 0
      - 0.7 MB
+   * - ``closing_storm_waiting``
+     - 8,590
+     - 200
+     - 0
+     - 0.2 MB
 
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the eleven cases above with
+The derivative's cases in ``tests/cases/h16`` are the twelve cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the

@@ -855,6 +855,26 @@ def closing_storm_one_line(folder, depth):
     return write_case(folder, depth, beats_in, beats_replica, writes)
 
 
+# Line 0 stores a full window, two samples a beat, and then takes the input
+# with one-sample windows numbered 1, 2 and 3 in turn. The full window's
+# replica starts only after the fifth of them, so their retirements wait
+# behind it and window number 1 is used again while its retirement waits.
+def closing_storm_waiting(folder, depth):
+    rng = random.Random(6604)
+    stored, replica = noise_window(rng, constant=-16)
+    beats_in = [im.Beat(0, 0, [(0, stored[index] & 0xFFFF, int(index == 0), 0),
+                               (0, stored[index + 1] & 0xFFFF, 0, 0)])
+                for index in range(0, WINDOW, 2)]
+    window_beats = len(beats_in)
+    for index in range(200):
+        beats_in.append(im.Beat(0, 0, [(0, rng.randrange(-2000, 2000) & 0xFFFF, 1, 1 + index % 3)]))
+    beats_replica = [im.Beat(0, 0, [(0, replica[index] & 0xFFFF, int(index == 0), 0),
+                                    (0, replica[index + 1] & 0xFFFF, 0, 0)])
+                     for index in range(0, WINDOW, 2)]
+    beats_replica[0].after = window_beats + 5
+    return write_case(folder, depth, beats_in, beats_replica, enables((0,)))
+
+
 def token_beats(order):
     """Beat of each line's samples in a token order, as build_beats pairs them."""
     counts = dict.fromkeys(order, 0)
@@ -892,6 +912,7 @@ CASE_BUILDERS = {
     "stall_order": stall_order,
     "closing_storm": closing_storm,
     "closing_storm_one_line": closing_storm_one_line,
+    "closing_storm_waiting": closing_storm_waiting,
 }
 
 
