@@ -19,7 +19,7 @@ module detector (
     input  wire [127:0] sum_long,
     input  wire [3:0]   sum_four_valid,
     input  wire [3:0]   sum_long_valid,
-    input  wire [11:0]  sum_closings,
+    input  wire [15:0]  sum_closings,
 
     // settings
     input  wire [15:0]  detect_shift,
@@ -35,7 +35,7 @@ module detector (
     output wire [19:0]  interval_blocks,
     output wire [3:0]   interval_last,
     output wire [3:0]   interval_burst,
-    output wire [11:0]  interval_closings,
+    output wire [15:0]  interval_closings,
     output reg  [3:0]   severity_valid,
     output wire [15:0]  severity_value,
 
@@ -393,7 +393,7 @@ module detector (
             reg         decision_onset;
             reg  [2:0]  decision_hits_line;
             reg         decision_burst_line;
-            reg  [2:0]  decision_closings;
+            reg  [3:0]  decision_closings;
 
             // interval state
             reg  [8:0]  last_end;
@@ -401,7 +401,7 @@ module detector (
             reg  [4:0]  interval_blocks_line;
             reg         interval_last_line;
             reg         interval_burst_line;
-            reg  [2:0]  interval_closings_line;
+            reg  [3:0]  interval_closings_line;
 
             // floors and thresholds
             reg  [31:0] floor_one_line;
@@ -459,7 +459,7 @@ module detector (
                     decision_onset <= 1'b0;
                     decision_hits_line <= 3'd0;
                     decision_burst_line <= 1'b0;
-                    decision_closings <= 3'd0;
+                    decision_closings <= 4'd0;
                 end else begin
                     if (window_start[line]) begin
                         copy_shift <= detect_shift[4*line +: 4];
@@ -495,7 +495,7 @@ module detector (
                         decision_burst_line <= (window_flagged & ~first_block) | flag;
                     end
                     if (sum_valid[line])
-                        decision_closings <= sum_closings[3*line +: 3];
+                        decision_closings <= sum_closings[4*line +: 4];
                 end
             end
 
@@ -527,7 +527,7 @@ module detector (
                     interval_blocks_line <= 5'd0;
                     interval_last_line <= 1'b0;
                     interval_burst_line <= 1'b0;
-                    interval_closings_line <= 3'd0;
+                    interval_closings_line <= 4'd0;
                 end else if (decision_valid[line]) begin
                     if (decision_closed[line]) begin
                         last_end <= active ? decision_block + 9'd1 : window_end;
@@ -670,7 +670,7 @@ module detector (
             assign interval_blocks[5*line +: 5] = interval_blocks_line;
             assign interval_last[line] = interval_last_line;
             assign interval_burst[line] = interval_burst_line;
-            assign interval_closings[3*line +: 3] = interval_closings_line;
+            assign interval_closings[4*line +: 4] = interval_closings_line;
             assign severity_value[4*line +: 4] = severity_value_line;
             assign warmup_active[line] = (warmup_count < WARMUP_BLOCKS);
         end

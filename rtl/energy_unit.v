@@ -31,7 +31,7 @@ module energy_unit #(
     output wire [127:0] sum_long,
     output wire [3:0]   sum_four_valid,
     output wire [3:0]   sum_long_valid,
-    output wire [11:0]  sum_closings
+    output wire [15:0]  sum_closings
 );
 
     localparam LONG_WIDTH = 32;
@@ -84,10 +84,10 @@ module energy_unit #(
             reg  [27:10] accumulator_high;
             wire [27:0] accumulator = {accumulator_high, accumulator_low};
             reg         window_open;
-            reg  [2:0]  deferred;
+            reg  [3:0]  deferred;
             reg  [8:0]  event_block;
             reg  [27:0] event_energy;
-            reg  [2:0]  event_closings;
+            reg  [3:0]  event_closings;
 
             // block accumulate
             wire [3:0]  lead_offset = hit0 ? index0[3:0] : index1[3:0];
@@ -110,25 +110,25 @@ module energy_unit #(
             reg         open_next;
             reg         start_kept;
             reg         drop_partial;
-            reg  [2:0]  deferred_next;
-            reg  [2:0]  closings_next;
+            reg  [3:0]  deferred_next;
+            reg  [3:0]  closings_next;
 
             always @(*) begin
                 open_next = window_open;
                 deferred_next = deferred;
-                closings_next = 3'd0;
+                closings_next = 4'd0;
                 start_kept = start_now;
                 drop_partial = 1'b0;
 
                 if (window_end) begin
                     closings_next = deferred_next;
-                    deferred_next = 3'd0;
+                    deferred_next = 4'd0;
                     open_next = 1'b0;
                 end
 
                 if (retire_valid[line] & retire_started[line]) begin
-                    closings_next = closings_next + deferred_next + 3'd1;
-                    deferred_next = 3'd0;
+                    closings_next = closings_next + deferred_next + 4'd1;
+                    deferred_next = 4'd0;
                     if (open_next) begin
                         open_next = 1'b0;
                         drop_partial = ~start_now;
@@ -142,9 +142,9 @@ module energy_unit #(
 
                 if (retire_valid[line] & ~retire_started[line]) begin
                     if (open_next)
-                        deferred_next = deferred_next + 3'd1;
+                        deferred_next = deferred_next + 4'd1;
                     else
-                        closings_next = closings_next + 3'd1;
+                        closings_next = closings_next + 4'd1;
                 end
             end
 
@@ -220,7 +220,7 @@ module energy_unit #(
             always @(posedge block_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     window_open <= 1'b0;
-                    deferred <= 3'd0;
+                    deferred <= 4'd0;
                 end else begin
                     window_open <= open_next;
                     deferred <= deferred_next;
@@ -233,7 +233,7 @@ module energy_unit #(
                     event_closed[line] <= 1'b0;
                     window_start[line] <= 1'b0;
                 end else begin
-                    event_valid[line] <= block_close | (closings_next != 3'd0);
+                    event_valid[line] <= block_close | (closings_next != 4'd0);
                     event_closed[line] <= block_close;
                     window_start[line] <= start_now;
                 end
@@ -247,7 +247,7 @@ module energy_unit #(
             reg  [29:0]           sum_four_line;
             reg  [LONG_WIDTH-1:0] sum_long_line;
             reg  [8:0]            sum_block_line;
-            reg  [2:0]            sum_closings_line;
+            reg  [3:0]            sum_closings_line;
             reg                   four_valid;
             reg                   long_valid;
 
@@ -350,7 +350,7 @@ module energy_unit #(
             assign sum_one[28*line +: 28] = sum_one_line;
             assign sum_four[30*line +: 30] = sum_four_line;
             assign sum_long[32*line +: 32] = sum_long_line;
-            assign sum_closings[3*line +: 3] = sum_closings_line;
+            assign sum_closings[4*line +: 4] = sum_closings_line;
             assign sum_four_valid[line] = four_valid;
             assign sum_long_valid[line] = long_valid;
         end

@@ -346,6 +346,7 @@ module impulse_detector #(
     wire [255:0] head_word;
     wire [255:0] next_word;
     wire [3:0]   timeout_retire;
+    wire [3:0]   window_closed;
     wire         sample_active;
     wire         replica_active;
     wire         delay_active;
@@ -384,6 +385,7 @@ module impulse_detector #(
         .running              (running),
         .running_window       (running_window),
         .timeout_retire       (timeout_retire),
+        .window_closed        (window_closed),
         .retire_now           (retire_now),
         .retire_pending       (retire_pending),
         .start_hazard         (start_hazard),
@@ -503,14 +505,14 @@ module impulse_detector #(
     wire [127:0] sum_long;
     wire [3:0]   sum_four_valid;
     wire [3:0]   sum_long_valid;
-    wire [11:0]  sum_closings;
+    wire [15:0]  sum_closings;
     wire [3:0]   interval_valid;
     wire [3:0]   interval_send;
     wire [35:0]  interval_start_block;
     wire [19:0]  interval_blocks;
     wire [3:0]   interval_last;
     wire [3:0]   interval_burst;
-    wire [11:0]  interval_closings;
+    wire [15:0]  interval_closings;
     wire [3:0]   severity_valid;
     wire [15:0]  severity_value;
     wire [3:0]   count_windows;
@@ -627,6 +629,9 @@ module impulse_detector #(
         .count_bursts         (count_bursts),
         .count_late           (count_late)
     );
+
+    // a closing message of each line has left
+    assign window_closed = count_windows | count_late;
 
     // registers and AXI
     registers #(

@@ -1,7 +1,8 @@
 // Erasure messages, closing messages and tone flag streams.
 // Each line queues its intervals in a two-entry queue, and closing messages of
 // retired windows ride on the queue's last entry as a count, so they leave
-// right after the messages ahead of them. The port takes one message a cycle
+// right after the messages ahead of them. The input is held while a line has
+// six open windows, which keeps the count at nine or below. The port takes one message a cycle
 // from the lines in round-robin order. After a window with a burst closes, the
 // marker reads the line's 256 class-table rows and sends one tone message a
 // row; class-table requests from the registers are served only between streams.
@@ -19,7 +20,7 @@ module marker (
     input  wire [19:0]  interval_blocks,
     input  wire [3:0]   interval_last,
     input  wire [3:0]   interval_burst,
-    input  wire [11:0]  interval_closings,
+    input  wire [15:0]  interval_closings,
     input  wire [3:0]   severity_valid,
     input  wire [15:0]  severity_value,
 
@@ -62,7 +63,7 @@ module marker (
 );
 
     // queue entry: send, start block, blocks, last, burst, closings
-    localparam ENTRY_WIDTH = 20;
+    localparam ENTRY_WIDTH = 21;
 
     wire [3:0] queue_ready;
     wire [3:0] head_send;
@@ -139,8 +140,8 @@ module marker (
             reg  [ENTRY_WIDTH-1:0] entry1_next;
             reg  [1:0]             count_next;
 
-            wire [2:0]  head_closings = entry0[2:0];
-            wire [2:0]  push_closings = interval_closings[3*line +: 3];
+            wire [3:0]  head_closings = entry0[3:0];
+            wire [3:0]  push_closings = interval_closings[4*line +: 4];
             wire [ENTRY_WIDTH-1:0] push_entry = {interval_send[line], interval_start_block[9*line +: 9],
                                                  interval_blocks[5*line +: 5], interval_last[line],
                                                  interval_burst[line], push_closings};
@@ -154,24 +155,24 @@ module marker (
                 if (pick[line]) begin
                     if (entry0[ENTRY_WIDTH-1]) begin
                         entry0_next[ENTRY_WIDTH-1] = 1'b0;
-                        if (head_closings == 3'd0) begin
+                        if (head_closings == 4'd0) begin
                             entry0_next = entry1;
                             count_next = count - 2'd1;
                         end
-                    end else if (head_closings == 3'd1) begin
+                    end else if (head_closings == 4'd1) begin
                         entry0_next = entry1;
                         count_next = count - 2'd1;
                     end else begin
-                        entry0_next[2:0] = head_closings - 3'd1;
+                        entry0_next[3:0] = head_closings - 4'd1;
                     end
                 end
 
                 // append, or add closings to the last entry
-                if (interval_valid[line] & (interval_send[line] | (push_closings != 3'd0))) begin
+                if (interval_valid[line] & (interval_send[line] | (push_closings != 4'd0))) begin
                     if (~interval_send[line] & (count_next == 2'd2))
-                        entry1_next[2:0] = entry1_next[2:0] + push_closings;
+                        entry1_next[3:0] = entry1_next[3:0] + push_closings;
                     else if (~interval_send[line] & (count_next == 2'd1))
-                        entry0_next[2:0] = entry0_next[2:0] + push_closings;
+                        entry0_next[3:0] = entry0_next[3:0] + push_closings;
                     else if (count_next == 2'd0) begin
                         entry0_next = push_entry;
                         count_next = 2'd1;
@@ -205,10 +206,10 @@ module marker (
 
             assign queue_ready[line] = (count != 2'd0);
             assign head_send[line] = entry0[ENTRY_WIDTH-1];
-            assign head_start[line] = entry0[18:10];
-            assign head_blocks[line] = entry0[9:5];
-            assign head_last[line] = entry0[4];
-            assign head_burst[line] = entry0[3];
+            assign head_start[line] = entry0[19:11];
+            assign head_blocks[line] = entry0[10:6];
+            assign head_last[line] = entry0[5];
+            assign head_burst[line] = entry0[4];
         end
     endgenerate
 

@@ -4,6 +4,8 @@
 // writes them to consecutive ring words. The start table keeps four windows a
 // line, indexed by window number, and collects the retirements of every
 // source so that each line presents at most one a cycle, in window order.
+// Each line's open windows are counted until their closing messages leave,
+// and the ready falls while a line has six.
 module sample_in (
     input  wire         clk,
     input  wire         rst_n,
@@ -36,6 +38,7 @@ module sample_in (
     input  wire [3:0]   running,
     input  wire [7:0]   running_window,
     input  wire [3:0]   timeout_retire,
+    input  wire [3:0]   window_closed,
     output wire [15:0]  retire_now,
     output reg  [3:0]   retire_pending,
     output reg  [3:0]   start_hazard,
@@ -509,6 +512,15 @@ module sample_in (
     // still waiting for its replica or has a retirement of its own to present,
     // so that its closing message follows theirs. A start releases it only
     // two cycles later, once the started window's first square is out.
+    // A window number may be used again while the retirement of its last
+    // window still waits. A further retirement of that entry is then counted
+    // in repeat_count, and each count is presented by keeping the next chosen
+    // entry pending for one more cycle, because all of them wait for the same
+    // older window.
+    reg  [3:0] repeat_count [0:3];
+    reg  [3:0] repeat_next  [0:3];
+    reg  [3:0] repeat_used;
+
     always @(*) begin : retirement
         integer    line;
         integer    entry;
@@ -522,6 +534,7 @@ module sample_in (
         retire_clear = 16'd0;
         retire_choice = 4'd0;
         retire_choice_started = 4'd0;
+        repeat_used = 4'd0;
         for (line = 0; line < 4; line = line + 1) begin
             for (entry = 0; entry < 4; entry = entry + 1) begin
                 if (cut_valid[line] && running_window[2*line +: 2] == entry[1:0]) begin
@@ -550,11 +563,69 @@ module sample_in (
             for (entry = 0; entry < 4; entry = entry + 1) begin
                 if (!found && pending[4*line + entry] && !ahead[entry]) begin
                     found = 1'b1;
-                    retire_clear[4*line + entry] = 1'b1;
+                    repeat_used[line] = repeat_count[line] != 4'd0;
+                    retire_clear[4*line + entry] = !repeat_used[line];
                     retire_choice[line] = 1'b1;
                 end
             end
             retire_pending[line] = found;
+        end
+    end
+
+    always @(*) begin : repeats
+        integer line;
+        integer entry;
+        for (line = 0; line < 4; line = line + 1) begin
+            repeat_next[line] = repeat_count[line] - {3'd0, repeat_used[line]};
+            for (entry = 0; entry < 4; entry = entry + 1)
+                if (retire_set[4*line + entry] && pending[4*line + entry] && !retire_clear[4*line + entry])
+                    repeat_next[line] = repeat_next[line] + 4'd1;
+        end
+    end
+
+    // Open windows of each line, stored and not yet closed at the mark port.
+    // The input is held from six, and a beat can start two windows a line,
+    // so a count stays at nine or below.
+    localparam [3:0] OPEN_LIMIT = 4'd6;
+
+    reg  [3:0] open_count [0:3];
+    reg  [3:0] open_next  [0:3];
+    reg        open_room;
+    wire       count_clock;
+
+    always @(*) begin : open_windows
+        integer line;
+        open_room = 1'b1;
+        for (line = 0; line < 4; line = line + 1) begin
+            open_next[line] = open_count[line]
+                + {3'd0, create_early[line] && line_enable[line]}
+                + {3'd0, create_later[line] && line_enable[line]}
+                - {3'd0, window_closed[line]};
+            if (open_next[line] >= OPEN_LIMIT)
+                open_room = 1'b0;
+        end
+    end
+
+    clock_gate count_gate (
+        .clk(clk),
+        .enable(create_early != 4'd0 || window_closed != 4'd0 || repeat_used != 4'd0
+            || retire_set != 16'd0),
+        .test_enable(scan_en),
+        .gated_clk(count_clock)
+    );
+
+    always @(posedge count_clock or negedge rst_n) begin : count_registers
+        integer line;
+        if (!rst_n) begin
+            for (line = 0; line < 4; line = line + 1) begin
+                open_count[line] <= 4'd0;
+                repeat_count[line] <= 4'd0;
+            end
+        end else begin
+            for (line = 0; line < 4; line = line + 1) begin
+                open_count[line] <= open_next[line];
+                repeat_count[line] <= repeat_next[line];
+            end
         end
     end
 
@@ -633,7 +704,7 @@ module sample_in (
         if (!rst_n)
             sample_ready <= 1'b0;
         else
-            sample_ready <= !functional_stop_next && !functional_stop && (ready_line == 4'hF);
+            sample_ready <= !functional_stop_next && !functional_stop && (ready_line == 4'hF) && open_room;
     end
 
     // window table

@@ -32,7 +32,7 @@ module energy_unit_compare_tb;
   logic [127:0] sum_long;
   logic [3:0]   sum_four_valid;
   logic [3:0]   sum_long_valid;
-  logic [11:0]  sum_closings;
+  logic [15:0]  sum_closings;
 
   // reference outputs
   logic [3:0]   reference_window_start;
@@ -45,6 +45,14 @@ module energy_unit_compare_tb;
   logic [3:0]   reference_sum_four_valid;
   logic [3:0]   reference_sum_long_valid;
   logic [11:0]  reference_sum_closings;
+  // The reference counts closings in three bits a line and the unit in four.
+  // Each added bit is zero, or unknown while the line's count is.
+  logic [15:0]  reference_closings_wide;
+
+  always_comb
+    for (int line = 0; line < 4; line++)
+      reference_closings_wide[4*line +: 4] = {^reference_sum_closings[3*line +: 3] ^ ^reference_sum_closings[3*line +: 3],
+                                              reference_sum_closings[3*line +: 3]};
 
   energy_unit #(.HISTORY_DEPTH(DEPTH)) dut (
     .clk(clk), .rst_n(rst_n), .scan_en(1'b0),
@@ -112,7 +120,7 @@ module energy_unit_compare_tb;
       compare("sum_long", sum_long, reference_sum_long, 128);
       compare("sum_four_valid", sum_four_valid, reference_sum_four_valid, 4);
       compare("sum_long_valid", sum_long_valid, reference_sum_long_valid, 4);
-      compare("sum_closings", sum_closings, reference_sum_closings, 12);
+      compare("sum_closings", sum_closings, reference_closings_wide, 16);
     end
 
   // line streams as the error unit delivers them
