@@ -70,6 +70,9 @@
       "+test=replica_first_same_edge",
       "+test=tones_off_severity",
       "+test=misplaced_pair",
+      "+test=closing_storm",
+      "+test=closing_storm_one_line",
+      "+test=closing_storm_waiting",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=bist",
