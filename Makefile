@@ -468,7 +468,7 @@ endif
 # equivalence of the placed netlist and the early sign-off on the placed DEF
 # and the same for the derivative, whose clock gate check runs in make signoff
 CI_DERIVATIVE_STEPS := $(addsuffix -h16,ci-bench place equiv early)
-CI_STEPS := ci-model ci-bench clock-gate-check error-unit-check energy-unit-check place equiv early check-floorplan check-power-sources \
+CI_STEPS := ci-model ci-bench review-cases clock-gate-check error-unit-check energy-unit-check place equiv early check-floorplan check-power-sources \
 	$(CI_DERIVATIVE_STEPS)
 CI_DIR := $(BUILD_DIR)/ci
 # The clock gate check's runs are independent simulations: three at a time
@@ -651,9 +651,7 @@ energy-unit-reference:
 	mv $(ENERGY_UNIT_REFERENCE).new $(ENERGY_UNIT_REFERENCE)
 
 # Directed cases from the review of release 3.0's plan, on the top-level
-# testbench with the RTL. storm fails: a long run of misplaced firsts on two
-# lines loses closing messages (design review R66), and the failure stays
-# listed until the RTL is fixed, so these runs are not among the own checks.
+# testbench with the RTL (main configuration, part of make ci)
 REVIEW_CASES := storm same_beat later_beat later_pause same_beat_quiet later_beat_quiet later_pause_quiet last_served
 REVIEW_DIR := $(VERIFY_DIR)/review
 REVIEW_RUNS := $(addprefix review-case-,$(REVIEW_CASES))

@@ -615,11 +615,13 @@ gaps that the first layout or bench run would have shown.
        closings sent, 96 never arrived and ``LATE`` read 0x67 for 0xC7.
        Lines 2 and 3 kept their decisions within 10 edges.
      - serious
-     - Open. The RTL must bound the waiting closings, for example by
-       lowering ``sample_ready`` while a line's count is near full, and the
-       interface specification must give the rule. Release 3.0 changes no
-       RTL, so the case stays a listed miss.
-     - ``make review-case-storm`` (fails on release 3.0's RTL)
+     - Fixed. Each line counts its open windows, and ``sample_ready`` falls
+       while a line has six, so at most nine closings of a line can wait,
+       and the closing counts are four bits wide (*Interface of the impulse
+       detector*, Closing back-pressure).
+     - ``make review-case-storm`` and the cases ``closing_storm``,
+       ``closing_storm_one_line`` and ``closing_storm_waiting`` in both
+       configurations (each fails on release 3.0's RTL)
    * - R67
      - ``DETECT`` is copied at a replica's ``first``, while the shared job
        pipeline selects a line's settings at every stage, so block 511's

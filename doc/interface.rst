@@ -271,7 +271,9 @@ starts. A retired window sends no further intervals.
 Its list is closed by a message with ``last`` high, ``checked`` low, and
 ``start`` and ``length`` zero, and its ``LATE`` counter counts it. Any
 replica samples of it that come later are dropped up to the next ``first``.
-At BIST the outcome for replica samples accepted up to the edge that begins
+Replica samples accepted up to and including the edge that retires their
+window are compared, and the blocks that they complete are decided and sent
+before its closing message. At BIST the outcome for replica samples accepted up to the edge that begins
 cycle ``n+2`` is free (see BIST).
 
 Every window's closing message comes after all other messages of that window

@@ -419,10 +419,10 @@ The two lanes can close blocks of two lines in one cycle, and all four lines
 within two cycles. The next block of any of them is then at least eight cycles
 away, and the port sends one message a cycle, so the fourth decision leaves
 at edge 10. A closing message of a retired window in the same queue can add
-one edge, which gives edge 11 and three edges of margin. Note that a long run
-of misplaced ``first`` samples on two lines retires two windows a cycle,
-faster than the port sends their closing messages, and the marker then loses
-closings (design review R66, open).
+one edge, which gives edge 11 and three edges of margin. A long run of
+misplaced ``first`` samples retires windows faster than the port sends their
+closing messages, so the input is held while a line has six open windows
+(*Interface of the impulse detector*, Closing back-pressure).
 
 The floor update, the threshold multiply and the severity run after the
 decision and stay off this path. New thresholds must be ready eight cycles

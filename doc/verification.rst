@@ -408,7 +408,6 @@ Cases
        waits for window 1's replica to end, and ``tones_off`` is cleared 200
        beats later. Block 100 of window 2, at an error of 700, is flagged at
        severity 0, and its stream must flag only the tones of class 0.
-       Release 3.0's RTL sent that stream with window 1's severity of 11.
    * - ``misplaced_pair``
      - Lines 1 and 2, not enabled, get beats whose two lanes both carry a
        ``first`` of the line, so each beat brings two misplaced flags. Line 1
@@ -1392,13 +1391,12 @@ Review cases
 
 ``make review-cases`` runs eight directed cases from the review of release
 3.0's plan (``tests/cases/review``, written from the reference model by
-``generate_review_cases.py`` there) on the top-level testbench with the RTL.
-Seven pass and show that a window's ``DETECT`` settings and the shared job
-pipeline's deadline hold at window boundaries and under four lines closing
-blocks together (design review R67 and R68). ``storm``, a long run of
-misplaced ``first`` samples on two lines, fails on release 3.0's RTL: 96 of
-199 closing messages a line never arrive and ``LATE`` undercounts (R66). It is
-a listed miss, so the cases are not among the own checks of ``make signoff``.
+``generate_review_cases.py`` there) on the top-level testbench with the RTL,
+as a step of ``make ci``. They show that a window's ``DETECT`` settings and
+the shared job pipeline's deadline hold at window boundaries and under four
+lines closing blocks together (design review R67 and R68), and ``storm``, a
+long run of misplaced ``first`` samples on two lines, that no closing message
+is lost (R66).
 
 Supply feed points
 ~~~~~~~~~~~~~~~~~~
