@@ -42,6 +42,12 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Scan bypass muxes of the resets, one in each synchronizer and one for the
+# core reset
+set bypass [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+if {[llength $bypass] != 3} { error "expected 3 reset bypass muxes, found [llength $bypass]" }
+set_dont_touch $bypass
+
 # Revision ties, both cells of each pair
 # The cell that a bit leaves unused drives nothing and would be dropped, but a
 # metal fix of the revision needs it in place.
