@@ -121,7 +121,15 @@ module impulse_detector #(
         end
     end
 
-    assign core_rst_n = scan_mode ? rst_n : ~reset_applied;
+    // scan bypass of the core reset, a kept kit mux as in the synchronizers
+    wire reset_applied_n = ~reset_applied;
+
+    sg13g2_mux2_1 core_reset_bypass (
+        .A0 (reset_applied_n),
+        .A1 (rst_n),
+        .S  (scan_mode),
+        .X  (core_rst_n)
+    );
 
     // BIST port
     wire         functional_stop;

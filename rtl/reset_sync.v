@@ -16,6 +16,13 @@ module reset_sync (
         stage_second <= stage_first;
     end
 
-    assign reset_out_n = scan_mode ? reset_in_n : stage_second;
+    // A kit mux, kept by synthesis, so that the bypass stays one cell that
+    // the constant scan_mode of the functional mode blocks
+    sg13g2_mux2_1 bypass (
+        .A0 (stage_second),
+        .A1 (reset_in_n),
+        .S  (scan_mode),
+        .X  (reset_out_n)
+    );
 
 endmodule
