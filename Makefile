@@ -471,9 +471,9 @@ CI_DERIVATIVE_STEPS := $(addsuffix -h16,ci-bench place equiv early)
 CI_STEPS := ci-model ci-bench review-cases clock-gate-check error-unit-check energy-unit-check place equiv early check-floorplan check-power-sources \
 	$(CI_DERIVATIVE_STEPS)
 CI_DIR := $(BUILD_DIR)/ci
-# The clock gate check's runs are independent simulations: three at a time
-# took its step from 400 s to 143 s on a clean clone (run k1)
-CI_GATE_CHECK_JOBS := 3
+# The clock gate check's runs are independent simulations, four at a time
+# here (three at a time took twelve runs from 400 s to 143 s in run k1)
+CI_GATE_CHECK_JOBS := 4
 .PHONY: ci ci-model ci-bench $(CI_DERIVATIVE_STEPS)
 $(CI_DERIVATIVE_STEPS):
 	$(MAKE) --no-print-directory $(@:%-h16=%) DESIGN=$(DERIVATIVE)
@@ -757,11 +757,13 @@ clock-tree-report: $(POWER_DIR)/workload.power scripts/clock_tree_report.tcl
 	cat $(POWER_DIR)/clock_tree.txt
 
 # Gated clocks quiet while their enable and scan_en are low, on the RTL in
-# every run of the bench. Sign-off's bench may not bind into the design, so
-# the check runs here and in the power runs. The file list is rewritten only
-# when it changes, so a scratch RTL_FILES is picked up.
+# every run of the bench, those of the sign-off configuration's extra bench
+# list included. Sign-off's bench may not bind into the design, so the check
+# runs here and in the power runs. Each run also passes only with the bench's
+# own verdict. The file list is rewritten only when it changes, so a scratch
+# RTL_FILES is picked up.
 GATE_CHECK_DIR := $(VERIFY_DIR)/gate_check
-GATE_CHECK_RUNS := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' $(DESIGN_JSON))
+GATE_CHECK_RUNS := $(shell sed -n 's/^ *"+test=\([a-z_]*\)".*/\1/p' $(DESIGN_JSON) $(SIGNOFF_CONFIG))
 .PHONY: clock-gate-check
 clock-gate-check: $(foreach run,$(GATE_CHECK_RUNS),$(GATE_CHECK_DIR)/$(run).log)
 	@echo "clock gate check passed in $(words $(GATE_CHECK_RUNS)) runs"

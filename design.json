@@ -64,19 +64,9 @@
       "+test=misplaced",
       "+test=classtable",
       "+test=stall_order",
-      "+test=replica_catch_up",
-      "+test=replica_retire_beat",
-      "+test=silent_line",
-      "+test=replica_first_same_edge",
-      "+test=tones_off_severity",
-      "+test=misplaced_pair",
-      "+test=closing_storm",
-      "+test=closing_storm_one_line",
-      "+test=closing_storm_waiting",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=bist",
-      "+test=floor_step"
+      "+test=bist"
     ]
   },
   "spec": "doc/interface.rst",

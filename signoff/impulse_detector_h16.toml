@@ -107,3 +107,24 @@ extra_rules = false
 [[goal]]
 figure = "power_mw"
 max = 20.4
+
+# The cases of the functional repairs of release 3.1 on the same bench. The
+# bench check takes twelve runs at most, which the earlier cases fill, so
+# these run as a second list, which the coverage and mutation checks count.
+[[extra_bench]]
+top = "impulse_detector_tb"
+files = ["tb/impulse_detector_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["IMPULSE_DETECTOR_H16"]
+plusargs = [
+    "+test=closing_storm",
+    "+test=closing_storm_one_line",
+    "+test=closing_storm_waiting",
+    "+test=replica_catch_up",
+    "+test=replica_retire_beat",
+    "+test=silent_line",
+    "+test=replica_first_same_edge",
+    "+test=tones_off_severity",
+    "+test=misplaced_pair",
+    "+test=floor_step"
+]
