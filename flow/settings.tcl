@@ -207,9 +207,12 @@ set mode_constraints {func constraints/func.sdc shift constraints/shift.sdc}
 # such a tree used 0.14 ns of that. At 0.3 ns the tree took 0.24 and 0.74 mW
 # more in the two configurations, and at 1.0 ns no less.
 set cts_cluster_size 8
-# Largest span of a leaf's sinks (um), empty for none. Release 3.0's narrow
-# west channel needed 150.
+# Largest span of a leaf's sinks (um), empty for none. The sample input's
+# slot registers of one line spread along the west channel, and in the
+# derivative the tree put six of them on a leaf that sign-off read at 164 ps
+# at the typical corner, after the ECO stage had buffered it.
 set cts_cluster_diameter ""
+if {$design eq "impulse_detector_h16"} { set cts_cluster_diameter 150 }
 set cts_max_skew 0.6
 set cts_max_slew 0.18
 set control_buffer sg13g2_buf_8
