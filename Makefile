@@ -140,7 +140,7 @@ else
 FINAL_FROM := $(RESULT_DIR)/metal_eco.odb
 endif
 FINAL_FILES := $(addprefix $(RESULT_DIR)/final.,odb def v spef)
-$(FINAL_FILES): $(FINAL_FROM)
+$(FINAL_FILES): $(FINAL_FROM) ;
 
 # GDS: the routed DEF with the kit's layouts of the cells and memories
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
