@@ -436,6 +436,21 @@ Cases
        replica starts after the fifth of them, so their retirements wait
        behind it while window number 1 is used again, and every later one
        closes after the full window's ``last`` message.
+   * - ``floor_hangover``
+     - Line 0 alone on both lanes of both streams with hangover 15
+       (``DETECT`` ``0x1F404``), ``tones_off`` set and a constant error of
+       100, so that a quiet block holds 1,248 and the floors are trained to
+       it before block 64. Block 64 holds 124,798 and is flagged for as long
+       as the longest sum holds it. Every later block up to the probe holds
+       4,677, below all three thresholds, so the 15 blocks after the flagged
+       ones are hangover blocks and leave the floors alone. The probe, block
+       87 at 8 blocks and 95 at 16, holds 8,191 against a ``T1`` of 4,992 and
+       is flagged. Floors updated on the hangover blocks would give a ``T1``
+       of 13,480 there, and ``T4`` and the longest threshold would also stay
+       above their sums, so the probe would pass unflagged. The generator
+       reads the floors at block 64 from the model, replays the hangover
+       blocks, and stops if the probe is flagged with both floors or with
+       neither.
 
 The cycle counts of the model's schedule, without the register writes before
 traffic, are below. The bench adds the class-table load (512 writes a line).
@@ -539,11 +554,16 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 200
      - 0
      - 0.2 MB
+   * - ``floor_hangover``
+     - 4,196
+     - 40
+     - 0
+     - 0.2 MB
 
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the nineteen cases above with
+The derivative's cases in ``tests/cases/h16`` are the twenty cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the
@@ -1031,6 +1051,23 @@ before and control mutants 99 and 108 set aside. No drawn mutant changes a
 new gate's enable; the clock gate check and the energy unit check carry
 those. Line coverage is 97.9% and 98.0%, branch coverage 96.5% and
 96.6%.
+
+With the floors following long runs, sign-off's draw left a survivor in both
+configurations, ``~decision_hangover[stage1_line]`` stuck at 1 in the logic of
+``u_detector.stage1_follow``, which updates the floors on hangover blocks.
+Every run of both bench lists passed with it, so we added ``floor_hangover``
+to the extra bench list. It passes on the RTL at both depths, in the bench
+(6,042 cycles, 1.2 to 1.7 s a run) and under the clock gate check. On a copy
+of the RTL with the change it fails at both depths, at 8 blocks with::
+
+    ERROR at 48243.0 ns (cycle 4261): line 0: erase message 24 is (start 0
+    length 0 last 1 checked 1), expected (start 1392 length 16 last 0 checked 1)
+    ERROR at 405259.7 ns (cycle 35794): FLAGGED of line 0 (0118) reads
+    00000008, expected 00000009 under mask ffffffff
+
+and at 16 blocks on erase message 32 (start 1520 expected) and ``FLAGGED``
+16 instead of 17. Both also report 16 expected erase messages that never
+arrived.
 
 Netlist and power-up checks
 ---------------------------

@@ -843,6 +843,73 @@ def floor_step(folder, depth):
     return model
 
 
+# Line 0 alone with hangover 15 and an error of 100 (blocks of 1,248). One
+# loud block at block 64 is flagged for as long as the longest sum holds it,
+# and every block from 65 up to the probe holds 15/4 of the quiet level, so
+# the 15 blocks after the flagged ones are hangover blocks that no sum flags.
+# The probe lies above the trained threshold and below the one that a floor
+# updated on those hangover blocks would give.
+HANGOVER_DETECT = im.DETECT_RESET | 0xF << 12
+HANGOVER_ERROR = 100
+HANGOVER_BURST = 64
+
+
+def window_sums(energies, block, lengths):
+    return {length: sum(energies[block - length + 1:block + 1])
+            for length in lengths if block >= length - 1}
+
+
+def floor_hangover(folder, depth):
+    rng = random.Random(1613)
+    shift = HANGOVER_DETECT & 0xF
+    factor = HANGOVER_DETECT >> 4 & 0xFF
+    hangover = HANGOVER_DETECT >> 12 & 0xF
+    lengths = (1, 4, depth)
+    first_hangover = HANGOVER_BURST + depth
+    probe = first_hangover + hangover
+    stored, replica = noise_window(rng, constant=HANGOVER_ERROR)
+    quiet = im.BLOCK_SAMPLES * ((HANGOVER_ERROR * HANGOVER_ERROR) >> 7)
+    energies = [quiet] * im.WINDOW_BLOCKS
+    energies[HANGOVER_BURST] = set_block_energy(stored, replica, HANGOVER_BURST, 100 * quiet,
+                                                HANGOVER_ERROR)
+    for block in range(HANGOVER_BURST + 1, probe):
+        energies[block] = set_block_energy(stored, replica, block, 15 * quiet // 4, HANGOVER_ERROR)
+
+    def streams(count=None):
+        plan = LinePlan(0)
+        plan.window(0, stored)
+        plan.replica_window(0, replica, 200 - WINDOW, count=count)
+        order_in, order_replica = [0] * len(plan.input), [0] * len(plan.replica)
+        beats_in, beats_replica, _, _ = assemble(
+            [plan], order_in, lambda beat: 0, order_replica, lambda beat: 0)
+        writes = [(0, DETECT, HANGOVER_DETECT)] + enables([0], value=TONES_OFF)
+        return beats_in, beats_replica, writes
+
+    # floors as the burst starts, which flagged and hangover blocks keep
+    trained = dict(im.run_case(*streams(im.BLOCK_SAMPLES * HANGOVER_BURST), depth).lines[0].floors)
+
+    # floors that an update on every hangover block would give
+    raised = dict(trained)
+    for block in range(first_hangover, probe):
+        sums = window_sums(energies, block, lengths)
+        if any(sums[length] > (trained[length] * factor) >> 4 for length in lengths):
+            raise ValueError(f"block {block} is flagged, not a hangover block")
+        for length in lengths:
+            raised[length] += (sums[length] - raised[length]) >> shift
+
+    # probe between the two thresholds of E1, on a geometric scale
+    low, high = ((floors[1] * factor) >> 4 for floors in (trained, raised))
+    energies[probe] = set_block_energy(stored, replica, probe, math.isqrt(low * high), HANGOVER_ERROR)
+    sums = window_sums(energies, probe, lengths)
+    if sums[1] <= low or any(sums[length] > (raised[length] * factor) >> 4 for length in lengths):
+        raise ValueError(f"the probe at block {probe} is flagged with both floors or with neither")
+
+    model = write_case(folder, depth, *streams())
+    if (im.BLOCK_SAMPLES * probe, im.BLOCK_SAMPLES, 0, 1) not in window_lists(model.erase[0])[0]:
+        raise ValueError(f"line 0: block {probe} is not flagged")
+    return model
+
+
 # Replica timing. Each case flags every compared block after the warm-up
 # (factor 0), so the latency of every block's message is measured, and sets
 # tones_off, so no class table is needed.
@@ -1191,6 +1258,7 @@ CASE_BUILDERS = {
     "classtable": classtable,
     "stall_order": stall_order,
     "floor_step": floor_step,
+    "floor_hangover": floor_hangover,
     "replica_catch_up": replica_catch_up,
     "replica_retire_beat": replica_retire_beat,
     "silent_line": silent_line,
