@@ -393,6 +393,15 @@ Cases
        to 3. The replica waits until the 256-cycle supply timeout retires
        line 0's window (``LATE`` 1, 30 blocks flagged before), and the other
        lines' windows are then compared in full.
+   * - ``stall_offered``
+     - Line 0 alone, two windows with every block after the warm-up flagged.
+       Window 0's replica starts 1,900 samples after its window, and from
+       sample 400 on it sends 32 samples one a beat, each 120 idle cycles
+       after the one before. The input runs into the replica's unread words
+       and waits about 480 cycles for each word, but every accepted replica
+       sample starts the 256-cycle write stall count again, so both windows
+       are compared in full. A design that counts only beats offered while
+       ``replica_ready`` is low retires window 0 during the wait.
    * - ``replica_first_same_edge``
      - Line 0 alone on both lanes, three windows with every block after the
        warm-up flagged. The replica ``first`` of window 1 is accepted at the
@@ -509,6 +518,11 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 1,471
      - 0
      - 0.6 MB
+   * - ``stall_offered``
+     - 17,094
+     - 992
+     - 0
+     - 0.4 MB
    * - ``replica_first_same_edge``
      - 12,626
      - 1,504
@@ -543,7 +557,7 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the nineteen cases above with
+The derivative's cases in ``tests/cases/h16`` are the twenty cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the
@@ -709,6 +723,10 @@ their severities, so every severity from 0 to 15 is reached at 16 blocks too.
      - 1,471
      - 0
      - 30, 480, 480, 480
+   * - ``stall_offered``
+     - 992
+     - 0
+     - 992, 0, 0, 0
    * - ``replica_first_same_edge``
      - 1,504
      - 0
@@ -1031,6 +1049,23 @@ before and control mutants 99 and 108 set aside. No drawn mutant changes a
 new gate's enable; the clock gate check and the energy unit check carry
 those. Line coverage is 97.9% and 98.0%, branch coverage 96.5% and
 96.6%.
+
+A later draw left one mutant of the replica input alive in both
+configurations. It inverts ``fresh_ready`` in ``fresh && fresh_ready`` on line
+230 of ``rtl/replica_in.v``, the condition that sets ``replica_accepted`` for
+the write stall time-out in the delay line. The port register loads only on an
+accepted beat, so with the change a line counts as served when a beat was
+offered while ``replica_ready`` was low and the last accepted beat carried
+that line, and an accepted beat no longer restarts the count. The earlier
+cases do not tell the two apart, so we added ``stall_offered``, in which a
+write waits longer than the time-out while its replica samples are still
+accepted. On the RTL it passes at both depths (18,940 cycles in the bench,
+4.2 s and 3.9 s wall time for each build and run on one thread). On a copy of
+the RTL with the change it fails at both depths with 511 errors, the first
+being window 0's early closing message at cycle 5,650 (``line 0: erase message
+1 is (start 0 length 0 last 1 checked 0), expected (start 512 length 16 last 0
+checked 1)``). Sign-off's mutation check has not been run again with the new
+case.
 
 Netlist and power-up checks
 ---------------------------

@@ -125,5 +125,6 @@ plusargs = [
     "+test=replica_first_same_edge",
     "+test=tones_off_severity",
     "+test=misplaced_pair",
-    "+test=floor_step"
+    "+test=floor_step",
+    "+test=stall_offered"
 ]
