@@ -108,9 +108,10 @@ extra_rules = false
 figure = "power_mw"
 max = 20.4
 
-# The cases of the functional repairs of release 3.1 on the same bench. The
-# bench check takes twelve runs at most, which the earlier cases fill, so
-# these run as a second list, which the coverage and mutation checks count.
+# The cases of release 3.1's functional repairs and of two mutants of their
+# logic, on the same bench. The bench check takes twelve runs at most, which
+# the earlier cases fill, so these run as a second list, which the coverage
+# and mutation checks count.
 [[extra_bench]]
 top = "impulse_detector_tb"
 files = ["tb/impulse_detector_tb.sv"]
@@ -126,5 +127,6 @@ plusargs = [
     "+test=tones_off_severity",
     "+test=misplaced_pair",
     "+test=floor_step",
-    "+test=floor_hangover"
+    "+test=floor_hangover",
+    "+test=stall_offered"
 ]
