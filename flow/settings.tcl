@@ -44,18 +44,20 @@ set corner_capacitance {slow 1.12 fast 0.88 typ 1.0}
 # at least notch_clearance from the west half's banks, so that the replica
 # pins on its inner edge have room to turn south.
 # Both configurations take the outline fixed at RTL freeze: the class table
-# on the south edge beside bank 4 and the notch over the east half. The main
-# configuration starts at about 53% of the free core, and the derivative's
-# 896 more history flip-flops take it to about 61%. The floorplan also
-# builds release 3.0's narrower outline (table_place east_end, with the
-# capture bands and the leaf span below), which this release does not use.
+# on the south edge beside bank 4 and the notch over the east half. The
+# frozen RTL started at 53% of the free core. Release 3.1's cells take 55.5%
+# at the start and 59.0% after placement in the main configuration, and the
+# derivative's 900 more history flip-flops take it to 62.2% placed. The
+# floorplan also builds release 3.0's narrower outline (table_place
+# east_end, with the capture bands and the leaf span below), which this
+# release does not use.
 set notch_size {1714.08 336.42}
 set notch_clearance 20.0
 set table_place south
 set channel_west 260.0
 set pin_gap 250.0
-set utilization_band {0.50 0.58}
-if {$design eq "impulse_detector_h16"} { set utilization_band {0.50 0.62} }
+set utilization_band {0.50 0.60}
+if {$design eq "impulse_detector_h16"} { set utilization_band {0.50 0.64} }
 set keepout_blind 10.0
 set keepout_pins 10.0
 # Soft blockage at the mouth of the south pin gap: reach past the gap's sides
