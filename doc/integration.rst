@@ -12,18 +12,15 @@ provide and what it gets.
 Outline
 -------
 
-Coordinates are in um from the die's lower-left corner. From release 3.0 the
-main configuration's die is 3,343.20 x 1,504.44 um less a notch of
-1,714.08 x 336.42 um at the north-east corner, 4.4530 mm2 against 5.0296 mm2
-for the bounding box. The die polygon runs (0, 0), (3,343.20, 0),
-(3,343.20, 1,168.02), (1,629.12, 1,168.02), (1,629.12, 1,504.44),
-(0, 1,504.44). The core lies 10.08 um inside the west and east edges and
+Coordinates are in um from the die's lower-left corner. Both configurations
+have the outline fixed at RTL freeze: a die of 3,448.32 x 1,538.46 um less a
+notch of 1,714.08 x 336.42 um at the north-east corner, 4.7285 mm2 against
+5.3051 mm2 for the bounding box. The die polygon runs (0, 0), (3,448.32, 0),
+(3,448.32, 1,202.04), (1,734.24, 1,202.04), (1,734.24, 1,538.46),
+(0, 1,538.46). The core lies 10.08 um inside the west and east edges and
 11.34 um inside the south and north edges, with the notch's inner corner at
-(1,619.04, 1,156.68). The derivative keeps release 2.2's die of
-3,448.32 x 1,538.46 um with the same notch, its polygon running (0, 0),
-(3,448.32, 0), (3,448.32, 1,202.04), (1,734.24, 1,202.04),
-(1,734.24, 1,538.46), (0, 1,538.46). The notch keeps its size in both, so
-the transform engine fits either.
+(1,724.16, 1,190.70). The two configurations share the outline and the pin
+places, so either drops into the same place on the chip.
 
 Clocks
 ------
@@ -44,18 +41,18 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``13_eco`` clock report, run s15) they are:
+(``13_eco`` clock report, run n3) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     1.989             0.839
-aclk    1.989             0.791
+clk     2.300             0.991
+aclk    2.247             0.940
 ======  ================  ================
 
 The chip's clock tree must balance the two pins to these delays, as it would
-two sinks of those depths. The macros' clock pins arrive at 1.408 ns (slow)
-and 0.605 ns (fast) on the mean.
+two sinks of those depths. The macros' clock pins arrive at 1.802 ns (slow)
+and 0.772 ns (fast) on the mean.
 
 There is no asynchronous clock and no data synchronizer in the block.
 
@@ -99,9 +96,12 @@ samples of any other window are dropped, and a window whose replica never
 comes is retired as late once the line's ring comes round to it, which
 closes its list with ``mark_erase_checked`` low and counts it in ``LATE``.
 
-The replica must start within 2,048 samples of its window's end. If it stops
-midway while the line's input waits for its words, the window is retired
-after 256 cycles so that the other lines can go on.
+The replica must start within 2,048 samples of its window's end, and may
+start earlier. If it stops midway while the line's input waits for its words,
+or if the input stops while the replica waits for its samples, the window is
+retired after 256 cycles so that the other lines can go on. The input is
+also held (``sample_ready`` low) while a line has six windows whose closing
+messages have not left, which only a run of very short windows reaches.
 
 The ``mark_erase_*`` and ``mark_tone_*`` ports have no ready. The decoder must
 take a message on each in every cycle.
@@ -152,8 +152,8 @@ Port           Width   Use
 In functional mode both controls are low. In shift mode both are high, and
 ``scan_in`` and ``scan_out`` have 10 ns budgets against the 25 MHz shift
 clock. The eight chains are stitched by location after placement. In the
-main configuration's final netlist (run s15) the chains hold 1,213 or 1,214
-flip-flops, 9,706 in all, and 46 lockup latches (``sg13g2_dllrq_1``) sit where
+main configuration's final netlist (run n3) the chains hold 1,231 or 1,232
+flip-flops, 9,850 in all, and 42 lockup latches (``sg13g2_dllrq_1``) sit where
 a chain passes from one clock tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
 functional mode. ``make scan-sim`` shifts a pseudo-random sequence through
 every chain of the routed netlist.
@@ -162,23 +162,21 @@ Pins
 ----
 
 The pin edges follow the data flow. The layers below are planned and are set
-by the floorplan script. Release 3.0 gives the main configuration's pins on
-each edge (run s15, pin centres in um); the derivative keeps release 2.2's.
+by the floorplan script. Both configurations have the pins of release 1.1 on
+each edge (pin centres in um), which ``make check-outline`` holds.
 
-==================================  ============================  ============================
-Edge, pins                          main configuration            derivative
-==================================  ============================  ============================
-west, 45 ``sample_*``, Metal3       x = 0, y 660.24 to 844.20,    x = 0, y 660.66 to 877.80,
-                                    4.18 apart                    4.94 apart
-east, 54 ``mark_*``, Metal3         x = 3,343.20, y 819.00 to     x = 3,448.32, y 662.76 to
-                                    1,133.58, 5.94 apart          1,165.92, 9.49 apart
-notch, vertical inner edge, 22      x = 1,628.41, y 1,188.60 to   x = 1,733.53, y 1,222.62 to
-``replica_*``, Metal3               1,210.02                      1,244.04
-notch, horizontal inner edge, 23    y = 1,167.31, x 1,649.76 to   y = 1,201.33, x 1,754.88 to
-``replica_*``, Metal2 and Metal4    1,671.36                      1,776.48
-south, 342, Metal2 and Metal4       y = 0, x 1,629.12 to          the same
-                                    1,818.72, unchanged
-==================================  ============================  ============================
+==================================  =====================================
+Edge, pins                          place
+==================================  =====================================
+west, 45 ``sample_*``, Metal3       x = 0, y 660.66 to 877.80, 4.94 apart
+east, 54 ``mark_*``, Metal3         x = 3,448.32, y 662.76 to 1,165.92,
+                                    9.49 apart
+notch, vertical inner edge, 22      x = 1,733.53, y 1,222.62 to 1,244.04
+``replica_*``, Metal3
+notch, horizontal inner edge, 23    y = 1,201.33, x 1,754.88 to 1,776.48
+``replica_*``, Metal2 and Metal4
+south, 342, Metal2 and Metal4       y = 0, x 1,629.12 to 1,818.72
+==================================  =====================================
 
 ==================================  ===========================  =====  =====================
 Ports                               Edge                         Pins   Layers
@@ -203,7 +201,7 @@ class driver and outputs drive up to 20 fF. Every input field that the block
 ignores passes a port buffer and then an AND gate at its pin that masks it
 with its valid, so an idle bus toggles nothing further inside.
 
-The main arcs of the timing models (run s15, ``make view-arcs``) are below.
+The main arcs of the timing models (run n3, ``make view-arcs``) are below.
 Setup and hold are the worst over each interface's inputs, and clock to output
 is the range over the outputs.
 
@@ -219,75 +217,76 @@ is the range over the outputs.
    * - setup
      - ``sample_*`` inputs
      - ``clk``
-     - 2.769
-     - 0.944
-     - ``sample_valid[0]``
+     - 2.520
+     - 0.836
+     - ``sample_valid[1]``
    * - setup
      - ``replica_*`` inputs
      - ``clk``
-     - 2.293
-     - 0.708
+     - 1.150
+     - 0.310
      - ``replica_valid[0]``
    * - setup
      - ``axi_*`` inputs
      - ``aclk``
-     - 0.748
-     - 0.211
-     - ``axi_rready``
+     - -0.028
+     - -0.077
+     - ``axi_bready``
    * - setup
      - ``bist_*`` inputs
      - ``clk``
-     - 0.383
-     - 0.051
+     - 0.983
+     - 0.235
      - ``bist_men``
    * - hold
      - ``sample_*`` inputs
      - ``clk``
-     - 1.139
-     - 0.529
-     - ``sample_data[3]``
+     - 1.542
+     - 0.672
+     - ``sample_data[1]``
    * - hold
      - ``replica_*`` inputs
      - ``clk``
-     - 1.409
-     - 0.632
-     - ``replica_data[30]``
+     - 1.581
+     - 0.715
+     - ``replica_line[0]``
    * - hold
      - ``axi_*`` inputs
      - ``aclk``
-     - 1.499
-     - 0.567
-     - ``axi_awaddr[7]``
+     - 1.747
+     - 0.730
+     - ``axi_awaddr[12]``
    * - hold
      - ``bist_*`` inputs
      - ``clk``
-     - 1.454
-     - 0.637
-     - ``bist_bm[59]``
+     - 1.573
+     - 0.743
+     - ``bist_en``
    * - clock to output
      - ``mark_*``
      - ``clk``
-     - 2.866 to 3.904
-     - 1.139 to 1.499
-     - ``mark_tone_group[0]``
+     - 2.961 to 4.103
+     - 1.256 to 1.624
+     - ``mark_tone_line[0]``
    * - clock to output
      - ``sample_ready``
      - ``clk``
-     - 4.427 to 4.714
-     - 1.855 to 1.961
+     - 3.966 to 4.158
+     - 1.650 to 1.713
      - ``sample_ready``
    * - clock to output
      - ``replica_ready``
      - ``clk``
-     - 2.882 to 2.889
-     - 1.188 to 1.194
+     - 3.017 to 3.065
+     - 1.270 to 1.289
      - ``replica_ready``
    * - clock to output
      - ``axi_*`` outputs
      - ``aclk``
-     - 3.135 to 3.510
-     - 1.268 to 1.401
-     - ``axi_rdata[25]``
+     - 3.400 to 3.843
+     - 1.402 to 1.569
+     - ``axi_wready``
+
 
 Power
 -----
@@ -302,22 +301,20 @@ Static IR drop is limited to 3% per rail at the block's level. The block's
 analysis feeds each rail only where the chip's straps are taken to cross its
 TopMetal1 pins: one strap of each net every 200 um, ``VDD`` at
 y = 100 + 200k um and ``VSS`` at y = 200 + 200k um, with one feed point on
-every TopMetal1 strap at each crossing (542 points in the main configuration,
-607 in the derivative). A chip grid at this
+every TopMetal1 strap at each crossing (607 points in either configuration). A chip grid at this
 pitch or finer, with a TopVia2 array at every crossing, gives the block the
 drop that its sign-off measured; a coarser grid needs a new analysis. The
 drop in the chip's grid down to the crossings adds to the block's, so the
 chip's own share is the limit less the block's measured drop. The feed points
 are written by ``make power-sources`` from the power grid and held against it
 by ``make check-power-sources``. The block's own drop at these points is
-0.060% in the main configuration (run s15) and 0.051% in the derivative (run
-s14).
+0.048% in the main configuration and 0.071% in the derivative (run n3).
 
 Power figures
 -------------
 
 The table gives the bench's three power runs on the main configuration's
-extracted final layout of run s15 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
+extracted final layout of run n3 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
 new random value on every input field that the block ignores in every cycle.
 The clock tree column holds the clock buffers and clock gates, which are part
 of the standard cells. ``make power-ratios`` writes these figures and
@@ -335,35 +332,35 @@ of the standard cells. ``make power-ratios`` writes these figures and
      - of full load
    * - workload (full load)
      - 687,806 to 883,620
-     - 20.00
+     - 20.40
      - 8.49
-     - 11.51
-     - 2.76
+     - 11.91
+     - 3.07
      -
    * - one_line
      - 371,130 to 568,981
-     - 7.06
+     - 7.22
      - 2.88
-     - 4.18
-     - 1.48
-     - 36.3% (limit 40%)
+     - 4.34
+     - 1.64
+     - 36.4% (limit 40%)
    * - idle
      - 371,911 to 598,351
-     - 1.56
+     - 1.64
      - 0.29
-     - 1.27
-     - 0.89
-     - 11.0% (limit 15%)
+     - 1.35
+     - 0.98
+     - 11.3% (limit 15%)
 
 With the ignored fields held instead (a source that keeps its bus), the same
-layout gives 11.41 mW of standard cells at full load, 34.9% for one line and
-9.4% at idle. The ratios therefore assume nothing of the sources. The idle
-floor is mostly the ungated clock trunk (0.81 mW), which runs from ``clk`` to
+layout gives 11.71 mW of standard cells at full load, 35.5% for one line and
+9.9% at idle. The ratios therefore assume nothing of the sources. The idle
+floor is mostly the ungated clock trunk (0.89 mW), which runs from ``clk`` to
 46 clock gates (the unit gates and, from release 2.2, the front end's line
 branches), the reset synchronizers, the BIST enable chain, the units' busy
 bits and the twelve macro clock pins, and the macros' own clock power (0.29
-mW). Sign-off's power check gives 19.91 mW for the workload run (run s15),
-against 19.97 mW in release 2.2, 20.95 mW in releases 2.0 and 2.1 and 23.30 mW
+mW). Sign-off's power check gives 20.41 mW for the workload run (run n3),
+against 19.91 mW in release 3.0, 19.97 mW in release 2.2, 20.95 mW in releases 2.0 and 2.1 and 23.30 mW
 in release 1.1 and 1.2. Figures by unit are kept with
 the run records.
 
@@ -388,8 +385,8 @@ the revision block is placed there in release 2.0 too).
 Spare cells
 -----------
 
-The main configuration carries 62 groups of spare cells for fixes in metal
-alone, and the derivative 69 (release 2.2's rows), named
+Each configuration carries 69 groups of spare cells for fixes in metal
+alone, named
 ``spare_<group>_<cell>``. Each group holds 14 unused gates and one flop with
 their inputs tied and outputs open, spread over the rows at one group a tile
 of at most 220 x 160 um (design plan, section Spare cells). The cells are
@@ -398,31 +395,30 @@ the ``clk`` tree, so they add no power at idle.
 
 The table gives, for each type of the group, the largest distance along the
 wires from any logic cell to the nearest spare of that type in the main
-configuration, measured by ``make spare-distance`` on the final DEF of run s15.
+configuration, measured by ``make spare-distance`` on the final DEF of run n3.
 Fill, antenna diodes, spares and macros are not logic. The check fails over
 210 um.
 
 ===================  ======  ============  ========================
 Type                 Spares  Largest (um)  Farthest logic cell (um)
 ===================  ======  ============  ========================
-``sg13g2_inv_1``     124     189.2         (1,610, 1,155)
-``sg13g2_inv_4``     62      189.1         (2,250, 1,155)
-``sg13g2_nand2_1``   124     181.8         (1,610, 1,155)
-``sg13g2_nand2_2``   62      189.2         (1,828, 1,155)
-``sg13g2_nor2_1``    124     187.6         (1,610, 1,155)
-``sg13g2_nor2_2``    62      187.6         (2,348, 652)
-``sg13g2_a21oi_1``   62      190.0         (1,610, 1,155)
-``sg13g2_o21ai_1``   62      186.8         (2,143, 652)
-``sg13g2_mux2_1``    62      187.3         (1,819, 1,155)
-``sg13g2_xor2_1``    62      187.1         (2,121, 652)
-``sg13g2_buf_4``     62      192.4         (1,279, 652)
-``sg13g2_sdfrbp_1``  62      187.9         (3,332, 1,004)
+``sg13g2_inv_1``     138     174.1         (2,645, 361)
+``sg13g2_inv_4``     69      182.5         (3,226, 1,189)
+``sg13g2_nand2_1``   138     170.5         (2,645, 361)
+``sg13g2_nand2_2``   69      181.9         (1,816, 1,189)
+``sg13g2_nor2_1``    138     172.4         (2,645, 361)
+``sg13g2_nor2_2``    69      180.3         (3,437, 1,049)
+``sg13g2_a21oi_1``   69      181.6         (1,816, 1,189)
+``sg13g2_o21ai_1``   69      177.4         (1,611, 1,045)
+``sg13g2_mux2_1``    69      186.1         (3,437, 1,041)
+``sg13g2_xor2_1``    69      178.8         (3,437, 1,041)
+``sg13g2_buf_4``     69      183.7         (3,437, 1,049)
+``sg13g2_sdfrbp_1``  69      179.9         (2,627, 1,041)
 ===================  ======  ============  ========================
 
-Most of the farthest cells lie along the notch's lower edge, in the upper
-east arm, whose tiles of 215 x 151 um are the largest, and along the edges
-of the memory rows. The derivative's largest distance is 185.4 um (run
-s14). On run s7's
+Most of the farthest cells lie along the notch's lower edge and the east
+edge, and along the edges of the memory rows. The derivative's largest
+distance is 189.0 um (``sg13g2_mux2_1``, run n3). On run s7's
 final DEF, which has no spares, the check fails on every type.
 
 Derivative at 16 blocks
@@ -432,20 +428,16 @@ Derivative at 16 blocks
 blocks (*Interface of the impulse detector*, Derivative at 16 blocks), built
 from the same sources by ``make DESIGN=impulse_detector_h16``. Up to release
 2.2 it took the place of ``impulse_detector`` on the chip without any change
-around it. From release 3.0 the main configuration has a smaller outline and
-the derivative keeps release 2.2's, so a chip that changes from one to the
-other must move the transform engine and the nets to the replica, sample and
-mark pins (Outline, Pins).
+around it, and from release 3.1 it does so again, since both configurations
+have the outline fixed at RTL freeze and the same pins (Outline, Pins).
 
 What stays the same:
 
-- the pins' edges, shapes and order along each edge, and for the derivative
-  release 1.1's outline, which ``make DESIGN=impulse_detector_h16
-  check-outline`` holds with only the cell name changed;
+- the outline, the pins' places, shapes and order along each edge, which
+  ``make check-outline`` holds in both configurations to release 1.1's
+  abstract, the cell name aside;
 - the clocks, modes, port budgets and both SDC files apart from the design
-  name, and the power grid's layers, widths and pitches (the straps and feed
-  points follow each outline: 607 feed points in the derivative, 542 in the
-  main configuration);
+  name, and the power grid with its 607 feed points;
 - the registers, the scan ports with eight chains, the BIST port and the
   reset rules.
 
@@ -460,39 +452,71 @@ What differs for the chip:
 - the clock insertion delays and power figures, in the table below.
 
 The derivative's clock insertion delays at the mean register arrival
-(``13_eco`` clock report, run s14) are:
+(``13_eco`` clock report, run n3) are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     2.202             0.974
-aclk    2.070             0.853
+clk     2.265             0.999
+aclk    2.219             0.909
 ======  ================  ================
 
-The macros' clock pins arrive at 1.653 ns (slow) and 0.758 ns (fast) on the
+The macros' clock pins arrive at 1.699 ns (slow) and 0.756 ns (fast) on the
 mean. The chip's tree balances the two pins to these figures when it places
 the derivative. Its 900 more history flip-flops are all on the scan chains,
-which hold 10,606 flip-flops in eight chains of 1,325 or 1,326 flip-flops,
-with 24 lockup latches. The block's own IR drop at the same feed points is
-0.051% (run s14).
+which hold 10,750 flip-flops in eight chains of 1,343 or 1,344 flip-flops,
+with 28 lockup latches. The block's own IR drop at the same feed points is
+0.071% (run n3).
 
-The derivative's power runs on its extracted final layout (run s14, which
-release 3.0 rebuilds byte for byte; typical corner, random ignored inputs) and
-sign-off's workload figure beside the main configuration's (run s15):
+The derivative's power runs on its extracted final layout (run n3, typical
+corner, random ignored inputs) and sign-off's workload figure, beside the
+main configuration's:
 
 ==================================  =====================  =====================
 Figure                              ``impulse_detector``   ``impulse_detector_h16``
 ==================================  =====================  =====================
-sign-off workload power             19.905 mW              20.060 mW
-full load, standard cells           11.51 mW               11.53 mW
-one line, standard cells            4.18 mW (36.3%)        4.04 mW (35.1%)
-idle, standard cells                1.27 mW (11.0%)        1.21 mW (10.5%)
-one line and idle, inputs held      34.9% and 9.4%         33.8% and 9.0%
+sign-off workload power             20.414 mW              20.660 mW
+full load, standard cells           11.91 mW               12.11 mW
+one line, standard cells            4.34 mW (36.4%)        4.36 mW (36.0%)
+idle, standard cells                1.35 mW (11.3%)        1.39 mW (11.5%)
+one line and idle, inputs held      35.5% and 9.9%         34.9% and 10.0%
 macros at full load                 8.49 mW                8.49 mW
 ==================================  =====================  =====================
 
-The derivative's energy unit takes 0.08 mW more at full load, and the two
-configurations draw about the same.
+The derivative's longer history takes 0.20 mW more of standard cells at
+full load.
+
+Release 3.1
+-----------
+
+Release 3.1 mends seven functional faults of release 3.0 and puts the main
+configuration back on the outline fixed at RTL freeze. What changes for the
+chip:
+
+- Function, in input that the interface always allowed (*Interface of the
+  impulse detector*): every closing message of a retired window arrives,
+  also in storms of short windows, for which ``sample_ready`` falls while a
+  line has six open windows (Closing back-pressure). ``replica_ready`` falls
+  ahead of time wherever a replica sample could otherwise wait after its
+  acceptance, so every decision leaves within 14 edges, and a replica that
+  waits 256 cycles for its window's samples is retired, so a line whose
+  input stops no longer holds the other lines' replicas. A replica
+  ``first`` accepted at the same edge as its window's sample 0 starts that
+  window a cycle later. A window that sends no tone stream leaves no
+  severity for the line's next stream. ``MISPLACED`` counts both misplaced
+  ``first`` samples of a beat. The floors follow a flagged run of 128
+  blocks (Detection).
+- The main configuration's outline, pins and pin places are release 2.2's
+  again, equal to the derivative's (Outline, Pins), so the two
+  configurations drop into the same place on the chip. ``make
+  check-outline`` holds both to release 1.1's abstract.
+- Every hand-off view of both configurations is new. The arcs and insertion
+  delays above are this release's.
+
+What stays the same: ``ID`` (``0x494D4432`` and ``0x494D4832``), so software
+cannot tell release 3.1 from release 3.0 by the register, the registers and
+their addresses, the pin names, edges and order, the power grid, the clocks,
+modes and port budgets.
 
 Release 3.0
 -----------

@@ -369,8 +369,13 @@ A refill is requested when the replica starts using a word, and the word is in
 the prefetch buffer four edges after its grant. At two replica samples a cycle
 one line uses a word every two cycles. Two words would give exactly the four
 cycles that a refill takes, with no room for a lost grant, so we keep four
-words, which leaves four cycles of slack. ``replica_ready`` falls only when a
-line could run dry.
+words, which leaves four cycles of slack. ``replica_ready`` is a register, so
+it falls ahead of time, when a running replica could run short of readable
+words for the beats that may still come, and every replica sample that is
+accepted is then paired without waiting (only a replica ``first`` can wait).
+A replica that runs close behind its window's input therefore lowers the
+ready for every line, and one that keeps it low for 256 cycles is retired,
+so that a line whose input stops cannot hold the others.
 
 The ring has no spare words. Word ``p`` of window ``N`` is overwritten by
 samples 2,048 to 2,051 of window ``N+1``, so a write into a word that a running
