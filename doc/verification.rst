@@ -394,7 +394,7 @@ Cases
        line 0's window (``LATE`` 1, 30 blocks flagged before), and the other
        lines' windows are then compared in full.
    * - ``stall_offered``
-     - Line 0 alone, two windows with every block after the warm-up flagged.
+     - Line 1 alone, two windows with every block after the warm-up flagged.
        Window 0's replica starts 1,900 samples after its window, and from
        sample 400 on it sends 32 samples one a beat, each 120 idle cycles
        after the one before. The input runs into the replica's unread words
@@ -1089,20 +1089,21 @@ arrived.
 
 A later draw left one mutant of the replica input alive in both
 configurations. It inverts ``fresh_ready`` in ``fresh && fresh_ready`` on line
-230 of ``rtl/replica_in.v``, the condition that sets ``replica_accepted`` for
-the write stall time-out in the delay line. The port register loads only on an
-accepted beat, so with the change a line counts as served when a beat was
-offered while ``replica_ready`` was low and the last accepted beat carried
-that line, and an accepted beat no longer restarts the count. The earlier
-cases do not tell the two apart, so we added ``stall_offered``, in which a
-write waits longer than the time-out while its replica samples are still
-accepted. On the RTL it passes at both depths (18,940 cycles in the bench,
-4.2 s and 3.9 s wall time for each build and run on one thread). On a copy of
-the RTL with the change it fails at both depths with 511 errors, the first
-being window 0's early closing message at cycle 5,650 (``line 0: erase message
-1 is (start 0 length 0 last 1 checked 0), expected (start 512 length 16 last 0
-checked 1)``). Sign-off's mutation check has not been run again with the new
-case.
+230 of ``rtl/replica_in.v`` for line 1 on lane 0, in the condition that sets
+``replica_accepted`` for the write stall time-out in the delay line. The port
+register loads only on an accepted beat, so with the change a line counts as
+served when a beat was offered while ``replica_ready`` was low and the last
+accepted beat carried that line, and an accepted beat no longer restarts the
+count. The earlier cases do not tell the two apart, so we added
+``stall_offered``, in which a write of line 1 waits longer than the time-out
+while its replica samples, on lane 0, are still accepted. It passes on the
+RTL at both depths (18,940 cycles in the bench). With sign-off's own mutated
+bench of run s17 and this mutant selected it fails at both depths, the first
+error being window 0's early closing message at cycle 5,650 (``line 1: erase
+message 1 is (start 0 length 0 last 1 checked 0), expected (start 512 length
+16 last 0 checked 1)``). The case's first form ran the same traffic on line
+0, which a copy of the RTL with the change on every line failed, but the
+drawn mutant did not.
 
 Netlist and power-up checks
 ---------------------------
@@ -1444,9 +1445,9 @@ each seen to stop it).
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make check-outline`` holds the abstract LEF to a reference release's:
-release 3.0's for the main configuration, whose outline changed there, and
-release 1.1's for the derivative (``tests/fixtures``). It compares the size,
+``make check-outline`` holds the abstract LEF of either configuration to
+release 1.1's (``tests/fixtures``), the outline fixed at RTL freeze, the
+cell name aside. It compares the size,
 the outline, each pin's shapes and the pins' order along each edge, the
 notch's two inner edges counted as edges of their own. With ``--order`` it
 holds only the pins, their edges and their order, which is how release 3.0's
@@ -1454,9 +1455,10 @@ abstract was held to release 2.2's (run w1); two swapped sample pins fail it.
 ``make check-floorplan`` holds each configuration to its own settings: the
 class table's place (MX on the south edge or R270 at the east end), the
 channels, the notch's clearance from the west half, the utilization band and
-the pins' edges. Run on the main configuration's placed design with the
-derivative's settings, it failed on the table's place, the west channel and
-the band.
+the pins' edges. On release 3.0's main layout with the derivative's
+settings it failed on the table's place, the west channel and the band, and
+on release 3.1's layouts (run n3) it failed on the bands of 58% and 62%
+before they were widened to 60% and 64%.
 
 Review cases
 ~~~~~~~~~~~~

@@ -1027,22 +1027,23 @@ def silent_line(folder, depth):
 
 
 def stall_offered(folder, depth):
-    # Line 0 alone. The replica of window 0 starts 1,900 samples after its
-    # window, and from its sample 400 on it sends 32 samples one a beat, each
-    # 120 idle cycles after the last. The input runs into the replica's
-    # unread words and waits there for about 480 cycles a word, but every
-    # accepted replica sample restarts the write stall count, so nothing
-    # times out and window 0 is compared in full. Window 1 follows at a lag
-    # of 100.
+    # Line 1 alone, its slow replica samples on lane 0. The replica of window
+    # 0 starts 1,900 samples after its window, and from its sample 400 on it
+    # sends 32 samples one a beat, each 120 idle cycles after the last. The
+    # input runs into the replica's unread words and waits there for about
+    # 480 cycles a word, but every accepted replica sample restarts the write
+    # stall count, so nothing times out and window 0 is compared in full.
+    # Window 1 follows at a lag of 100.
     rng = random.Random(1625)
-    plan = LinePlan(0)
+    line = 1
+    plan = LinePlan(line)
     contents = []
     for number in range(2):
         stored, replica = noise_window(rng, constant=-16)
         plan.window(number, stored)
         contents.append(replica)
-    order_in = [0] * len(plan.input)
-    beats_in, where_in = build_beats(order_in, {0: plan.input}, lambda beat: 0)
+    order_in = [line] * len(plan.input)
+    beats_in, where_in = build_beats(order_in, {line: plan.input}, lambda beat: 0)
     last = len(plan.input) - 1
 
     slow = range(400, 432)
@@ -1053,24 +1054,24 @@ def stall_offered(folder, depth):
         index = 0
         while index < WINDOW:
             take = 1 if number == 0 and index in slow else 2
-            lanes = [(0, replica[index + lane] & 0xFFFF, int(index + lane == 0), number)
+            lanes = [(line, replica[index + lane] & 0xFFFF, int(index + lane == 0), number)
                      for lane in range(take)]
             required = min(base + index + take - 1, last)
             gap = 120 if number == 0 and index in slow else 0
-            beats_replica.append(im.Beat(where_in[(0, required)] + 1, gap, lanes))
+            beats_replica.append(im.Beat(where_in[(line, required)] + 1, gap, lanes))
             index += take
         if number == 0:
             # window 0 must not turn late before its replica first is taken
             reopen = plan.reopen_index(0)
-            held = beats_in[where_in[(0, reopen - 64)]]
+            held = beats_in[where_in[(line, reopen - 64)]]
             held.after = max(held.after, 1)
 
-    writes = enables([0], value=TONES_OFF) + detect_every_block([0])
+    writes = enables([line], value=TONES_OFF) + detect_every_block([line])
     model = write_case(folder, depth, beats_in, beats_replica, writes)
-    checked = [message[3] for message in model.erase[0] if message[2]]
+    checked = [message[3] for message in model.erase[line] if message[2]]
     waits = [later - earlier for earlier, later in zip(model.samples_accepted, model.samples_accepted[1:])]
     if checked != [1, 1] or max(waits) <= im.STALL_TIMEOUT:
-        raise ValueError("line 0: the input does not wait past the time-out or a window is not compared")
+        raise ValueError(f"line {line}: the input does not wait past the time-out or a window is not compared")
     return model
 
 
