@@ -244,8 +244,8 @@ reset-report: $(RESULT_DIR)/final.odb $(RESULT_DIR)/final.spef $(RESET_SCRIPTS)
 layout-picture: doc/layout$(CONFIG_SUFFIX).png
 # The spare groups are outlined in white and the revision ties in red. At the
 # ECO level the spares that the fix used are outlined in cyan too.
-# Release 3.0's main outline has 62 spare groups, the derivative 69.
-SPARE_GROUPS := $(if $(DERIVED),69,62)
+# Both configurations have 69 spare groups on the fixed outline.
+SPARE_GROUPS := 69
 PICTURE_USED := $(if $(ECO_MODE),$(RESULT_DIR)/eco_spares.txt)
 doc/layout$(CONFIG_SUFFIX).png: $(RESULT_DIR)/final.def $(PICTURE_USED) scripts/layout_picture.tcl scripts/mark_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(RESULT_DIR)/layout_plain.png \
