@@ -28,8 +28,12 @@ c3 ran ``make signoff`` with ``--record``; the o runs' slack is the layout
 tool's and their overflow the first global route's. After release 3.0's
 build, k1 to k3 ran the CI entry on clean clones, x1 ran the extended
 parasitics correlation on s15's layouts, and s16 ran ``make signoff`` again
-from a clean clone of the commit that extended it. The records beside this file
-give the paths, the diagnosis and what followed.
+from a clean clone of the commit that extended it. For release 3.1, g1 laid
+out release 3.0's RTL on the fixed outline, n1 to n3 ran ``make -j2 signoff
+SIGNOFF_ARGS=--record`` with the functional repairs in, s17 ran ``make -j2
+signoff`` from a clean clone of the build commit and k4 the CI entry; g1's
+slack is the layout tool's, the others' sign-off's. The records beside this
+file give the paths, the diagnosis and what followed.
 
 .. list-table::
    :header-rows: 1
@@ -864,3 +868,83 @@ give the paths, the diagnosis and what followed.
      -
      -
      -
+   * - g1
+     - 2be27dd
+     - make route, main configuration on the fixed outline with release 3.0's RTL: 54.2% of the free core at the start
+     - +0.717
+     - 0
+     - 0.053
+     - 12
+     - (0)
+     - 54,322
+     - 
+   * - n1
+     - 0b0b5c3
+     - make -j2 signoff SIGNOFF_ARGS=--record with the functional repairs: design failed (22 bench runs, at most 12), the derivative's crossings (560 unlisted paths from rst_n) and clocks (164 ps) failed, power 20.238 / 20.693 mW
+     - +0.660 / +0.594
+     - 0
+     - 0.060 / 0.046
+     - 2 / 7
+     - 0 (0)
+     - 55,933 / 56,988
+     - 
+   * - n2
+     - 54776c8
+     - as n1 with the repairs' cases as an extra bench list, kit muxes on the reset bypasses and the derivative's leaves bounded: DRC and LVS failed on stale GDS views, power 20.414 / 20.660 mW over the 20.4 mW goal
+     - +0.762 / +0.763
+     - 0
+     - 0.053 / 0.050
+     - 3 / 6
+     - (0)
+     - 56,000 / 57,342
+     - 1.182 / 1.240
+   * - n3
+     - c8c5e64
+     - as n2 with the views rebuilt: SIGNOFF OPEN on both (goals open on power_mw, pending), record written; own checks passed but check-floorplan (59.0% / 62.2% placed against bands of 58% / 62%)
+     - +0.762 / +0.763
+     - 0
+     - 0.053 / 0.050
+     - 3 / 6
+     - 0 (0)
+     - 56,000 / 57,342
+     - 1.182 / 1.240
+   * - s17
+     - a03c42f
+     - make -j2 signoff, clean checkout, both configurations: SIGNOFF OPEN on each (goals open on power_mw, pending), every own check passed, 59.9 minutes; netlists, final DEF and LEF byte-equal to n3's; mutants 27 of 30 and 20 of 20
+     - +0.762 / +0.763
+     - 0
+     - 0.053 / 0.050
+     - 3 / 6
+     - 0 (0)
+     - 56,000 / 57,342
+     - 1.182 / 1.240
+   * - k4
+     - a03c42f
+     - CI entry on a clean clone, empty home folder, beside s17: 15 of 15 steps, 19.5 minutes of step time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - m2
+     - 42ca9cd
+     - signoff run --only mutants, both configurations, with stall_offered on line 1: 28 of 30 drawn and 20 of 20 control mutants caught in each, survivors four_valid never reset and a clock gate's inverted test enable
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - k5
+     - 2433c29
+     - CI entry on a clean clone, empty home folder: 15 of 15 steps in 17.3 minutes of step time, beside m2 for its first steps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
