@@ -76,7 +76,8 @@ and the last edge can be lost at an asynchronous pin. Seen low at four edges,
 the core reset would be applied at the same edge at which the release clears
 it, and the core reset tree would get a pulse as short as a race. Seen low at
 three or fewer, the AXI side answers ``SLVERR`` but the core is not reset at
-all. ``aresetn`` must stay low for at least two ``aclk`` edges.
+all. ``aresetn`` must stay low for at least three ``aclk`` edges, so that the
+synchronizer sees it low at one at least.
 
 At power-up the macros are in functional mode within eight ``clk`` cycles of
 the clock starting, whatever state the BIST registers come up in, and

@@ -265,9 +265,6 @@ Release 3.1:
   runs, which the earlier cases fill. At `signoff run --release` the extra
   list does not count. `signoff run --release` and `make drc-extra` were not
   run on this release's layouts.
-- The integration notes' minimum `aresetn` pulse of two `aclk` edges has the
-  same flaw as the `rst_n` rule had (an asynchronous pin can lose its first
-  and last edge); it was not changed.
 - The derivative's worst register clock pin and the ECO stage's leaf buffer,
   the trunk's share of the idle floor, the energy unit check's surviving
   mutant, the DRC density rules and IR on an assumed chip grid stay as listed
