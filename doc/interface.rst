@@ -266,8 +266,10 @@ contiguous windows that is sample 2,048 of the next stored window. A replica
 
 A window is retired when it is late, when a misplaced ``first`` shortens it,
 when a replica ``first`` cuts its replica short, when its replica stalls or
-waits too long for the window's samples (next section), and when BIST
-starts. A retired window sends no further intervals.
+waits too long for the window's samples (Write back-pressure), when a
+replica ``first`` waits too long for the window's first samples (Write
+back-pressure), when the closing back-pressure has held the input too long
+behind it (Closing back-pressure), and when BIST starts. A retired window sends no further intervals.
 Its list is closed by a message with ``last`` high, ``checked`` low, and
 ``start`` and ``length`` zero, and its ``LATE`` counter counts it. Any
 replica samples of it that come later are dropped up to the next ``first``.
@@ -298,7 +300,21 @@ than 6, unless another rule holds it. With full windows and replicas within
 their lag a line has at most four open windows (one being written, one
 waiting for its replica, one being compared and one whose closing message is
 on its way), so the rule holds the input only while windows are retired
-faster than the port sends their closing messages.
+faster than the port sends their closing messages, or while retired
+windows wait behind an older window of their line that is still waiting
+for its replica or being compared.
+
+A window that waits for its replica, or whose replica has stopped, closes
+only by lateness or by the write time-out, and both need input that this
+rule may hold. So if the input has been held for 256 cycles in a row
+(``sample_valid`` high and ``sample_ready`` low) while a line has 6 or more
+open windows, with no replica sample of that line accepted in those cycles
+(dropped samples count too), that line's oldest open window that is not yet
+retired is retired: as a late window if its replica has not started, and as
+a stalled one if its replica runs. Its closing message and those of the
+retired windows behind it then leave in order, and the input goes on. A
+replica sample of the line accepted near the end of those 256 cycles may or
+may not come in time to prevent it.
 
 A beat's windows are counted at the edge after the one that accepts it, and
 ``sample_ready`` falls one edge later, so one more beat is accepted after the
@@ -362,10 +378,14 @@ ahead, the buffer always covers the next two beats, so the ready stays high.
 A replica that runs a few words behind its window's input lowers the ready
 for every line, since the next beat may carry any line.
 
-If one line's running replica keeps the ready low for 256 cycles in a row, the
-replica is retired as a stalled one is: its window closes with ``checked``
-low, ``LATE`` counts it, and the later replica samples of the window are
-dropped up to the next ``first``. The other lines' replicas then go on. The
+If one line keeps the ready low for 256 cycles in a row, because its running
+replica could run short of words or because a replica ``first`` of the line
+waits for its window's first words, the line's running replica and the
+window of each such waiting ``first`` are retired as a stalled replica is:
+each closes with ``checked`` low, ``LATE`` counts it, and the later replica
+samples of the line are dropped up to the next ``first``. The waiting
+``first`` then leaves without starting a window. The other lines' replicas
+then go on. The
 ready falls a few samples before the replica reaches the last whole word
 that the input has sent, so when the input stops, a block that ends within
 the last eight samples of that word and the ones before it may or may not
@@ -379,7 +399,10 @@ windows at the same edge. This holds whether or not its window is stored
 yet, so a ``first`` accepted at the same edge as its window's sample 0 starts
 that window a cycle later. A ``first`` also waits while its window is being
 chosen over skipped or retired windows of its line and until the window's
-first words are in the buffer. While a ``first`` waits the ready is low.
+first words are in the buffer. While a ``first`` waits the ready is low,
+and a wait for the window's first words counts towards the time-out above,
+so a line whose input stops before its window's first word is complete
+does not hold the other lines' replicas.
 
 Detection
 ---------
