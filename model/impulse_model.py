@@ -16,6 +16,7 @@ WARMUP_BLOCKS = 32
 FLOOR_RUN = 128
 STALL_TIMEOUT = 256
 SUPPLY_TIMEOUT = 256
+HOLD_TIMEOUT = 256
 PREFETCH_WORDS = 4
 TONE_ROWS = 256
 OPEN_LIMIT = 6
@@ -145,6 +146,10 @@ class Line:
         # supply watch: the replica waiting for its window's input
         self.supply_start = None
         self.word_cycle = None
+
+        # hold watch: the input held by this line's open windows
+        self.hold_start = None
+        self.hold_cycle = None
 
     def count(self, name, amount=1):
         self.counters[name] = min(COUNTER_MAX, self.counters[name] + amount)
@@ -508,6 +513,9 @@ class ImpulseModel:
             self.replica_sample(self.lines[line_index], data, first, number)
 
     def replica_sample(self, line, data, first, number):
+        self.hold_resolved(line, self.cycle)
+        if line.hold_cycle is not None and self.cycle - line.hold_cycle < STALL_MARGIN:
+            raise AmbiguousCase(f"line {line.index}: replica sample next to a hold timeout")
         if first:
             if line.replica is not None:
                 self.retire(line, line.replica)
@@ -691,6 +699,29 @@ class ImpulseModel:
             raise AmbiguousCase(f"line {line_index}: replica waited {cycle - line.supply_start} cycles")
         line.supply_start = None
 
+    def closing_hold(self, cycle):
+        """The input beat offered in this cycle is held for closing messages."""
+        for line in self.lines:
+            if self.open_windows(line, cycle) < OPEN_LIMIT:
+                self.hold_resolved(line, cycle)
+                continue
+            if line.hold_start is None:
+                line.hold_start = cycle
+            if cycle - line.hold_start < HOLD_TIMEOUT:
+                continue
+            # oldest open window not yet retired, waiting or running
+            window = next((window for window in line.open_windows if not window.closed), None)
+            line.hold_start = None
+            if window is not None:
+                line.hold_cycle = cycle
+                self.cycle = cycle
+                self.retire(line, window)
+
+    def hold_resolved(self, line, cycle):
+        if line.hold_start is not None and cycle - line.hold_start >= HOLD_TIMEOUT - STALL_MARGIN:
+            raise AmbiguousCase(f"line {line.index}: input held {cycle - line.hold_start} cycles")
+        line.hold_start = None
+
     def bist(self, cycle=None):
         if cycle is not None:
             self.cycle = cycle
@@ -705,6 +736,8 @@ class ImpulseModel:
             line.replica = None
             line.prefetch = {}
             line.pending.clear()
+            line.hold_start = None
+            line.hold_cycle = None
         self.class_table = [None] * len(self.class_table)
 
     def counter_words(self):
@@ -868,6 +901,11 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
                 stalled_line = None
         if hazard:
             model.replica_beat(replicas.beats[len(replicas.accepted) - 1].lanes, cycle)
+        if held:
+            model.closing_hold(cycle)
+        else:
+            for line in model.lines:
+                model.hold_resolved(line, cycle)
 
         if take_sample or take_replica:
             idle = 0

@@ -841,6 +841,74 @@ class ScheduleTest(unittest.TestCase):
         self.assertEqual(model.open_windows(model.lines[0], model.port_free + 1), 1)
 
 
+class ClosingHoldTest(unittest.TestCase):
+    # Line 0 stores W (number 0), then four one-sample windows numbered 1,
+    # 2, 3 and 1 and 64 samples of X (number 2), so X's first beat takes
+    # line 0 to six open windows behind W.
+    X_BEAT = 8196
+
+    def case(self, replica_samples=0, stray_gap=None):
+        # replica_samples of W's replica come after W; a stray replica first
+        # for the retired number 3 is offered stray_gap cycles after X's
+        # first beat
+        beats_in = single_lane(0, [1000] * 8192, 0)
+        beats_in += [im.Beat(0, 0, [(0, 0, 1, number)]) for number in (1, 2, 3, 1)]
+        beats_in += single_lane(0, [0] * 64, 2)
+        beats_replica = []
+        if replica_samples:
+            beats_replica = single_lane(0, [1000] * replica_samples, 0, after=8192)
+            beats_in[8192].after = replica_samples
+        if stray_gap is not None:
+            beats_replica.append(im.Beat(self.X_BEAT + 1, stray_gap, [(0, 0, 1, 3)]))
+        return im.run_case(beats_in, beats_replica, [(0, ENABLE, 1)])
+
+    def held(self, model):
+        return model.samples_accepted[self.X_BEAT + 1] - model.samples_accepted[self.X_BEAT]
+
+    def test_waiting_window_is_retired_as_late(self):
+        model = self.case()
+        self.assertEqual(model.erase[0], [(0, 0, 1, 0)] * 5)
+        self.assertEqual(model.lines[0].counters["LATE"], 5)
+        self.assertEqual(len(model.samples_accepted), self.X_BEAT + 64)
+        self.assertTrue(im.HOLD_TIMEOUT < self.held(model) < im.HOLD_TIMEOUT + 16)
+
+    def test_stalled_window_is_retired(self):
+        model = self.case(replica_samples=100)
+        self.assertIsNotNone(model.lines[0].entries[0].replica_cycle)
+        self.assertIsNone(model.lines[0].replica)
+        self.assertEqual(model.erase[0], [(0, 0, 1, 0)] * 5)
+        self.assertTrue(im.HOLD_TIMEOUT < self.held(model) < im.HOLD_TIMEOUT + 16)
+
+    def test_dropped_replica_sample_restarts_the_count(self):
+        model = self.case(stray_gap=20)
+        self.assertEqual(model.erase[0], [(0, 0, 1, 0)] * 5)
+        self.assertTrue(im.HOLD_TIMEOUT + 19 < self.held(model) < im.HOLD_TIMEOUT + 36)
+
+    def test_replica_sample_next_to_the_timeout_is_ambiguous(self):
+        for gap in (im.HOLD_TIMEOUT - 50, im.HOLD_TIMEOUT + 30):
+            with self.assertRaises(im.AmbiguousCase):
+                self.case(stray_gap=gap)
+
+    def test_count_falling_below_the_limit_next_to_the_timeout_is_ambiguous(self):
+        model = im.ImpulseModel()
+        line = model.lines[0]
+        line.hold_start = 0
+        model.closing_hold(20)
+        self.assertIsNone(line.hold_start)
+        line.hold_start = 0
+        with self.assertRaises(im.AmbiguousCase):
+            model.closing_hold(im.HOLD_TIMEOUT - 50)
+
+    def test_three_short_windows_are_not_held(self):
+        # five open windows: W stays open and the input is never held
+        beats_in = single_lane(0, [1000] * 8192, 0)
+        beats_in += [im.Beat(0, 0, [(0, 0, 1, number)]) for number in (1, 2, 3)]
+        beats_in += single_lane(0, [0] * 64, 2)
+        model = im.run_case(beats_in, [], [(0, ENABLE, 1)])
+        self.assertEqual(model.erase[0], [])
+        self.assertEqual(model.samples_accepted[-1], len(beats_in) - 1)
+
+
 class ReplicaScheduleTest(unittest.TestCase):
     def same_edge_case(self, first_on_input):
         # W0 compared in full, then W1's sample 0 and its replica first taken
