@@ -967,6 +967,26 @@ class ReplicaScheduleTest(unittest.TestCase):
         self.assertEqual(model.lines[0].replica_k, 1001)
         self.assertEqual(model.erase[1], [(0, 0, 1, 1)])
 
+    def silent_first_case(self, sent):
+        # line 1 stores a whole window, line 0 sends sent samples of its
+        # window and stops, and line 0's replica first comes 6 cycles later
+        # with samples 1 to 99, ahead of line 1's replica
+        beats_in = single_lane(1, [1000] * 8192, 0) + single_lane(0, [1000] * sent, 1)
+        beats_replica = single_lane(0, [1000] * 100, 1, after=8192 + sent)
+        beats_replica[0].gap = 6
+        beats_replica += single_lane(1, [1000] * 8192, 0)
+        writes = [(0, ENABLE, 1), (0, ENABLE + 0x40, 1)]
+        return im.run_case(beats_in, beats_replica, writes)
+
+    def test_replica_first_of_a_silent_line_times_out(self):
+        for sent in (1, 2, 3):
+            model = self.silent_first_case(sent)
+            self.assertEqual(model.erase[0], [(0, 0, 1, 0)])
+            self.assertEqual(model.lines[0].counters["LATE"], 1)
+            self.assertEqual(model.erase[1], [(0, 0, 1, 1)])
+            waited = model.replicas_accepted[sent] - model.replicas_accepted[sent - 1]
+            self.assertTrue(im.SUPPLY_TIMEOUT <= waited < im.SUPPLY_TIMEOUT + 8)
+
     def test_supply_timeout_next_to_a_block_end_is_ambiguous(self):
         # the input stops at sample 997, so block 61 ends at the last whole
         # word that it has sent
