@@ -1026,6 +1026,35 @@ def silent_line(folder, depth):
     return model
 
 
+def replica_first_silent(folder, depth):
+    # Lines 1 to 3 store window 1. Line 0 then sends samples 0 and 1 of its
+    # window 1 in one beat and nothing more, so its word 0 is never complete.
+    # Line 0's replica first follows 6 cycles later with samples 1 to 99 one
+    # a beat, ahead of the replicas of lines 1 to 3. The first's wait must
+    # count towards the supply time-out, which retires line 0's window.
+    rng = random.Random(1626)
+    contents = {line: noise_window(rng, constant=-16) for line in range(4)}
+    samples = {line: [(value, int(index == 0), 1) for index, value in enumerate(contents[line][0])]
+               for line in range(1, 4)}
+    beats_in, _ = build_beats([line for _ in range(WINDOW) for line in (1, 2, 3)], samples, lambda beat: 0)
+    stored, replica = contents[0]
+    beats_in.append(im.Beat(0, 0, [(0, stored[0] & 0xFFFF, 1, 1), (0, stored[1] & 0xFFFF, 0, 1)]))
+
+    beats_replica = [im.Beat(0, 0, [(0, replica[index] & 0xFFFF, int(index == 0), 1)]) for index in range(100)]
+    beats_replica[0].after = len(beats_in)
+    beats_replica[0].gap = 6
+    samples = {line: [(value, int(index == 0), 1) for index, value in enumerate(contents[line][1])]
+               for line in range(1, 4)}
+    beats_replica += build_beats([line for _ in range(WINDOW) for line in (1, 2, 3)], samples, lambda beat: 0)[0]
+
+    writes = enables(range(4), value=TONES_OFF) + detect_every_block(range(4))
+    model = write_case(folder, depth, beats_in, beats_replica, writes)
+    if ([message for message in model.erase[0] if message[2]] != [(0, 0, 1, 0)]
+            or any([message[3] for message in model.erase[line] if message[2]] != [1] for line in (1, 2, 3))):
+        raise ValueError("line 0: window 1 does not close by the supply time-out, or another line is not compared")
+    return model
+
+
 def stall_offered(folder, depth):
     # Line 1 alone, its slow replica samples on lane 0. The replica of window
     # 0 starts 1,900 samples after its window, and from its sample 400 on it
@@ -1271,6 +1300,61 @@ def closing_storm_waiting(folder, depth):
     return write_case(folder, depth, beats_in, beats_replica, enables((0,)))
 
 
+# Samples of window X after the four one-sample windows. X stops well short
+# of the sample that opens window W's first word again, so W can only close
+# by the hold time-out.
+HOLD_TAIL = 256
+
+
+def closing_hold(folder, depth, replica_samples):
+    """Line 0 stores a whole window W (number 0), of which replica_samples
+    are replicated, then four one-sample windows numbered 1, 2, 3 and 1 and
+    HOLD_TAIL samples of window X (number 2), two samples a beat."""
+    rng = random.Random(6605 + replica_samples)
+    stored, replica = noise_window(rng, constant=-16)
+    beats_in = [im.Beat(0, 0, [(0, stored[index] & 0xFFFF, int(index == 0), 0),
+                               (0, stored[index + 1] & 0xFFFF, 0, 0)])
+                for index in range(0, WINDOW, 2)]
+    window_beats = len(beats_in)
+    for number in (1, 2, 3, 1):
+        beats_in.append(im.Beat(0, 0, [(0, rng.randrange(-2000, 2000) & 0xFFFF, 1, number)]))
+    tail = [rng.randrange(-2000, 2000) & 0xFFFF for _ in range(HOLD_TAIL)]
+    beats_in += [im.Beat(0, 0, [(0, tail[index], int(index == 0), 2), (0, tail[index + 1], 0, 2)])
+                 for index in range(0, HOLD_TAIL, 2)]
+
+    beats_replica = [im.Beat(0, 0, [(0, replica[index] & 0xFFFF, int(index == 0), 0),
+                                    (0, replica[index + 1] & 0xFFFF, 0, 0)])
+                     for index in range(0, replica_samples, 2)]
+    if beats_replica:
+        # the short windows wait for the last replica sample of W
+        beats_replica[0].after = window_beats
+        beats_in[window_beats].after = len(beats_replica)
+
+    model = write_case(folder, depth, beats_in, beats_replica, enables((0,)))
+    waits = [later - earlier for earlier, later in zip(model.samples_accepted, model.samples_accepted[1:])]
+    window = model.lines[0].entries[0]
+    started = window.replica_cycle is not None
+    if (model.erase[0] != [(0, 0, 1, 0)] * 5 or max(waits) <= im.HOLD_TIMEOUT
+            or started != bool(replica_samples)):
+        raise ValueError("line 0: window 0 is not retired by the hold time-out")
+    return model
+
+
+def closing_hold_waiting(folder, depth):
+    # Window W waits for a replica that never comes. The four short windows
+    # retire each other and X's first retires the last, so line 0 has six
+    # open windows and the input is held behind W until the hold time-out
+    # retires W as late.
+    return closing_hold(folder, depth, 0)
+
+
+def closing_hold_stalled(folder, depth):
+    # As closing_hold_waiting, but W's replica starts after the window and
+    # stops for good after 100 samples, so the hold time-out retires W as a
+    # stalled window.
+    return closing_hold(folder, depth, 100)
+
+
 def token_beats(order):
     """Beat of each line's samples in a token order, as build_beats pairs them."""
     counts = dict.fromkeys(order, 0)
@@ -1311,6 +1395,7 @@ CASE_BUILDERS = {
     "replica_catch_up": replica_catch_up,
     "replica_retire_beat": replica_retire_beat,
     "silent_line": silent_line,
+    "replica_first_silent": replica_first_silent,
     "stall_offered": stall_offered,
     "replica_first_same_edge": replica_first_same_edge,
     "tones_off_severity": tones_off_severity,
@@ -1318,6 +1403,8 @@ CASE_BUILDERS = {
     "closing_storm": closing_storm,
     "closing_storm_one_line": closing_storm_one_line,
     "closing_storm_waiting": closing_storm_waiting,
+    "closing_hold_waiting": closing_hold_waiting,
+    "closing_hold_stalled": closing_hold_stalled,
 }
 
 
