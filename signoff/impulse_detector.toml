@@ -130,3 +130,14 @@ plusargs = [
     "+test=floor_hangover",
     "+test=stall_offered"
 ]
+
+# Cases of the supply time-out for a held replica first and of the closing hold time-out, after release 3.1
+[[extra_bench]]
+top = "impulse_detector_tb"
+files = ["tb/impulse_detector_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=replica_first_silent",
+    "+test=closing_hold_waiting",
+    "+test=closing_hold_stalled"
+]
