@@ -35,7 +35,7 @@ severity and counters are those of a clear bit. Only bit 0 rising clears the
 floors and starts the warm-up, and ``ENABLE`` reads back bits 1:0. Only the
 order of tone streams within a line is modelled.
 
-Cycles matter to the model in five places. A stored window turns late when the
+Cycles matter to the model in six places. A stored window turns late when the
 input accepts the sample that opens its first word again, and a replica
 ``first`` accepted in the same cycle is in time. A write into a word of the
 running replica that is not yet in its prefetch buffer waits, so the input is
@@ -45,13 +45,21 @@ After 256 cycles of waiting with no replica sample of that line, dropped ones
 included, the running replica is retired. A replica beat waits while one of
 its samples has no stored sample yet, and once the stream has waited 256
 cycles on one line, that line's running replica is retired and the beat is
-taken, its sample dropped. A replica ``first`` whose window is not stored yet
-waits for the input beat of the same cycle when that beat opens a ring word
-of its line or carries ``first``, so a window started by that beat is started
-by the ``first`` too. The
-design's write buffers and prefetch shift these points by a few cycles that the
-model does not see, so the model refuses a case (``AmbiguousCase``) where the
-outcome could depend on them:
+taken, its sample dropped. The model starts a replica at its ``first``, so a
+``first`` that the design holds until its window's first word is complete
+shows in the model as a replica waiting for sample 1, 2 or 3, and the same
+timeout retires its window when the line's input stops inside that word. A
+replica ``first`` whose window is not stored yet waits for the input beat of
+the same cycle when that beat opens a ring word of its line or carries
+``first``, so a window started by that beat is started by the ``first`` too.
+Once the closing limit (see below) has held the input for 256 cycles in a row
+while a line has six open windows, with no replica sample of that line,
+dropped ones included, the line's oldest open window that is not yet retired
+is retired. It closes as late if it still waits for its replica and as stalled
+if its replica runs, and the closing messages behind it then leave. The
+design's write buffers and prefetch shift these points by a few cycles that
+the model does not see, so the model refuses a case (``AmbiguousCase``) where
+the outcome could depend on them:
 
 - a replica sample of a stalled line arrives between 156 and 256 cycles into
   the stall, or within 100 cycles after the timeout,
@@ -68,6 +76,10 @@ outcome could depend on them:
   write is taken to last 64 cycles, or the outcome changes when every write
   issued during traffic is moved 32 cycles earlier or 96 cycles later (this
   covers the floors cleared by setting ``ENABLE``),
+- a replica sample of a line that holds the input by its open windows
+  arrives between 156 and 256 cycles into the hold or within 100 cycles after
+  the hold timeout, or the line falls below six open windows between 156 and
+  256 cycles into the hold,
 - two tone requests of one line come within 1,088 cycles of each other, or a
   class-table write comes near a tone stream,
 - a window number is reused while its window still waits for its replica or
@@ -79,6 +91,9 @@ nine cycles after its block or retirement, one a cycle, which is close to the
 design's timing but not exact. A case that reaches the limit therefore keeps
 every outcome independent of when the input is held: the storming lines get
 no replica, and the other lines' windows are stored in full before the storm.
+In ``closing_hold_waiting`` and ``closing_hold_stalled`` only the hold timeout
+ends the hold, and the line gets nothing else while it runs, so its exact
+length changes no message either.
 
 ``HISTORY_DEPTH`` and the identifier in ``ID[31:8]`` are constructor
 arguments. They default to the main configuration's 8 blocks and
@@ -393,6 +408,17 @@ Cases
        to 3. The replica waits until the 256-cycle supply timeout retires
        line 0's window (``LATE`` 1, 30 blocks flagged before), and the other
        lines' windows are then compared in full.
+   * - ``replica_first_silent``
+     - Lines 1 to 3 each store window 1 with every block after the warm-up
+       flagged. Line 0 then sends samples 0 and 1 of its window 1 in one beat
+       and stops, so the window's word 0 is never complete. Line 0's replica
+       ``first`` is accepted 6 cycles later, and samples 1 to 99 follow one a
+       beat, ahead of the replicas of lines 1 to 3 at two samples a beat. The
+       ``first`` waits for word 0, and the wait counts towards the 256-cycle
+       supply timeout, which retires line 0's window (``LATE`` 1). The other
+       lines' windows are then compared in full. Release 3.1's RTL takes 2
+       of the 12,388 replica beats and its ``replica_ready`` then stays low.
+       A line 0 that stops after one or three samples fails there too.
    * - ``stall_offered``
      - Line 1 alone, two windows with every block after the warm-up flagged.
        Window 0's replica starts 1,900 samples after its window, and from
@@ -445,6 +471,22 @@ Cases
        replica starts after the fifth of them, so their retirements wait
        behind it while window number 1 is used again, and every later one
        closes after the full window's ``last`` message.
+   * - ``closing_hold_waiting``
+     - Line 0 stores a whole window W (number 0), two samples a beat, that
+       gets no replica. Four one-sample windows numbered 1, 2, 3 and 1
+       follow, each retired by the next ``first``, and the ``first`` of
+       window X (number 2) retires the last of them. Line 0 then has six
+       open windows and the input is held behind W. After 256 cycles the
+       hold timeout retires W as late, the five closing messages leave in
+       order and the 256 samples of X are taken. X stops well before the
+       sample that opens W's first word again, so W cannot turn late
+       instead. Release 3.1's RTL takes 4,102 of the 4,228 input beats and
+       then holds the input for good.
+   * - ``closing_hold_stalled``
+     - As ``closing_hold_waiting``, but W's replica starts after the window
+       and stops for good after 100 samples, and the one-sample windows wait
+       for its last beat. The hold timeout retires W as a stalled window.
+       Release 3.1's RTL holds the input after the same 4,102 beats.
    * - ``floor_hangover``
      - Line 0 alone on both lanes of both streams with hangover 15
        (``DETECT`` ``0x1F404``), ``tones_off`` set and a constant error of
@@ -533,6 +575,11 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 1,471
      - 0
      - 0.6 MB
+   * - ``replica_first_silent``
+     - 24,938
+     - 1,441
+     - 0
+     - 0.6 MB
    * - ``stall_offered``
      - 17,094
      - 992
@@ -568,6 +615,16 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 200
      - 0
      - 0.2 MB
+   * - ``closing_hold_waiting``
+     - 4,494
+     - 5
+     - 0
+     - 106 kB
+   * - ``closing_hold_stalled``
+     - 4,542
+     - 5
+     - 0
+     - 107 kB
    * - ``floor_hangover``
      - 4,196
      - 40
@@ -577,7 +634,7 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the twenty-one cases above with
+The derivative's cases in ``tests/cases/h16`` are the twenty-four cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the
@@ -743,6 +800,10 @@ their severities, so every severity from 0 to 15 is reached at 16 blocks too.
      - 1,471
      - 0
      - 30, 480, 480, 480
+   * - ``replica_first_silent``
+     - 1,441
+     - 0
+     - 0, 480, 480, 480
    * - ``stall_offered``
      - 992
      - 0
