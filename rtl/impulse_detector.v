@@ -357,6 +357,7 @@ module impulse_detector #(
     wire [3:0]   timeout_retire;
     wire [3:0]   write_timeout;
     wire [3:0]   wait_retire;
+    wire [15:0]  wait_first;
     wire [3:0]   window_closed;
     wire         sample_active;
     wire         replica_active;
@@ -399,6 +400,8 @@ module impulse_detector #(
         .running              (running),
         .running_window       (running_window),
         .timeout_retire       (timeout_retire),
+        .first_retire         (wait_first),
+        .replica_accepted     (replica_accepted),
         .window_closed        (window_closed),
         .retire_now           (retire_now),
         .retire_pending       (retire_pending),
@@ -451,6 +454,7 @@ module impulse_detector #(
         .pair_replica         (pair_replica),
         .pair_delayed         (pair_delayed),
         .wait_retire          (wait_retire),
+        .wait_first           (wait_first),
         .frontend_active      (frontend_active),
         .active               (replica_active)
     );

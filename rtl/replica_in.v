@@ -45,6 +45,7 @@ module replica_in (
     output reg  [31:0]  pair_replica,
     output reg  [31:0]  pair_delayed,
     output wire [3:0]   wait_retire,
+    output wire [15:0]  wait_first,
     input  wire [3:0]   frontend_active,
     output reg          active
 );
@@ -446,19 +447,24 @@ module replica_in (
     // acceptance: every lane still in the unit, a beat that the present
     // ready may take, and two more samples of the line. A first in the later
     // beat counts as short, since its window's words are not yet known.
-    reg  [3:0] short;
-    wire [3:0] wait_counting;
+    reg  [3:0]  short;
+    reg  [3:0]  first_waits;
+    reg  [15:0] first_entries;
+    wire [3:0]  wait_counting;
     wire       wait_any = wait_counting != 4'd0;
 
     always @(*) begin : supply
         integer    line;
         integer    lane;
+        integer    entry;
         reg [13:0] position;
         reg [10:0] word_base;
         reg        tracked;
         reg        unknown;
         reg [13:0] last;
         reg [11:0] span;
+        first_waits = 4'd0;
+        first_entries = 16'd0;
         for (line = 0; line < 4; line = line + 1) begin
             position = {1'b0, sample_index[line]};
             word_base = sample_index[line][12:2];
@@ -470,6 +476,10 @@ module replica_in (
                         tracked = startable_entry[{line[1:0], head_window[2*lane +: 2]}];
                         position = 14'd1;
                         word_base = 11'd0;
+                        first_waits[line] = first_waits[line] || tracked;
+                        for (entry = 0; entry < 4; entry = entry + 1)
+                            if (tracked && head_window[2*lane +: 2] == entry[1:0])
+                                first_entries[4*line + entry] = 1'b1;
                     end else begin
                         position = position + 14'd1;
                     end
@@ -495,7 +505,7 @@ module replica_in (
     // retired, or a line that waits for its words.
     always @(*) begin
         active = replica_valid[0] || head_occupied || functional_stop || functional_stop_next
-            || (running & ~live) != 4'd0 || short != 4'd0 || wait_retire != 4'd0;
+            || (running & ~live) != 4'd0 || short != 4'd0 || wait_retire != 4'd0 || wait_first != 16'd0;
     end
 
     // The ready stays on the free clock, because the stop that lowers it
@@ -513,13 +523,15 @@ module replica_in (
     end
 
     // Supply time-out. A line that has held the ready low for 256 cycles in
-    // a row has its running replica retired, so that a line whose input has
-    // stopped does not hold the other lines' replicas.
+    // a row, with its running replica short of words or with a first that
+    // waits for its window's first words, has that replica and the first's
+    // window retired, so that a line whose input has stopped does not hold
+    // the other lines' replicas.
     wire wait_clock;
 
     clock_gate wait_gate (
         .clk(unit_clock),
-        .enable(short != 4'd0 || wait_retire != 4'd0 || wait_any),
+        .enable(short != 4'd0 || wait_retire != 4'd0 || wait_first != 16'd0 || wait_any),
         .test_enable(scan_en),
         .gated_clk(wait_clock)
     );
@@ -529,15 +541,19 @@ module replica_in (
         for (wait_index = 0; wait_index < 4; wait_index = wait_index + 1) begin : supply_wait
             reg [7:0] count;
             reg       timeout;
+            reg [3:0] first_timeout;
+            wire      counting = short[wait_index] && (live[wait_index] || first_waits[wait_index])
+                && !functional_stop;
 
             always @(posedge wait_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 8'd0;
                     timeout <= 1'b0;
+                    first_timeout <= 4'd0;
                 end else begin
-                    timeout <= short[wait_index] && live[wait_index] && !functional_stop
-                        && count == 8'd255;
-                    if (short[wait_index] && live[wait_index] && !functional_stop)
+                    timeout <= counting && count == 8'd255;
+                    first_timeout <= (counting && count == 8'd255) ? first_entries[4*wait_index +: 4] : 4'd0;
+                    if (counting)
                         count <= count + 8'd1;
                     else
                         count <= 8'd0;
@@ -546,6 +562,7 @@ module replica_in (
 
             assign wait_counting[wait_index] = count != 8'd0;
             assign wait_retire[wait_index] = timeout;
+            assign wait_first[4*wait_index +: 4] = first_timeout;
         end
     endgenerate
 

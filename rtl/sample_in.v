@@ -5,7 +5,9 @@
 // line, indexed by window number, and collects the retirements of every
 // source so that each line presents at most one a cycle, in window order.
 // Each line's open windows are counted until their closing messages leave,
-// and the ready falls while a line has six.
+// and the ready falls while a line has six. If that holds the input for 256
+// cycles with no replica sample of the line, the line's oldest window that
+// is not yet retired is retired, since it may close only with more input.
 module sample_in (
     input  wire         clk,
     input  wire         rst_n,
@@ -38,6 +40,8 @@ module sample_in (
     input  wire [3:0]   running,
     input  wire [7:0]   running_window,
     input  wire [3:0]   timeout_retire,
+    input  wire [15:0]  first_retire,
+    input  wire [3:0]   replica_accepted,
     input  wire [3:0]   window_closed,
     output wire [15:0]  retire_now,
     output reg  [3:0]   retire_pending,
@@ -261,6 +265,8 @@ module sample_in (
     reg  [3:0]  ready_line;
     wire [3:0]  head_slot     [0:3];
     reg  [1:0]  tail_slot     [0:3];
+    reg  [3:0]  hold_timeout;
+    reg  [3:0]  oldest        [0:3];
 
     genvar entry_index;
     generate
@@ -327,6 +333,21 @@ module sample_in (
                 || (lane1 && (beat_first[line][1] || sample_index[line][1:0] == (lane0 ? 2'd3 : 2'd0)))
                 || skipped[line] != 4'd0;
         end
+    end
+
+    // oldest window of each line that is stored and not being retired
+    always @(*) begin : oldest_window
+        integer line;
+        integer entry;
+        integer other;
+        for (line = 0; line < 4; line = line + 1)
+            for (entry = 0; entry < 4; entry = entry + 1) begin
+                oldest[line][entry] = table_stored[4*line + entry] && !retire_now[4*line + entry];
+                for (other = 0; other < 4; other = other + 1)
+                    if (other != entry && table_stored[4*line + other] && !retire_now[4*line + other]
+                        && older[line][3*entry + (other < entry ? other : other - 1)])
+                        oldest[line][entry] = 1'b0;
+            end
     end
 
     // window counting and packing, lane 0 before lane 1
@@ -490,6 +511,22 @@ module sample_in (
                     decision_started[4*line + entry] = 1'b1;
                 end
             end
+
+            // window of a replica first that waited too long
+            for (entry = 0; entry < 4; entry = entry + 1) begin
+                if (first_retire[4*line + entry] && stored_copy[entry] && !started_copy[entry]) begin
+                    retire_decision[4*line + entry] = 1'b1;
+                    decision_started[4*line + entry] = 1'b0;
+                end
+            end
+
+            // oldest window of a line that held the input too long
+            for (entry = 0; entry < 4; entry = entry + 1) begin
+                if (hold_timeout[line] && oldest[line][entry]) begin
+                    retire_decision[4*line + entry] = 1'b1;
+                    decision_started[4*line + entry] = table_started[4*line + entry];
+                end
+            end
         end
 
         // A replica first waiting at the port skips every older window of its
@@ -629,6 +666,45 @@ module sample_in (
         end
     end
 
+    // Hold time-out, counted while a beat is offered and a line has six
+    // open windows with no replica sample of that line accepted
+    reg  [7:0] hold_count [0:3];
+    reg  [3:0] hold_counting;
+    reg        hold_busy;
+    wire       hold_clock;
+
+    always @(*) begin : hold_view
+        integer line;
+        hold_busy = hold_timeout != 4'd0;
+        for (line = 0; line < 4; line = line + 1) begin
+            hold_counting[line] = open_count[line] >= OPEN_LIMIT && input_valid != 2'b00
+                && !replica_accepted[line] && !functional_stop;
+            if (hold_counting[line] || hold_count[line] != 8'd0)
+                hold_busy = 1'b1;
+        end
+    end
+
+    clock_gate hold_gate (
+        .clk(clk),
+        .enable(hold_busy),
+        .test_enable(scan_en),
+        .gated_clk(hold_clock)
+    );
+
+    always @(posedge hold_clock or negedge rst_n) begin : hold_registers
+        integer line;
+        if (!rst_n) begin
+            hold_timeout <= 4'd0;
+            for (line = 0; line < 4; line = line + 1)
+                hold_count[line] <= 8'd0;
+        end else begin
+            for (line = 0; line < 4; line = line + 1) begin
+                hold_timeout[line] <= hold_counting[line] && hold_count[line] == 8'd255;
+                hold_count[line] <= hold_counting[line] ? hold_count[line] + 8'd1 : 8'd0;
+            end
+        end
+    end
+
     // write queue heads and ready
     always @(*) begin : queue_view
         integer   line;
@@ -676,6 +752,7 @@ module sample_in (
     generate
         for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : line_branch
             wire table_moves = table_held[line_index] || done_valid[line_index] || timeout_retire[line_index]
+                || hold_timeout[line_index] || first_retire[4*line_index +: 4] != 4'd0
                 || start_pending[4*line_index +: 4] != 4'd0;
 
             clock_gate branch_gate (
@@ -694,7 +771,7 @@ module sample_in (
         active = sample_valid != 2'b00 || input_valid != 2'b00 || line_active != 4'd0
             || functional_stop_next
             || retire_now != 16'd0 || pending != 16'd0 || retire_valid != 4'd0 || count_misplaced != 8'd0
-            || timeout_retire != 4'd0
+            || timeout_retire != 4'd0 || first_retire != 16'd0 || hold_busy
             || (table_started ^ started_seen) != 16'd0 || ((started_seen & table_started) ^ started_late) != 16'd0;
     end
 

@@ -358,6 +358,7 @@ module impulse_detector_h16 #(
     wire [3:0]   timeout_retire;
     wire [3:0]   write_timeout;
     wire [3:0]   wait_retire;
+    wire [15:0]  wait_first;
     wire [3:0]   window_closed;
     wire         sample_active;
     wire         replica_active;
@@ -400,6 +401,8 @@ module impulse_detector_h16 #(
         .running              (running),
         .running_window       (running_window),
         .timeout_retire       (timeout_retire),
+        .first_retire         (wait_first),
+        .replica_accepted     (replica_accepted),
         .window_closed        (window_closed),
         .retire_now           (retire_now),
         .retire_pending       (retire_pending),
@@ -452,6 +455,7 @@ module impulse_detector_h16 #(
         .pair_replica         (pair_replica),
         .pair_delayed         (pair_delayed),
         .wait_retire          (wait_retire),
+        .wait_first           (wait_first),
         .frontend_active      (frontend_active),
         .active               (replica_active)
     );
