@@ -10,13 +10,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_corner_parasitics 12_fill
 report_scenes 13_eco_before
 
-set failing 0
-foreach name [scene_names] {
-    set scene [sta::find_scene $name]
-    foreach side {max min} {
-        if {[sta::worst_slack_scene $scene $side] < 0} { incr failing }
+proc failing_checks {} {
+    set failing 0
+    foreach name [scene_names] {
+        set scene [sta::find_scene $name]
+        foreach side {max min} {
+            if {[sta::worst_slack_scene $scene $side] < 0} { incr failing }
+        }
     }
+    return $failing
 }
+set failing [failing_checks]
 
 # Capacitance, slew and fanout limits of the Liberty on the extracted wires.
 # Estimates before routing miss the long staircase routes that detailed
@@ -45,6 +49,43 @@ set typical_scene [lindex $mode_constraints 0]_[lindex $typical_views 0]
 lassign [clock_leaves_over $typical_scene $eco_clock_slew] worst_slew clock_leaves
 puts [format "ECO: worst register clock slew %.3f ns in %s, %d leaves over %.3f ns" \
     $worst_slew $typical_scene [dict size $clock_leaves] $eco_clock_slew]
+
+# Wires of every net at a new, removed, resized or moved cell are routed
+# again, and the round ends with fill and supplies.
+proc finish_round {before report} {
+    global max_displacement report_dir route_bottom_layer route_top_layer fill_cells
+    detailed_placement -max_displacement $max_displacement
+    set after [cell_state]
+    set touched {}
+    dict for {name state} $before {
+        if {![dict exists $after $name] || [lrange [dict get $after $name] 0 2] ne [lrange $state 0 2]} {
+            foreach net [lindex $state 3] { dict set touched $net 1 }
+        }
+    }
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
+            foreach net [lindex $state 3] { dict set touched $net 1 }
+        }
+    }
+    set rewired 0
+    foreach name [dict keys $touched] {
+        set net [[block] findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "ECO: [dict size $touched] nets touched, $rewired wires taken up"
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/${report}_drc.rpt \
+        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+    check_antennas -report_file $report_dir/${report}_antennas.rpt
+    filler_placement $fill_cells
+    check_placement -verbose
+    connect_supplies
+}
 
 if {$failing || $electrical || [dict size $clock_leaves]} {
     puts "ECO: $failing scene checks fail, $electrical electrical limits missed, [dict size $clock_leaves] clock leaves to buffer"
@@ -78,40 +119,23 @@ if {$failing || $electrical || [dict size $clock_leaves]} {
 
     if {$electrical} { repair_design }
     if {$failing} { repair_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin }
-    detailed_placement -max_displacement $max_displacement
+    finish_round $before 13_eco
 
-    # Wires of every net at a new, removed, resized or moved cell are
-    # routed again.
-    set after [cell_state]
-    set touched {}
-    dict for {name state} $before {
-        if {![dict exists $after $name] || [lrange [dict get $after $name] 0 2] ne [lrange $state 0 2]} {
-            foreach net [lindex $state 3] { dict set touched $net 1 }
-        }
+    # A leaf buffer or an electrical repair moves clock arrivals and loads,
+    # so timing is checked again on a new extraction, and a second round
+    # repairs what the first one broke.
+    write_corner_parasitics 13_eco_first
+    read_corner_parasitics 13_eco_first
+    set failing [failing_checks]
+    puts "ECO: $failing scene checks fail after the first round"
+    if {$failing} {
+        report_scenes 13_eco_first
+        remove_fillers
+        set before [cell_state]
+        global_route -start_incremental
+        repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+        finish_round $before 13_eco_second
     }
-    dict for {name state} $after {
-        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
-            foreach net [lindex $state 3] { dict set touched $net 1 }
-        }
-    }
-    set rewired 0
-    foreach name [dict keys $touched] {
-        set net [[block] findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rewired
-        }
-    }
-    puts "ECO: [dict size $touched] nets touched, $rewired wires taken up"
-    global_route -end_incremental
-    detailed_route -output_drc $report_dir/13_eco_drc.rpt \
-        -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
-    check_antennas -report_file $report_dir/13_eco_antennas.rpt
-    filler_placement $fill_cells
-    check_placement -verbose
-    connect_supplies
 }
 
 estimate_parasitics -placement

@@ -252,6 +252,9 @@ set route_top_layer TopMetal1
 # Timing ECO
 # Some setup in hand: repaired to zero, the rerouted design missed by 2 ps.
 set eco_setup_margin 0.05
+# The second round repairs only what the first one broke. At the stages'
+# hold margin it took every endpoint under 0.1 ns, about 2,700 buffers.
+set eco_hold_margin 0.03
 # A leaf with a register clock pin over eco_clock_slew (ns) at the typical
 # corner gets a buffer at the centre of its sinks, so that the long wire from
 # the leaf buffer ends at one buffer input. Sign-off's limit there is 150 ps.
