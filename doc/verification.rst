@@ -418,6 +418,10 @@ Cases
        supply timeout, which retires line 0's window (``LATE`` 1). The other
        lines' windows are then compared in full. Release 3.1's RTL takes 2
        of the 12,388 replica beats and its ``replica_ready`` then stays low.
+   * - ``replica_first_silent_last``
+     - As ``replica_first_silent`` with line 3 silent in window 0 and lines
+       0 to 2 stored, so that the supply timeout of a waiting ``first`` is
+       also seen on the last line and an even window number.
        A line 0 that stops after one or three samples fails there too.
    * - ``stall_offered``
      - Line 1 alone, two windows with every block after the warm-up flagged.
@@ -487,6 +491,18 @@ Cases
        and stops for good after 100 samples, and the one-sample windows wait
        for its last beat. The hold timeout retires W as a stalled window.
        Release 3.1's RTL holds the input after the same 4,102 beats.
+   * - ``closing_hold_order``
+     - Line 0 stores window V (number 0), which is compared in full, and
+       then W (number 3), which gets no replica. Once V has closed, four
+       one-sample windows numbered 1, 2, 1 and 2 and 256 samples of X
+       (number 1) follow, and the input is held behind W. The hold timeout
+       must retire W, the oldest window still stored, although V's entry
+       is older.
+   * - ``closing_hold_short``
+     - Line 1 stores W (number 0), then three one-sample windows numbered
+       1, 2 and 3 and 1,600 samples of X (number 1). Five open windows do not
+       hold the input, so nothing times out, and W's replica, which starts
+       after 600 beats of X, is compared in full.
    * - ``floor_hangover``
      - Line 0 alone on both lanes of both streams with hangover 15
        (``DETECT`` ``0x1F404``), ``tones_off`` set and a constant error of
@@ -580,6 +596,11 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 1,441
      - 0
      - 0.6 MB
+   * - ``replica_first_silent_last``
+     - 24,938
+     - 1,441
+     - 0
+     - 0.6 MB
    * - ``stall_offered``
      - 17,094
      - 992
@@ -625,6 +646,16 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 5
      - 0
      - 107 kB
+   * - ``closing_hold_order``
+     - 8,688
+     - 6
+     - 0
+     - 0.3 MB
+   * - ``closing_hold_short``
+     - 8,794
+     - 4
+     - 0
+     - 0.2 MB
    * - ``floor_hangover``
      - 4,196
      - 40
@@ -634,7 +665,7 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the twenty-four cases above with
+The derivative's cases in ``tests/cases/h16`` are the twenty-seven cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the
@@ -804,6 +835,10 @@ their severities, so every severity from 0 to 15 is reached at 16 blocks too.
      - 1,441
      - 0
      - 0, 480, 480, 480
+   * - ``replica_first_silent_last``
+     - 1,441
+     - 0
+     - 480, 480, 480, 0
    * - ``stall_offered``
      - 992
      - 0

@@ -1026,33 +1026,48 @@ def silent_line(folder, depth):
     return model
 
 
-def replica_first_silent(folder, depth):
-    # Lines 1 to 3 store window 1. Line 0 then sends samples 0 and 1 of its
-    # window 1 in one beat and nothing more, so its word 0 is never complete.
-    # Line 0's replica first follows 6 cycles later with samples 1 to 99 one
-    # a beat, ahead of the replicas of lines 1 to 3. The first's wait must
-    # count towards the supply time-out, which retires line 0's window.
+def first_silent(folder, depth, silent, number):
+    """The other lines store window number; the silent line sends samples 0
+    and 1 of its window number in one beat and nothing more, so its word 0
+    is never complete. Its replica first follows 6 cycles later with samples
+    1 to 99 one a beat, ahead of the other lines' replicas."""
     rng = random.Random(1626)
+    others = [line for line in range(4) if line != silent]
     contents = {line: noise_window(rng, constant=-16) for line in range(4)}
-    samples = {line: [(value, int(index == 0), 1) for index, value in enumerate(contents[line][0])]
-               for line in range(1, 4)}
-    beats_in, _ = build_beats([line for _ in range(WINDOW) for line in (1, 2, 3)], samples, lambda beat: 0)
-    stored, replica = contents[0]
-    beats_in.append(im.Beat(0, 0, [(0, stored[0] & 0xFFFF, 1, 1), (0, stored[1] & 0xFFFF, 0, 1)]))
+    samples = {line: [(value, int(index == 0), number) for index, value in enumerate(contents[line][0])]
+               for line in others}
+    beats_in, _ = build_beats([line for _ in range(WINDOW) for line in others], samples, lambda beat: 0)
+    stored, replica = contents[silent]
+    beats_in.append(im.Beat(0, 0, [(silent, stored[0] & 0xFFFF, 1, number), (silent, stored[1] & 0xFFFF, 0, number)]))
 
-    beats_replica = [im.Beat(0, 0, [(0, replica[index] & 0xFFFF, int(index == 0), 1)]) for index in range(100)]
+    beats_replica = [im.Beat(0, 0, [(silent, replica[index] & 0xFFFF, int(index == 0), number)])
+                     for index in range(100)]
     beats_replica[0].after = len(beats_in)
     beats_replica[0].gap = 6
-    samples = {line: [(value, int(index == 0), 1) for index, value in enumerate(contents[line][1])]
-               for line in range(1, 4)}
-    beats_replica += build_beats([line for _ in range(WINDOW) for line in (1, 2, 3)], samples, lambda beat: 0)[0]
+    samples = {line: [(value, int(index == 0), number) for index, value in enumerate(contents[line][1])]
+               for line in others}
+    beats_replica += build_beats([line for _ in range(WINDOW) for line in others], samples, lambda beat: 0)[0]
 
     writes = enables(range(4), value=TONES_OFF) + detect_every_block(range(4))
     model = write_case(folder, depth, beats_in, beats_replica, writes)
-    if ([message for message in model.erase[0] if message[2]] != [(0, 0, 1, 0)]
-            or any([message[3] for message in model.erase[line] if message[2]] != [1] for line in (1, 2, 3))):
-        raise ValueError("line 0: window 1 does not close by the supply time-out, or another line is not compared")
+    if ([message for message in model.erase[silent] if message[2]] != [(0, 0, 1, 0)]
+            or any([message[3] for message in model.erase[line] if message[2]] != [1] for line in others)):
+        raise ValueError(f"line {silent}: window {number} does not close by the supply time-out, "
+                         "or another line is not compared")
     return model
+
+
+def replica_first_silent(folder, depth):
+    # Line 0 stops inside word 0 of its window 1 while its replica first
+    # waits. The first's wait must count towards the supply time-out, which
+    # retires line 0's window so that lines 1 to 3 are compared.
+    return first_silent(folder, depth, 0, 1)
+
+
+def replica_first_silent_last(folder, depth):
+    # The same on line 3 with window 0, for the supply time-out's lanes of
+    # the last line.
+    return first_silent(folder, depth, 3, 0)
 
 
 def stall_offered(folder, depth):
@@ -1340,6 +1355,58 @@ def closing_hold(folder, depth, replica_samples):
     return model
 
 
+def window_pairs(line, values, number):
+    """Beats of a window's samples, two a beat, first on sample 0."""
+    return [im.Beat(0, 0, [(line, values[index] & 0xFFFF, int(index == 0), number),
+                           (line, values[index + 1] & 0xFFFF, 0, number)])
+            for index in range(0, len(values), 2)]
+
+
+def closing_hold_order(folder, depth):
+    # Line 0 stores window V (number 0), compared in full, and then W
+    # (number 3), whose replica never comes. Four one-sample windows 1, 2, 1
+    # and 2 and HOLD_TAIL samples of X (number 1) follow once V has closed,
+    # so the input is held behind W. The hold time-out must retire W, the
+    # oldest window still stored, although V's entry is older.
+    rng = random.Random(6607)
+    v_stored, v_replica = noise_window(rng, constant=-16)
+    w_stored, _ = noise_window(rng, constant=-16)
+    beats_in = window_pairs(0, v_stored, 0) + window_pairs(0, w_stored, 3)
+    w_end = len(beats_in)
+    for number in (1, 2, 1, 2):
+        beats_in.append(im.Beat(0, 0, [(0, rng.randrange(-2000, 2000) & 0xFFFF, 1, number)]))
+    beats_in += window_pairs(0, [rng.randrange(-2000, 2000) for _ in range(HOLD_TAIL)], 1)
+    beats_replica = window_pairs(0, v_replica, 0)
+    beats_replica[0].after = WINDOW // 2 + 50
+    beats_in[w_end].after = len(beats_replica)
+    beats_in[w_end].gap = 50
+    model = write_case(folder, depth, beats_in, beats_replica, enables((0,)))
+    if [message for message in model.erase[0] if message[2]] != [(0, 0, 1, 1)] + [(0, 0, 1, 0)] * 5:
+        raise ValueError("line 0: V is not compared or W is not retired by the hold time-out")
+    return model
+
+
+def closing_hold_short(folder, depth):
+    # Line 1 stores W (number 0), then three one-sample windows 1, 2 and 3
+    # and 1,600 samples of X (number 1). Five open windows do not hold the
+    # input, so nothing times out, and W's replica, which starts after 600
+    # beats of X, is compared in full.
+    line = 1
+    rng = random.Random(6608)
+    stored, replica = noise_window(rng, constant=-16)
+    beats_in = window_pairs(line, stored, 0)
+    w_end = len(beats_in)
+    for number in (1, 2, 3):
+        beats_in.append(im.Beat(0, 0, [(line, rng.randrange(-2000, 2000) & 0xFFFF, 1, number)]))
+    beats_in += window_pairs(line, [rng.randrange(-2000, 2000) for _ in range(1600)], 1)
+    beats_replica = window_pairs(line, replica, 0)
+    beats_replica[0].after = w_end + 3 + 600
+    model = write_case(folder, depth, beats_in, beats_replica, enables((line,)))
+    if [message for message in model.erase[line] if message[2]] != [(0, 0, 1, 1)] + [(0, 0, 1, 0)] * 3:
+        raise ValueError(f"line {line}: W is not compared in full")
+    return model
+
+
 def closing_hold_waiting(folder, depth):
     # Window W waits for a replica that never comes. The four short windows
     # retire each other and X's first retires the last, so line 0 has six
@@ -1396,6 +1463,7 @@ CASE_BUILDERS = {
     "replica_retire_beat": replica_retire_beat,
     "silent_line": silent_line,
     "replica_first_silent": replica_first_silent,
+    "replica_first_silent_last": replica_first_silent_last,
     "stall_offered": stall_offered,
     "replica_first_same_edge": replica_first_same_edge,
     "tones_off_severity": tones_off_severity,
@@ -1405,6 +1473,8 @@ CASE_BUILDERS = {
     "closing_storm_waiting": closing_storm_waiting,
     "closing_hold_waiting": closing_hold_waiting,
     "closing_hold_stalled": closing_hold_stalled,
+    "closing_hold_order": closing_hold_order,
+    "closing_hold_short": closing_hold_short,
 }
 
 

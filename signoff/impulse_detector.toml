@@ -138,6 +138,9 @@ files = ["tb/impulse_detector_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=replica_first_silent",
+    "+test=replica_first_silent_last",
     "+test=closing_hold_waiting",
-    "+test=closing_hold_stalled"
+    "+test=closing_hold_stalled",
+    "+test=closing_hold_order",
+    "+test=closing_hold_short"
 ]

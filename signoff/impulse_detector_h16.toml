@@ -140,6 +140,9 @@ timescale = "1ns/1ps"
 defines = ["IMPULSE_DETECTOR_H16"]
 plusargs = [
     "+test=replica_first_silent",
+    "+test=replica_first_silent_last",
     "+test=closing_hold_waiting",
-    "+test=closing_hold_stalled"
+    "+test=closing_hold_stalled",
+    "+test=closing_hold_order",
+    "+test=closing_hold_short"
 ]
