@@ -94,15 +94,20 @@ together with ``first``. The front end counts each line's windows modulo 4,
 and the transform engine must return every replica with the number that its
 window carried. A replica pairs only with its own stored window. Replica
 samples of any other window are dropped, and a window whose replica never
-comes is retired as late once the line's ring comes round to it, which
-closes its list with ``mark_erase_checked`` low and counts it in ``LATE``.
+comes is retired as late once the line's ring comes round to it, or once the
+input has been held for 256 cycles while its closing and those behind it
+wait, which closes its list with ``mark_erase_checked`` low and counts it in
+``LATE``.
 
 The replica must start within 2,048 samples of its window's end, and may
 start earlier. If it stops midway while the line's input waits for its words,
-or if the input stops while the replica waits for its samples, the window is
-retired after 256 cycles so that the other lines can go on. The input is
-also held (``sample_ready`` low) while a line has six windows whose closing
-messages have not left, which only a run of very short windows reaches.
+or if the input stops while the replica or its ``first`` waits for its
+samples, the window is retired after 256 cycles so that the other lines can
+go on. The input is also held (``sample_ready`` low) while a line has six
+windows whose closing messages have not left, which only a run of very short
+windows reaches. If that hold lasts 256 cycles with no replica sample of the
+line, the line's oldest window that is still waiting or being compared is
+retired, so the hold always ends.
 
 The ``mark_erase_*`` and ``mark_tone_*`` ports have no ready. The decoder must
 take a message on each in every cycle.

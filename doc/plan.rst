@@ -375,7 +375,9 @@ words for the beats that may still come, and every replica sample that is
 accepted is then paired without waiting (only a replica ``first`` can wait).
 A replica that runs close behind its window's input therefore lowers the
 ready for every line, and one that keeps it low for 256 cycles is retired,
-so that a line whose input stops cannot hold the others.
+so that a line whose input stops cannot hold the others. A replica ``first``
+that waits for its window's first word counts the same way, and its window is
+retired with the line's running replica.
 
 The ring has no spare words. Word ``p`` of window ``N`` is overwritten by
 samples 2,048 to 2,051 of window ``N+1``, so a write into a word that a running
@@ -384,7 +386,12 @@ write buffer is full. Both streams carry the same average rate, so this
 back-pressure is short. A replica that stops midway would hold it forever, so
 a started window is retired when its line's write has waited 256 cycles with
 no replica sample of that line. That is far longer than a pause of a healthy
-replica stream.
+replica stream. The closing back-pressure can hold the input before any
+write waits, behind a window whose replica has stopped or never came, and
+then nothing would make that window late or stall its write. So the sample
+input also counts the cycles in which a beat is offered while a line has six
+open windows and no replica sample of that line comes, and after 256 of them
+it retires the line's oldest window that is not yet retired.
 
 The start table keeps four entries per line, indexed by the window number,
 each with the start word, whether the window is stored (the enable at its
