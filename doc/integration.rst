@@ -41,18 +41,18 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``13_eco`` clock report, run n3) they are:
+(``13_eco`` clock report, run n5) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     2.300             0.991
-aclk    2.247             0.940
+clk     2.082             0.896
+aclk    2.023             0.831
 ======  ================  ================
 
 The chip's clock tree must balance the two pins to these delays, as it would
-two sinks of those depths. The macros' clock pins arrive at 1.802 ns (slow)
-and 0.772 ns (fast) on the mean.
+two sinks of those depths. The macros' clock pins arrive at 1.537 ns (slow)
+and 0.670 ns (fast) on the mean.
 
 There is no asynchronous clock and no data synchronizer in the block.
 
@@ -158,8 +158,8 @@ Port           Width   Use
 In functional mode both controls are low. In shift mode both are high, and
 ``scan_in`` and ``scan_out`` have 10 ns budgets against the 25 MHz shift
 clock. The eight chains are stitched by location after placement. In the
-main configuration's final netlist (run n3) the chains hold 1,231 or 1,232
-flip-flops, 9,850 in all, and 42 lockup latches (``sg13g2_dllrq_1``) sit where
+main configuration's final netlist (run n5) the chains hold 1,237 or 1,238
+flip-flops, 9,902 in all, and 40 lockup latches (``sg13g2_dllrq_1``) sit where
 a chain passes from one clock tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
 functional mode. ``make scan-sim`` shifts a pseudo-random sequence through
 every chain of the routed netlist.
@@ -207,7 +207,7 @@ class driver and outputs drive up to 20 fF. Every input field that the block
 ignores passes a port buffer and then an AND gate at its pin that masks it
 with its valid, so an idle bus toggles nothing further inside.
 
-The main arcs of the timing models (run n3, ``make view-arcs``) are below.
+The main arcs of the timing models (run n5, ``make view-arcs``) are below.
 Setup and hold are the worst over each interface's inputs, and clock to output
 is the range over the outputs.
 
@@ -223,75 +223,75 @@ is the range over the outputs.
    * - setup
      - ``sample_*`` inputs
      - ``clk``
-     - 2.520
-     - 0.836
+     - 2.949
+     - 0.994
      - ``sample_valid[1]``
    * - setup
      - ``replica_*`` inputs
      - ``clk``
-     - 1.150
-     - 0.310
+     - 1.246
+     - 0.355
      - ``replica_valid[0]``
    * - setup
      - ``axi_*`` inputs
      - ``aclk``
-     - -0.028
-     - -0.077
+     - 0.136
+     - 0.020
      - ``axi_bready``
    * - setup
      - ``bist_*`` inputs
      - ``clk``
-     - 0.983
-     - 0.235
+     - 1.062
+     - 0.238
      - ``bist_men``
    * - hold
      - ``sample_*`` inputs
      - ``clk``
-     - 1.542
-     - 0.672
-     - ``sample_data[1]``
+     - 1.183
+     - 0.583
+     - ``sample_line[2]``
    * - hold
      - ``replica_*`` inputs
      - ``clk``
-     - 1.581
-     - 0.715
-     - ``replica_line[0]``
+     - 1.451
+     - 0.663
+     - ``replica_data[0]``
    * - hold
      - ``axi_*`` inputs
      - ``aclk``
-     - 1.747
-     - 0.730
-     - ``axi_awaddr[12]``
+     - 1.558
+     - 0.633
+     - ``axi_awaddr[8]``
    * - hold
      - ``bist_*`` inputs
      - ``clk``
-     - 1.573
-     - 0.743
-     - ``bist_en``
+     - 1.387
+     - 0.671
+     - ``bist_din[41]``
    * - clock to output
      - ``mark_*``
      - ``clk``
-     - 2.961 to 4.103
-     - 1.256 to 1.624
-     - ``mark_tone_line[0]``
+     - 2.789 to 3.521
+     - 1.172 to 1.401
+     - ``mark_tone_group[2]``
    * - clock to output
      - ``sample_ready``
      - ``clk``
-     - 3.966 to 4.158
-     - 1.650 to 1.713
+     - 3.639 to 3.811
+     - 1.478 to 1.535
      - ``sample_ready``
    * - clock to output
      - ``replica_ready``
      - ``clk``
-     - 3.017 to 3.065
-     - 1.270 to 1.289
+     - 2.815 to 2.837
+     - 1.171 to 1.181
      - ``replica_ready``
    * - clock to output
      - ``axi_*`` outputs
      - ``aclk``
-     - 3.400 to 3.843
-     - 1.402 to 1.569
-     - ``axi_wready``
+     - 3.088 to 3.451
+     - 1.244 to 1.391
+     - ``axi_rdata[23]``
 
 
 Power
@@ -314,13 +314,13 @@ drop in the chip's grid down to the crossings adds to the block's, so the
 chip's own share is the limit less the block's measured drop. The feed points
 are written by ``make power-sources`` from the power grid and held against it
 by ``make check-power-sources``. The block's own drop at these points is
-0.048% in the main configuration and 0.071% in the derivative (run n3).
+0.066% in the main configuration and 0.075% in the derivative (run n5).
 
 Power figures
 -------------
 
 The table gives the bench's three power runs on the main configuration's
-extracted final layout of run n3 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
+extracted final layout of run n5 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
 new random value on every input field that the block ignores in every cycle.
 The clock tree column holds the clock buffers and clock gates, which are part
 of the standard cells. ``make power-ratios`` writes these figures and
@@ -338,35 +338,35 @@ of the standard cells. ``make power-ratios`` writes these figures and
      - of full load
    * - workload (full load)
      - 687,806 to 883,620
-     - 20.40
+     - 20.10
      - 8.49
-     - 11.91
-     - 3.07
+     - 11.61
+     - 2.94
      -
    * - one_line
      - 371,130 to 568,981
-     - 7.22
+     - 7.02
      - 2.88
-     - 4.34
-     - 1.64
-     - 36.4% (limit 40%)
+     - 4.14
+     - 1.49
+     - 35.7% (limit 40%)
    * - idle
      - 371,911 to 598,351
-     - 1.64
+     - 1.46
      - 0.29
-     - 1.35
-     - 0.98
-     - 11.3% (limit 15%)
+     - 1.17
+     - 0.81
+     - 10.1% (limit 15%)
 
 With the ignored fields held instead (a source that keeps its bus), the same
-layout gives 11.71 mW of standard cells at full load, 35.5% for one line and
-9.9% at idle. The ratios therefore assume nothing of the sources. The idle
-floor is mostly the ungated clock trunk (0.89 mW), which runs from ``clk`` to
+layout gives 11.51 mW of standard cells at full load, 34.4% for one line and
+8.6% at idle. The ratios therefore assume nothing of the sources. The idle
+floor is mostly the ungated clock trunk (0.72 mW), which runs from ``clk`` to
 46 clock gates (the unit gates and, from release 2.2, the front end's line
 branches), the reset synchronizers, the BIST enable chain, the units' busy
 bits and the twelve macro clock pins, and the macros' own clock power (0.29
-mW). Sign-off's power check gives 20.41 mW for the workload run (run n3),
-against 19.91 mW in release 3.0, 19.97 mW in release 2.2, 20.95 mW in releases 2.0 and 2.1 and 23.30 mW
+mW). Sign-off's power check gives 20.21 mW for the workload run (run n5),
+against 20.41 mW in release 3.1, 19.91 mW in release 3.0, 19.97 mW in release 2.2, 20.95 mW in releases 2.0 and 2.1 and 23.30 mW
 in release 1.1 and 1.2. Figures by unit are kept with
 the run records.
 
@@ -401,30 +401,30 @@ the ``clk`` tree, so they add no power at idle.
 
 The table gives, for each type of the group, the largest distance along the
 wires from any logic cell to the nearest spare of that type in the main
-configuration, measured by ``make spare-distance`` on the final DEF of run n3.
+configuration, measured by ``make spare-distance`` on the final DEF of run n5.
 Fill, antenna diodes, spares and macros are not logic. The check fails over
 210 um.
 
 ===================  ======  ============  ========================
 Type                 Spares  Largest (um)  Farthest logic cell (um)
 ===================  ======  ============  ========================
-``sg13g2_inv_1``     138     174.1         (2,645, 361)
-``sg13g2_inv_4``     69      182.5         (3,226, 1,189)
-``sg13g2_nand2_1``   138     170.5         (2,645, 361)
-``sg13g2_nand2_2``   69      181.9         (1,816, 1,189)
-``sg13g2_nor2_1``    138     172.4         (2,645, 361)
-``sg13g2_nor2_2``    69      180.3         (3,437, 1,049)
-``sg13g2_a21oi_1``   69      181.6         (1,816, 1,189)
-``sg13g2_o21ai_1``   69      177.4         (1,611, 1,045)
-``sg13g2_mux2_1``    69      186.1         (3,437, 1,041)
-``sg13g2_xor2_1``    69      178.8         (3,437, 1,041)
-``sg13g2_buf_4``     69      183.7         (3,437, 1,049)
-``sg13g2_sdfrbp_1``  69      179.9         (2,627, 1,041)
+``sg13g2_inv_1``     138     174.6         (2,645, 361)
+``sg13g2_inv_4``     69      182.3         (3,236, 1,189)
+``sg13g2_nand2_1``   138     171.7         (2,830, 1,038)
+``sg13g2_nand2_2``   69      182.8         (2,018, 1,189)
+``sg13g2_nor2_1``    138     172.9         (2,645, 361)
+``sg13g2_nor2_2``    69      177.1         (2,623, 1,045)
+``sg13g2_a21oi_1``   69      182.6         (3,236, 1,189)
+``sg13g2_o21ai_1``   69      177.5         (1,819, 1,045)
+``sg13g2_mux2_1``    69      182.6         (3,437, 1,034)
+``sg13g2_xor2_1``    69      180.8         (3,437, 1,045)
+``sg13g2_buf_4``     69      177.5         (3,433, 361)
+``sg13g2_sdfrbp_1``  69      179.0         (2,018, 1,189)
 ===================  ======  ============  ========================
 
 Most of the farthest cells lie along the notch's lower edge and the east
 edge, and along the edges of the memory rows. The derivative's largest
-distance is 189.0 um (``sg13g2_mux2_1``, run n3). On run s7's
+distance is 186.2 um (``sg13g2_mux2_1``, run n5). On run s7's
 final DEF, which has no spares, the check fails on every type.
 
 Derivative at 16 blocks
@@ -458,39 +458,85 @@ What differs for the chip:
 - the clock insertion delays and power figures, in the table below.
 
 The derivative's clock insertion delays at the mean register arrival
-(``13_eco`` clock report, run n3) are:
+(``13_eco`` clock report, run n5) are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     2.265             0.999
-aclk    2.219             0.909
+clk     2.226             0.951
+aclk    2.118             0.865
 ======  ================  ================
 
-The macros' clock pins arrive at 1.699 ns (slow) and 0.756 ns (fast) on the
+The macros' clock pins arrive at 1.740 ns (slow) and 0.766 ns (fast) on the
 mean. The chip's tree balances the two pins to these figures when it places
 the derivative. Its 900 more history flip-flops are all on the scan chains,
-which hold 10,750 flip-flops in eight chains of 1,343 or 1,344 flip-flops,
-with 28 lockup latches. The block's own IR drop at the same feed points is
-0.071% (run n3).
+which hold 10,802 flip-flops in eight chains of 1,350 or 1,351 flip-flops,
+with 38 lockup latches. The block's own IR drop at the same feed points is
+0.075% (run n5).
 
-The derivative's power runs on its extracted final layout (run n3, typical
+The derivative's power runs on its extracted final layout (run n5, typical
 corner, random ignored inputs) and sign-off's workload figure, beside the
 main configuration's:
 
 ==================================  =====================  =====================
 Figure                              ``impulse_detector``   ``impulse_detector_h16``
 ==================================  =====================  =====================
-sign-off workload power             20.414 mW              20.660 mW
-full load, standard cells           11.91 mW               12.11 mW
-one line, standard cells            4.34 mW (36.4%)        4.36 mW (36.0%)
-idle, standard cells                1.35 mW (11.3%)        1.39 mW (11.5%)
-one line and idle, inputs held      35.5% and 9.9%         34.9% and 10.0%
+sign-off workload power             20.210 mW              21.116 mW
+full load, standard cells           11.61 mW               12.51 mW
+one line, standard cells            4.14 mW (35.7%)        4.73 mW (37.8%)
+idle, standard cells                1.17 mW (10.1%)        1.53 mW (12.2%)
+one line and idle, inputs held      34.4% and 8.6%         36.4% and 10.4%
 macros at full load                 8.49 mW                8.49 mW
 ==================================  =====================  =====================
 
-The derivative's longer history takes 0.20 mW more of standard cells at
-full load.
+The derivative takes 0.90 mW more of standard cells at full load. Most of
+it is clock tree (0.57 mW, of which 0.28 mW in the trunk), and only 0.12 mW
+is the energy unit with its longer history.
+
+Release 3.2
+-----------
+
+Release 3.2 mends two hangs of release 3.1 in input that the interface always
+allowed, and both configurations are laid out again. What changes for the
+chip:
+
+- Function (*Interface of the impulse detector*): a replica ``first`` whose
+  line stops inside its window's first word, and a line that holds the input
+  behind a waiting or stalled window, now time out after 256 cycles (Streams
+  and window numbers). In release 3.1 the first held the replicas of every
+  line, and the second held ``sample_ready`` low for good. The time-outs add
+  52 flip-flops to the scan chains of each configuration.
+- Every hand-off view of both configurations is new. In the main
+  configuration the mean register arrival is 0.218 ns earlier for ``clk``
+  and 0.224 ns earlier for ``aclk`` at slow (0.095 and 0.109 ns at fast),
+  and the macros' clock pins 0.265 ns earlier. In the derivative ``clk``
+  arrives 0.039 ns and ``aclk`` 0.101 ns earlier at slow, and its macros
+  0.041 ns later. The chip's tree must balance to the new figures (Clocks,
+  Derivative at 16 blocks).
+- The main arcs moved with the earlier clock. The inputs need 0.08 to
+  0.43 ns more setup at slow (``sample_*`` the most, now 2.949 ns), and the
+  AXI inputs' setup went from -0.028 to +0.136 ns. Hold at the inputs fell
+  by 0.13 to 0.36 ns, and the latest output of each group leaves 0.23 to
+  0.58 ns sooner (``sample_ready`` at most 3.811 ns after ``clk``). Every
+  path to and from a port meets the port budgets at sign-off.
+- At sign-off the main configuration has +0.549 ns of setup (slow) and
+  +0.075 ns of hold (fast), and the derivative +0.743 and +0.066 ns, against
+  +0.762 and +0.053 ns and +0.763 and +0.050 ns in release 3.1. In the main
+  configuration the timing ECO's first round had left hold at -0.010 ns
+  (fast), and its second round repaired that with 117 hold buffers.
+- Sign-off's workload power is 20.210 mW in the main configuration (20.414
+  mW in release 3.1), which meets the project's 20.4 mW goal, and 21.116 mW
+  in the derivative (20.660 mW), which does not.
+
+What stays the same: ``ID`` (``0x494D4432`` and ``0x494D4832``), so software
+cannot tell release 3.2 from release 3.1 by the register, the registers and
+their addresses, the pins, pin places and outline, which ``make
+check-outline`` holds to release 1.1's abstract in both configurations, the
+power grid and its 607 feed points, the clocks, modes and port budgets. The
+rule that ``aresetn`` must stay low for at least three ``aclk`` edges
+(Resets) is new in these notes with this release, but the reset
+synchronizers are release 3.1's. A chip whose reset sequence was written to
+the former two-edge rule should be checked against it.
 
 Release 3.1
 -----------
@@ -516,8 +562,8 @@ chip:
   again, equal to the derivative's (Outline, Pins), so the two
   configurations drop into the same place on the chip. ``make
   check-outline`` holds both to release 1.1's abstract.
-- Every hand-off view of both configurations is new. The arcs and insertion
-  delays above are this release's.
+- Every hand-off view of both configurations is new. Release 3.2 replaced
+  them again, and the arcs and insertion delays above are release 3.2's.
 
 What stays the same: ``ID`` (``0x494D4432`` and ``0x494D4832``), so software
 cannot tell release 3.1 from release 3.0 by the register, the registers and
