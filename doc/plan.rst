@@ -1229,8 +1229,9 @@ The outline, macro places, channels and pin gap are the main
 configuration's, so the extra cells raise utilization. At the start the cells
 take 56.9% of the free L-shaped core (main 53.9%), and after detailed
 placement 60.4% (main 57.7%), both in the first layout of the derivative on
-the same flow. The floorplan check holds the derivative to a band of 50 to 62%
-in place of the main one's 50 to 58%. That first layout routed with no
+the same flow. The floorplan check then held the derivative to a band of 50
+to 62% in place of the main one's 50 to 58%, and release 3.1 widened the
+bands to 64% and 60%. That first layout routed with no
 violation and 4 tracks of global-route overflow (main 2), setup +0.483 ns and
 hold +0.071 ns.
 
