@@ -1201,6 +1201,32 @@ message 1 is (start 0 length 0 last 1 checked 0), expected (start 512 length
 0, which a copy of the RTL with the change on every line failed, but the
 drawn mutant did not.
 
+Release 3.2's time-outs gave a new draw, which left three drawn mutants and
+one control mutant of the new logic alive in both configurations (run n4).
+We answered three of them with cases, each seen to fail on sign-off's own
+mutated bench of n4 with that mutant selected, at both depths:
+
+- ``closing_hold_short`` for the hold counted from four open windows
+  instead of six (``OPEN_LIMIT`` with bit 1 inverted): W's closing message
+  arrives with ``checked`` low at cycle 4,406, since the hold time-out
+  retires W before its replica starts.
+- ``closing_hold_order`` for the oldest stored window chosen without the
+  test that the other entry is stored (line 0, entry 3 against entry 0):
+  no entry is oldest, and the input stays held until the watchdog.
+- ``replica_first_silent_last`` for the control mutant that looks up the
+  waiting ``first``'s window with bit 1 of its number stuck at 1 on line 3:
+  the first is never counted, and ``replica_ready`` stays low until the
+  watchdog.
+
+The fourth drops ``!started_copy[entry]`` from the retirement of a waiting
+``first``'s window. A waiting ``first`` is never of a started window, so the
+change shows only when the window's first word arrives at the very edge at
+which the time-out fires. The model refuses cases with input that near a
+time-out, so it stays a survivor. With the three cases, run n5 caught 27 of
+30 drawn and 20 of 20 control mutants in each configuration, the other two
+survivors being ``four_valid`` never reset and a clock gate's inverted test
+enable as before.
+
 Netlist and power-up checks
 ---------------------------
 
