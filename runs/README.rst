@@ -32,7 +32,12 @@ from a clean clone of the commit that extended it. For release 3.1, g1 laid
 out release 3.0's RTL on the fixed outline, n1 to n3 ran ``make -j2 signoff
 SIGNOFF_ARGS=--record`` with the functional repairs in, s17 ran ``make -j2
 signoff`` from a clean clone of the build commit and k4 the CI entry; g1's
-slack is the layout tool's, the others' sign-off's. The records beside this
+slack is the layout tool's, the others' sign-off's. For release 3.2, t1 to
+t3 built both configurations with the two mends and the timing ECO's second
+round (slack the layout tool's), n4 and n5 ran ``make -j2 signoff
+SIGNOFF_ARGS=--record``, s18 ran ``make -j2 signoff`` from a clean clone of
+the build commit, k6 and k7 the CI entry and x3 ``make drc-extra``; where a row
+holds two figures the first is the main configuration's. The records beside this
 file give the paths, the diagnosis and what followed.
 
 .. list-table::
@@ -941,6 +946,96 @@ file give the paths, the diagnosis and what followed.
    * - k5
      - 2433c29
      - CI entry on a clean clone, empty home folder: 15 of 15 steps in 17.3 minutes of step time, beside m2 for its first steps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - t1
+     - e33bd82
+     - final, both configurations, uncommitted mends equal to e33bd82: main hold -0.010 ns at fast after the ECO's leaf buffer
+     - +0.499 / +0.696
+     - 0
+     - -0.010 / +0.069
+     - 4 / 9
+     - 0
+     - 56,620 / 57,949
+     - 
+   * - t2
+     - e33bd82
+     - main, ECO second round at the 0.1 ns hold margin: 2,677 hold buffers, not kept
+     - +0.495
+     - 0
+     - +0.115
+     - 4
+     - 
+     - 56,620
+     - 
+   * - t3
+     - 7ac2fcb
+     - main, ECO second round at 0.03 ns: 117 hold buffers
+     - +0.499
+     - 0
+     - +0.081
+     - 4
+     - 
+     - 56,620
+     - 
+   * - n4
+     - 7ac2fcb
+     - make -j2 signoff SIGNOFF_ARGS=--record: SIGNOFF FAIL on both (mutants 25 of 30; main power_mw 20.210 under its pending goal row); own checks passed
+     - +0.549 / +0.743
+     - 0
+     - 0.075 / 0.066
+     - 4 / 9
+     - 0 (0)
+     - 56,620 / 57,949
+     - 1.190 / 1.263
+   * - n5
+     - 6377882
+     - as n4 with three more cases and the pending list updated, layout unchanged: main SIGNOFF PASS, derivative SIGNOFF OPEN (goals open on power_mw, pending), own checks passed, record written; mutants 27 of 30 and 20 of 20
+     - +0.549 / +0.743
+     - 0
+     - 0.075 / 0.066
+     - 4 / 9
+     - 0 (0)
+     - 56,620 / 57,949
+     - 1.190 / 1.263
+   * - s18
+     - 6377882
+     - make -j2 signoff, clean checkout, both configurations: main SIGNOFF PASS with every own check (66.9 minutes, beside k6 and x3); the derivative's sign-off killed for lack of memory, then make signoff-impulse_detector_h16 in the same clone: SIGNOFF OPEN (goals open on power_mw, pending), every own check passed (31.6 minutes); netlists, final DEF and LEF byte-equal to n5's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - k6
+     - 6377882
+     - CI entry on a clean clone, empty home folder, beside s18 and x3: 15 of 15 steps, 24.9 minutes of step time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - x3
+     - 6377882
+     - make drc-extra on n5's layouts: DRC passed on both with the kit's extra rules (85.7 and 84.4 minutes)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - k7
+     - 9f9ee05
+     - CI entry on a clean clone, empty home folder, nothing else running: 15 of 15 steps in 19.9 minutes of step time
      - 
      - 
      - 
