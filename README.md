@@ -12,9 +12,25 @@ SRAM.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of the main configuration (release 3.1, run n3). White
+The routed layout of the main configuration (release 3.2, run n5). White
 boxes mark the 69 spare groups and the red box the revision ties beside the
 register file.
+
+Release 3.2 mends two hangs that release 3.1 left in input the interface
+allows. A replica `first` whose line stops before its window's first word
+is complete no longer holds every line's replica: its wait counts towards
+the 256-cycle supply time-out, which retires its window. A window that
+waits for its replica, or whose replica has stopped, with retired windows
+behind it no longer holds the input for good: once the closing
+back-pressure has held the input for 256 cycles with no replica sample of
+that line, the line's oldest unretired window is retired. The rules are in
+the [interface specification](doc/interface.rst) (Write back-pressure,
+Closing back-pressure) and the model, and the cases `replica_first_silent`,
+`closing_hold_waiting` and `closing_hold_stalled` fail on release 3.1's RTL
+and pass now ([run record](runs/n4_n5_release_3_2.rst)). The layout flow's
+timing ECO also checks timing again after its own clock and electrical
+repairs and mends what they broke in a second round. Outline, pins, `ID`
+and budgets are release 3.1's.
 
 Release 3.1 mends seven functional faults of release 3.0, all in input that
 the interface allows, and puts the main
@@ -54,23 +70,23 @@ the impulse detector*, Derivative at 16 blocks).
 
 ![Routed layout of the derivative](doc/layout_h16.png)
 
-The routed layout of the derivative (release 3.1, run n3).
+The routed layout of the derivative (release 3.2, run n5).
 
-`make -j2 signoff SIGNOFF_ARGS=--record` at release 3.1's sources built both
-configurations and gave `SIGNOFF OPEN` on each (run n3): every check passed
-but the goals check, which is open on this project's own power goal of
-20.4 mW (20.414 and 20.660 mW, pending), while the locked limit of 21.8 mW
-holds. Every own check passed once the floorplan check's utilization bands
-took the repairs' cells (59.0% and 62.2% placed). `make -j2 signoff` from a
-clean clone of the build commit `a03c42f` gave the same verdicts with every
-own check passing on each, netlists, final DEF and abstract LEF byte-equal
-to n3's (run s17). After it, the case `stall_offered` moved to line 1,
-where sign-off's drawn mutant of the replica input sits, and sign-off's
-mutation check then caught 28 of 30 drawn and 20 of 20 control mutants in
-each configuration (run m2). The CI entry (`.ci/run`) on a clean clone of
-`2433c29`, which holds that case, with an empty home folder passed 15 steps
-of 15 in 17.3 minutes (run k5). The release's
-record is [runs/n1_n3_release_3_1.rst](runs/n1_n3_release_3_1.rst).
+`make -j2 signoff SIGNOFF_ARGS=--record` at release 3.2's sources built both
+configurations (run n5). The main configuration gave `SIGNOFF PASS` (29
+checks, its workload power of 20.210 mW within this project's own goal of
+20.4 mW). The derivative gave `SIGNOFF OPEN`: every check passed but the
+goals check, which is open on the same 20.4 mW goal (21.116 mW, pending),
+while the locked limit of 21.8 mW holds. Every own check passed on each.
+Sign-off's mutation check caught 27 of 30 drawn and 20 of 20 control
+mutants in each configuration. `make -j2 signoff` from a clean clone of
+the build commit `6377882` gave the same verdicts with every own check
+passing on each, netlists, final DEF and abstract LEF byte-equal to n5's
+(run s18; the derivative's part ran a second time in the same clone after
+the kernel stopped it for lack of memory). `make drc-extra` passed on both
+layouts (run x3). The CI entry (`.ci/run`) on a clean clone with an empty
+home folder passed 15 steps of 15 in 19.9 minutes (run k7). The release's record is
+[runs/n4_n5_release_3_2.rst](runs/n4_n5_release_3_2.rst).
 
 Release 2.0 is an all-layer respin of release 1.2. Its sources carry release
 1.2's function, bit 1 of each line's `ENABLE` (`tones_off`) and the revision
@@ -86,59 +102,59 @@ with the run that made it (run records in [runs/](runs/README.rst)).
 
 | target | specification (this release's bar) | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.762 ns | n3 |
-| hold at fast (and slow) | slack >= 0 | +0.053 ns at fast, +0.223 ns at slow | n3 |
-| workload power (sign-off) | at most 21.8 mW (20.4 mW) | 20.414 mW, over the release's own goal (pending) | n3 |
-| sustained input rate | >= 1.6 samples a cycle; the workload at >= 1.99 | 2.0 | n3, bench run workload |
-| erasure decision latency | <= 14 edges | 9 in the workload; the bench fails any later message in every case | n3 |
-| standard-cell power, idle | <= 15% of full load (13%) | 11.3% with random ignored inputs, 9.9% with them held | n3, `make power-ratios`, `make power-ratios-held` |
-| standard-cell power, one line | <= 40% of full load (38%) | 36.4% with random ignored inputs, 35.5% with them held | n3, as above |
-| static IR drop | <= 3% a rail | 0.048%, at 607 feed points | n3 |
-| DRC and LVS | clean | clean (kit's main DRC rules; LVS with the macros as black boxes); `make drc-extra` was not run on this layout | n3 |
-| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 56,000 synthesized cells with the six macros, and the spare and spare tie cells added in layout | n3 |
-| die area | the fixed outline's bounding box, 5,305,000 to 5,305,200 um2 | 5,305,102 um2, 3,448.32 x 1,538.46 um | n3 |
-| outline, pins and pin order | fixed at RTL freeze | equal to release 1.1's (`make check-outline`) | n3 |
-| starting utilization | 53% at RTL freeze | 55.5% at the start and 59.0% placed, with the repairs' 1,678 more cells | n3 |
-| global routing | no overflow (the plan's aim) | 3 tracks over on 3 gcell edges, detailed routing clean (pending) | n3 |
-| largest distance to a spare of each type | at most 210 um (design plan) | 186.1 um (`mux2_1`), 69 groups | n3 |
-| scan | full scan in eight chains | 9,850 flip-flops, chains of 1,231 or 1,232 | n3 |
+| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.549 ns | n5 |
+| hold at fast (and slow) | slack >= 0 | +0.075 ns at fast, +0.242 ns at slow | n5 |
+| workload power (sign-off) | at most 21.8 mW (20.4 mW) | 20.210 mW | n5 |
+| sustained input rate | >= 1.6 samples a cycle; the workload at >= 1.99 | 2.0 | n5, bench run workload |
+| erasure decision latency | <= 14 edges | 9 in the workload; the bench fails any later message in every case | n5 |
+| standard-cell power, idle | <= 15% of full load (13%) | 10.1% with random ignored inputs, 8.6% with them held | n5, `make power-ratios`, `make power-ratios-held` |
+| standard-cell power, one line | <= 40% of full load (38%) | 35.7% with random ignored inputs, 34.4% with them held | n5, as above |
+| static IR drop | <= 3% a rail | 0.066%, at 607 feed points | n5 |
+| DRC and LVS | clean | clean (kit's main DRC rules and, in run x3, its extra rules; LVS with the macros as black boxes) | n5, x3 |
+| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 56,620 synthesized cells with the six macros, and the spare and spare tie cells added in layout | n5 |
+| die area | the fixed outline's bounding box, 5,305,000 to 5,305,200 um2 | 5,305,102 um2, 3,448.32 x 1,538.46 um | n5 |
+| outline, pins and pin order | fixed at RTL freeze | equal to release 1.1's (`make check-outline`) | n5 |
+| starting utilization | 53% at RTL freeze | 56.0% at the start and 59.5% placed, with the repairs of releases 3.1 and 3.2 (2,298 more cells than release 3.0) | n5 |
+| global routing | no overflow (the plan's aim) | 4 tracks over on 4 gcell edges, detailed routing clean (pending) | n5 |
+| largest distance to a spare of each type | at most 210 um (design plan) | 182.8 um (`nand2_2`), 69 groups | n5 |
+| scan | full scan in eight chains | 9,902 flip-flops, chains of 1,237 or 1,238 | n5 |
 
-Power of the three runs at the typical corner on release 3.1's extracted
-final layout (run n3, random ignored inputs; the clock tree holds the clock
+Power of the three runs at the typical corner on release 3.2's extracted
+final layout (run n5, random ignored inputs; the clock tree holds the clock
 buffers and gates):
 
 | run | total mW | macros mW | standard cells mW | clock tree mW | of full load |
 |---|---|---|---|---|---|
-| workload | 20.40 | 8.49 | 11.91 | 3.07 | |
-| one line | 7.22 | 2.88 | 4.34 | 1.64 | 36.4% |
-| idle | 1.64 | 0.29 | 1.35 | 0.98 | 11.3% |
+| workload | 20.10 | 8.49 | 11.61 | 2.94 | |
+| one line | 7.02 | 2.88 | 4.14 | 1.49 | 35.7% |
+| idle | 1.46 | 0.29 | 1.17 | 0.81 | 10.1% |
 
 The derivative `impulse_detector_h16` against the same targets:
 
 | target | specification (this release's bar) | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.763 ns | n3 |
-| hold at fast (and slow) | slack >= 0 | +0.050 ns at fast, +0.222 ns at slow | n3 |
-| workload power (sign-off) | at most 21.8 mW (20.4 mW) | 20.660 mW, over the release's own goal (pending) | n3 |
-| sustained input rate | >= 1.6 samples a cycle; the workload at >= 1.99 | 2.0 | n3, bench run workload |
-| erasure decision latency | <= 14 edges | 10 in the workload; the bench fails any later message in every case | n3 |
-| standard-cell power, idle | <= 15% of full load (13%) | 11.5% with random ignored inputs, 10.0% with them held | n3, `make DESIGN=impulse_detector_h16 power-ratios` and `power-ratios-held` |
-| standard-cell power, one line | <= 40% of full load (38%) | 36.0% with random ignored inputs, 34.9% with them held | n3, as above |
-| static IR drop | <= 3% a rail | 0.071%, at its 607 feed points | n3 |
-| DRC and LVS | clean | clean (kit's main DRC rules; LVS with the macros as black boxes); `make drc-extra` was not run on this layout | n3 |
-| size at `HISTORY_DEPTH` 16, the planned depth | the locked limit of 60,000 cells | 57,342 synthesized cells with the six macros | n3 |
-| die area | the fixed outline's bounding box, 5,305,000 to 5,305,200 um2 | 5,305,102 um2 | n3 |
-| outline, pins and pin order | release 1.1's, the cell name aside | equal (`make DESIGN=impulse_detector_h16 check-outline`) | n3 |
-| global routing | no overflow (the plan's aim) | 6 tracks over on 6 gcell edges, detailed routing clean (pending) | n3 |
-| largest distance to a spare of each type | at most 210 um (design plan) | 189.0 um (`mux2_1`) | n3 |
-| scan | full scan in eight chains | 10,750 flip-flops, chains of 1,343 or 1,344 | n3 |
+| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.743 ns | n5 |
+| hold at fast (and slow) | slack >= 0 | +0.066 ns at fast, +0.231 ns at slow | n5 |
+| workload power (sign-off) | at most 21.8 mW (20.4 mW) | 21.116 mW, over the release's own goal (pending) | n5 |
+| sustained input rate | >= 1.6 samples a cycle; the workload at >= 1.99 | 2.0 | n5, bench run workload |
+| erasure decision latency | <= 14 edges | 10 in the workload; the bench fails any later message in every case | n5 |
+| standard-cell power, idle | <= 15% of full load (13%) | 12.2% with random ignored inputs, 10.4% with them held | n5, `make DESIGN=impulse_detector_h16 power-ratios` and `power-ratios-held` |
+| standard-cell power, one line | <= 40% of full load (38%) | 37.8% with random ignored inputs, 36.4% with them held | n5, as above |
+| static IR drop | <= 3% a rail | 0.075%, at its 607 feed points | n5 |
+| DRC and LVS | clean | clean (kit's main DRC rules and, in run x3, its extra rules; LVS with the macros as black boxes) | n5, x3 |
+| size at `HISTORY_DEPTH` 16, the planned depth | the locked limit of 60,000 cells | 57,949 synthesized cells with the six macros | n5 |
+| die area | the fixed outline's bounding box, 5,305,000 to 5,305,200 um2 | 5,305,102 um2 | n5 |
+| outline, pins and pin order | release 1.1's, the cell name aside | equal (`make DESIGN=impulse_detector_h16 check-outline`) | n5 |
+| global routing | no overflow (the plan's aim) | 9 tracks over on 9 gcell edges, detailed routing clean (pending) | n5 |
+| largest distance to a spare of each type | at most 210 um (design plan) | 186.2 um (`mux2_1`) | n5 |
+| scan | full scan in eight chains | 10,802 flip-flops, chains of 1,350 or 1,351 | n5 |
 
-Its power runs give 12.11 mW of standard cells at full load, 4.36 mW for one
-line and 1.39 mW idle, with 8.49, 2.88 and 0.29 mW in the macros.
+Its power runs give 12.51 mW of standard cells at full load, 4.73 mW for one
+line and 1.53 mW idle, with 8.49, 2.88 and 0.29 mW in the macros (run n5).
 
-Three items are pending ([signoff/pending](signoff/pending)): the power goal
-of 20.4 mW in each configuration, and global routing, which ends 3 and 6
-tracks over the adjusted capacity while detailed routing ends clean in both.
+Two items are pending ([signoff/pending](signoff/pending)): the derivative's
+power goal of 20.4 mW, and global routing, which ends 4 and 9 tracks over
+the adjusted capacity while detailed routing ends clean in both.
 What else is open is listed, with its figure, at the end of this page.
 
 ## Releases
@@ -163,6 +179,7 @@ metal fix.
 | 2.2 | `3ff4b1a` | `df58d1e` | s14 (`make signoff` from a clean clone, both configurations), and `signoff run --release` on its build for each | `SIGNOFF PASS` for both configurations in both, every own check passing on each, goals of 20.4 mW included | power respin of both configurations: line branch gates, error and energy gates, a tree skew limit of 0.6 ns, the flow on sign-off's parasitics; sign-off power 19.972 and 20.060 mW, one-line ratios 36.0% and 35.1% ([power plan](doc/power.rst), [record](runs/s14_release_2_2.rst)) |
 | 3.0 | `29c5bde` | `9b875aa` | s15 (`make signoff` from a clean clone, both configurations), and `signoff run --release` on its build for each | `SIGNOFF PASS` for both configurations in both, every own check passing on each, goals of 20.4 mW and 5,039,800 um2 included | area recovery: the main configuration's die 5.2% smaller with the class table on end and a west channel sized from its buses; the derivative unchanged on release 2.2's outline ([plan](doc/plan.rst), [record](runs/s15_release_3_0.rst)) |
 | 3.1 | `a03c42f` | `1548b49` | n3 (`make -j2 signoff SIGNOFF_ARGS=--record` at the build commit's sources), s17 (`make -j2 signoff` from a clean clone of it) and m2 (`signoff run --only mutants` after `stall_offered` moved to line 1) | `SIGNOFF OPEN` for both configurations, open on the 20.4 mW power goal alone (pending), every own check passing on each | functional repairs in both configurations (closing back-pressure, the replica input's look-ahead and time-out, a `first` at its window's sample 0, the severity of a window without a stream, two misplaced firsts a beat, floors that follow long runs) and the main configuration back on the outline fixed at RTL freeze ([record](runs/n1_n3_release_3_1.rst)) |
+| 3.2 | `6377882` | `f05f4a6` | n5 (`make -j2 signoff SIGNOFF_ARGS=--record` at the build commit's sources) and s18 (`make -j2 signoff` from a clean clone of it) | `SIGNOFF PASS` for the main configuration, `SIGNOFF OPEN` for the derivative on the 20.4 mW power goal alone (pending), every own check passing on each | two hangs mended in both configurations (a waiting replica `first` counts towards the supply time-out, and the closing back-pressure retires a line's oldest unretired window after 256 cycles of hold), and a second round in the timing ECO ([record](runs/n4_n5_release_3_2.rst)) |
 
 ## Building and testing
 
@@ -173,7 +190,7 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks (coverage and mutants with the extra bench list of the repairs' cases), the review cases, the clock gate check on the RTL over both lists, the error unit's bench, the energy unit against release 2.1's, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, the floorplan check and the feed points against the grid; then, for the derivative, sign-off's lock, design, bench, coverage and mutation checks, the flow through detailed placement, equivalence and the early checks (its clock gate check runs in `make signoff`) |
+| `make ci` | the test command: the reference model's tests and a check that the cases match their generator, sign-off's lock, design, bench, coverage and mutation checks (coverage and mutants with the extra bench lists of the repairs' cases), the review cases, the clock gate check on the RTL over every list, the error unit's bench, the energy unit against release 2.1's, the flow through detailed placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed DEF, the floorplan check and the feed points against the grid; then, for the derivative, sign-off's lock, design, bench, coverage and mutation checks, the flow through detailed placement, equivalence and the early checks (its clock gate check runs in `make signoff`) |
 | `make place` | synthesis through detailed placement, with scan |
 | `make route`, `make gds`, `make views` | clock tree, routing, fill and ECO; the merged GDS; the hand-off views (GDS, LEF, Liberty at slow and fast, netlist, an SDC for each mode, SPEF) |
 | `make check-views`, `make view-arcs` | the hand-off views read back in fresh sessions as the chip reads them, failing on any miss; the main arcs of both timing views as an rst table |
@@ -197,15 +214,18 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 Every stage keeps its database in `build/impulse_detector/` (a fix's in
 `build/impulse_detector_eco/`) and reruns only when the content of its inputs
 changes. The derivative's stages keep theirs in `build/impulse_detector_h16/`.
-From a clean checkout, `make -j2 signoff` took 59.9 minutes on eight threads a
-configuration (run s17, both configurations side by side, with a CI run
-beside it for 20 minutes; 48 minutes in run s15 with nothing else running),
-of which about ten are synthesis and the layout flow, about 26 the sign-off
-command and the rest the own checks.
-Sign-off takes about 8 GB of memory a configuration: in run s14, with `make
-drc-extra` for both configurations beside it, the main configuration's
-sign-off run was killed for lack of memory. On disk, `make -j2 signoff`
-leaves 9.8 GB under `build/` (run s17) and `make ci` about 1.6 GB (run k4);
+From a clean checkout, `make -j2 signoff` took 66.9 minutes on eight threads a
+configuration for the main configuration in run s18, with the derivative,
+`make drc-extra` for both configurations and a CI run beside it (59.9
+minutes in run s17 with a CI run beside it, 48 minutes in run s15 with
+nothing else running). Synthesis and the layout flow take about five
+minutes a configuration (run t1), and the sign-off command and the own
+checks the rest.
+Sign-off takes about 9 GB of memory a configuration: in runs s14 and s18,
+with `make drc-extra` for both configurations beside it, one
+configuration's sign-off run was killed for lack of memory, so run `make
+drc-extra` on its own. On disk, `make -j2 signoff` leaves 11 GB under
+`build/` (run s18) and `make ci` about 1.7 GB (run k6);
 the CI entry stops at once with less than 3 GB free there.
 
 ## Repository
@@ -226,69 +246,78 @@ the CI entry stops at once with less than 3 GB free there.
 
 ## Open items
 
-Release 3.1:
+Release 3.2:
 
-- Sign-off's workload power is 20.414 mW in the main configuration and
-  20.660 mW in the derivative (run n3), over this project's own goal of
-  20.4 mW (the locked limit is 21.8 mW). The functional repairs add 1,678
-  and 2,302 synthesized cells, and no power cut was made, so both goals
-  stand in the pending list.
-- Global routing ends 3 tracks over the adjusted capacity on 3 gcell edges
-  in the main configuration and 6 on 6 in the derivative (run n2), just
-  above the mouth of the south pin gap. Detailed routing ends without a
-  violation and sign-off's routing check passes.
-- The floorplan check's utilization bands were widened to 60% and 64%,
-  since the repairs take the placed cells to 59.0% and 62.2% of the free
-  core of the fixed outline (55.5% in the main configuration at the start,
-  against the 53% of the frozen RTL).
+- Sign-off's workload power is 21.116 mW in the derivative (run n5), over
+  this project's own goal of 20.4 mW (the locked limit is 21.8 mW), and it
+  stands in the pending list. Its clock tree takes 3.450 mW against
+  3.134 mW in release 3.1, with more of the largest buffers, while the main
+  configuration's fell from 3.024 to 2.877 mW (20.210 mW in all). No power
+  cut was tried. The derivative's one-line ratio of 37.8% is 0.2 points
+  under this release's bar of 38%.
+- Global routing ends 4 tracks over the adjusted capacity on 4 gcell edges
+  in the main configuration and 9 on 9 in the derivative (run n5), at the
+  mouth of the south pin gap. Detailed routing ends without a violation and
+  sign-off's routing check passes.
+- The main configuration's placed cells take 59.5% of the free core, near
+  the top of the floorplan check's band of 50% to 60%.
+- One drawn mutant of the new logic survives in each configuration: the
+  retirement of a waiting `first`'s window without its test that the window
+  has not started. That changes the outcome only if the window starts at
+  the very edge at which the time-out fires, and the model refuses cases
+  with input that near a time-out, so no case aims at it.
+- The hold time-out also retires a window whose replica runs but sends no
+  sample for 256 cycles while the input is held, as the interface states.
+  No case covers a line whose oldest stored window is the one being
+  written, two waiting `first` samples of one line in one beat, or a count
+  that falls below six near the time-out (the last only in the model's
+  tests).
 - `ID` reads as in release 3.0, because the testbench holds its value, so
-  software cannot tell the repaired function from release 3.0's.
+  software cannot tell releases 3.1 and 3.2 from release 3.0.
 - A window number used again while the line's window of that number still
   waits (which the interface leaves undefined) loses its closing message, and
-  each such loss leaves the line's count of open windows one too high; enough
-  of them hold the input until a core reset. The marker's two-entry queue
-  could still drop an interval where a line has up to nine closings queued
-  ahead of its next window's early flagged blocks while the three other lines
-  keep the port full. No case covers either, and no open-window count above
-  seven was reached in any case.
+  each such loss leaves the line's count of open windows one too high.
+  Enough of them hold the input until a core reset, since the hold
+  time-out finds no stored window left to retire (read from the RTL, not
+  run). The marker's
+  two-entry queue could still drop an interval where a line has up to nine
+  closings queued ahead of its next window's early flagged blocks while the
+  three other lines keep the port full. No case covers either.
 - `replica_ready` falls for every line while any one replica could run
   short of words, so a replica that runs close behind its input slows the
-  replica traffic of all lines. That throughput was not measured. Two held
-  replica `first` samples at once are not covered by a case, and the model's
-  ambiguity margins around the replica time-out are estimates checked only
-  by the cases.
-- A burst longer than 97 to 118 blocks (with the reset `DETECT`) now moves
-  the floors, and a real rise of the noise is erased for about 132 blocks
+  replica traffic of all lines. That throughput was not measured.
+- A burst longer than 97 to 118 blocks (with the reset `DETECT`) moves the
+  floors, and a real rise of the noise is erased for about 132 blocks
   before the floors follow it.
-- The new cases run in sign-off's coverage and mutation checks (extra bench
-  list) and in the clock gate check, since the bench check takes twelve
-  runs, which the earlier cases fill. At `signoff run --release` the extra
-  list does not count. `signoff run --release` and `make drc-extra` were not
-  run on this release's layouts.
-- The derivative's worst register clock pin and the ECO stage's leaf buffer,
-  the trunk's share of the idle floor, the energy unit check's surviving
+- The cases of releases 3.1 and 3.2 run in sign-off's coverage and mutation
+  checks (two extra bench lists) and in the clock gate check, since the
+  bench check takes twelve runs, which the earlier cases fill. At `signoff
+  run --release` the extra lists do not count, and `signoff run --release`
+  was not run on this release's layouts. `make drc-extra` passed on both
+  (run x3).
+- The trunk's share of the idle floor, the energy unit check's surviving
   mutant, the DRC density rules and IR on an assumed chip grid stay as listed
   below.
 
 Still open from earlier releases, both configurations:
 
 - The skew limit of 0.6 ns stands only while sign-off finds the port
-  registers within 0.5 ns of their mean arrival (0.180 ns used in the main
-  configuration in run n3). The ungated trunk (0.89 mW in run n3) is still
+  registers within 0.5 ns of their mean arrival (0.142 ns used in the main
+  configuration in run n5). The ungated trunk (0.715 mW in run n5) is still
   the largest part of the idle floor.
 - One mutant of the energy unit check survives (the upper accumulator gate
   without its retirement term), because a retired line's next square never
   reads the stale bits. In sign-off's own draw, the answers to `four_valid`
   never reset and to a clock gate's inverted test enable stand as written in
-  the verification notes. Sign-off's mutation check catches 28 of 30 drawn and 20 of 20 control
-  mutants in each configuration with the extra bench list (run m2).
+  the verification notes. Sign-off's mutation check catches 27 of 30 drawn
+  and 20 of 20 control mutants in each configuration with the extra bench
+  lists (run n5), the third survivor being release 3.2's above.
 - The DRC check runs the kit's main rules only, without density, and treats
   the macros as black boxes. The static IR drop rests on an assumed chip
   grid (one TopMetal2 strap a net every 200 um).
-- Sign-off's rtl check leaves 8 register next states undecided in the main
-  configuration and 9 in the derivative (bits of the error unit's `high_low`
-  products) and holds
-  them by random simulation rather than a proof (run n3).
+- Sign-off's rtl check leaves 10 register next states undecided in each
+  configuration (bits of the error unit's `high_low` products) and holds
+  them by random simulation rather than a proof (run n5).
 - No sequential equivalence of the whole block between releases was proved.
 - Review findings R47 and R48 (the derivative) are answered by stating the
   outcome free in the interface specification, and no run exercises those
