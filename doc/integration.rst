@@ -105,12 +105,16 @@ or if the input stops while the replica or its ``first`` waits for its
 samples, the window is retired after 256 cycles so that the other lines can
 go on. The input is also held (``sample_ready`` low) while a line has six
 windows whose closing messages have not left, which only a run of very short
-windows reaches. If that hold lasts 256 cycles with no replica sample of the
-line, the line's oldest window that is still waiting or being compared is
-retired, so the hold always ends.
+windows reaches. Once the input has been offered a beat in 256 cycles of
+that hold, in a row or not, with no replica sample of the line, the line's
+oldest window that is still waiting or being compared is retired, so the
+hold always ends, whatever the sender does with ``sample_valid`` while its
+beat waits.
 
 The ``mark_erase_*`` and ``mark_tone_*`` ports have no ready. The decoder must
-take a message on each in every cycle.
+take a message on each in every cycle. Erasure decisions go before closing
+messages of other lines that only retire windows, so a storm of short
+windows on some lines does not delay the decisions of the others.
 
 BIST controller
 ---------------

@@ -306,15 +306,20 @@ for its replica or being compared.
 
 A window that waits for its replica, or whose replica has stopped, closes
 only by lateness or by the write time-out, and both need input that this
-rule may hold. So if the input has been held for 256 cycles in a row
-(``sample_valid`` high and ``sample_ready`` low) while a line has 6 or more
-open windows, with no replica sample of that line accepted in those cycles
-(dropped samples count too), that line's oldest open window that is not yet
-retired is retired: as a late window if its replica has not started, and as
-a stalled one if its replica runs. Its closing message and those of the
-retired windows behind it then leave in order, and the input goes on. A
-replica sample of the line accepted near the end of those 256 cycles may or
-may not come in time to prevent it.
+rule may hold. So each line with 6 or more open windows counts the cycles in
+which the input is held, ``sample_valid`` not zero and ``sample_ready`` low.
+A cycle in which ``sample_valid`` is zero neither counts nor ends the count:
+the sender may lower ``sample_valid`` while its beat waits and offer the beat
+again later. The count starts again from zero when a replica sample of the
+line is accepted (dropped samples count too), when the line has fewer than 6
+open windows, and at BIST. When 256 cycles are counted, that line's oldest
+open window that is not yet retired is retired: as a late window if its
+replica has not started, and as a stalled one if its replica runs. Its
+closing message and those of the retired windows behind it then leave in
+order, and the input goes on. The hold therefore ends after 256 cycles in
+which a beat was offered, in a row or not. A replica sample of the line
+accepted near the end of the count may or may not come in time to prevent
+it.
 
 A beat's windows are counted at the edge after the one that accepts it, and
 ``sample_ready`` falls one edge later, so one more beat is accepted after the
@@ -340,8 +345,8 @@ window, so at two samples a cycle the counts can reach these values:
 
 A line therefore never has more than 9 closing messages waiting, and the
 port never more than 24. In a storm on one line the input then starts windows
-at the port's rate of one a cycle, and the messages of the other lines still
-leave in turn with theirs.
+at the port's rate of one a cycle, and the erasure decisions of the other
+lines leave ahead of its closing messages (Erasure intervals, Port order).
 
 Write back-pressure
 ~~~~~~~~~~~~~~~~~~~
@@ -501,6 +506,25 @@ is a message with ``start`` and ``length`` zero. Every interval has
 Each erasure decision is at the ``mark_erase_*`` outputs at most 14 edges
 after the edge that accepts the replica sample completing its block. Messages
 of one line keep their order. Messages of different lines leave in any order.
+
+Port order
+^^^^^^^^^^
+
+The port sends one message a cycle. The messages of each line wait in the
+line's order, and in each cycle the port takes the next message of one line,
+chosen by rank:
+
+1. lines with an erasure decision waiting: an interval, or the message of
+   block 511, whether it is next or behind closing messages of the line's
+   earlier windows;
+2. lines whose replica runs, whose next decisions are therefore on their way;
+3. every other line with a message waiting: closing messages of retired
+   windows only.
+
+Lines of the same rank take turns, in the order of the line numbers from the
+line after the one last served. So a storm of closing messages on some lines
+never holds back the decisions of a line whose replica runs, nor the closing
+messages of its earlier windows that its next decisions must follow.
 
 Tone flags
 ~~~~~~~~~~
