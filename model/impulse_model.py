@@ -147,8 +147,9 @@ class Line:
         self.supply_start = None
         self.word_cycle = None
 
-        # hold watch: the input held by this line's open windows
-        self.hold_start = None
+        # hold watch: cycles counted while this line's open windows hold
+        # the input, and the cycle of the last hold time-out
+        self.hold_count = None
         self.hold_cycle = None
 
     def count(self, name, amount=1):
@@ -204,6 +205,10 @@ class ImpulseModel:
         self.events = [[] for _ in range(LINES)]
         self.enable_changes = []
         self.port_free = 0
+        # (cycle, line, kind) of each erasure message, kind "decision" or
+        # "closing", and each line's replica spans [start, end or None]
+        self.port_events = []
+        self.replica_spans = [[] for _ in range(LINES)]
 
     def note(self, line, kind):
         self.events[line.index].append((self.cycle, kind))
@@ -273,6 +278,7 @@ class ImpulseModel:
         if line.open_windows[0] is not window:
             raise ModelError(f"line {line.index}: interval of a window behind an open one")
         self.erase[line.index].append((start, length, 0, 1))
+        self.port_events.append((self.cycle, line.index, "decision"))
         self.port_slot()
 
     def close(self, line, window, message):
@@ -285,6 +291,7 @@ class ImpulseModel:
 
     def finish_close(self, line, window):
         self.erase[line.index].append(window.closing)
+        self.port_events.append((self.cycle, line.index, "decision" if window.closing[3] else "closing"))
         line.closings_sent.append(self.port_slot())
         if not window.closing[3]:
             line.count("LATE")
@@ -302,10 +309,16 @@ class ImpulseModel:
         if window.closed:
             return
         if line.replica is window:
+            self.replica_stopped(line)
             line.replica = None
             line.prefetch = {}
             self.flush_pending(line)
         self.close(line, window, (0, 0, 1, 0))
+
+    def replica_stopped(self, line):
+        spans = self.replica_spans[line.index]
+        if spans and spans[-1][1] is None:
+            spans[-1][1] = self.cycle
 
     def request_tones(self, line, level):
         previous = self.tone_requests.get(line.index)
@@ -551,6 +564,7 @@ class ImpulseModel:
     def start_replica(self, line, window):
         window.state = "running"
         window.replica_cycle = self.cycle
+        self.replica_spans[line.index].append([self.cycle, None])
         self.note(line, "replica")
         line.replica = window
         line.replica_k = 0
@@ -630,6 +644,7 @@ class ImpulseModel:
                 self.send_erase(line, window, *message)
         line.previous_kind = kind
         if last:
+            self.replica_stopped(line)
             line.replica = None
             line.prefetch = {}
             self.flush_pending(line)
@@ -699,28 +714,33 @@ class ImpulseModel:
             raise AmbiguousCase(f"line {line_index}: replica waited {cycle - line.supply_start} cycles")
         line.supply_start = None
 
-    def closing_hold(self, cycle):
-        """The input beat offered in this cycle is held for closing messages."""
+    def closing_hold(self, cycle, offered):
+        """The hold count of each line in a cycle in which the input beat is
+        held for closing messages (offered) or in which no beat is offered
+        (not offered, which neither counts nor ends a count)."""
         for line in self.lines:
             if self.open_windows(line, cycle) < OPEN_LIMIT:
                 self.hold_resolved(line, cycle)
                 continue
-            if line.hold_start is None:
-                line.hold_start = cycle
-            if cycle - line.hold_start < HOLD_TIMEOUT:
+            if not offered:
+                continue
+            if line.hold_count is None:
+                line.hold_count = 0
+            if line.hold_count < HOLD_TIMEOUT:
+                line.hold_count += 1
                 continue
             # oldest open window not yet retired, waiting or running
             window = next((window for window in line.open_windows if not window.closed), None)
-            line.hold_start = None
+            line.hold_count = None
             if window is not None:
                 line.hold_cycle = cycle
                 self.cycle = cycle
                 self.retire(line, window)
 
     def hold_resolved(self, line, cycle):
-        if line.hold_start is not None and cycle - line.hold_start >= HOLD_TIMEOUT - STALL_MARGIN:
-            raise AmbiguousCase(f"line {line.index}: input held {cycle - line.hold_start} cycles")
-        line.hold_start = None
+        if line.hold_count is not None and line.hold_count >= HOLD_TIMEOUT - STALL_MARGIN:
+            raise AmbiguousCase(f"line {line.index}: input held {line.hold_count} cycles")
+        line.hold_count = None
 
     def bist(self, cycle=None):
         if cycle is not None:
@@ -736,12 +756,69 @@ class ImpulseModel:
             line.replica = None
             line.prefetch = {}
             line.pending.clear()
-            line.hold_start = None
+            line.hold_count = None
             line.hold_cycle = None
         self.class_table = [None] * len(self.class_table)
 
     def counter_words(self):
         return [line.counters[name] for line in self.lines for name in COUNTER_NAMES]
+
+
+# Mark port order (Interface, Erasure intervals, Port order)
+
+def port_rank(queue, running):
+    """Rank of a line with messages waiting: 0 goes first."""
+    if any(kind == "decision" for _, kind in queue):
+        return 0
+    return 1 if running else 2
+
+
+def mark_port(events, spans, ranked=True, delay=MARK_DELAY):
+    """Edge at which each message of events leaves the port.
+
+    events holds (cycle, line, kind) in the order in which the model makes
+    the messages, kind "decision" or "closing"; each message joins its
+    line's queue delay edges after its cycle. spans gives each line's replica
+    spans [start, end], end None while it runs. The port sends one message a
+    cycle, the next of a line chosen by rank (port_rank) and, within a rank,
+    in turn from the line after the last one served. ranked=False gives
+    plain turns over the lines that have a message, whatever they hold."""
+    arrivals = sorted(range(len(events)), key=lambda index: (events[index][0] + delay, index))
+    queues = [deque() for _ in range(LINES)]
+    leaves = [None] * len(events)
+    pointer = 0
+    position = 0
+    edge = 0
+
+    def running(line, cycle):
+        return any(start <= cycle and (end is None or cycle < end) for start, end in spans[line])
+
+    while position < len(arrivals) or any(queues):
+        if not any(queues):
+            edge = max(edge, events[arrivals[position]][0] + delay)
+        while position < len(arrivals) and events[arrivals[position]][0] + delay <= edge:
+            index = arrivals[position]
+            queues[events[index][1]].append((index, events[index][2]))
+            position += 1
+        candidates = [(pointer + step) % LINES for step in range(LINES)]
+        candidates = [line for line in candidates if queues[line]]
+        if ranked:
+            best = min(port_rank(queues[line], running(line, edge)) for line in candidates)
+            candidates = [line for line in candidates
+                          if port_rank(queues[line], running(line, edge)) == best]
+        line = candidates[0]
+        index, _ = queues[line].popleft()
+        leaves[index] = edge
+        pointer = (line + 1) % LINES
+        edge += 1
+    return leaves
+
+
+def decision_latencies(model, ranked=True):
+    """Estimated edges from each decision's event to its message at the port."""
+    leaves = mark_port(model.port_events, model.replica_spans, ranked)
+    return [leave - cycle for (cycle, _, kind), leave in zip(model.port_events, leaves)
+            if kind == "decision"]
 
 
 # Case files
@@ -812,11 +889,14 @@ class Stream:
         return len(self.accepted) >= len(self.beats)
 
 
-def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_cycles=(), write_delay=0):
+def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_cycles=(), write_delay=0,
+             pause_every=0):
     """Accepts every beat in the first cycle allowed and returns the model.
 
     write_delay moves every write issued during traffic, to test that the
-    outcome does not hang on when a write lands."""
+    outcome does not hang on when a write lands. With pause_every, the
+    sender lowers sample_valid in every pause_every-th cycle in which its
+    beat waits for the closing back-pressure."""
     model = ImpulseModel(history_depth)
     samples = Stream(beats_in)
     replicas = Stream(beats_replica)
@@ -833,6 +913,8 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
     stalled_line = None
     cycle = 0
     idle = 0
+    # cycles that the current input beat has waited, for pause_every
+    sample_wait = 0
 
     while not (samples.done() and replicas.done() and not waiting_writes and not issued_writes):
         # register writes, one at a time behind input progress
@@ -854,6 +936,7 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
         blocked_line = None
         short_line = None
         held = False
+        paused = False
         for _ in range(2):
             if not take_replica:
                 due = replicas.due(samples, cycle, take_sample)
@@ -870,7 +953,13 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
                     beat = samples.beats[len(samples.accepted)]
                     # too many closing messages may wait: the input is held, not stalled
                     held = model.closings_held(cycle)
-                    if not held:
+                    # The sender withdraws a waiting beat in every
+                    # pause_every-th cycle of its wait, and offers it again
+                    # in the next.
+                    if held and pause_every and sample_wait % pause_every == pause_every - 1:
+                        held = False
+                        paused = True
+                    elif not held:
                         blocked_line = model.blocking_line(beat.lanes)
                         take_sample = blocked_line is None
 
@@ -901,15 +990,28 @@ def run_case(beats_in, beats_replica, writes, history_depth=HISTORY_DEPTH, bist_
                 stalled_line = None
         if hazard:
             model.replica_beat(replicas.beats[len(replicas.accepted) - 1].lanes, cycle)
-        if held:
-            model.closing_hold(cycle)
+        if held or paused:
+            sample_wait += 1
+        elif blocked_line is not None:
+            if pause_every and sample_wait % pause_every == pause_every - 1:
+                raise AmbiguousCase(f"cycle {cycle}: a pause of the input during a write stall")
+            sample_wait += 1
         else:
+            sample_wait = 0
+        if held:
+            model.closing_hold(cycle, True)
+        elif take_sample or blocked_line is not None:
+            # offered and not held: every line had fewer than OPEN_LIMIT
             for line in model.lines:
                 model.hold_resolved(line, cycle)
+        else:
+            # no beat offered, or the offered beat withdrawn
+            model.closing_hold(cycle, False)
 
         if take_sample or take_replica:
             idle = 0
-        if take_sample or take_replica or blocked_line is not None or short_line is not None or held:
+        if (take_sample or take_replica or blocked_line is not None or short_line is not None or held
+                or paused):
             idle += 0 if take_sample or take_replica else 1
             if idle > 200000:
                 raise ModelError(f"input held from cycle {cycle - idle}")

@@ -892,12 +892,35 @@ class ClosingHoldTest(unittest.TestCase):
     def test_count_falling_below_the_limit_next_to_the_timeout_is_ambiguous(self):
         model = im.ImpulseModel()
         line = model.lines[0]
-        line.hold_start = 0
-        model.closing_hold(20)
-        self.assertIsNone(line.hold_start)
-        line.hold_start = 0
+        line.hold_count = 20
+        model.closing_hold(20, True)
+        self.assertIsNone(line.hold_count)
+        line.hold_count = im.HOLD_TIMEOUT - 50
         with self.assertRaises(im.AmbiguousCase):
-            model.closing_hold(im.HOLD_TIMEOUT - 50)
+            model.closing_hold(21, True)
+
+    def test_cycle_without_a_beat_keeps_the_count(self):
+        model = im.ImpulseModel()
+        line = model.lines[0]
+        line.started = im.OPEN_LIMIT
+        line.hold_count = 100
+        model.closing_hold(5, False)
+        self.assertEqual(line.hold_count, 100)
+        model.closing_hold(6, True)
+        self.assertEqual(line.hold_count, 101)
+        line.started = im.OPEN_LIMIT - 1
+        model.closing_hold(7, False)
+        self.assertIsNone(line.hold_count)
+
+    def test_withdrawn_beats_do_not_stop_the_timeout(self):
+        # the sender lowers sample_valid in every 200th cycle of the wait
+        beats_in = single_lane(0, [1000] * 8192, 0)
+        beats_in += [im.Beat(0, 0, [(0, 0, 1, number)]) for number in (1, 2, 3, 1)]
+        beats_in += single_lane(0, [0] * 64, 2)
+        model = im.run_case(beats_in, [], [(0, ENABLE, 1)], pause_every=200)
+        self.assertEqual(model.erase[0], [(0, 0, 1, 0)] * 5)
+        self.assertEqual(len(model.samples_accepted), self.X_BEAT + 64)
+        self.assertTrue(im.HOLD_TIMEOUT + 1 < self.held(model) < im.HOLD_TIMEOUT + 16)
 
     def test_three_short_windows_are_not_held(self):
         # five open windows: W stays open and the input is never held
@@ -907,6 +930,38 @@ class ClosingHoldTest(unittest.TestCase):
         model = im.run_case(beats_in, [], [(0, ENABLE, 1)])
         self.assertEqual(model.erase[0], [])
         self.assertEqual(model.samples_accepted[-1], len(beats_in) - 1)
+
+
+class MarkPortTest(unittest.TestCase):
+    # Line 0's window P ends at cycle 100 with three retired windows behind
+    # it, and W's replica starts at once, so W's block 0 is decided at 108.
+    # Lines 1 to 3 retire a one-sample window in every cycle.
+    def events(self):
+        events = [(cycle, line, "closing") for cycle in range(60, 160) for line in (1, 2, 3)]
+        events += [(100, 0, "decision")] + [(100, 0, "closing")] * 3 + [(108, 0, "decision")]
+        events.sort(key=lambda event: event[0])
+        spans = [[[0, 100], [100, None]], [], [], []]
+        return events, spans
+
+    def latency(self, ranked):
+        events, spans = self.events()
+        leaves = im.mark_port(events, spans, ranked)
+        for line in range(4):
+            mine = [leave for (_, owner, _), leave in zip(events, leaves) if owner == line]
+            self.assertEqual(mine, sorted(mine))
+        index = events.index((108, 0, "decision"))
+        return leaves[index] - 108
+
+    def test_turns_alone_delay_the_decision(self):
+        self.assertGreater(self.latency(False), 14)
+
+    def test_ranks_keep_the_decision_within_14_edges(self):
+        self.assertLessEqual(self.latency(True), 14)
+
+    def test_rank_order(self):
+        self.assertEqual(im.port_rank([(0, "closing"), (1, "decision")], False), 0)
+        self.assertEqual(im.port_rank([(0, "closing")], True), 1)
+        self.assertEqual(im.port_rank([(0, "closing")], False), 2)
 
 
 class ReplicaScheduleTest(unittest.TestCase):
