@@ -613,6 +613,7 @@ module impulse_detector #(
         .scan_en              (scan_en),
         .functional_stop      (functional_stop),
         .tones_off            (tones_off),
+        .replica_running      (running),
         .interval_valid       (interval_valid),
         .interval_send        (interval_send),
         .interval_start_block (interval_start_block),

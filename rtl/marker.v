@@ -2,8 +2,10 @@
 // Each line queues its intervals in a two-entry queue, and closing messages of
 // retired windows ride on the queue's last entry as a count, so they leave
 // right after the messages ahead of them. The input is held while a line has
-// six open windows, which keeps the count at nine or below. The port takes one message a cycle
-// from the lines in round-robin order. After a window with a burst closes, the
+// six open windows, which keeps the count at nine or below. The port takes one
+// message a cycle: first from lines with a decision queued, then from lines
+// whose replica runs, then from the rest, in turn within each rank, so that
+// closing storms never hold back decisions. After a window with a burst closes, the
 // marker reads the line's 256 class-table rows and sends one tone message a
 // row; class-table requests from the registers are served only between streams.
 module marker (
@@ -12,6 +14,7 @@ module marker (
     input  wire         scan_en,
     input  wire         functional_stop,
     input  wire [3:0]   tones_off,
+    input  wire [3:0]   replica_running,
 
     // from the detector
     input  wire [3:0]   interval_valid,
@@ -73,6 +76,7 @@ module marker (
     wire [3:0] head_burst;
 
     reg  [1:0] output_pointer;
+    reg  [3:0] rank_lines;
     reg  [3:0] pick;
     reg  [1:0] pick_line;
     reg        pick_valid;
@@ -111,14 +115,25 @@ module marker (
         .gated_clk   (unit_clk)
     );
 
-    // port arbitration
+    // port arbitration: the highest rank with a line waiting, then turns
+    wire [3:0] queue_decision;
+
+    always @(*) begin
+        if (queue_decision != 4'd0)
+            rank_lines = queue_decision;
+        else if ((queue_ready & replica_running) != 4'd0)
+            rank_lines = queue_ready & replica_running;
+        else
+            rank_lines = queue_ready;
+    end
+
     always @(*) begin
         pick = 4'd0;
         pick_line = 2'd0;
         pick_valid = 1'b0;
         for (step = 3; step >= 0; step = step - 1) begin
             candidate = output_pointer + step[1:0];
-            if (queue_ready[candidate]) begin
+            if (rank_lines[candidate]) begin
                 pick_line = candidate;
                 pick_valid = 1'b1;
             end
@@ -207,6 +222,8 @@ module marker (
             end
 
             assign queue_ready[line] = (count != 2'd0);
+            // the second entry always holds an interval
+            assign queue_decision[line] = (count != 2'd0) & (entry0[ENTRY_WIDTH-1] | count[1]);
             assign head_send[line] = entry0[ENTRY_WIDTH-1];
             assign head_start[line] = entry0[19:11];
             assign head_blocks[line] = entry0[10:6];

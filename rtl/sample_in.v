@@ -6,8 +6,9 @@
 // source so that each line presents at most one a cycle, in window order.
 // Each line's open windows are counted until their closing messages leave,
 // and the ready falls while a line has six. If that holds the input for 256
-// cycles with no replica sample of the line, the line's oldest window that
-// is not yet retired is retired, since it may close only with more input.
+// cycles in which a beat is offered, in a row or not, with no replica sample
+// of the line, the line's oldest window that is not yet retired is retired,
+// since it may close only with more input.
 module sample_in (
     input  wire         clk,
     input  wire         rst_n,
@@ -667,9 +668,11 @@ module sample_in (
     end
 
     // Hold time-out, counted while a beat is offered and a line has six
-    // open windows with no replica sample of that line accepted
+    // open windows. A cycle without a beat keeps the count; a replica
+    // sample of the line, fewer than six open windows or a stop clears it.
     reg  [7:0] hold_count [0:3];
     reg  [3:0] hold_counting;
+    reg  [3:0] hold_clear;
     reg        hold_busy;
     wire       hold_clock;
 
@@ -677,9 +680,9 @@ module sample_in (
         integer line;
         hold_busy = hold_timeout != 4'd0;
         for (line = 0; line < 4; line = line + 1) begin
-            hold_counting[line] = open_count[line] >= OPEN_LIMIT && input_valid != 2'b00
-                && !replica_accepted[line] && !functional_stop;
-            if (hold_counting[line] || hold_count[line] != 8'd0)
+            hold_clear[line] = open_count[line] < OPEN_LIMIT || replica_accepted[line] || functional_stop;
+            hold_counting[line] = !hold_clear[line] && input_valid != 2'b00;
+            if (hold_counting[line] || (hold_clear[line] && hold_count[line] != 8'd0))
                 hold_busy = 1'b1;
         end
     end
@@ -700,7 +703,10 @@ module sample_in (
         end else begin
             for (line = 0; line < 4; line = line + 1) begin
                 hold_timeout[line] <= hold_counting[line] && hold_count[line] == 8'd255;
-                hold_count[line] <= hold_counting[line] ? hold_count[line] + 8'd1 : 8'd0;
+                if (hold_clear[line])
+                    hold_count[line] <= 8'd0;
+                else if (hold_counting[line])
+                    hold_count[line] <= hold_count[line] + 8'd1;
             end
         end
     end
