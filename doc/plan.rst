@@ -436,6 +436,22 @@ misplaced ``first`` samples retires windows faster than the port sends their
 closing messages, so the input is held while a line has six open windows
 (*Interface of the impulse detector*, Closing back-pressure).
 
+Closing messages of a line's earlier windows must leave before its next
+decision, and other lines can keep the port busy with closings of their
+own. Plain turns over the four lines then give each of those messages a
+full turn, and a decision behind three closings left at edge 17 while
+three other lines stormed. The port therefore takes lines by rank
+(*Interface of the impulse detector*, Erasure intervals, Port order): a line
+with a decision queued first, then a line whose replica runs, then lines
+with closings alone. A line's closings then leave one a cycle from the
+start of its next replica, at least eight cycles before that replica's
+first decision, unless other lines of the same rank share the port. The
+model's estimate of the port (``mark_port``) gives at most edge 13 where all
+four lines end a compared window together with five retired windows each,
+the most that the open-window limit allows when several lines start
+windows, and edge 9 for one line with seven. It is an estimate by
+transaction, not a proof over all input.
+
 The floor update, the threshold multiply and the severity run after the
 decision and stay off this path. New thresholds must be ready eight cycles
 after a block closes, even when all four lines close blocks together, so

@@ -52,10 +52,11 @@ timeout retires its window when the line's input stops inside that word. A
 replica ``first`` whose window is not stored yet waits for the input beat of
 the same cycle when that beat opens a ring word of its line or carries
 ``first``, so a window started by that beat is started by the ``first`` too.
-Once the closing limit (see below) has held the input for 256 cycles in a row
-while a line has six open windows, with no replica sample of that line,
-dropped ones included, the line's oldest open window that is not yet retired
-is retired. It closes as late if it still waits for its replica and as stalled
+Once the closing limit (see below) has held the input for 256 cycles in
+which a beat is offered, in a row or not, while a line has six open windows,
+with no replica sample of that line, dropped ones included, the line's
+oldest open window that is not yet retired is retired. A cycle in which no
+beat is offered keeps the count as it is. It closes as late if it still waits for its replica and as stalled
 if its replica runs, and the closing messages behind it then leave. The
 design's write buffers and prefetch shift these points by a few cycles that
 the model does not see, so the model refuses a case (``AmbiguousCase``) where
@@ -94,6 +95,17 @@ no replica, and the other lines' windows are stored in full before the storm.
 In ``closing_hold_waiting`` and ``closing_hold_stalled`` only the hold timeout
 ends the hold, and the line gets nothing else while it runs, so its exact
 length changes no message either.
+
+The model's outcome does not depend on the order in which the port takes the
+lines' messages, only on each line's own order. The order itself (interface
+specification, Port order) is in the model as ``mark_port``: it takes each
+message as joining its line's queue nine edges after its block or
+retirement, sends one a cycle by rank and in turn within a rank, and gives
+the edge at which each leaves. ``decision_latencies`` turns that into an
+estimate of each decision's latency, which the generator of
+``decision_behind_closings`` holds to at most 14 edges by rank and over 14
+in plain turns (9 and 17 in that case). The estimate is not cycle-exact; the
+bench measures the design's latency in every case.
 
 ``HISTORY_DEPTH`` and the identifier in ``ID[31:8]`` are constructor
 arguments. They default to the main configuration's 8 blocks and
@@ -245,6 +257,19 @@ The design also holds a replica ``first`` for one cycle when its line's input
 opens a ring word in that cycle, and ``replica_ready`` then falls. The
 specification does not list this as a reason, so a case lets its input pause
 for a few cycles around the ``first`` of every span.
+
+The bench holds a waiting beat's ``sample_valid`` high until it is taken. A
+case with a ``pause.hex`` (``closing_hold_paused``) runs instead on
+``tb/sample_pause_tb.sv``, which wraps the same bench in a sample source
+that withdraws its beat: the file holds a period ``N``, and while a sample
+beat waits with ``sample_ready`` low, the wrapper lowers ``sample_valid``
+just after the bench drives it in every ``N``-th cycle of the wait. The
+bench drives the beat again at the next falling edge, and since nothing is
+transferred in a cycle with the ready low, its own account of the streams
+stays right. The wrapper fails a run without the file, and one in which it
+never withdrew a beat. Sign-off runs it as a third extra bench list. The
+clock gate check runs every case on its own bench, which has no such
+source, so there ``closing_hold_paused`` runs without withdrawals.
 
 The bench drives random bits into every field that the design must ignore:
 the fields of a lane whose valid is low, the window number of a lane without
@@ -503,6 +528,33 @@ Cases
        1, 2 and 3 and 1,600 samples of X (number 1). Five open windows do not
        hold the input, so nothing times out, and W's replica, which starts
        after 600 beats of X, is compared in full.
+   * - ``closing_hold_paused``
+     - The input of ``closing_hold_waiting``, run on the bench with a
+       sample source that withdraws its waiting beat (``pause.hex`` holds
+       200): while the input is held, ``sample_valid`` is low in every
+       200th cycle of the wait. The hold timeout must still retire W as
+       late, and the five closing messages and X follow as in
+       ``closing_hold_waiting``. Release 3.2's RTL, whose count starts again
+       at every cycle without a beat, takes 4,102 of the 4,228 input beats
+       and then holds the input until the bench's watchdog ends the run at
+       both depths.
+   * - ``closing_hold_line3``
+     - ``closing_hold_waiting`` on line 3, so that the hold timeout of a
+       line other than line 0 must run by its own count and clock enable.
+   * - ``decision_behind_closings``
+     - All four lines enabled. Line 0, with ``DETECT`` ``0x00004`` (factor 0,
+       so every block after the warm-up sends its own interval) and tone
+       streams off, stores window P (number 0), three one-sample windows
+       numbered 1, 2 and 3 and window W (number 1), whose ``first`` retires
+       the third. P's replica starts once 1,000 samples of W are in. When 24
+       of its beats are left, lines 1 to 3 take 300 input beats of
+       one-sample windows on both lanes (lane 0 of beat ``i`` on line
+       ``1 + i mod 3``, lane 1 on ``1 + (i + 1) mod 3``), whose closing
+       messages keep the port busy, and W's replica follows P's at once.
+       P's last interval and the three closings must leave ahead of W's
+       block 0 and that decision within 14 edges. On release 3.2's RTL,
+       which takes the lines in plain turns, W's block 0 leaves 17 edges
+       after its last replica sample, at both depths.
    * - ``floor_hangover``
      - Line 0 alone on both lanes of both streams with hangover 15
        (``DETECT`` ``0x1F404``), ``tones_off`` set and a constant error of
@@ -656,6 +708,21 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
      - 4
      - 0
      - 0.2 MB
+   * - ``closing_hold_paused``
+     - 4,495
+     - 5
+     - 0
+     - 106 kB
+   * - ``closing_hold_line3``
+     - 4,494
+     - 5
+     - 0
+     - 106 kB
+   * - ``decision_behind_closings``
+     - 12,790
+     - 1,592
+     - 0
+     - 0.4 MB
    * - ``floor_hangover``
      - 4,196
      - 40
@@ -665,7 +732,7 @@ traffic, are below. The bench adds the class-table load (512 writes a line).
 Cases of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's cases in ``tests/cases/h16`` are the twenty-seven cases above with
+The derivative's cases in ``tests/cases/h16`` are the thirty cases above with
 the expectations of the model at 16 blocks. The runs ``core_reset``,
 ``axi_reset`` and ``bist`` are directed runs with their expectations in the
 bench, so they have no folder at either depth. The stimulus is that of the

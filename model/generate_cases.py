@@ -327,9 +327,9 @@ def hex_lines(words, digits):
     return [f"{word:0{digits}x}" for word in words] or ["0"]
 
 
-def write_case(folder, depth, beats_in, beats_replica, writes, phases=None):
+def write_case(folder, depth, beats_in, beats_replica, writes, phases=None, pause_every=0):
     check_dependencies(beats_in, beats_replica)
-    model = im.run_case(beats_in, beats_replica, writes, depth)
+    model = im.run_case(beats_in, beats_replica, writes, depth, pause_every=pause_every)
     im.check_write_timing(beats_in, beats_replica, writes, model, depth)
     files = {
         "input.hex": hex_lines([beat.word() for beat in beats_in], 24),
@@ -341,6 +341,8 @@ def write_case(folder, depth, beats_in, beats_replica, writes, phases=None):
     if phases is None:
         phases = [0, len(beats_in) - 1, len(beats_in), len(beats_in)]
     files["phases.hex"] = hex_lines(phases, 8)
+    if pause_every:
+        files["pause.hex"] = hex_lines([pause_every], 8)
     os.makedirs(folder, exist_ok=True)
     for name, lines in files.items():
         with open(os.path.join(folder, name), "w") as handle:
@@ -1321,37 +1323,39 @@ def closing_storm_waiting(folder, depth):
 HOLD_TAIL = 256
 
 
-def closing_hold(folder, depth, replica_samples):
-    """Line 0 stores a whole window W (number 0), of which replica_samples
+def closing_hold(folder, depth, replica_samples, pause_every=0, line=0):
+    """The line stores a whole window W (number 0), of which replica_samples
     are replicated, then four one-sample windows numbered 1, 2, 3 and 1 and
-    HOLD_TAIL samples of window X (number 2), two samples a beat."""
+    HOLD_TAIL samples of window X (number 2), two samples a beat. With
+    pause_every, the sender withdraws its waiting beat in every
+    pause_every-th cycle of the hold."""
     rng = random.Random(6605 + replica_samples)
     stored, replica = noise_window(rng, constant=-16)
-    beats_in = [im.Beat(0, 0, [(0, stored[index] & 0xFFFF, int(index == 0), 0),
-                               (0, stored[index + 1] & 0xFFFF, 0, 0)])
+    beats_in = [im.Beat(0, 0, [(line, stored[index] & 0xFFFF, int(index == 0), 0),
+                               (line, stored[index + 1] & 0xFFFF, 0, 0)])
                 for index in range(0, WINDOW, 2)]
     window_beats = len(beats_in)
     for number in (1, 2, 3, 1):
-        beats_in.append(im.Beat(0, 0, [(0, rng.randrange(-2000, 2000) & 0xFFFF, 1, number)]))
+        beats_in.append(im.Beat(0, 0, [(line, rng.randrange(-2000, 2000) & 0xFFFF, 1, number)]))
     tail = [rng.randrange(-2000, 2000) & 0xFFFF for _ in range(HOLD_TAIL)]
-    beats_in += [im.Beat(0, 0, [(0, tail[index], int(index == 0), 2), (0, tail[index + 1], 0, 2)])
+    beats_in += [im.Beat(0, 0, [(line, tail[index], int(index == 0), 2), (line, tail[index + 1], 0, 2)])
                  for index in range(0, HOLD_TAIL, 2)]
 
-    beats_replica = [im.Beat(0, 0, [(0, replica[index] & 0xFFFF, int(index == 0), 0),
-                                    (0, replica[index + 1] & 0xFFFF, 0, 0)])
+    beats_replica = [im.Beat(0, 0, [(line, replica[index] & 0xFFFF, int(index == 0), 0),
+                                    (line, replica[index + 1] & 0xFFFF, 0, 0)])
                      for index in range(0, replica_samples, 2)]
     if beats_replica:
         # the short windows wait for the last replica sample of W
         beats_replica[0].after = window_beats
         beats_in[window_beats].after = len(beats_replica)
 
-    model = write_case(folder, depth, beats_in, beats_replica, enables((0,)))
+    model = write_case(folder, depth, beats_in, beats_replica, enables((line,)), pause_every=pause_every)
     waits = [later - earlier for earlier, later in zip(model.samples_accepted, model.samples_accepted[1:])]
-    window = model.lines[0].entries[0]
+    window = model.lines[line].entries[0]
     started = window.replica_cycle is not None
-    if (model.erase[0] != [(0, 0, 1, 0)] * 5 or max(waits) <= im.HOLD_TIMEOUT
+    if (model.erase[line] != [(0, 0, 1, 0)] * 5 or max(waits) <= im.HOLD_TIMEOUT
             or started != bool(replica_samples)):
-        raise ValueError("line 0: window 0 is not retired by the hold time-out")
+        raise ValueError(f"line {line}: window 0 is not retired by the hold time-out")
     return model
 
 
@@ -1415,6 +1419,62 @@ def closing_hold_waiting(folder, depth):
     return closing_hold(folder, depth, 0)
 
 
+def closing_hold_line3(folder, depth):
+    # As closing_hold_waiting, on line 3, so that the hold count of a line
+    # other than line 0 must run on its own.
+    return closing_hold(folder, depth, 0, line=3)
+
+
+def closing_hold_paused(folder, depth):
+    # As closing_hold_waiting, but the sender lowers sample_valid for one
+    # cycle in every 200 of its beat's wait (pause.hex, for the bench with
+    # pauses). The hold time-out must still retire W as late.
+    return closing_hold(folder, depth, 0, pause_every=200)
+
+
+# Line 0 (DETECT 0x00004: factor 0, so every block after the warm-up sends
+# its own interval) stores window P (number 0), three one-sample windows 1, 2
+# and 3, and window W (number 1), whose first retires the third. P's replica
+# starts once 1,000 samples of W are in. When STORM_LEAD beats of it are left,
+# lines 1 to 3 retire one-sample windows on both lanes of 300 beats, so that
+# their closing messages keep the port busy, and W's replica follows P's at
+# once. P's last interval and the three closings wait ahead of W's block 0.
+STORM_LEAD = 24
+
+
+def decision_behind_closings(folder, depth):
+    rng = random.Random(6609)
+    p_stored, p_replica = noise_window(rng, constant=-16)
+    w_stored, w_replica = noise_window(rng, constant=-16)
+    beats_in = window_pairs(0, p_stored, 0)
+    p_end = len(beats_in)
+    for number in (1, 2, 3):
+        beats_in.append(im.Beat(0, 0, [(0, rng.randrange(-2000, 2000) & 0xFFFF, 1, number)]))
+    beats_in += window_pairs(0, w_stored, 1)
+    beats_replica = window_pairs(0, p_replica, 0)
+    beats_replica[0].after = p_end + 3 + 500
+    storm_after = len(beats_replica) - STORM_LEAD + 1
+    numbers = {line: 0 for line in (1, 2, 3)}
+    for index in range(300):
+        lanes = []
+        for lane in range(2):
+            line = 1 + (index + lane) % 3
+            numbers[line] = (numbers[line] + 1) % 4
+            lanes.append((line, rng.randrange(-2000, 2000) & 0xFFFF, 1, numbers[line]))
+        beats_in.append(im.Beat(storm_after if index == 0 else 0, 0, lanes))
+    beats_replica += window_pairs(0, w_replica, 1)
+    writes = enables((0,), value=3) + enables((1, 2, 3)) + [(0, DETECT, STORM_DETECT)]
+    model = write_case(folder, depth, beats_in, beats_replica, writes)
+    checked = [message for message in model.erase[0] if message[2]]
+    if checked != [(8176, 16, 1, 1)] + [(0, 0, 1, 0)] * 3 + [(8176, 16, 1, 1)]:
+        raise ValueError(f"line 0: unexpected closings {checked}")
+    ranked = max(im.decision_latencies(model, True))
+    turns = max(im.decision_latencies(model, False))
+    if ranked > 14 or turns <= 14:
+        raise ValueError(f"line 0: decisions leave after {ranked} edges ranked, {turns} in turns")
+    return model
+
+
 def closing_hold_stalled(folder, depth):
     # As closing_hold_waiting, but W's replica starts after the window and
     # stops for good after 100 samples, so the hold time-out retires W as a
@@ -1475,6 +1535,9 @@ CASE_BUILDERS = {
     "closing_hold_stalled": closing_hold_stalled,
     "closing_hold_order": closing_hold_order,
     "closing_hold_short": closing_hold_short,
+    "closing_hold_paused": closing_hold_paused,
+    "closing_hold_line3": closing_hold_line3,
+    "decision_behind_closings": decision_behind_closings,
 }
 
 

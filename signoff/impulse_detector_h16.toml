@@ -132,7 +132,8 @@ plusargs = [
     "+test=stall_offered"
 ]
 
-# Cases of the supply time-out for a held replica first and of the closing hold time-out, after release 3.1
+# Cases of the supply time-out for a held replica first, of the closing hold
+# time-out and of the mark port's order, after release 3.1
 [[extra_bench]]
 top = "impulse_detector_tb"
 files = ["tb/impulse_detector_tb.sv"]
@@ -144,5 +145,18 @@ plusargs = [
     "+test=closing_hold_waiting",
     "+test=closing_hold_stalled",
     "+test=closing_hold_order",
-    "+test=closing_hold_short"
+    "+test=closing_hold_short",
+    "+test=closing_hold_line3",
+    "+test=decision_behind_closings"
+]
+
+# The case of the hold time-out under a sample source that withdraws its
+# waiting beat now and then, on the bench wrapped in such a source
+[[extra_bench]]
+top = "sample_pause_tb"
+files = ["tb/impulse_detector_tb.sv", "tb/sample_pause_tb.sv"]
+timescale = "1ns/1ps"
+defines = ["IMPULSE_DETECTOR_H16"]
+plusargs = [
+    "+test=closing_hold_paused"
 ]
