@@ -438,9 +438,9 @@ closing messages, so the input is held while a line has six open windows
 
 Closing messages of a line's earlier windows must leave before its next
 decision, and other lines can keep the port busy with closings of their
-own. Plain turns over the four lines then give each of those messages a
-full turn, and a decision behind three closings left at edge 17 while
-three other lines stormed. The port therefore takes lines by rank
+own. Plain turns over the four lines would give each of those messages a
+full turn of the port, three edges or more each. The port therefore takes
+lines by rank
 (*Interface of the impulse detector*, Erasure intervals, Port order): a line
 with a decision queued first, then a line whose replica runs, then lines
 with closings alone. A line's closings then leave one a cycle from the

@@ -534,10 +534,7 @@ Cases
        200): while the input is held, ``sample_valid`` is low in every
        200th cycle of the wait. The hold timeout must still retire W as
        late, and the five closing messages and X follow as in
-       ``closing_hold_waiting``. Release 3.2's RTL, whose count starts again
-       at every cycle without a beat, takes 4,102 of the 4,228 input beats
-       and then holds the input until the bench's watchdog ends the run at
-       both depths.
+       ``closing_hold_waiting``.
    * - ``closing_hold_line3``
      - ``closing_hold_waiting`` on line 3, so that the hold timeout of a
        line other than line 0 must run by its own count and clock enable.
@@ -552,9 +549,7 @@ Cases
        ``1 + i mod 3``, lane 1 on ``1 + (i + 1) mod 3``), whose closing
        messages keep the port busy, and W's replica follows P's at once.
        P's last interval and the three closings must leave ahead of W's
-       block 0 and that decision within 14 edges. On release 3.2's RTL,
-       which takes the lines in plain turns, W's block 0 leaves 17 edges
-       after its last replica sample, at both depths.
+       block 0, and that decision within 14 edges.
    * - ``floor_hangover``
      - Line 0 alone on both lanes of both streams with hangover 15
        (``DETECT`` ``0x1F404``), ``tones_off`` set and a constant error of
