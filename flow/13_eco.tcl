@@ -50,6 +50,69 @@ lassign [clock_leaves_over $typical_scene $eco_clock_slew] worst_slew clock_leav
 puts [format "ECO: worst register clock slew %.3f ns in %s, %d leaves over %.3f ns" \
     $worst_slew $typical_scene [dict size $clock_leaves] $eco_clock_slew]
 
+# Memory input pins whose cumulative antenna ratio is over a share of its
+# limit in the flow's own check, as {net instance pin} triples, read from
+# that check's detailed report.
+proc macro_antenna_pins {share report} {
+    check_antennas -verbose -report_file $report
+    set block [ord::get_db_block]
+    set worst {}
+    set net ""
+    set pin ""
+    set ratio ""
+    set handle [open $report r]
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net $name
+            set pin ""
+        } elseif {[regexp {^Pin: +(\S+) +\((\S+)\)} $line -> name master]} {
+            set pin ""
+            set ratio ""
+            set master [[ord::get_db] findMaster $master]
+            if {$master ne "NULL" && [$master isBlock]} { set pin $name }
+        } elseif {$pin ne "" && [regexp {^Cumulative area ratio: +([0-9.]+)} $line -> value]} {
+            set ratio $value
+        } elseif {$pin ne "" && $ratio ne "" \
+                  && [regexp {^Required ratio: +([0-9.]+) \(Cumulative area\)} $line -> limit] && $limit > 0} {
+            set key [list $net $pin]
+            set part [expr {$ratio / $limit}]
+            if {![dict exists $worst $key] || [dict get $worst $key] < $part} { dict set worst $key $part }
+        }
+    }
+    close $handle
+    set pins {}
+    dict for {key part} $worst {
+        if {$part < $share} continue
+        lassign $key net pin
+        set slash [string last / $pin]
+        lappend pins [list $net [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
+    }
+    return $pins
+}
+
+# A diode beside each such pin, below the memory's lower edge, where its
+# pins are; the next legalization puts it on a free site.
+proc add_macro_diodes {pins} {
+    global diode_cell
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode_cell]
+    set index 0
+    foreach triple $pins {
+        lassign $triple net_name inst_name term_name
+        set net [$block findNet $net_name]
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+        if {$net eq "NULL" || $inst eq "NULL"} { error "ECO: no net $net_name or instance $inst_name" }
+        set box [[$inst findITerm $term_name] getBBox]
+        set diode [odb::dbInst_create $block $master antenna_eco_$index]
+        [$diode findITerm A] connect $net
+        $diode setLocation [$box xMin] [expr {[[$inst getBBox] yMin] - [$master getHeight]}]
+        $diode setPlacementStatus PLACED
+        puts "ECO: diode antenna_eco_$index on $net_name at $inst_name/$term_name"
+        incr index
+    }
+}
+
 # Wires of every net at a new, removed, resized or moved cell are routed
 # again, and the round ends with fill and supplies.
 proc finish_round {before report} {
@@ -87,12 +150,16 @@ proc finish_round {before report} {
     connect_supplies
 }
 
-if {$failing || $electrical || [dict size $clock_leaves]} {
+set antenna_pins [macro_antenna_pins $eco_macro_antenna_share $report_dir/13_eco_macro_antennas.rpt]
+puts "ECO: [llength $antenna_pins] memory input pins over $eco_macro_antenna_share of their antenna limit"
+
+if {$failing || $electrical || [dict size $clock_leaves] || [llength $antenna_pins]} {
     puts "ECO: $failing scene checks fail, $electrical electrical limits missed, [dict size $clock_leaves] clock leaves to buffer"
     remove_fillers
     set before [cell_state]
 
     global_route -start_incremental
+    add_macro_diodes $antenna_pins
 
     # Buffers at the centre of those leaves
     set index 0
@@ -121,18 +188,22 @@ if {$failing || $electrical || [dict size $clock_leaves]} {
     if {$failing} { repair_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin }
     finish_round $before 13_eco
 
-    # A leaf buffer or an electrical repair moves clock arrivals and loads,
-    # so timing is checked again on a new extraction, and a second round
-    # repairs what the first one broke.
+    # A leaf buffer, a diode or an electrical repair moves clock arrivals,
+    # loads and the wires routed again, so timing and the electrical limits
+    # are checked again on a new extraction, and a second round repairs what
+    # the first one broke.
     write_corner_parasitics 13_eco_first
     read_corner_parasitics 13_eco_first
     set failing [failing_checks]
-    puts "ECO: $failing scene checks fail after the first round"
-    if {$failing} {
+    set electrical [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    puts "ECO: $failing scene checks fail and $electrical electrical limits are missed after the first round"
+    if {$failing || $electrical} {
         report_scenes 13_eco_first
         remove_fillers
         set before [cell_state]
         global_route -start_incremental
+        if {$electrical} { repair_design }
         repair_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
         finish_round $before 13_eco_second
     }

@@ -263,6 +263,12 @@ set eco_hold_margin 0.03
 set typical_views {typ {typ_1p20V_25C typ_1p20V_25C}}
 set eco_clock_slew 0.140
 set clock_rebuffer_cell sg13g2_buf_8
+# A memory input whose cumulative antenna ratio is over this share of its
+# limit in the flow's own check gets a diode beside the pin. Sign-off reads
+# the DEF afresh and counts the Metal2 wire at a memory pin that the flow's
+# check leaves out: on one address pin it read 201.07 against a limit of
+# 200, where the flow read 165.76 (0.83 of the limit).
+set eco_macro_antenna_share 0.8
 
 # Fill: plain fill cells, since decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
