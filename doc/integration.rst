@@ -41,18 +41,18 @@ pins adds to it. Inside the block the ``aclk`` tree is built to the
 insertion delay of the ``clk`` tree, so the two pins look alike to the chip's
 clock tree. The Liberty models give both insertion delays as clock tree paths
 against the input slew. At the routed design's mean register arrival
-(``13_eco`` clock report, run n5) they are:
+(``13_eco`` clock report, run n7) they are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     2.082             0.896
-aclk    2.023             0.831
+clk     2.140             0.914
+aclk    2.024             0.841
 ======  ================  ================
 
 The chip's clock tree must balance the two pins to these delays, as it would
-two sinks of those depths. The macros' clock pins arrive at 1.537 ns (slow)
-and 0.670 ns (fast) on the mean.
+two sinks of those depths. The macros' clock pins arrive at 1.568 ns (slow)
+and 0.683 ns (fast) on the mean.
 
 There is no asynchronous clock and no data synchronizer in the block.
 
@@ -162,8 +162,8 @@ Port           Width   Use
 In functional mode both controls are low. In shift mode both are high, and
 ``scan_in`` and ``scan_out`` have 10 ns budgets against the 25 MHz shift
 clock. The eight chains are stitched by location after placement. In the
-main configuration's final netlist (run n5) the chains hold 1,237 or 1,238
-flip-flops, 9,902 in all, and 40 lockup latches (``sg13g2_dllrq_1``) sit where
+main configuration's final netlist (run n7) the chains hold 1,237 or 1,238
+flip-flops, 9,902 in all, and 46 lockup latches (``sg13g2_dllrq_1``) sit where
 a chain passes from one clock tree to the other. ``scan_out`` is gated by ``scan_mode`` and stays low in
 functional mode. ``make scan-sim`` shifts a pseudo-random sequence through
 every chain of the routed netlist.
@@ -211,7 +211,7 @@ class driver and outputs drive up to 20 fF. Every input field that the block
 ignores passes a port buffer and then an AND gate at its pin that masks it
 with its valid, so an idle bus toggles nothing further inside.
 
-The main arcs of the timing models (run n5, ``make view-arcs``) are below.
+The main arcs of the timing models (run n7, ``make view-arcs``) are below.
 Setup and hold are the worst over each interface's inputs, and clock to output
 is the range over the outputs.
 
@@ -227,75 +227,75 @@ is the range over the outputs.
    * - setup
      - ``sample_*`` inputs
      - ``clk``
-     - 2.949
-     - 0.994
+     - 3.312
+     - 1.093
      - ``sample_valid[1]``
    * - setup
      - ``replica_*`` inputs
      - ``clk``
-     - 1.246
-     - 0.355
+     - 1.281
+     - 0.361
      - ``replica_valid[0]``
    * - setup
      - ``axi_*`` inputs
      - ``aclk``
-     - 0.136
-     - 0.020
+     - 0.046
+     - -0.044
      - ``axi_bready``
    * - setup
      - ``bist_*`` inputs
      - ``clk``
-     - 1.062
-     - 0.238
+     - 0.523
+     - 0.124
      - ``bist_men``
    * - hold
      - ``sample_*`` inputs
      - ``clk``
-     - 1.183
-     - 0.583
-     - ``sample_line[2]``
+     - 1.584
+     - 0.674
+     - ``sample_data[1]``
    * - hold
      - ``replica_*`` inputs
      - ``clk``
-     - 1.451
-     - 0.663
-     - ``replica_data[0]``
+     - 1.526
+     - 0.677
+     - ``replica_line[3]``
    * - hold
      - ``axi_*`` inputs
      - ``aclk``
-     - 1.558
-     - 0.633
-     - ``axi_awaddr[8]``
+     - 1.564
+     - 0.642
+     - ``axi_awaddr[11]``
    * - hold
      - ``bist_*`` inputs
      - ``clk``
-     - 1.387
-     - 0.671
-     - ``bist_din[41]``
+     - 1.523
+     - 0.674
+     - ``bist_sel[2]``
    * - clock to output
      - ``mark_*``
      - ``clk``
-     - 2.789 to 3.521
-     - 1.172 to 1.401
-     - ``mark_tone_group[2]``
+     - 2.675 to 3.612
+     - 1.128 to 1.444
+     - ``mark_tone_flags[4]``
    * - clock to output
      - ``sample_ready``
      - ``clk``
-     - 3.639 to 3.811
-     - 1.478 to 1.535
+     - 5.296 to 5.540
+     - 2.054 to 2.130
      - ``sample_ready``
    * - clock to output
      - ``replica_ready``
      - ``clk``
-     - 2.815 to 2.837
-     - 1.171 to 1.181
+     - 3.127 to 3.203
+     - 1.293 to 1.321
      - ``replica_ready``
    * - clock to output
      - ``axi_*`` outputs
      - ``aclk``
-     - 3.088 to 3.451
-     - 1.244 to 1.391
-     - ``axi_rdata[23]``
+     - 3.142 to 3.345
+     - 1.280 to 1.373
+     - ``axi_rdata[19]``
 
 
 Power
@@ -318,13 +318,13 @@ drop in the chip's grid down to the crossings adds to the block's, so the
 chip's own share is the limit less the block's measured drop. The feed points
 are written by ``make power-sources`` from the power grid and held against it
 by ``make check-power-sources``. The block's own drop at these points is
-0.066% in the main configuration and 0.075% in the derivative (run n5).
+0.084% in the main configuration and 0.060% in the derivative (run n7).
 
 Power figures
 -------------
 
 The table gives the bench's three power runs on the main configuration's
-extracted final layout of run n5 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
+extracted final layout of run n7 at the typical corner (``typ_1p20V_25C`` for cells and macros), with a
 new random value on every input field that the block ignores in every cycle.
 The clock tree column holds the clock buffers and clock gates, which are part
 of the standard cells. ``make power-ratios`` writes these figures and
@@ -342,35 +342,35 @@ of the standard cells. ``make power-ratios`` writes these figures and
      - of full load
    * - workload (full load)
      - 687,806 to 883,620
-     - 20.10
+     - 20.30
      - 8.49
-     - 11.61
-     - 2.94
+     - 11.81
+     - 3.02
      -
    * - one_line
      - 371,130 to 568,981
-     - 7.02
+     - 7.27
      - 2.88
-     - 4.14
-     - 1.49
-     - 35.7% (limit 40%)
+     - 4.39
+     - 1.68
+     - 37.2% (limit 40%)
    * - idle
      - 371,911 to 598,351
-     - 1.46
+     - 1.72
      - 0.29
-     - 1.17
-     - 0.81
-     - 10.1% (limit 15%)
+     - 1.43
+     - 1.07
+     - 12.1% (limit 15%)
 
 With the ignored fields held instead (a source that keeps its bus), the same
-layout gives 11.51 mW of standard cells at full load, 34.4% for one line and
-8.6% at idle. The ratios therefore assume nothing of the sources. The idle
-floor is mostly the ungated clock trunk (0.72 mW), which runs from ``clk`` to
+layout gives 11.71 mW of standard cells at full load, 36.0% for one line and
+10.6% at idle. The ratios therefore assume nothing of the sources. The idle
+floor is mostly the ungated clock trunk (0.96 mW), which runs from ``clk`` to
 46 clock gates (the unit gates and, from release 2.2, the front end's line
 branches), the reset synchronizers, the BIST enable chain, the units' busy
 bits and the twelve macro clock pins, and the macros' own clock power (0.29
-mW). Sign-off's power check gives 20.21 mW for the workload run (run n5),
-against 20.41 mW in release 3.1, 19.91 mW in release 3.0, 19.97 mW in release 2.2, 20.95 mW in releases 2.0 and 2.1 and 23.30 mW
+mW). Sign-off's power check gives 20.38 mW for the workload run (run n7),
+against 20.21 mW in release 3.2, 20.41 mW in release 3.1, 19.91 mW in release 3.0, 19.97 mW in release 2.2, 20.95 mW in releases 2.0 and 2.1 and 23.30 mW
 in release 1.1 and 1.2. Figures by unit are kept with
 the run records.
 
@@ -405,7 +405,7 @@ the ``clk`` tree, so they add no power at idle.
 
 The table gives, for each type of the group, the largest distance along the
 wires from any logic cell to the nearest spare of that type in the main
-configuration, measured by ``make spare-distance`` on the final DEF of run n5.
+configuration, measured by ``make spare-distance`` on the final DEF of run n7.
 Fill, antenna diodes, spares and macros are not logic. The check fails over
 210 um.
 
@@ -413,22 +413,22 @@ Fill, antenna diodes, spares and macros are not logic. The check fails over
 Type                 Spares  Largest (um)  Farthest logic cell (um)
 ===================  ======  ============  ========================
 ``sg13g2_inv_1``     138     174.6         (2,645, 361)
-``sg13g2_inv_4``     69      182.3         (3,236, 1,189)
-``sg13g2_nand2_1``   138     171.7         (2,830, 1,038)
-``sg13g2_nand2_2``   69      182.8         (2,018, 1,189)
+``sg13g2_inv_4``     69      179.9         (2,005, 1,185)
+``sg13g2_nand2_1``   138     171.0         (2,645, 361)
+``sg13g2_nand2_2``   69      182.2         (1,819, 1,189)
 ``sg13g2_nor2_1``    138     172.9         (2,645, 361)
-``sg13g2_nor2_2``    69      177.1         (2,623, 1,045)
-``sg13g2_a21oi_1``   69      182.6         (3,236, 1,189)
-``sg13g2_o21ai_1``   69      177.5         (1,819, 1,045)
-``sg13g2_mux2_1``    69      182.6         (3,437, 1,034)
-``sg13g2_xor2_1``    69      180.8         (3,437, 1,045)
-``sg13g2_buf_4``     69      177.5         (3,433, 361)
-``sg13g2_sdfrbp_1``  69      179.0         (2,018, 1,189)
+``sg13g2_nor2_2``    69      178.1         (2,626, 1,045)
+``sg13g2_a21oi_1``   69      183.7         (2,839, 1,181)
+``sg13g2_o21ai_1``   69      179.7         (2,645, 361)
+``sg13g2_mux2_1``    69      183.1         (3,437, 1,026)
+``sg13g2_xor2_1``    69      183.6         (3,437, 1,041)
+``sg13g2_buf_4``     69      180.4         (3,233, 361)
+``sg13g2_sdfrbp_1``  69      176.9         (3,034, 361)
 ===================  ======  ============  ========================
 
 Most of the farthest cells lie along the notch's lower edge and the east
 edge, and along the edges of the memory rows. The derivative's largest
-distance is 186.2 um (``sg13g2_mux2_1``, run n5). On run s7's
+distance is 186.1 um (``sg13g2_mux2_1``, run n7). On run s7's
 final DEF, which has no spares, the check fails on every type.
 
 Derivative at 16 blocks
@@ -462,40 +462,78 @@ What differs for the chip:
 - the clock insertion delays and power figures, in the table below.
 
 The derivative's clock insertion delays at the mean register arrival
-(``13_eco`` clock report, run n5) are:
+(``13_eco`` clock report, run n7) are:
 
 ======  ================  ================
 Clock   slow corner (ns)  fast corner (ns)
 ======  ================  ================
-clk     2.226             0.951
-aclk    2.118             0.865
+clk     2.242             0.943
+aclk    2.217             0.917
 ======  ================  ================
 
-The macros' clock pins arrive at 1.740 ns (slow) and 0.766 ns (fast) on the
+The macros' clock pins arrive at 1.718 ns (slow) and 0.718 ns (fast) on the
 mean. The chip's tree balances the two pins to these figures when it places
 the derivative. Its 900 more history flip-flops are all on the scan chains,
 which hold 10,802 flip-flops in eight chains of 1,350 or 1,351 flip-flops,
-with 38 lockup latches. The block's own IR drop at the same feed points is
-0.075% (run n5).
+with 36 lockup latches. The block's own IR drop at the same feed points is
+0.060% (run n7).
 
-The derivative's power runs on its extracted final layout (run n5, typical
+The derivative's power runs on its extracted final layout (run n7, typical
 corner, random ignored inputs) and sign-off's workload figure, beside the
 main configuration's:
 
 ==================================  =====================  =====================
 Figure                              ``impulse_detector``   ``impulse_detector_h16``
 ==================================  =====================  =====================
-sign-off workload power             20.210 mW              21.116 mW
-full load, standard cells           11.61 mW               12.51 mW
-one line, standard cells            4.14 mW (35.7%)        4.73 mW (37.8%)
-idle, standard cells                1.17 mW (10.1%)        1.53 mW (12.2%)
-one line and idle, inputs held      34.4% and 8.6%         36.4% and 10.4%
+sign-off workload power             20.383 mW              20.393 mW
+full load, standard cells           11.81 mW               11.81 mW
+one line, standard cells            4.39 mW (37.2%)        4.31 mW (36.5%)
+idle, standard cells                1.43 mW (12.1%)        1.34 mW (11.3%)
+one line and idle, inputs held      36.0% and 10.6%        35.3% and 9.6%
 macros at full load                 8.49 mW                8.49 mW
 ==================================  =====================  =====================
 
-The derivative takes 0.90 mW more of standard cells at full load. Most of
-it is clock tree (0.57 mW, of which 0.28 mW in the trunk), and only 0.12 mW
-is the energy unit with its longer history.
+At full load the derivative's standard cells take as much as the main
+configuration's. Its energy unit with the longer history takes 0.11 mW more,
+and its clock tree 0.17 mW less (0.11 mW of it in the trunk).
+
+Release 3.3
+-----------
+
+Release 3.3 mends two faults of release 3.2 in input that the interface
+always allowed, and both configurations are laid out again. What changes
+for the chip:
+
+- Function. The hold time-out of the closing back-pressure counts the held
+  cycles in which a beat is offered, in a row or not, so a sample source
+  may lower ``sample_valid`` while its beat waits (Streams and window
+  numbers above). The ``mark_erase_*`` port takes the lines by rank, so
+  erasure decisions go ahead of other lines' closing messages (*Interface
+  of the impulse detector*, Erasure intervals, Port order). The order of each line's own
+  messages is unchanged. Register and flip-flop counts are release 3.2's.
+- Every hand-off view of both configurations is new. In the main
+  configuration the mean register arrival of ``clk`` is 0.058 ns later at
+  slow (0.018 ns at fast), ``aclk`` within 0.010 ns of release 3.2, and
+  the macros' clock pins 0.031 ns later. In the derivative ``aclk`` arrives
+  0.099 ns later at slow and its macros 0.022 ns earlier. The chip's tree
+  must balance to the new figures (Clocks, Derivative at 16 blocks).
+- The ``sample_ready`` output now leaves up to 5.540 ns after ``clk`` at
+  slow (3.811 ns in release 3.2), since synthesis drives it from an inverter
+  pair and a buffer that also feed the unit's own logic. The ``sample_*``
+  inputs need 3.312 ns of setup at slow (2.949 ns). Every path to and from a
+  port still meets the port budgets at sign-off.
+- At sign-off the main configuration has +0.106 ns of setup (slow) and
+  +0.069 ns of hold (fast), and the derivative +0.754 and +0.060 ns, against
+  +0.549 and +0.075 ns and +0.743 and +0.066 ns in release 3.2. The main
+  configuration's worst path is a memory read into its capture register.
+- Sign-off's workload power is 20.383 mW in the main configuration and
+  20.393 mW in the derivative, both within the project's 20.4 mW goal.
+- The timing ECO places a diode beside 57 memory inputs in the main
+  configuration and 50 in the derivative, on nets near the antenna limit.
+
+What stays the same: ``ID``, the registers and their addresses, the pins,
+pin places and outline (``make check-outline``), the power grid and its
+607 feed points, the clocks, modes and port budgets, and the reset rules.
 
 Release 3.2
 -----------
@@ -518,7 +556,7 @@ chip:
   0.041 ns later. The chip's tree must balance to the new figures (Clocks,
   Derivative at 16 blocks).
 - The main arcs moved with the earlier clock. The inputs need 0.08 to
-  0.43 ns more setup at slow (``sample_*`` the most, now 2.949 ns), and the
+  0.43 ns more setup at slow (``sample_*`` the most, to 2.949 ns), and the
   AXI inputs' setup went from -0.028 to +0.136 ns. Hold at the inputs fell
   by 0.13 to 0.36 ns, and the latest output of each group leaves 0.23 to
   0.58 ns sooner (``sample_ready`` at most 3.811 ns after ``clk``). Every
@@ -566,8 +604,9 @@ chip:
   again, equal to the derivative's (Outline, Pins), so the two
   configurations drop into the same place on the chip. ``make
   check-outline`` holds both to release 1.1's abstract.
-- Every hand-off view of both configurations is new. Release 3.2 replaced
-  them again, and the arcs and insertion delays above are release 3.2's.
+- Every hand-off view of both configurations is new. Releases 3.2 and 3.3
+  replaced them again, and the arcs and insertion delays above are release
+  3.3's (run n7).
 
 What stays the same: ``ID`` (``0x494D4432`` and ``0x494D4832``), so software
 cannot tell release 3.1 from release 3.0 by the register, the registers and

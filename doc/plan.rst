@@ -722,12 +722,13 @@ was, and ``2fd200a`` isolates the ignored input fields and gates the window
 table a line at a time, for the power targets (52,879 cells). The notch keeps
 its size from the freeze (``notch_size`` in ``flow/settings.tcl``), so the
 cells took 53.4% of the free core at the start. With release 3.1's
-functional repairs (56,000 cells) they took 55.5%, and with release 3.2's
-time-outs (56,620 cells) they take 56.0% at the start (run n5). The
-derivative's 57,949 cells take 59.0% of the same core. The figures below are
-computed from the die polygon and the rows of the final DEF. Note that
-sign-off's ``die_area_um2`` and ``core_area_um2`` measure the bounding boxes,
-and that the locked limits hold the die's bounding box to 5,305,200 um2.
+functional repairs (56,000 cells) they took 55.5% and with release 3.2's
+time-outs (56,620 cells) 56.0%. With release 3.3's mends (56,430 cells) they
+take 55.9% at the start (run n7). The derivative's 57,592 cells take 58.9%
+of the same core. The figures below are computed from the die polygon and the
+rows of the final DEF. Note that sign-off's ``die_area_um2`` and
+``core_area_um2`` measure the bounding boxes, and that the locked limits hold
+the die's bounding box to 5,305,200 um2.
 
 ======================  ==========================================
 Item                    Fixed figure
@@ -740,7 +741,7 @@ core notch              1,714.08 x 336.42 um, corner at (1,724.16, 1,190.70) um
 core area (L-shaped)    4.6197 mm2
 macros                  2.7221 mm2
 free L-shaped core      1.8976 mm2, the L-shaped core less the macros
-utilization             59.5% of the free L-shaped core after detailed placement (run n5; 56.6% in s9), 62.7% in the derivative
+utilization             59.5% of the free L-shaped core after detailed placement (run n7; 56.6% in s9), 63.1% in the derivative
 ======================  ==========================================
 
 Outline of release 3.0

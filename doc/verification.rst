@@ -1284,10 +1284,17 @@ The fourth drops ``!started_copy[entry]`` from the retirement of a waiting
 ``first``'s window. A waiting ``first`` is never of a started window, so the
 change shows only when the window's first word arrives at the very edge at
 which the time-out fires. The model refuses cases with input that near a
-time-out, so it stays a survivor. With the three cases, run n5 caught 27 of
-30 drawn and 20 of 20 control mutants in each configuration, the other two
-survivors being ``four_valid`` never reset and a clock gate's inverted test
-enable as before.
+time-out, so it stays a survivor.
+
+Release 3.3's hold count added one survivor in the main configuration's
+draw: ``hold_counting[3]`` stuck at 0 in the enable of the hold clock
+(``hold_busy``). Every hold case ran on line 0, whose own count kept that
+clock running. ``closing_hold_line3`` runs ``closing_hold_waiting`` on line
+3, and on sign-off's own mutated bench with this mutant selected it stops
+at the watchdog after 4,102 of the 4,228 input beats. With it, run n7
+caught 27 of 30 drawn and 20 of 20 control mutants in each configuration,
+the survivors being ``four_valid`` never reset, a clock gate's inverted
+test enable and the ``!started_copy[entry]`` mutant above.
 
 Netlist and power-up checks
 ---------------------------
