@@ -37,7 +37,13 @@ t3 built both configurations with the two mends and the timing ECO's second
 round (slack the layout tool's), n4 and n5 ran ``make -j2 signoff
 SIGNOFF_ARGS=--record``, s18 ran ``make -j2 signoff`` from a clean clone of
 the build commit, k6 and k7 the CI entry and x3 ``make drc-extra``; where a row
-holds two figures the first is the main configuration's. The records beside this
+holds two figures the first is the main configuration's. For release 3.3, u1
+ran the new cases on release 3.2's RTL, u2 and u3 ran sign-off's function
+checks on the mended RTL, n6 and n7 ran ``make -j2 signoff
+SIGNOFF_ARGS=--record`` (a1 between them tried the ECO stage's memory-input
+diodes alone), s19 ran ``make -j2 signoff`` from a clean clone of the build
+commit, x4 ``make drc-extra`` and k8 the CI entry; slack is sign-off's but a1's,
+which is the layout tool's. The records beside this
 file give the paths, the diagnosis and what followed.
 
 .. list-table::
@@ -1036,6 +1042,96 @@ file give the paths, the diagnosis and what followed.
    * - k7
      - 9f9ee05
      - CI entry on a clean clone, empty home folder, nothing else running: 15 of 15 steps in 19.9 minutes of step time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - u1
+     - 94c2784
+     - the new cases on release 3.2's RTL, both depths: closing_hold_paused held the input after 4,102 of 4,228 beats (watchdog), decision_behind_closings sent a decision 17 edges after its replica sample
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - u2
+     - 11fda36
+     - make ci-bench, main: every check passed; mutants 26 of 30 (survivor: line 3's count out of the hold clock enable), answered by closing_hold_line3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - u3
+     - 11fda36
+     - make ci-bench, derivative, with closing_hold_line3: every check passed; mutants 27 of 30
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - n6
+     - 00eb928
+     - make -j2 signoff SIGNOFF_ARGS=--record: main antenna check failed on one memory address pin (201.07 against 200), every other check that ended passed; stopped before DRC, LVS and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - a1
+     - 00eb928
+     - main, ECO stage alone on n6's filled database with 57 memory-input diodes: open antenna check of the DEF clean; one memory output left over its capacitance limit, so the second round repairs electrical limits too; figures of the stage with that second round
+     - +0.109
+     - 0
+     - +0.075
+     - 
+     - 0
+     - 56,430
+     - 
+   * - n7
+     - df2326b
+     - make -j2 signoff SIGNOFF_ARGS=--record: main SIGNOFF PASS; derivative every check passed but goals, failed only on its pending power row with nothing under it (20.393 mW, row removed in the build commit); own checks passed, record written; mutants 27 of 30 and 20 of 20
+     - +0.106 / +0.754
+     - 0
+     - 0.069 / 0.060
+     - 1 / 21
+     - 0 (0)
+     - 56,430 / 57,592
+     - 1.182 / 1.255
+   * - s19
+     - b6afc3e
+     - make -j2 signoff, clean checkout, both configurations side by side: SIGNOFF PASS for both with every own check (49.9 minutes, k8 beside it at the end); netlists, final DEF and LEF byte-equal to n7's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - k8
+     - c3dd735
+     - CI entry on a clean clone, empty home folder, beside x4: 15 of 15 steps, 18.2 minutes of step time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - x4
+     - b6afc3e
+     - make drc-extra on n7's layouts: DRC passed on both with the kit's extra rules (65.0 and 63.1 minutes)
      - 
      - 
      - 
