@@ -12,25 +12,38 @@ SRAM.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of the main configuration (release 3.2, run n5). White
+The routed layout of the main configuration (release 3.3, run n7). White
 boxes mark the 69 spare groups and the red box the revision ties beside the
 register file.
 
-Release 3.2 mends two hangs that release 3.1 left in input the interface
+Release 3.3 mends two faults that release 3.2 left in input the interface
+allows. The closing back-pressure's hold time-out counts the held cycles in
+which a beat is offered, in a row or not, so a sample source that lowers
+`sample_valid` now and then while its beat waits no longer holds the input
+for good. The `mark_erase_*` port takes the lines by rank: a line with a
+decision queued, then a line whose replica runs, then lines with closing
+messages alone, so closing storms on other lines no longer push a decision
+that waits behind its own line's closings past 14 edges. The rules are in
+the [interface specification](doc/interface.rst) (Closing back-pressure;
+Erasure intervals, Port order) and the model, and the cases
+`closing_hold_paused` and `decision_behind_closings` fail on release 3.2's
+RTL and pass now ([run record](runs/n6_n7_release_3_3.rst)). The first
+runs on a bench wrapper whose sample source withdraws its waiting beat,
+since the top-level testbench holds a beat's valid until it is taken. The
+layout flow's timing ECO also puts a diode beside each memory input near
+its antenna limit. Outline, pins, `ID` and budgets are release 3.2's.
+
+Release 3.2 mended two hangs that release 3.1 left in input the interface
 allows. A replica `first` whose line stops before its window's first word
-is complete no longer holds every line's replica: its wait counts towards
-the 256-cycle supply time-out, which retires its window. A window that
-waits for its replica, or whose replica has stopped, with retired windows
-behind it no longer holds the input for good: once the closing
-back-pressure has held the input for 256 cycles with no replica sample of
-that line, the line's oldest unretired window is retired. The rules are in
-the [interface specification](doc/interface.rst) (Write back-pressure,
-Closing back-pressure) and the model, and the cases `replica_first_silent`,
-`closing_hold_waiting` and `closing_hold_stalled` fail on release 3.1's RTL
-and pass now ([run record](runs/n4_n5_release_3_2.rst)). The layout flow's
-timing ECO also checks timing again after its own clock and electrical
-repairs and mends what they broke in a second round. Outline, pins, `ID`
-and budgets are release 3.1's.
+is complete waits towards the 256-cycle supply time-out, which retires its
+window. A window that waits for its replica, or whose replica has stopped,
+with retired windows behind it is retired by the closing back-pressure's
+hold time-out (interface specification, Write back-pressure and Closing
+back-pressure). The cases `replica_first_silent`, `closing_hold_waiting`
+and `closing_hold_stalled` fail on release 3.1's RTL ([run
+record](runs/n4_n5_release_3_2.rst)). Its layout flow's timing ECO checks
+timing again after its own repairs and mends what they broke in a second
+round.
 
 Release 3.1 mends seven functional faults of release 3.0, all in input that
 the interface allows, and puts the main
@@ -70,23 +83,24 @@ the impulse detector*, Derivative at 16 blocks).
 
 ![Routed layout of the derivative](doc/layout_h16.png)
 
-The routed layout of the derivative (release 3.2, run n5).
+The routed layout of the derivative (release 3.3, run n7).
 
-`make -j2 signoff SIGNOFF_ARGS=--record` at release 3.2's sources built both
-configurations (run n5). The main configuration gave `SIGNOFF PASS` (29
-checks, its workload power of 20.210 mW within this project's own goal of
-20.4 mW). The derivative gave `SIGNOFF OPEN`: every check passed but the
-goals check, which is open on the same 20.4 mW goal (21.116 mW, pending),
-while the locked limit of 21.8 mW holds. Every own check passed on each.
-Sign-off's mutation check caught 27 of 30 drawn and 20 of 20 control
-mutants in each configuration. `make -j2 signoff` from a clean clone of
-the build commit `6377882` gave the same verdicts with every own check
-passing on each, netlists, final DEF and abstract LEF byte-equal to n5's
-(run s18; the derivative's part ran a second time in the same clone after
-the kernel stopped it for lack of memory). `make drc-extra` passed on both
-layouts (run x3). The CI entry (`.ci/run`) on a clean clone with an empty
-home folder passed 15 steps of 15 in 19.9 minutes (run k7). The release's record is
-[runs/n4_n5_release_3_2.rst](runs/n4_n5_release_3_2.rst).
+`make -j2 signoff SIGNOFF_ARGS=--record` at release 3.3's sources built both
+configurations (run n7). The main configuration gave `SIGNOFF PASS` (29
+checks), with its workload power of 20.383 mW within this project's own
+goal of 20.4 mW. The derivative read 20.393 mW, so its pending row for
+that goal had nothing left under it. Its goals check failed on that row
+alone and every other check passed, and the build commit `b6afc3e` removes
+the row. Every own check passed on each. Sign-off's mutation check caught 27 of 30
+drawn and 20 of 20 control mutants in each configuration. `make -j2
+signoff` from a clean clone of the build commit gave `SIGNOFF PASS` for both
+configurations with every own check passing on each, and netlists, final
+DEF and abstract LEF byte-equal to n7's (run s19). `make drc-extra` passed
+on both layouts (run x4). The CI entry (`.ci/run`) on a clean clone with an
+empty home folder passed 15 steps of 15 in 18.2 minutes of step time (run
+k8).
+The release's record is
+[runs/n6_n7_release_3_3.rst](runs/n6_n7_release_3_3.rst).
 
 Release 2.0 is an all-layer respin of release 1.2. Its sources carry release
 1.2's function, bit 1 of each line's `ENABLE` (`tones_off`) and the revision
@@ -102,59 +116,59 @@ with the run that made it (run records in [runs/](runs/README.rst)).
 
 | target | specification (this release's bar) | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.549 ns | n5 |
-| hold at fast (and slow) | slack >= 0 | +0.075 ns at fast, +0.242 ns at slow | n5 |
-| workload power (sign-off) | at most 21.8 mW (20.4 mW) | 20.210 mW | n5 |
-| sustained input rate | >= 1.6 samples a cycle; the workload at >= 1.99 | 2.0 | n5, bench run workload |
-| erasure decision latency | <= 14 edges | 9 in the workload; the bench fails any later message in every case | n5 |
-| standard-cell power, idle | <= 15% of full load (13%) | 10.1% with random ignored inputs, 8.6% with them held | n5, `make power-ratios`, `make power-ratios-held` |
-| standard-cell power, one line | <= 40% of full load (38%) | 35.7% with random ignored inputs, 34.4% with them held | n5, as above |
-| static IR drop | <= 3% a rail | 0.066%, at 607 feed points | n5 |
-| DRC and LVS | clean | clean (kit's main DRC rules and, in run x3, its extra rules; LVS with the macros as black boxes) | n5, x3 |
-| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 56,620 synthesized cells with the six macros, and the spare and spare tie cells added in layout | n5 |
-| die area | the fixed outline's bounding box, 5,305,000 to 5,305,200 um2 | 5,305,102 um2, 3,448.32 x 1,538.46 um | n5 |
-| outline, pins and pin order | fixed at RTL freeze | equal to release 1.1's (`make check-outline`) | n5 |
-| starting utilization | 53% at RTL freeze | 56.0% at the start and 59.5% placed, with the repairs of releases 3.1 and 3.2 (2,298 more cells than release 3.0) | n5 |
-| global routing | no overflow (the plan's aim) | 4 tracks over on 4 gcell edges, detailed routing clean (pending) | n5 |
-| largest distance to a spare of each type | at most 210 um (design plan) | 182.8 um (`nand2_2`), 69 groups | n5 |
-| scan | full scan in eight chains | 9,902 flip-flops, chains of 1,237 or 1,238 | n5 |
+| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.106 ns | n7 |
+| hold at fast (and slow) | slack >= 0 | +0.069 ns at fast, +0.261 ns at slow | n7 |
+| workload power (sign-off) | at most 21.8 mW (20.4 mW) | 20.383 mW | n7 |
+| sustained input rate | >= 1.6 samples a cycle; the workload at >= 1.99 | 2.0 | n7, bench run workload |
+| erasure decision latency | <= 14 edges | 9 in the workload, at most 12 in any run of the design's bench; the bench fails any later message in every case | n7 |
+| standard-cell power, idle | <= 15% of full load (13%) | 12.1% with random ignored inputs, 10.6% with them held | n7, `make power-ratios`, `make power-ratios-held` |
+| standard-cell power, one line | <= 40% of full load (38%) | 37.2% with random ignored inputs, 36.0% with them held | n7, as above |
+| static IR drop | <= 3% a rail | 0.084%, at 607 feed points | n7 |
+| DRC and LVS | clean | clean (kit's main DRC rules and, in run x4, its extra rules; LVS with the macros as black boxes) | n7, x4 |
+| size at `HISTORY_DEPTH` 8, the smallest accepted | about 30,000 standard cells (estimate); the locked limit of 60,000 is a ceiling | 56,430 synthesized cells with the six macros, and the spare and spare tie cells added in layout | n7 |
+| die area | the fixed outline's bounding box, 5,305,000 to 5,305,200 um2 | 5,305,102 um2, 3,448.32 x 1,538.46 um | n7 |
+| outline, pins and pin order | fixed at RTL freeze | equal to release 1.1's (`make check-outline`) | n7 |
+| starting utilization | 53% at RTL freeze | 55.9% at the start and 59.5% placed, with the repairs of releases 3.1 to 3.3 (2,108 more cells than release 3.0) | n7 |
+| global routing | no overflow (the plan's aim) | 1 track over on 1 gcell edge, detailed routing clean (pending) | n7 |
+| largest distance to a spare of each type | at most 210 um (design plan) | 183.7 um (`a21oi_1`), 69 groups | n7 |
+| scan | full scan in eight chains | 9,902 flip-flops, chains of 1,237 or 1,238 | n7 |
 
-Power of the three runs at the typical corner on release 3.2's extracted
-final layout (run n5, random ignored inputs; the clock tree holds the clock
+Power of the three runs at the typical corner on release 3.3's extracted
+final layout (run n7, random ignored inputs; the clock tree holds the clock
 buffers and gates):
 
 | run | total mW | macros mW | standard cells mW | clock tree mW | of full load |
 |---|---|---|---|---|---|
-| workload | 20.10 | 8.49 | 11.61 | 2.94 | |
-| one line | 7.02 | 2.88 | 4.14 | 1.49 | 35.7% |
-| idle | 1.46 | 0.29 | 1.17 | 0.81 | 10.1% |
+| workload | 20.30 | 8.49 | 11.81 | 3.02 | |
+| one line | 7.27 | 2.88 | 4.39 | 1.68 | 37.2% |
+| idle | 1.72 | 0.29 | 1.43 | 1.07 | 12.1% |
 
 The derivative `impulse_detector_h16` against the same targets:
 
 | target | specification (this release's bar) | measured | run |
 |---|---|---|---|
-| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.743 ns | n5 |
-| hold at fast (and slow) | slack >= 0 | +0.066 ns at fast, +0.231 ns at slow | n5 |
-| workload power (sign-off) | at most 21.8 mW (20.4 mW) | 21.116 mW, over the release's own goal (pending) | n5 |
-| sustained input rate | >= 1.6 samples a cycle; the workload at >= 1.99 | 2.0 | n5, bench run workload |
-| erasure decision latency | <= 14 edges | 10 in the workload; the bench fails any later message in every case | n5 |
-| standard-cell power, idle | <= 15% of full load (13%) | 12.2% with random ignored inputs, 10.4% with them held | n5, `make DESIGN=impulse_detector_h16 power-ratios` and `power-ratios-held` |
-| standard-cell power, one line | <= 40% of full load (38%) | 37.8% with random ignored inputs, 36.4% with them held | n5, as above |
-| static IR drop | <= 3% a rail | 0.075%, at its 607 feed points | n5 |
-| DRC and LVS | clean | clean (kit's main DRC rules and, in run x3, its extra rules; LVS with the macros as black boxes) | n5, x3 |
-| size at `HISTORY_DEPTH` 16, the planned depth | the locked limit of 60,000 cells | 57,949 synthesized cells with the six macros | n5 |
-| die area | the fixed outline's bounding box, 5,305,000 to 5,305,200 um2 | 5,305,102 um2 | n5 |
-| outline, pins and pin order | release 1.1's, the cell name aside | equal (`make DESIGN=impulse_detector_h16 check-outline`) | n5 |
-| global routing | no overflow (the plan's aim) | 9 tracks over on 9 gcell edges, detailed routing clean (pending) | n5 |
-| largest distance to a spare of each type | at most 210 um (design plan) | 186.2 um (`mux2_1`) | n5 |
-| scan | full scan in eight chains | 10,802 flip-flops, chains of 1,350 or 1,351 | n5 |
+| core clock, setup at slow with 5% OCV | 88.32 MHz, slack >= 0 | +0.754 ns | n7 |
+| hold at fast (and slow) | slack >= 0 | +0.060 ns at fast, +0.269 ns at slow | n7 |
+| workload power (sign-off) | at most 21.8 mW (20.4 mW) | 20.393 mW | n7 |
+| sustained input rate | >= 1.6 samples a cycle; the workload at >= 1.99 | 2.0 | n7, bench run workload |
+| erasure decision latency | <= 14 edges | 10 in the workload, at most 12 in any run of the design's bench; the bench fails any later message in every case | n7 |
+| standard-cell power, idle | <= 15% of full load (13%) | 11.3% with random ignored inputs, 9.6% with them held | n7, `make DESIGN=impulse_detector_h16 power-ratios` and `power-ratios-held` |
+| standard-cell power, one line | <= 40% of full load (38%) | 36.5% with random ignored inputs, 35.3% with them held | n7, as above |
+| static IR drop | <= 3% a rail | 0.060%, at its 607 feed points | n7 |
+| DRC and LVS | clean | clean (kit's main DRC rules and, in run x4, its extra rules; LVS with the macros as black boxes) | n7, x4 |
+| size at `HISTORY_DEPTH` 16, the planned depth | the locked limit of 60,000 cells | 57,592 synthesized cells with the six macros | n7 |
+| die area | the fixed outline's bounding box, 5,305,000 to 5,305,200 um2 | 5,305,102 um2 | n7 |
+| outline, pins and pin order | release 1.1's, the cell name aside | equal (`make DESIGN=impulse_detector_h16 check-outline`) | n7 |
+| global routing | no overflow (the plan's aim) | 21 tracks over on 21 gcell edges, detailed routing clean (pending) | n7 |
+| largest distance to a spare of each type | at most 210 um (design plan) | 186.1 um (`mux2_1`) | n7 |
+| scan | full scan in eight chains | 10,802 flip-flops, chains of 1,350 or 1,351 | n7 |
 
-Its power runs give 12.51 mW of standard cells at full load, 4.73 mW for one
-line and 1.53 mW idle, with 8.49, 2.88 and 0.29 mW in the macros (run n5).
+Its power runs give 11.81 mW of standard cells at full load, 4.31 mW for one
+line and 1.34 mW idle, with 8.49, 2.88 and 0.29 mW in the macros (run n7).
 
-Two items are pending ([signoff/pending](signoff/pending)): the derivative's
-power goal of 20.4 mW, and global routing, which ends 4 and 9 tracks over
-the adjusted capacity while detailed routing ends clean in both.
+One item is pending ([signoff/pending](signoff/pending)): global routing,
+which ends 1 and 21 tracks over the adjusted capacity while detailed
+routing ends clean in both.
 What else is open is listed, with its figure, at the end of this page.
 
 ## Releases
@@ -180,6 +194,7 @@ metal fix.
 | 3.0 | `29c5bde` | `9b875aa` | s15 (`make signoff` from a clean clone, both configurations), and `signoff run --release` on its build for each | `SIGNOFF PASS` for both configurations in both, every own check passing on each, goals of 20.4 mW and 5,039,800 um2 included | area recovery: the main configuration's die 5.2% smaller with the class table on end and a west channel sized from its buses; the derivative unchanged on release 2.2's outline ([plan](doc/plan.rst), [record](runs/s15_release_3_0.rst)) |
 | 3.1 | `a03c42f` | `1548b49` | n3 (`make -j2 signoff SIGNOFF_ARGS=--record` at the build commit's sources), s17 (`make -j2 signoff` from a clean clone of it) and m2 (`signoff run --only mutants` after `stall_offered` moved to line 1) | `SIGNOFF OPEN` for both configurations, open on the 20.4 mW power goal alone (pending), every own check passing on each | functional repairs in both configurations (closing back-pressure, the replica input's look-ahead and time-out, a `first` at its window's sample 0, the severity of a window without a stream, two misplaced firsts a beat, floors that follow long runs) and the main configuration back on the outline fixed at RTL freeze ([record](runs/n1_n3_release_3_1.rst)) |
 | 3.2 | `6377882` | `f05f4a6` | n5 (`make -j2 signoff SIGNOFF_ARGS=--record` at the build commit's sources) and s18 (`make -j2 signoff` from a clean clone of it) | `SIGNOFF PASS` for the main configuration, `SIGNOFF OPEN` for the derivative on the 20.4 mW power goal alone (pending), every own check passing on each | two hangs mended in both configurations (a waiting replica `first` counts towards the supply time-out, and the closing back-pressure retires a line's oldest unretired window after 256 cycles of hold), and a second round in the timing ECO ([record](runs/n4_n5_release_3_2.rst)) |
+| 3.3 | `b6afc3e` | `52ac55e` | n7 (`make -j2 signoff SIGNOFF_ARGS=--record` at the build commit's sources) and s19 (`make -j2 signoff` from a clean clone of it) | `SIGNOFF PASS` for both configurations in both (in n7 the derivative's goals check failed only on its pending row, which the build commit removes), every own check passing on each | the hold time-out counts held cycles with a beat offered, in a row or not; the mark port takes lines by rank (decision queued, replica running, closings alone); memory-input diodes in the timing ECO ([record](runs/n6_n7_release_3_3.rst)) |
 
 ## Building and testing
 
@@ -214,18 +229,17 @@ machine, and the IHP SG13G2 kit under `$PDK_ROOT`. Nothing else is fetched.
 Every stage keeps its database in `build/impulse_detector/` (a fix's in
 `build/impulse_detector_eco/`) and reruns only when the content of its inputs
 changes. The derivative's stages keep theirs in `build/impulse_detector_h16/`.
-From a clean checkout, `make -j2 signoff` took 66.9 minutes on eight threads a
-configuration for the main configuration in run s18, with the derivative,
-`make drc-extra` for both configurations and a CI run beside it (59.9
-minutes in run s17 with a CI run beside it, 48 minutes in run s15 with
-nothing else running). Synthesis and the layout flow take about five
-minutes a configuration (run t1), and the sign-off command and the own
-checks the rest.
+From a clean checkout, `make -j2 signoff` took 49.9 minutes on eight threads a
+configuration for both configurations side by side in run s19, with a CI
+run beside it for its last minutes (66.9 minutes in run s18 with `make
+drc-extra` and a CI run beside it). Synthesis and the layout flow take
+about five minutes a configuration (run t1), and the sign-off command and
+the own checks the rest.
 Sign-off takes about 9 GB of memory a configuration: in runs s14 and s18,
 with `make drc-extra` for both configurations beside it, one
 configuration's sign-off run was killed for lack of memory, so run `make
-drc-extra` on its own. On disk, `make -j2 signoff` leaves 11 GB under
-`build/` (run s18) and `make ci` about 1.7 GB (run k6);
+drc-extra` on its own. On disk, `make -j2 signoff` leaves 12 GB under
+`build/` (run s19) and `make ci` about 1.7 GB (run k6);
 the CI entry stops at once with less than 3 GB free there.
 
 ## Repository
@@ -233,7 +247,7 @@ the CI entry stops at once with less than 3 GB free there.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, and in `rtl/h16/` the derivative's top, generated from the main one |
-| `tb/` | the self-checking testbench and the benches of the own checks |
+| `tb/` | the self-checking testbench, a wrapper of it whose sample source withdraws a waiting beat, and the benches of the own checks |
 | `model/` | the reference model, its tests and the generator of `tests/cases/` (the derivative's cases in `tests/cases/h16/`) |
 | `doc/` | the design plan, the interface specification, the review table, integration and verification notes |
 | `constraints/` | the constraints of the `func` and `shift` modes |
@@ -246,64 +260,81 @@ the CI entry stops at once with less than 3 GB free there.
 
 ## Open items
 
-Release 3.2:
+Release 3.3:
 
-- Sign-off's workload power is 21.116 mW in the derivative (run n5), over
-  this project's own goal of 20.4 mW (the locked limit is 21.8 mW), and it
-  stands in the pending list. Its clock tree takes 3.450 mW against
-  3.134 mW in release 3.1, with more of the largest buffers, while the main
-  configuration's fell from 3.024 to 2.877 mW (20.210 mW in all). No power
-  cut was tried. The derivative's one-line ratio of 37.8% is 0.2 points
-  under this release's bar of 38%.
-- Global routing ends 4 tracks over the adjusted capacity on 4 gcell edges
-  in the main configuration and 9 on 9 in the derivative (run n5), at the
-  mouth of the south pin gap. Detailed routing ends without a violation and
-  sign-off's routing check passes.
+- Global routing ends 1 track over the adjusted capacity on 1 gcell edge
+  in the main configuration and 21 on 21 in the derivative (run n7), most
+  of them at the mouth of the south pin gap. Detailed routing ends without
+  a violation and sign-off's routing check passes.
+- The main configuration's setup slack is +0.106 ns (run n7), against
+  +0.549 ns in release 3.2: its worst path is a memory read into a capture
+  register whose long capture wire a `buf_2` drives. Both configurations'
+  workload power now sits just under this project's own 20.4 mW goal
+  (20.383 and 20.393 mW), and the main configuration's idle ratio rose to
+  12.1% against this release's bar of 13%, mostly from the ungated trunk
+  (0.961 mW against 0.715 mW in release 3.2).
+- The port order by rank (interface specification, Port order) keeps every
+  decision of every case within 14 edges (at most 12 in the design's own
+  runs), and the model's estimate of the port keeps the worst cases tried
+  within 13 edges: all four lines ending a compared window together with
+  five retired windows each, the most the open-window limit allows when
+  several lines start windows. That is an estimate by transaction, not a
+  proof over all input. The marker's two-entry queue drops an interval
+  that arrives while two entries of its line wait; in those worst cases
+  the estimate never had more than one entry ahead of a decision, and no
+  case reaches two.
+- The hold time-out's case with a withdrawn beat (`closing_hold_paused`)
+  runs on a bench wrapper around the top-level testbench, whose source
+  holds `sample_valid` high while a beat waits. The clock gate check runs
+  that case without withdrawals.
+- The layout flow's timing ECO puts a diode beside each memory input over
+  0.8 of its antenna limit in the flow's own check (57 and 50 in run n7),
+  because sign-off's reading of the DEF counted a Metal2 wire at one memory
+  pin that the flow's check leaves out (201.07 against 200, run n6). The
+  share of 0.8 covers the one difference seen (the flow read 0.83 of the
+  limit there); a larger difference on another pin would show only at
+  sign-off. The flow's detailed antenna report of that check takes about
+  250 MB a configuration under `build/`.
 - The main configuration's placed cells take 59.5% of the free core, near
   the top of the floorplan check's band of 50% to 60%.
-- One drawn mutant of the new logic survives in each configuration: the
-  retirement of a waiting `first`'s window without its test that the window
-  has not started. That changes the outcome only if the window starts at
-  the very edge at which the time-out fires, and the model refuses cases
-  with input that near a time-out, so no case aims at it.
+- One drawn mutant survives in each configuration in release 3.2's logic:
+  the retirement of a waiting `first`'s window without its test that the
+  window has not started. That changes the outcome only if the window
+  starts at the very edge at which the time-out fires, and the model
+  refuses cases with input that near a time-out, so no case aims at it.
 - The hold time-out also retires a window whose replica runs but sends no
-  sample for 256 cycles while the input is held, as the interface states.
-  No case covers a line whose oldest stored window is the one being
-  written, two waiting `first` samples of one line in one beat, or a count
-  that falls below six near the time-out (the last only in the model's
-  tests).
+  sample for 256 cycles of hold, as the interface states. No case covers a
+  line whose oldest stored window is the one being written, two waiting
+  `first` samples of one line in one beat, or a count that falls below six
+  near the time-out (the last only in the model's tests).
 - `ID` reads as in release 3.0, because the testbench holds its value, so
-  software cannot tell releases 3.1 and 3.2 from release 3.0.
+  software cannot tell releases 3.1 to 3.3 from release 3.0.
 - A window number used again while the line's window of that number still
   waits (which the interface leaves undefined) loses its closing message, and
   each such loss leaves the line's count of open windows one too high.
   Enough of them hold the input until a core reset, since the hold
   time-out finds no stored window left to retire (read from the RTL, not
-  run). The marker's
-  two-entry queue could still drop an interval where a line has up to nine
-  closings queued ahead of its next window's early flagged blocks while the
-  three other lines keep the port full. No case covers either.
+  run). No case covers it.
 - `replica_ready` falls for every line while any one replica could run
   short of words, so a replica that runs close behind its input slows the
   replica traffic of all lines. That throughput was not measured.
 - A burst longer than 97 to 118 blocks (with the reset `DETECT`) moves the
   floors, and a real rise of the noise is erased for about 132 blocks
   before the floors follow it.
-- The cases of releases 3.1 and 3.2 run in sign-off's coverage and mutation
-  checks (two extra bench lists) and in the clock gate check, since the
+- The cases of releases 3.1 to 3.3 run in sign-off's coverage and mutation
+  checks (three extra bench lists) and in the clock gate check, since the
   bench check takes twelve runs, which the earlier cases fill. At `signoff
-  run --release` the extra lists do not count, and `signoff run --release`
-  was not run on this release's layouts. `make drc-extra` passed on both
-  (run x3).
-- The trunk's share of the idle floor, the energy unit check's surviving
-  mutant, the DRC density rules and IR on an assumed chip grid stay as listed
-  below.
+  run --release` the extra lists do not count (the design's own bench
+  alone catches 83.3% of the drawn mutants), and `signoff run --release`
+  was not run on this release's layouts.
+- The energy unit check's surviving mutant, the DRC density rules and IR on
+  an assumed chip grid stay as listed below.
 
 Still open from earlier releases, both configurations:
 
 - The skew limit of 0.6 ns stands only while sign-off finds the port
-  registers within 0.5 ns of their mean arrival (0.142 ns used in the main
-  configuration in run n5). The ungated trunk (0.715 mW in run n5) is still
+  registers within 0.5 ns of their mean arrival (0.186 ns used in the main
+  configuration in run n7). The ungated trunk (0.961 mW in run n7) is still
   the largest part of the idle floor.
 - One mutant of the energy unit check survives (the upper accumulator gate
   without its retirement term), because a retired line's next square never
@@ -311,13 +342,13 @@ Still open from earlier releases, both configurations:
   never reset and to a clock gate's inverted test enable stand as written in
   the verification notes. Sign-off's mutation check catches 27 of 30 drawn
   and 20 of 20 control mutants in each configuration with the extra bench
-  lists (run n5), the third survivor being release 3.2's above.
+  lists (run n7), the third survivor being release 3.2's above.
 - The DRC check runs the kit's main rules only, without density, and treats
   the macros as black boxes. The static IR drop rests on an assumed chip
   grid (one TopMetal2 strap a net every 200 um).
-- Sign-off's rtl check leaves 10 register next states undecided in each
+- Sign-off's rtl check leaves 9 compare points undecided in each
   configuration (bits of the error unit's `high_low` products) and holds
-  them by random simulation rather than a proof (run n5).
+  them by random simulation rather than a proof (run n7).
 - No sequential equivalence of the whole block between releases was proved.
 - Review findings R47 and R48 (the derivative) are answered by stating the
   outcome free in the interface specification, and no run exercises those
